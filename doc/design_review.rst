@@ -6,7 +6,8 @@ shown with a failing case worked through the plan, and the plan was changed befo
 table keeps each finding with the fix now in the specification and the test or run that covers it. A later change to the
 architecture is reviewed in the same way and added here.
 
-Bench runs are named by their ``test=`` argument.
+Findings R12 to R14 come from a second review of the plan, R15 from the first whole sign-off run of the top, and R16 to
+R18 from the review of the changes that these four brought. Bench runs are named by their ``test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +98,73 @@ Bench runs are named by their ``test=`` argument.
      - The applied copy loads from the registers while core reset is asserted, and any later difference starts the
        drain and apply.
      - test=resets, core reset alone with a non-default map, then routing and updates checked
+   * - R12
+     - Forward depth. Die 0's tiles in a region hold zmax 100 from frame N. The front end issues a clear and then a
+       chunk of frame N+1 in that region with z_near 5000. The clear reaches the filter separately, over die 0's link
+       and FIFO, and nothing orders it against the chunk. Until it is applied the stored epoch still matches, so the
+       chunk is tested 7 cycles after intake against frame N's bounds and die 0 is removed. A clear that has arrived
+       but waits for an earlier sweep leaves the old bounds in use in the same way. The argument that a stale bound is
+       only ever too far holds within one epoch, not across a clear.
+     - serious
+     - Every chunk carries the number of the last clear (chunk bits 68:61) and every clear message the same number.
+       A partition removes a die only when the chunk's number equals the die's applied one. Numbers are 8 bits, and
+       chunks and a die's applied clear must never be 256 clears apart.
+     - test=clears, chunks of the new frame before the clear is applied and while it waits behind a sweep, chunks of
+       the old frame after it, and the wrap from 255 to 0
+   * - R13
+     - scan_clk rises at 0 and 2.5 ns and falls at 1.25 and 3.75 ns. scan_en falls at the port within 1.0 ns of the
+       rise at 0. Group A's scan-enable flop samples it at 2.5 ns, so group A still shifts at 2.5 ns. Group B's flop
+       sampled the port at 1.25 ns, so group B's last shift was at 1.25 ns, while its final bit is driven for the
+       falling edge at 3.75 ns. Every group-B chain was loaded one bit short. Timing passes, and so does a shift
+       simulation that holds scan_en high.
+     - serious
+     - Group B's scan-enable flop samples the output of group A's on the falling edge, so group B's shift window
+       follows group A's by half a period, as its scan data do.
+     - test=scan, both groups' scan enables against the port in several windows. The project's scan shift simulation,
+       which lowers scan_en as the tester does and failed on every group-B chain of the earlier netlist.
+   * - R14
+     - CHECKER holds block_shift 1 with the identity map, and its reset value is block_shift 0. axi_rst_n alone is
+       pulsed in mid-traffic. After the apply, a chunk inside region (1, 0) has phase 1 and goes only to die 1, while
+       its owner under the dies' real checkerboard is die 0. Turning the filter off does not help, because the route
+       mask comes from ownership. A reference model written from the plan misrouted in the same way.
+     - serious
+     - STATUS.checker_written is 0 after an AXI reset and is set by an accepted CHECKER write. Until the core has
+       applied it, every chunk goes to all four dies without a test, and no link error bit is set.
+     - test=resets, AXI reset alone in mid-traffic with a non-default map, then a refused and an accepted CHECKER
+       write
+   * - R15
+     - The top had no register on a link clock, so its link port budgets counted from the ideal clock edge, while every
+       register of that clock lay about 270 ps later inside a partition. link_ready left the partition's tree and
+       output logic about 450 ps after the partition's pin and missed the 525 ps left by its 450 ps budget. The flat
+       timing, which counts from the registers' mean, failed on the link inputs by the same offset.
+     - serious
+     - Each link gets a register stage at the top beside its ports, clocked level with the partition's link flops, and
+       the partition gives a look-ahead ready that counts the message in the port register and one more.
+     - Sign-off output setup in func mode at SS. The project's flat timing. test=workload for the update rate and
+       the link tests of test=clears and test=resets.
+   * - R16
+     - The first form of the look-ahead ready took the next state of the link-side reset from the first flop of the
+       reset synchronizer. A reset edge inside that flop's aperture could leave linkN_ready high for one cycle of
+       link-side reset, and a message taken then is lost.
+     - serious
+     - The link side of the FIFO is reset from a register behind both synchronizers, and the look-ahead uses the
+       synchronizers' outputs. The core reset needs one link cycle more, and the minimum lengths are 18 core and 9
+       axi cycles.
+     - test=resets at the new minimum lengths
+   * - R17
+     - Clocked from the link clock mux, the port registers would run about 270 ps ahead of the partition's link flops.
+       The path into the FIFO then misses hold by about 220 ps on every link input, and the registers widen the
+       spread of the shift edges.
+     - serious
+     - The clock tree stage hangs each partition's link clock pin after the port registers' tree and balances the two
+       at the partition's flops, from the partition's own tree latency.
+     - Sign-off hold in every mode. The project's stagger and flat timing scripts.
+   * - R18
+     - The new port registers had no stagger group and no scan chain. The shift mode's constant on the scan_en port no
+       longer reached the chain flops behind the two scan-enable registers. The counterexample tests could pass on the
+       clear number alone if their chunks carried no number. The req_valid rule ignored unknown ownership.
+     - minor
+     - Links 0 and 2 join group A and links 1 and 3 group B by their clock mux. The shift constraints set the constant
+       on the scan-enable registers' outputs. Each counterexample test gives its chunks the number of the clear that
+       it expects to be applied. req_valid also needs known ownership.
+     - The project's scan check and scan shift simulation. Sign-off timing in shift. test=counterexamples.

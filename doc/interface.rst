@@ -198,7 +198,7 @@ Top ports
      - 1
      - in
      - scan_clk
-     - shift enable, registered once for each stagger group
+     - shift enable, see the scan section of the specification
    * - scan_in
      - 38
      - in
@@ -250,17 +250,17 @@ Partition ports
      - 1
      - in
      - link_clk
-     - a message is offered
+     - a message taken by the top's port register is written into the FIFO at this edge
    * - link_ready
      - 1
      - out
      - link_clk
-     - the FIFO takes the message at this edge
+     - look-ahead ready, registered by the top into linkN_ready, see Links
    * - link_data
      - 48
      - in
      - link_clk
-     - message
+     - message, from the top's port register
    * - req_valid
      - 1
      - in
@@ -296,6 +296,11 @@ Partition ports
      - in
      - core_clk
      - nearest depth of the chunk
+   * - req_clear_number
+     - 8
+     - in
+     - core_clk
+     - the chunk's clear number
    * - rsp_hidden
      - 1
      - out
@@ -362,11 +367,12 @@ Partition ports
      - core_clk
      - chain outputs, tied low in RTL and driven once the chains are stitched
 
-The top raises ``req_valid`` for a die when the chunk is valid, the die is in the route mask, the filter is enabled, the
-bounds are not reversed and one of the two tests fits. ``req_window`` is 1 when the window test fits. The request is
+The top raises ``req_valid`` for a die when the chunk is valid, the ownership is known, the die is in the route mask, the
+filter is enabled, the bounds are not reversed and one of the two tests fits. ``req_window`` is 1 when the window test fits. The request is
 launched by the top's edge-1 register at edge n and captured by the partition at edge n + 1. ``rsp_hidden`` is launched
 by the partition's edge-7 register at edge n + 6, exactly six core cycles later, and captured by the top's gather register
-at edge n + 7. It is 1 only when ``req_valid`` was 1, both store-valid samples were set and the die is hidden.
+at edge n + 7. It is 1 only when ``req_valid`` was 1, both store-valid samples were set, ``req_clear_number`` equalled the
+die's applied clear number at edge n + 1, no clear was applied after that edge and the die is hidden.
 
 The ``cfg_`` ports change only at the edge at which ``cfg_invalidate`` is high, and the top drains every request out of
 the partitions before that edge.
@@ -395,7 +401,10 @@ Chunk format
    * - 60:46
      - z_near
      - nearest depth
-   * - 119:61
+   * - 68:61
+     - clear_number
+     - number of the last depth clear issued before the chunk, modulo 256, passed through unchanged
+   * - 119:69
      - tag
      - passed through unchanged
 
@@ -420,7 +429,8 @@ Routed chunk format
 
 The route mask is the ownership mask with the removed dies cleared, and a chunk whose route mask would be empty is
 dropped and never leaves. A chunk with reversed bounds leaves with route mask 1111 and removed 0000. With the filter
-disabled the route mask is the ownership mask and removed is 0000. Chunks leave in the order in which they were taken.
+disabled the route mask is the ownership mask and removed is 0000. While the ownership is unknown (STATUS.checker_written
+as applied by the core is 0), every chunk leaves with route mask 1111 and removed 0000, whatever filter_enable holds. Chunks leave in the order in which they were taken.
 
 Link messages
 -------------
@@ -449,7 +459,7 @@ The kind is in bits 47:46.
      - clear
      - zero
      - zero
-     - zero
+     - zero [14:8], clear number [7:0]
    * - 11
      - reserved
      - 
@@ -458,9 +468,20 @@ The kind is in bits 47:46.
 
 Bits marked zero are ignored whatever their value. A tile update or region update for a tile or region that the die does
 not own under the applied configuration, and any message of the reserved kind, is dropped and sets the die's bit in
-ERROR. Messages of one link take effect in the order in which they were sent, and within an epoch a die sends only
-bounds that move nearer. The chunks of a new frame must not reach the filter before that frame's clear has been taken by
-every die that they are routed to, because a region entry carries no epoch.
+ERROR. While the ownership is unknown the same messages are dropped without setting ERROR, because no map is known to
+judge them by. Messages of one link take effect in the order in which they were sent, and within an epoch a die sends
+only bounds that move nearer.
+
+Clear numbers
+~~~~~~~~~~~~~
+
+The front end numbers its depth clears modulo 256 and writes the number of the last clear that it issued into every
+chunk (clear_number). Each die sends the same number in its clear message. A partition keeps the number of the last clear
+that it has applied, and removes a die from a chunk's route mask only when the chunk's clear number equals it. Chunks and
+clears travel by different paths, so a chunk of a new frame can reach the filter before the die's clear has arrived, or
+while the clear waits for an earlier sweep. Such a chunk is then kept for that die instead of being tested against the
+bounds of the frame before. The chunks that reach the filter and a die's applied clear must never be 256 or more clears
+apart, so that two live numbers never match by wrapping.
 
 Registers
 ---------
@@ -491,7 +512,7 @@ bits 1:0 are not zero is unmapped.
      - STATUS
      - RO
      - 0x00000000
-     - [3:0] store_valid of die 3 to 0, [7:4] sweep_busy of die 3 to 0, [8] apply_pending
+     - [3:0] store_valid of die 3 to 0, [7:4] sweep_busy of die 3 to 0, [8] apply_pending, [9] checker_written
    * - 0x00C
      - ERROR
      - W1C
@@ -524,10 +545,13 @@ d is 0 to 3, so the counters lie at 0x020 to 0x03C. Unused bits read 0 and write
   axi_clk cycle, that is two core cycles.
 * KEPT_d and DROPPED_d count in the core domain at edge 9. A dropped chunk counts in DROPPED_d for each removed die and
   in no KEPT_d.
-* STATUS shows the partitions' flags directly. apply_pending is set while CHECKER or CTRL.reverse_z differs from the
-  configuration that the core has applied.
-* filter_enable takes effect at once for the chunks that are decoded after the write. reverse_z, block_shift and
-  die_map take effect through the apply sequence under Configuration changes.
+* STATUS shows the partitions' flags directly. apply_pending is set while CHECKER, checker_written or CTRL.reverse_z
+  differs from the configuration that the core has applied.
+* checker_written is 0 after an AXI reset and is set by a CHECKER write that answers OKAY with byte 0 or byte 1 strobed.
+  Until the core has applied it, the ownership is unknown. The filter then routes every chunk to all four dies without a
+  test and sets no link error bit, because the reset value of CHECKER need not match the dies' checkerboard.
+* filter_enable takes effect at once for the chunks that are decoded after the write. reverse_z, block_shift, die_map
+  and checker_written take effect through the apply sequence under Configuration changes.
 
 Handshakes
 ----------
@@ -566,9 +590,14 @@ Links
 ~~~~~
 
 A message is taken at a rising edge of linkN_clk at which linkN_valid and linkN_ready are both high. linkN_ready does not
-depend on linkN_valid. It is low while the link side of the FIFO is in reset and while the 16-entry FIFO is full.
-Otherwise the link takes one message per link cycle. A clear that waits for a running sweep holds every message behind it
-in the FIFO, and linkN_ready falls when the FIFO is full.
+depend on linkN_valid. Both are registered at the top, beside the port: a register on linkN_clk drives linkN_ready, and a
+port register holds the message that was taken and writes it into the die's 16-entry FIFO at the next edge. The
+partition's link_ready, registered by the top at the next edge, lets the top take a message at the edge after that. It is
+low when the link side of the FIFO will be in reset in the next cycle, and when the FIFO would not have room for one more message after the ones
+already taken, the one in the port register and one that may be taken at the coming edge. linkN_ready is therefore low
+while the link side of the FIFO is in reset and while fewer than three FIFO entries are free, as the link side counts
+them. Otherwise the link takes one message per link cycle. A clear that waits for a running sweep holds every message
+behind it in the FIFO, and linkN_ready falls when the FIFO fills.
 
 AXI4-Lite
 ~~~~~~~~~
@@ -581,8 +610,8 @@ until it is taken, as AXI requires.
 Configuration changes
 ~~~~~~~~~~~~~~~~~~~~~
 
-The core keeps its own applied copy of block_shift, die_map and reverse_z, which loads from the registers in every cycle
-while core reset is asserted. When the registers differ from the applied copy, after a write or an AXI reset, the
+The core keeps its own applied copy of block_shift, die_map, checker_written and reverse_z, which loads from the
+registers in every cycle while core reset is asserted. When the registers differ from the applied copy, after a write or an AXI reset, the
 following happens:
 
 1. apply_pending is set and chunk_in_ready goes low.
@@ -626,6 +655,11 @@ Concurrent requests
      - Words not yet swept hold an older epoch and read as far, so only tiles updated in the new epoch can hide.
    * - test and clear in one cycle
      - The order is free. The test uses the old epoch's bounds or reads far.
+   * - chunk of a new frame before the die has applied that frame's clear
+     - The clear numbers differ, so the die is kept in the route mask. This holds while the clear is still on the link,
+       in the FIFO or waiting for an earlier sweep.
+   * - chunk of an old frame after the die has applied a later clear
+     - The clear numbers differ and the die is kept.
    * - clear while a sweep runs
      - The clear waits at the head of the FIFO until all eight sweeps have ended. The link keeps filling the FIFO until it
        is full.
@@ -639,8 +673,9 @@ Concurrent requests
      - Both apply and the count is unchanged.
    * - credit pulse beyond 255
      - The pulse is dropped and ERROR[4] is set.
-   * - message taken by a link shortly before a core reset reaches the link side
-     - The message is discarded with the FIFO.
+   * - message taken by a link shortly before a core reset or a link reset reaches the link side
+     - The message is discarded with the FIFO. A message taken at the edge before the link side enters reset is lost from
+       the port register.
 
 Resets
 ------
@@ -666,7 +701,7 @@ Sources must wait for ready rather than count cycles.
      - CTRL, CHECKER, ERROR, the store contents
      - chunk_in_ready, route_out_valid and route_out_up low, every linkN_ready low once the reset has reached the link side
    * - axi_rst_n
-     - CTRL, CHECKER and ERROR to their reset values. A transaction in progress is abandoned without a response.
+     - CTRL, CHECKER, checker_written and ERROR to their reset values. A transaction in progress is abandoned without a response.
      - all core state and the counters
      - every AXI ready and valid output low
    * - linkN_rst_n
@@ -674,8 +709,9 @@ Sources must wait for ready rather than count cycles.
      - everything else, the other links included
      - linkN_ready low
 
-After an AXI reset alone the filter stops removing dies at once, because filter_enable is 0. If the applied copy differs
-from the reset values, the apply sequence follows and returns ownership to the identity map. After a link reset alone the
+After an AXI reset alone the filter stops removing dies at once, because filter_enable is 0. checker_written is then 0,
+so the apply sequence follows, and from the apply on every chunk goes to all four dies until CHECKER is written again.
+Routing by the reset value of CHECKER could send a chunk only to a die that does not own its regions. After a link reset alone the
 die's store is used again only after the die's next clear has been swept. The AXI master must be reset with the slave,
 as AXI requires.
 
@@ -688,10 +724,10 @@ Each reset must be held low for at least its minimum length, with every clock ru
      - Minimum length
      - Needed by the logic
    * - core_rst_n
-     - 16 core cycles (14.2 ns)
-     - 8 core cycles
+     - 18 core cycles (16.0 ns)
+     - 9 core cycles
    * - axi_rst_n
-     - 8 axi cycles (14.2 ns)
+     - 9 axi cycles (16.0 ns)
      - 2 axi cycles
    * - linkN_rst_n
      - 16 link cycles (16 ns)
@@ -702,9 +738,10 @@ another clock takes up to three cycles of that clock (two flops and one for the 
 acts at one edge.
 
 A core reset must also reset the link side of every FIFO and let the zeroed write pointer reach the core side before the
-core side leaves reset. That takes 3 link cycles (3.0 ns) to carry the reset into the link domain, 1 link cycle (1.0 ns)
-to apply it and 3 core cycles (2.7 ns) to carry the zero pointer back, 6.7 ns or 8 core cycles in all. The chunk
-pipeline holds 10 stages (edges 0 to 9), and 16 core cycles would flush it even through stages without a reset.
+core side leaves reset. That takes 4 link cycles (4.0 ns) to carry the reset into the link domain (two synchronizer
+flops, one cycle for the sampling phase and the link side's reset register), 1 link cycle (1.0 ns) to apply it and 3 core
+cycles (2.7 ns) to carry the zero pointer back, 7.7 ns or 9 core cycles in all. The chunk pipeline holds 10 stages (edges
+0 to 9), and 18 core cycles would flush it even through stages without a reset.
 
 A link reset must reset the core side of its FIFO and let the zeroed read pointer reach the link side before the link
 side leaves reset. That takes 3 core cycles (2.7 ns) to carry the reset into the core domain, 1 core cycle (0.9 ns) to

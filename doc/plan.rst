@@ -139,6 +139,12 @@ then holds the current epoch, so after the next clear no stored epoch can wrap b
 Each macro's registered read and write addresses are compared at the read address stage. On a match with the write
 enabled, the word's lanes read as far, because the macro does not define such a read.
 
+Each partition also keeps the clear number of the last clear that it has applied, taken from the clear message when the
+epoch advances. Core reset sets it to 0, and until the first clear after a reset store-valid is clear anyway. The request register at edge 2 compares it with the chunk's clear number, and a die is reported hidden
+only when the two were equal and the epoch at the verdict is still the request's own. The stores hold the depths of the
+frame that follows the applied clear, so a chunk of a later frame, which can reach the filter before the die's clear,
+must never be tested against them. Such a chunk is kept for that die.
+
 Each partition has a store-valid flag. Core reset, the die's own link reset and a configuration apply
 (``cfg_invalidate``) clear it. It is set only when the sweep of the first clear after the last of these events has ended,
 because until then unswept words from before the event, or from power-up, can carry the current epoch. While the flag is
@@ -157,7 +163,7 @@ Reference for the die's depth
 
 The die's true depth is taken to be what the partition has taken from its link. A clear resets it to the far plane, and an update can only move it nearer, since within an epoch the die never sends a farther bound. After a core reset, a link reset or an invalidation the true depth is unknown until the next clear is taken, and in that time any hidden verdict is an error.
 
-A chunk belongs to the frame that is current at the edge at which the partition registers its request (edge 2). A clear taken at that same edge or later starts a later frame, and the chunk's true depth is then the one just before that clear. This needs one rule at system level, which the models assume: the chunks of a new frame must not reach the filter before that frame's clear has been taken by every die that they are routed to.
+A chunk belongs to the frame that is current at the edge at which the partition registers its request (edge 2). A clear taken at that same edge or later starts a later frame, and the chunk's true depth is then the one just before that clear. The models assume that every chunk belongs to the frame that the die has applied. In the design that is no longer a system rule: the clear number that each chunk and each clear message carry keeps a chunk of any other frame from being hidden, as given under Versioning and in the interface specification, section Clear numbers.
 
 Depths are reduced to two values, near (a bound that hides the chunk under test) and far. The store only moves bounds and compares them, so a hidden verdict on a visible chunk exists with 15-bit depths exactly when it exists with these two values.
 
@@ -302,7 +308,7 @@ What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 
-The pipeline model follows one request at a time. A test never writes the store, so other requests in flight cannot change its verdict. It follows one tile, in macro 0, and one region, and keeps only the write traffic and sweep order of the other words. The message model takes every test at one instant, so read and write collisions are checked only in the pipeline model. Neither model contains the bank crossbar, the half-word write mask, the window and region reduction over several tiles, ``reverse_z``, the 12-bit rounding of region entries or the link fifo's clock crossing. The pipeline model takes at most one message per core cycle and lets messages arrive in any cycle. A sweep of 1 or 2 words per macro stands for the sweep of 128 words, and the wider run checks 4.
+The pipeline model follows one request at a time. A test never writes the store, so other requests in flight cannot change its verdict. It follows one tile, in macro 0, and one region, and keeps only the write traffic and sweep order of the other words. The message model takes every test at one instant, so read and write collisions are checked only in the pipeline model. Neither model contains the clear number, which only removes hidden verdicts, the link port registers at the top, the bank crossbar, the half-word write mask, the window and region reduction over several tiles, ``reverse_z``, the 12-bit rounding of region entries or the link fifo's clock crossing. The pipeline model takes at most one message per core cycle and lets messages arrive in any cycle. A sweep of 1 or 2 words per macro stands for the sweep of 128 words, and the wider run checks 4.
 
 Sweep progress under full update load is not a model result. The link runs at 1000 ps and the core at 888.8 ps, so at most 8 messages arrive in any 9 core cycles, and every macro has a free write cycle at least once in 9. A sweep of 128 words therefore ends within 1,152 core cycles (1.02 us). While a clear waits at the head of the fifo no update is taken, so every cycle is free to the sweep.
 
@@ -373,6 +379,16 @@ moves east together with the verdicts. The pipeline never
 stalls. Back-pressure acts only at the intake, whose ready is low unless the output queue has room for every chunk
 already in flight.
 
+Each link passes a register stage at the top, beside its ports, on the die's link clock. A port register holds the message
+that was taken and writes it into the partition's FIFO at the next edge, and a register drives linkN_ready from the
+partition's look-ahead ready. The link side of the FIFO is reset from a register behind the two reset synchronizers, so
+the synchronizers' outputs give the next state of that reset without using a first synchronizer stage. The partition
+computes the look-ahead ready from that next state and from the FIFO's free entries, counting the message in the port register and one that may be taken at the coming edge. The link
+ports are thus timed from registers at the top, and the path into the partition is an ordinary register-to-register
+path of one link period. Without them, the top has no register on a link clock, its port budgets count from the ideal
+clock edge while every register of that clock lies about 270 ps later inside a partition, and the partition's
+clock-to-output of link_ready alone used most of the 525 ps that the output budget leaves.
+
 Clocks and modes
 ----------------
 
@@ -434,11 +450,13 @@ bypasses every reset synchronizer.
      - Test clock
    * - A
      - u_part0, u_part2
-     - input and decode registers, first part of the delay line, register slave, scan-enable register A
+     - input and decode registers, first part of the delay line, register slave, port registers of links 0 and 2,
+       scan-enable register A
      - scan_clk, rising edge
    * - B
      - u_part1, u_part3
-     - rest of the delay line, gather, output register, queue, counters, scan-enable register B
+     - rest of the delay line, gather, output register, queue, counters, port registers of links 1 and 3,
+       scan-enable register B
      - inverted scan_clk
 
 The top's flops are split by unit so that the two groups' flop counts are within 15%. In func mode both groups run on
@@ -459,8 +477,13 @@ inverted scan clock, so its edges fall half a period, 1250 ps, after group A's.
    * - allowed difference of tree insertion delay, group B (inverter included) minus group A
      - -250 ps to +250 ps
 
-The separation from A to B is 1250 ps plus the insertion difference and from B to the next A edge it is 1250 ps minus it,
-so the difference must lie within 250 ps either way. Any duty-cycle error of scan_clk uses up part of the same 250 ps.
+The separation from A to B is 1250 ps plus the earliest group-B arrival less the latest group-A arrival, and from B to
+the next A edge it is 1250 ps plus the earliest group-A arrival less the latest group-B arrival, both at the chain flops
+with OCV. Every flop of one group must therefore arrive within 250 ps of every flop of the other, so the spread inside
+each group counts as well as the difference of the means. Any duty-cycle error of scan_clk uses up part of the same
+250 ps. In shift the four partitions' link clock pins are fed from scan_clk through the link clock muxes at the north
+and south edges. The scan clock's branch to each of these muxes, and to the core clock muxes, is delayed at the top so
+that every clock pin of both groups sees its shift edge at about the same time.
 
 Floorplan
 ---------
@@ -541,12 +564,12 @@ its link pins on the die edge.
      - request fan-out, descriptor delay line, verdict gather
    * - link port bands
      -
-     - 2 x 4 um
-     - link port buffers and link clock muxes at the north and south edges
+     - 2 x 4.32 um (16 rows)
+     - link port registers, port buffers and link clock muxes at the north and south edges
    * - die
-     - 284 um
-     - 174 um
-     - 49,416 um2, aspect 1.63:1
+     - 284 um planned, 304.0 um built
+     - 174 um planned, 191.2 um built
+     - 58,110 um2 built, aspect 1.59:1
 
 The two queue macros stand upright one above the other at the west side of the east strip, centred on the spine, with
 their pin edges facing east into one 8 um channel that holds the queue's address and data registers. That leaves 9.6 um
@@ -645,8 +668,16 @@ hop inverts. The two scan-enable registers at the top are the only flops left ou
      - B
 
 Group B shifts on the falling edge of scan_clk, so its scan ports (bits 8 to 15, 24 to 31 and 35 to 37) are timed against
-the falling edge, and the tester drives and strobes them half a period after group A's. scan_en is registered at the west
-end by one non-scan flop for each group, on that group's own edge, and each drives its group's scan-enable tree.
+the falling edge, and the tester drives and strobes them half a period after group A's. scan_en passes two non-scan
+flops at the west end, one for each group, and each drives its group's scan-enable tree. Group A's flop samples the
+scan_en port on the rising edge. Group B's flop samples the output of group A's on the following falling edge, so group
+B's shift window follows group A's by half a period, as its scan data do.
+
+The tester changes scan_en after a rising edge of scan_clk, within 40% of the period. Group A's flops take the new value
+from the second rising edge after the change (one period of pipeline), and group B's flops from the falling edge half a
+period later. Group B therefore shifts exactly as many times as group A between two changes of scan_en. A group-B flop
+that sampled the port directly, on the falling edge, would take the new value half a period before group A's and one
+shift edge early, so every group-B chain would be loaded one bit short.
 
 Targets
 -------
@@ -685,6 +716,9 @@ Targets
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2c90313, the last change to rtl/ (the scan enable of each stagger group gated with
-test_mode). From then on an RTL change needs a reason from a report, a review or a failing test, and is recorded with it.
-Coverage is judged in CI from this commit on.
+The RTL was first frozen at commit 2c90313 (the scan enable of each stagger group gated with test_mode). From then on an
+RTL change needs a reason from a report, a review or a failing test, and is recorded with it. Four changes followed,
+each with its reason in the design review table: the clear numbers (R12), group B's scan-enable register (R13), the
+unknown ownership after an AXI reset (R14), and the link port registers with the look-ahead ready and the link side's
+reset register (R15 and R16). The RTL is frozen again at the commit that brought them, named in the run records.
+Coverage is judged in CI from the first freeze on.
