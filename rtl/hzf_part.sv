@@ -13,6 +13,7 @@ module hzf_part (
   input  logic [5:0]  req_tile_y_min,
   input  logic [5:0]  req_tile_y_max,
   input  logic [14:0] req_z_near,
+  input  logic [7:0]  req_clear_number,
   output logic        rsp_hidden,
   input  logic [1:0]  cfg_die,
   input  logic        cfg_reverse_z,
@@ -32,6 +33,7 @@ module hzf_part (
   logic core_reset_link_n;
   logic link_reset_core_n;
   logic link_side_reset;
+  logic link_side_reset_next;
   logic core_reset;
   logic link_reset_core;
   logic core_side_reset;
@@ -49,6 +51,7 @@ module hzf_part (
   logic [11:0]      region_write_value;
   logic             region_clear;
   logic [1:0]       epoch;
+  logic [7:0]       applied_clear_number;
   logic             store_valid;
 
   logic        valid;
@@ -62,6 +65,7 @@ module hzf_part (
   logic        verdict_window;
   logic [14:0] verdict_z_key;
   logic        verdict_store_valid;
+  logic        verdict_clear_match;
 
   logic [7:0]       read_enable;
   logic [7:0][6:0]  read_address;
@@ -111,7 +115,14 @@ module hzf_part (
     .reset_n_out(link_reset_core_n)
   );
 
-  assign link_side_reset = ~(link_reset_link_n & core_reset_link_n);
+  // The link side is reset from a register behind both synchronizers, so that the look-ahead ready can take the
+  // next state of that reset from the synchronizers' outputs and never from a first stage.
+  assign link_side_reset_next = ~(link_reset_link_n & core_reset_link_n);
+
+  always_ff @(posedge link_clk) begin
+    link_side_reset <= link_side_reset_next;
+  end
+
   assign core_reset = ~core_rst_n;
   assign link_reset_core = ~link_reset_core_n;
   assign core_side_reset = core_reset | link_reset_core;
@@ -139,6 +150,7 @@ module hzf_part (
   ) u_link_fifo (
     .link_clk(link_clk),
     .link_reset(link_side_reset),
+    .link_reset_next(link_side_reset_next),
     .link_valid(link_valid),
     .link_ready(link_ready),
     .link_data({link_data[47:33], link_data[29:0]}),
@@ -170,6 +182,7 @@ module hzf_part (
     .region_write_value(region_write_value),
     .region_clear(region_clear),
     .epoch(epoch),
+    .applied_clear_number(applied_clear_number),
     .store_valid(store_valid),
     .sweep_busy(sts_sweep_busy),
     .link_error(sts_link_error)
@@ -188,9 +201,11 @@ module hzf_part (
     .req_tile_y_min(req_tile_y_min),
     .req_tile_y_max(req_tile_y_max),
     .req_z_near(req_z_near),
+    .req_clear_number(req_clear_number),
     .cfg_reverse_z(reverse_z),
     .store_valid(store_valid),
     .epoch(epoch),
+    .applied_clear_number(applied_clear_number),
     .valid(valid),
     .window(window),
     .tile_x_min(tile_x_min),
@@ -202,7 +217,8 @@ module hzf_part (
     .verdict_window(verdict_window),
     .verdict_z_key(verdict_z_key),
     .verdict_store_valid(verdict_store_valid),
-    .verdict_epoch(verdict_epoch)
+    .verdict_epoch(verdict_epoch),
+    .verdict_clear_match(verdict_clear_match)
   );
 
   // window test
@@ -288,6 +304,7 @@ module hzf_part (
     .z_key(verdict_z_key),
     .store_valid_sampled(verdict_store_valid),
     .request_epoch(verdict_epoch),
+    .clear_match(verdict_clear_match),
     .region_hidden(region_hidden),
     .lane_bound(lane_bound),
     .lane_epoch(lane_epoch),

@@ -3,6 +3,7 @@ module hzf_part_link_fifo #(
 ) (
   input  logic             link_clk,
   input  logic             link_reset,
+  input  logic             link_reset_next,
   input  logic             link_valid,
   output logic             link_ready,
   input  logic [WIDTH-1:0] link_data,
@@ -21,7 +22,8 @@ module hzf_part_link_fifo #(
   logic [4:0] write_gray;
   logic [4:0] write_gray_next;
   logic [4:0] read_gray_link;
-  logic       full;
+  logic [4:0] read_pointer_link;
+  logic [4:0] link_held;
 
   logic       core_read;
   logic [4:0] read_pointer;
@@ -35,9 +37,8 @@ module hzf_part_link_fifo #(
     return value ^ (value >> 1);
   endfunction
 
-  // link side
-  assign link_ready = ~link_reset & ~full;
-  assign link_write = link_valid & link_ready;
+  // link side, the top has already qualified link_valid with its registered ready
+  assign link_write = link_valid & ~link_reset;
   assign write_pointer_next = write_pointer + {4'd0, link_write};
   assign write_gray_next = gray(write_pointer_next);
 
@@ -45,13 +46,22 @@ module hzf_part_link_fifo #(
     if (link_reset) begin
       write_pointer <= '0;
       write_gray <= '0;
-      full <= 1'b0;
     end else begin
       write_pointer <= write_pointer_next;
       write_gray <= write_gray_next;
-      full <= (write_gray_next == {~read_gray_link[4:3], read_gray_link[2:0]});
     end
   end
+
+  // look-ahead ready
+  // the top registers this ready and holds every message that it takes for one edge before the write.
+  // after this cycle's write, room is kept for the message that may be taken at the coming edge and for
+  // one taken under this ready, and the reset is the one of the next cycle.
+  for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : g_read_binary
+    assign read_pointer_link[bit_index] = ^read_gray_link[4:bit_index];
+  end
+
+  assign link_held = write_pointer_next - read_pointer_link;
+  assign link_ready = ~link_reset_next & (link_held <= 5'd14);
 
   always_ff @(posedge link_clk) begin
     if (link_write) begin

@@ -8,9 +8,11 @@ module hzf_part_request (
   input  logic [5:0]  req_tile_y_min,
   input  logic [5:0]  req_tile_y_max,
   input  logic [14:0] req_z_near,
+  input  logic [7:0]  req_clear_number,
   input  logic        cfg_reverse_z,
   input  logic        store_valid,
   input  logic [1:0]  epoch,
+  input  logic [7:0]  applied_clear_number,
   output logic        valid,
   output logic        window,
   output logic [6:0]  tile_x_min,
@@ -22,7 +24,8 @@ module hzf_part_request (
   output logic        verdict_window,
   output logic [14:0] verdict_z_key,
   output logic        verdict_store_valid,
-  output logic [1:0]  verdict_epoch
+  output logic [1:0]  verdict_epoch,
+  output logic        verdict_clear_match
 );
 
   logic [3:0]       valid_stage;
@@ -32,6 +35,8 @@ module hzf_part_request (
   logic [14:0]      z_near;
   logic [1:0]       request_epoch;
   logic [3:0][1:0]  epoch_stage;
+  logic [7:0]       clear_number;
+  logic [3:0]       clear_match_stage;
 
   // request register
   always_ff @(posedge clk) begin
@@ -49,6 +54,7 @@ module hzf_part_request (
     tile_y_min <= req_tile_y_min;
     tile_y_max <= req_tile_y_max;
     z_near <= req_z_near;
+    clear_number <= req_clear_number;
     request_epoch <= epoch;
   end
 
@@ -83,11 +89,18 @@ module hzf_part_request (
     epoch_stage <= {epoch_stage[2:0], request_epoch};
   end
 
+  // compared one stage after the request register. the applied number only changes with the epoch, and a
+  // request whose epoch has moved is never hidden, so the later compare gives the same verdicts.
+  always_ff @(posedge clk) begin
+    clear_match_stage <= {clear_match_stage[2:0], clear_number == applied_clear_number};
+  end
+
   assign region_z_key = z_key_stage[2][14:3];
   assign verdict_valid = valid_stage[3];
   assign verdict_window = window_stage[3];
   assign verdict_z_key = z_key_stage[3];
   assign verdict_store_valid = store_valid_stage[3];
   assign verdict_epoch = epoch_stage[3];
+  assign verdict_clear_match = clear_match_stage[3];
 
 endmodule

@@ -21,6 +21,7 @@ module hzf_part_update
   output logic [11:0]      region_write_value,
   output logic             region_clear,
   output logic [1:0]       epoch,
+  output logic [7:0]       applied_clear_number,
   output logic             store_valid,
   output logic             sweep_busy,
   output logic             link_error
@@ -176,12 +177,14 @@ module hzf_part_update
 
   assign region_clear = clear_start;
 
-  // epoch
+  // epoch and clear number
   always_ff @(posedge clk) begin
     if (reset) begin
       epoch <= 2'd0;
+      applied_clear_number <= 8'd0;
     end else if (clear_start) begin
       epoch <= epoch + 2'd1;
+      applied_clear_number <= zmax[7:0];
     end
   end
 

@@ -8,6 +8,7 @@ module hzf_part_verdict (
   input  logic [14:0]       z_key,
   input  logic              store_valid_sampled,
   input  logic [1:0]        request_epoch,
+  input  logic              clear_match,
   input  logic              region_hidden,
   input  logic [15:0][14:0] lane_bound,
   input  logic [15:0][1:0]  lane_epoch,
@@ -31,7 +32,7 @@ module hzf_part_verdict (
     if (reset) begin
       hidden <= 1'b0;
     end else begin
-      hidden <= valid & store_valid_sampled & store_valid & (request_epoch == epoch) & (window ? window_hidden : region_hidden);
+      hidden <= valid & store_valid_sampled & store_valid & (request_epoch == epoch) & clear_match & (window ? window_hidden : region_hidden);
     end
   end
 

@@ -81,6 +81,7 @@ module hzf_top
   logic                       scan_en_b;
 
   logic                       filter_enable;
+  logic                       checker_written;
   logic                       register_reverse_z;
   logic [1:0]                 register_block_shift;
   logic [7:0]                 register_die_map;
@@ -89,6 +90,7 @@ module hzf_top
   logic                       applied_reverse_z;
   logic [1:0]                 applied_block_shift;
   logic [7:0]                 applied_die_map;
+  logic                       applied_checker_written;
   logic                       invalidate;
 
   logic [DIES-1:0]            request_valid;
@@ -98,10 +100,16 @@ module hzf_top
   logic [TILE_Y_BITS-1:0]     request_tile_y_min;
   logic [TILE_Y_BITS-1:0]     request_tile_y_max;
   logic [DEPTH_BITS-1:0]      request_z_near;
+  logic [CLEAR_NUMBER_BITS-1:0] request_clear_number;
   logic [DIES-1:0]            part_hidden;
   logic [DIES-1:0]            store_valid;
   logic [DIES-1:0]            sweep_busy;
   logic [DIES-1:0]            link_error;
+  logic [DIES-1:0]            link_error_reported;
+
+  logic [DIES-1:0]            part_link_ready;
+  logic [DIES-1:0]            part_link_valid;
+  logic [DIES-1:0][LINK_BITS-1:0] part_link_data;
 
   logic                       spine_valid;
   logic [DESCRIPTOR_BITS-1:0] spine_descriptor;
@@ -200,10 +208,11 @@ module hzf_top
     .scan_en_out(scan_en_a)
   );
 
+  // group B follows group A half a scan clock later, as its scan data do
   hzf_top_scan_enable u_scan_enable_b (
     .clk(core_clk_b),
     .test_mode(test_mode),
-    .scan_en_in(scan_en),
+    .scan_en_in(scan_en_a),
     .scan_en_out(scan_en_b)
   );
 
@@ -238,15 +247,19 @@ module hzf_top
     .reverse_z(register_reverse_z),
     .block_shift(register_block_shift),
     .die_map(register_die_map),
+    .checker_written(checker_written),
     .counter_clear(counter_clear)
   );
+
+  // link errors count only once the ownership is known
+  assign link_error_reported = link_error & {DIES{applied_checker_written}};
 
   hzf_top_event_stretch #(
     .WIDTH(DIES + 1)
   ) u_event_stretch (
     .clk(core_clk_b),
     .reset_n(core_reset_n),
-    .events({credit_overflow, link_error}),
+    .events({credit_overflow, link_error_reported}),
     .stretched(error_events)
   );
 
@@ -261,10 +274,12 @@ module hzf_top
     .register_reverse_z(register_reverse_z),
     .register_block_shift(register_block_shift),
     .register_die_map(register_die_map),
+    .register_checker_written(checker_written),
     .apply_pending(apply_pending),
     .applied_reverse_z(applied_reverse_z),
     .applied_block_shift(applied_block_shift),
     .applied_die_map(applied_die_map),
+    .applied_checker_written(applied_checker_written),
     .invalidate(invalidate),
     .downstream_busy(downstream_busy),
     .release_count(release_count),
@@ -275,6 +290,7 @@ module hzf_top
     .request_tile_y_min(request_tile_y_min),
     .request_tile_y_max(request_tile_y_max),
     .request_z_near(request_z_near),
+    .request_clear_number(request_clear_number),
     .descriptor_valid(spine_valid),
     .descriptor_mask(spine_descriptor[CHUNK_BITS +: DIES]),
     .descriptor_chunk(spine_descriptor[CHUNK_BITS-1:0])
@@ -309,15 +325,56 @@ module hzf_top
 
   assign downstream_busy = delay_busy_a | delay_busy_b | gather_valid;
 
+  // link port registers on each partition's link clock
+  hzf_top_link_port u_link_port0 (
+    .clk(part_link_clk[0]),
+    .link_valid(link0_valid),
+    .link_ready(link0_ready),
+    .link_data(link0_data),
+    .part_ready(part_link_ready[0]),
+    .part_valid(part_link_valid[0]),
+    .part_data(part_link_data[0])
+  );
+
+  hzf_top_link_port u_link_port1 (
+    .clk(part_link_clk[1]),
+    .link_valid(link1_valid),
+    .link_ready(link1_ready),
+    .link_data(link1_data),
+    .part_ready(part_link_ready[1]),
+    .part_valid(part_link_valid[1]),
+    .part_data(part_link_data[1])
+  );
+
+  hzf_top_link_port u_link_port2 (
+    .clk(part_link_clk[2]),
+    .link_valid(link2_valid),
+    .link_ready(link2_ready),
+    .link_data(link2_data),
+    .part_ready(part_link_ready[2]),
+    .part_valid(part_link_valid[2]),
+    .part_data(part_link_data[2])
+  );
+
+  hzf_top_link_port u_link_port3 (
+    .clk(part_link_clk[3]),
+    .link_valid(link3_valid),
+    .link_ready(link3_ready),
+    .link_data(link3_data),
+    .part_ready(part_link_ready[3]),
+    .part_valid(part_link_valid[3]),
+    .part_data(part_link_data[3])
+  );
+
   // partitions
   hzf_part u_part0 (
     .core_clk(core_clk_a),
     .core_rst_n(core_reset_n),
     .link_clk(part_link_clk[0]),
     .link_rst_n(link0_rst_n),
-    .link_valid(link0_valid),
-    .link_ready(link0_ready),
-    .link_data(link0_data),
+    .link_valid(part_link_valid[0]),
+    .link_ready(part_link_ready[0]),
+    .link_data(part_link_data[0]),
     .req_valid(request_valid[0]),
     .req_window(request_window),
     .req_tile_x_min(request_tile_x_min),
@@ -325,6 +382,7 @@ module hzf_top
     .req_tile_y_min(request_tile_y_min),
     .req_tile_y_max(request_tile_y_max),
     .req_z_near(request_z_near),
+    .req_clear_number(request_clear_number),
     .rsp_hidden(part_hidden[0]),
     .cfg_die(2'd0),
     .cfg_reverse_z(applied_reverse_z),
@@ -345,9 +403,9 @@ module hzf_top
     .core_rst_n(core_reset_n),
     .link_clk(part_link_clk[1]),
     .link_rst_n(link1_rst_n),
-    .link_valid(link1_valid),
-    .link_ready(link1_ready),
-    .link_data(link1_data),
+    .link_valid(part_link_valid[1]),
+    .link_ready(part_link_ready[1]),
+    .link_data(part_link_data[1]),
     .req_valid(request_valid[1]),
     .req_window(request_window),
     .req_tile_x_min(request_tile_x_min),
@@ -355,6 +413,7 @@ module hzf_top
     .req_tile_y_min(request_tile_y_min),
     .req_tile_y_max(request_tile_y_max),
     .req_z_near(request_z_near),
+    .req_clear_number(request_clear_number),
     .rsp_hidden(part_hidden[1]),
     .cfg_die(2'd1),
     .cfg_reverse_z(applied_reverse_z),
@@ -375,9 +434,9 @@ module hzf_top
     .core_rst_n(core_reset_n),
     .link_clk(part_link_clk[2]),
     .link_rst_n(link2_rst_n),
-    .link_valid(link2_valid),
-    .link_ready(link2_ready),
-    .link_data(link2_data),
+    .link_valid(part_link_valid[2]),
+    .link_ready(part_link_ready[2]),
+    .link_data(part_link_data[2]),
     .req_valid(request_valid[2]),
     .req_window(request_window),
     .req_tile_x_min(request_tile_x_min),
@@ -385,6 +444,7 @@ module hzf_top
     .req_tile_y_min(request_tile_y_min),
     .req_tile_y_max(request_tile_y_max),
     .req_z_near(request_z_near),
+    .req_clear_number(request_clear_number),
     .rsp_hidden(part_hidden[2]),
     .cfg_die(2'd2),
     .cfg_reverse_z(applied_reverse_z),
@@ -405,9 +465,9 @@ module hzf_top
     .core_rst_n(core_reset_n),
     .link_clk(part_link_clk[3]),
     .link_rst_n(link3_rst_n),
-    .link_valid(link3_valid),
-    .link_ready(link3_ready),
-    .link_data(link3_data),
+    .link_valid(part_link_valid[3]),
+    .link_ready(part_link_ready[3]),
+    .link_data(part_link_data[3]),
     .req_valid(request_valid[3]),
     .req_window(request_window),
     .req_tile_x_min(request_tile_x_min),
@@ -415,6 +475,7 @@ module hzf_top
     .req_tile_y_min(request_tile_y_min),
     .req_tile_y_max(request_tile_y_max),
     .req_z_near(request_z_near),
+    .req_clear_number(request_clear_number),
     .rsp_hidden(part_hidden[3]),
     .cfg_die(2'd3),
     .cfg_reverse_z(applied_reverse_z),

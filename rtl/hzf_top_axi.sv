@@ -35,6 +35,7 @@ module hzf_top_axi
   output logic                  reverse_z,
   output logic [1:0]            block_shift,
   output logic [7:0]            die_map,
+  output logic                  checker_written,
   output logic                  counter_clear
 );
 
@@ -142,6 +143,15 @@ module hzf_top_axi
     end
   end
 
+  // set by an accepted CHECKER write that strobes either field
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checker_written <= 1'b0;
+    end else if (write_checker && checker_valid && (write_strobe != 2'b00)) begin
+      checker_written <= 1'b1;
+    end
+  end
+
   // sticky errors, a set wins over a clear in the same cycle
   assign error_clear = (write_error && write_strobe[0]) ? write_data_low[DIES:0] : '0;
 
@@ -203,7 +213,7 @@ module hzf_top_axi
     case (read_address)
       ADDR_CTRL: read_value = {30'd0, reverse_z, filter_enable};
       ADDR_CHECKER: read_value = {16'd0, die_map, 6'd0, block_shift};
-      ADDR_STATUS: read_value = {23'd0, apply_pending, sweep_busy, store_valid};
+      ADDR_STATUS: read_value = {22'd0, checker_written, apply_pending, sweep_busy, store_valid};
       ADDR_ERROR: read_value = {27'd0, error_flags};
       ADDR_COUNTER_CLEAR: read_value = '0;
       default: begin

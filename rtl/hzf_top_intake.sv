@@ -12,10 +12,12 @@ module hzf_top_intake
   input  logic                   register_reverse_z,
   input  logic [1:0]             register_block_shift,
   input  logic [7:0]             register_die_map,
+  input  logic                   register_checker_written,
   output logic                   apply_pending,
   output logic                   applied_reverse_z,
   output logic [1:0]             applied_block_shift,
   output logic [7:0]             applied_die_map,
+  output logic                   applied_checker_written,
   output logic                   invalidate,
 
   input  logic                   downstream_busy,
@@ -28,6 +30,7 @@ module hzf_top_intake
   output logic [TILE_Y_BITS-1:0] request_tile_y_min,
   output logic [TILE_Y_BITS-1:0] request_tile_y_max,
   output logic [DEPTH_BITS-1:0]  request_z_near,
+  output logic [CLEAR_NUMBER_BITS-1:0] request_clear_number,
 
   output logic                   descriptor_valid,
   output logic [DIES-1:0]        descriptor_mask,
@@ -68,8 +71,8 @@ module hzf_top_intake
   logic [DIES-1:0]          route_mask;
   logic                     test_requested;
 
-  logic [10:0]              register_config;
-  logic [10:0]              applied_config;
+  logic [11:0]              register_config;
+  logic [11:0]              applied_config;
   logic                     pipeline_busy;
   logic                     apply_now;
 
@@ -158,8 +161,9 @@ module hzf_top_intake
     end
   end
 
-  assign route_mask = reversed ? '1 : owner_mask;
-  assign test_requested = input_valid & filter_enable & ~reversed & (window_fit | region_fit);
+  // every die keeps the chunk untested until the ownership is known
+  assign route_mask = (reversed | ~applied_checker_written) ? '1 : owner_mask;
+  assign test_requested = input_valid & filter_enable & applied_checker_written & ~reversed & (window_fit | region_fit);
 
   // edge 1 register, drives the spine
   always_ff @(posedge clk) begin
@@ -183,9 +187,10 @@ module hzf_top_intake
   assign request_tile_y_min = descriptor_chunk[CHUNK_Y_MIN_LSB+5 +: TILE_Y_BITS];
   assign request_tile_y_max = descriptor_chunk[CHUNK_Y_MAX_LSB+5 +: TILE_Y_BITS];
   assign request_z_near = descriptor_chunk[CHUNK_Z_NEAR_LSB +: DEPTH_BITS];
+  assign request_clear_number = descriptor_chunk[CHUNK_CLEAR_NUMBER_LSB +: CLEAR_NUMBER_BITS];
 
   // applied configuration
-  assign register_config = {register_reverse_z, register_block_shift, register_die_map};
+  assign register_config = {register_checker_written, register_reverse_z, register_block_shift, register_die_map};
   assign apply_pending = register_config != applied_config;
   assign pipeline_busy = input_valid | descriptor_valid | downstream_busy;
   assign apply_now = apply_pending & ~pipeline_busy;
@@ -205,6 +210,7 @@ module hzf_top_intake
     end
   end
 
+  assign applied_checker_written = applied_config[11];
   assign applied_reverse_z = applied_config[10];
   assign applied_block_shift = applied_config[9:8];
   assign applied_die_map = applied_config[7:0];
