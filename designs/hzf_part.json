@@ -55,6 +55,7 @@
       "rtl/hzf_top_delay_line.sv",
       "rtl/hzf_top_event_stretch.sv",
       "rtl/hzf_top_intake.sv",
+      "rtl/hzf_top_link_port.sv",
       "rtl/hzf_top_output.sv",
       "rtl/hzf_top_scan_enable.sv",
       "model/hzf_model.sv",

@@ -31,6 +31,7 @@ package hzf_model_pkg;
   } test_kind_t;
 
   typedef struct packed {
+    bit checker_written;
     bit filter_enable;
     bit reverse_z;
     bit [1:0] block_shift;
@@ -47,6 +48,7 @@ package hzf_model_pkg;
     bit [3:0] region_y_min;
     bit [3:0] region_y_max;
     bit [14:0] z_near;
+    bit [7:0] clear_number;
     bit reversed;
     bit window_fit;
     bit region_fit;
@@ -69,12 +71,13 @@ package hzf_model_pkg;
   // chunk fields
 
   function automatic bit [119:0] make_chunk(bit [11:0] x_min, bit [11:0] x_max, bit [10:0] y_min,
-                                            bit [10:0] y_max, bit [14:0] z_near, bit [58:0] tag);
-    return {tag, z_near, y_max, y_min, x_max, x_min};
+                                            bit [10:0] y_max, bit [14:0] z_near, bit [7:0] clear_number,
+                                            bit [50:0] tag);
+    return {tag, clear_number, z_near, y_max, y_min, x_max, x_min};
   endfunction
 
-  function automatic bit [58:0] chunk_tag(bit [119:0] chunk);
-    return chunk[119:61];
+  function automatic bit [50:0] chunk_tag(bit [119:0] chunk);
+    return chunk[119:69];
   endfunction
 
   function automatic footprint_t footprint(bit [119:0] chunk);
@@ -92,6 +95,7 @@ package hzf_model_pkg;
     y_min = chunk[34:24];
     y_max = chunk[45:35];
     result.z_near = chunk[60:46];
+    result.clear_number = chunk[68:61];
     result.tile_x_min = x_min[11:5];
     result.tile_x_max = x_max[11:5];
     result.tile_y_min = y_min[10:5];
@@ -112,8 +116,9 @@ package hzf_model_pkg;
     return result;
   endfunction
 
+  // until CHECKER has been written the filter knows no ownership and tests nothing
   function automatic test_kind_t test_kind(config_t cfg, footprint_t fp);
-    if (!cfg.filter_enable || fp.reversed) return TEST_NONE;
+    if (!cfg.checker_written || !cfg.filter_enable || fp.reversed) return TEST_NONE;
     if (fp.window_fit) return TEST_WINDOW;
     if (fp.region_fit) return TEST_REGION;
     return TEST_NONE;
@@ -147,7 +152,7 @@ package hzf_model_pkg;
     bit [3:0] mask;
     bit x_phases[2];
     bit y_phases[2];
-    if (fp.reversed) return 4'hf;
+    if (fp.reversed || !cfg.checker_written) return 4'hf;
     x_phases = '{0, 0};
     y_phases = '{0, 0};
     if ((fp.region_x_min >> cfg.block_shift) != (fp.region_x_max >> cfg.block_shift)) begin
@@ -174,6 +179,12 @@ package hzf_model_pkg;
     seen = 0;
     for (int p = 0; p < 4; p++) seen[die_map[2*p +: 2]] = 1;
     return seen == 4'hf;
+  endfunction
+
+  // fields that take effect through the apply sequence
+  function automatic bit applies(config_t previous, config_t next);
+    return next.reverse_z != previous.reverse_z || next.block_shift != previous.block_shift
+           || next.die_map != previous.die_map || next.checker_written != previous.checker_written;
   endfunction
 
   // tile store address: word = slot, macro = tx mod 4 + 4 * ((ty >> 1) mod 2), half = ty mod 2
@@ -214,12 +225,13 @@ package hzf_model_pkg;
     return {KIND_REGION, 5'(region_x), 4'(region_y), 7'b0, zmin, zmax};
   endfunction
 
-  function automatic bit [47:0] clear_message();
-    return {KIND_CLEAR, 46'b0};
+  function automatic bit [47:0] clear_message(bit [7:0] clear_number);
+    return {KIND_CLEAR, 38'b0, clear_number};
   endfunction
 
   class die_store;
     bit [1:0] epoch;
+    bit [7:0] clear_number;
     bit store_valid;
     bit [1:0] word_epoch[TILES_PER_DIE];
     bit [14:0] word_zmin[TILES_PER_DIE];
@@ -228,6 +240,7 @@ package hzf_model_pkg;
 
     function new();
       epoch = 0;
+      clear_number = 0;
       store_valid = 0;
       for (int i = 0; i < TILES_PER_DIE; i++) begin
         word_epoch[i] = 2'd3;
@@ -237,9 +250,10 @@ package hzf_model_pkg;
       for (int i = 0; i < SLOTS; i++) region[i] = 0;
     endfunction
 
-    // core reset keeps the macros but not the epoch
+    // core reset keeps the macros but not the epoch or the clear number
     function void reset();
       epoch = 0;
+      clear_number = 0;
       store_valid = 0;
     endfunction
 
@@ -248,8 +262,9 @@ package hzf_model_pkg;
     endfunction
 
     // sweep done at once at transaction level
-    function void clear(bit reverse_z);
+    function void clear(bit reverse_z, bit [7:0] number);
       epoch = epoch + 1;
+      clear_number = number;
       for (int i = 0; i < TILES_PER_DIE; i++) begin
         word_epoch[i] = epoch;
         word_zmin[i] = DEPTH_FAR_REVERSE;
@@ -259,7 +274,7 @@ package hzf_model_pkg;
       store_valid = 1;
     endfunction
 
-    // returns 1 when the message is dropped as an error
+    // returns 1 when the message is dropped
     function bit apply(config_t cfg, int die, bit [47:0] message);
       int x;
       int y;
@@ -279,7 +294,7 @@ package hzf_model_pkg;
           return 0;
         end
         KIND_CLEAR: begin
-          clear(cfg.reverse_z);
+          clear(cfg.reverse_z, message[7:0]);
           return 0;
         end
         default: return 1;
@@ -312,6 +327,7 @@ package hzf_model_pkg;
     bit [31:0] dropped[DIES];
 
     function new();
+      cfg.checker_written = 0;
       cfg.filter_enable = 0;
       cfg.reverse_z = 0;
       cfg.block_shift = 0;
@@ -332,18 +348,20 @@ package hzf_model_pkg;
 
     // a new checker or depth direction invalidates every store
     function void set_config(config_t next);
-      if (next.reverse_z != cfg.reverse_z || next.block_shift != cfg.block_shift || next.die_map != cfg.die_map) begin
+      if (applies(cfg, next)) begin
         for (int d = 0; d < DIES; d++) stores[d].invalidate();
       end
       cfg = next;
     endfunction
 
+    // a dropped message is an error only while the ownership is known
     function bit link(int die, bit [47:0] message);
-      return stores[die].apply(cfg, die, message);
+      return stores[die].apply(cfg, die, message) && cfg.checker_written;
     endfunction
 
     function bit die_hides(int die, footprint_t fp, test_kind_t kind);
       if (!stores[die].store_valid) return 0;
+      if (fp.clear_number != stores[die].clear_number) return 0;
       if (kind == TEST_WINDOW) begin
         for (int y = fp.tile_y_min; y <= fp.tile_y_max; y++) begin
           for (int x = fp.tile_x_min; x <= fp.tile_x_max; x++) begin
@@ -392,6 +410,7 @@ package hzf_model_pkg;
     bit [1:0] ctrl;
     bit [1:0] block_shift;
     bit [7:0] die_map;
+    bit checker_written;
 
     function new();
       reset();
@@ -401,10 +420,12 @@ package hzf_model_pkg;
       ctrl = 0;
       block_shift = 0;
       die_map = DIE_MAP_DEFAULT;
+      checker_written = 0;
     endfunction
 
     function config_t configuration();
       config_t result;
+      result.checker_written = checker_written;
       result.filter_enable = ctrl[0];
       result.reverse_z = ctrl[1];
       result.block_shift = block_shift;
@@ -447,6 +468,7 @@ package hzf_model_pkg;
         if (!is_permutation(next[15:8])) return RESP_SLVERR;
         block_shift = next[1:0];
         die_map = next[15:8];
+        if (strobe[1:0] != 0) checker_written = 1;
       end
       return RESP_OKAY;
     endfunction

@@ -13,6 +13,11 @@ package hzf_bench_pkg;
   localparam int DRAIN_CYCLES = 24;
   localparam int ERROR_STRETCH_CYCLES = 8;
 
+  // filled by probes that some builds bind into the design
+  int probe_failures = 0;
+  bit scan_enable_probed = 0;
+  int scan_enable_changes = 0;
+
   class random_source;
     bit [63:0] state;
 
@@ -58,9 +63,11 @@ package hzf_bench_pkg;
     int reserved_percent;
     int step;
     int focus;
+    bit [7:0] clear_number;
 
     function new(int die_index, bit [63:0] seed);
       die = die_index;
+      clear_number = 0;
       random = new(seed);
       tile_percent = 85;
       region_percent = 15;
@@ -106,9 +113,10 @@ package hzf_bench_pkg;
       end
     endfunction
 
+    // the clear carries the number of the last clear that the front end issued
     function bit [47:0] clear();
       forget();
-      return clear_message();
+      return clear_message(clear_number);
     endfunction
 
     // a nearer pair of bounds; the far one moves by up to step
@@ -223,6 +231,7 @@ package hzf_bench_pkg;
     longint last_apply_ub;
     bit awaiting_validation;
     longint invalidated_ub;
+    bit number_known;
     longint error_lb;
     longint error_ub;
     int errors;
@@ -241,6 +250,7 @@ package hzf_bench_pkg;
       events.push_back(start);
       awaiting_validation = 1;
       invalidated_ub = 0;
+      number_known = 1;
       error_lb = NEVER;
       error_ub = NEVER;
       errors = 0;
@@ -295,6 +305,10 @@ package hzf_bench_pkg;
       if (p.apply_ub < last_apply_ub + 1) p.apply_ub = last_apply_ub + 1;
 
       if (message[47:46] == KIND_CLEAR) begin
+        // a clear cannot start before the sweep of the one ahead of it has written every word
+        if (clears.size() > 0 && !clears[$].maybe_lost && p.apply_lb < clears[$].apply_lb + SWEEP_WORDS - 2) begin
+          p.apply_lb = clears[$].apply_lb + SWEEP_WORDS - 2;
+        end
         if (clears.size() > 0 && !clears[$].closed) begin
           clears[$].closed_ub = clears[$].sweep_ub();
           clears[$].closed = 1;
@@ -321,12 +335,13 @@ package hzf_bench_pkg;
         if (clears.size() > 0 && !clears[$].closed && p.apply_lb <= clears[$].sweep_ub()) clears[$].tiles_after++;
       end
 
-      // dropped messages raise the die's error bit
+      // dropped messages raise the die's error bit while the ownership is known
       x = message[45:39];
       y = message[38:33];
-      if (message[47:46] == KIND_RESERVED
-          || (message[47:46] == KIND_TILE && owner(cfg, x >> 2, y >> 2) != die)
-          || (message[47:46] == KIND_REGION && owner(cfg, message[45:41], message[40:37]) != die)) begin
+      if (cfg.checker_written
+          && (message[47:46] == KIND_RESERVED
+              || (message[47:46] == KIND_TILE && owner(cfg, x >> 2, y >> 2) != die)
+              || (message[47:46] == KIND_REGION && owner(cfg, message[45:41], message[40:37]) != die))) begin
         errors++;
         error_lb = p.apply_lb;
         error_ub = p.apply_ub + ERROR_STRETCH_CYCLES;
@@ -342,6 +357,7 @@ package hzf_bench_pkg;
       bit error;
       if (p.message[47:46] == KIND_CLEAR) begin
         for (int i = 0; i < TILES_PER_DIE; i++) maybe_far[i] = 0;
+        number_known = 1;
       end
       error = settled.apply(p.cfg, die, p.message);
       if (p.message[47:46] == KIND_TILE && !error) begin
@@ -364,9 +380,17 @@ package hzf_bench_pkg;
       invalidated_ub = NEVER;
     endfunction
 
+    // a clear flushed by a link reset leaves the applied clear number open until the next one lands
     function void reset_end(longint ub, bit core);
-      while (pending.size() > 0) apply_settled(pending.pop_front());
+      bit flushed_clear;
+      flushed_clear = 0;
+      while (pending.size() > 0) begin
+        if (pending[0].message[47:46] == KIND_CLEAR) flushed_clear = 1;
+        apply_settled(pending.pop_front());
+      end
+      if (flushed_clear) number_known = 0;
       if (core) begin
+        number_known = 1;
         settled.reset();
         clears.delete();
         for (int i = 0; i < TILES_PER_DIE; i++) maybe_far[i] = 1;
@@ -488,15 +512,40 @@ package hzf_bench_pkg;
       return result;
     endfunction
 
+    // clear numbers that the die may have applied at some edge in [first, last]
+    function void clear_numbers(longint first, longint last, ref bit [7:0] numbers[$], output bit open);
+      bit [7:0] current;
+      numbers.delete();
+      open = !number_known;
+      current = settled.clear_number;
+      foreach (pending[i]) begin
+        if (pending[i].message[47:46] != KIND_CLEAR) continue;
+        if (pending[i].apply_lb > last) break;
+        if (pending[i].apply_ub >= first) numbers.push_back(current);
+        current = pending[i].message[7:0];
+      end
+      numbers.push_back(current);
+    endfunction
+
     // may and must remove this die from the chunk, for a read anywhere in [first, last]
     function verdict_t judge(config_t cfg, footprint_t fp, test_kind_t kind, longint first, longint last);
       verdict_t result;
       verdict_t part;
       bit can_be_valid;
       bit can_be_invalid;
+      bit [7:0] numbers[$];
+      bit open;
+      bit matched;
       valid_values(first, last, can_be_valid, can_be_invalid);
       result.any = can_be_valid;
       result.all = !can_be_invalid;
+
+      // the request register compares the chunk's clear number with the die's
+      clear_numbers(first - 1, first + 2, numbers, open);
+      matched = open;
+      foreach (numbers[i]) if (numbers[i] == fp.clear_number) matched = 1;
+      result.any &= matched;
+      if (open || numbers.size() != 1 || numbers[0] != fp.clear_number) result.all = 0;
       if (kind == TEST_WINDOW) begin
         for (int y = fp.tile_y_min; y <= fp.tile_y_max; y++) begin
           for (int x = fp.tile_x_min; x <= fp.tile_x_max; x++) begin
@@ -535,6 +584,7 @@ package hzf_bench_pkg;
 
     function new();
       config_change_t start;
+      start.cfg.checker_written = 0;
       start.cfg.filter_enable = 0;
       start.cfg.reverse_z = 0;
       start.cfg.block_shift = 0;

@@ -6,15 +6,15 @@ module hzf_tb;
   import hzf_bench_pkg::*;
 
   // minimum reset lengths
-  localparam int CORE_RESET_CYCLES = 16;
-  localparam int AXI_RESET_CYCLES = 8;
+  localparam int CORE_RESET_CYCLES = 18;
+  localparam int AXI_RESET_CYCLES = 9;
   localparam int LINK_RESET_CYCLES = 16;
 
   localparam int LATENCY_CYCLES = 9;
+  localparam int LINK_FIFO_DEPTH = 16;
   localparam int QUEUE_DEPTH = 128;
   localparam int CREDIT_LIMIT = 255;
   localparam int AXI_TIMEOUT_CYCLES = 400;
-  localparam int REPORT_LIMIT = 25;
 
   // inputs change this long after the edge that samples them
   localparam realtime DRIVE = 0.1;
@@ -204,19 +204,23 @@ module hzf_tb;
   real watchdog_ns = 100000.0;
   longint cycle = 0;
   int failures = 0;
+  int reported = 0;
+  int report_limit = 25;
   bit started = 0;
   bit checking = 0;
   bit reset_acted = 0;
   bit verbose = 0;
 
   random_source random;
+  model exact;
   die_tracker trackers[4];
   die_source sources[4];
   config_history configs;
   register_model registers;
 
-  // chunk source
+  // chunk source, with the number of the last clear that the front end issued
   bit chunk_stream = 0;
+  bit [7:0] issued_clear_number = 0;
   int chunk_valid_percent = 100;
   int chunk_window_percent = 60;
   int chunk_region_percent = 25;
@@ -274,6 +278,9 @@ module hzf_tb;
   longint credit_error_lb = NEVER;
   longint credit_error_ub = NEVER;
 
+  // reported once, since every STATUS read repeats it
+  int status_written_wrong = 0;
+
   // axi windows
   longint write_lb = 0;
   longint write_ub = 0;
@@ -287,7 +294,8 @@ module hzf_tb;
 
   function automatic void fail(string message);
     failures++;
-    if (failures <= REPORT_LIMIT) $display("BENCH FAIL: %s (cycle %0d, %0t)", message, cycle, $realtime);
+    reported++;
+    if (reported <= report_limit) $display("BENCH FAIL: %s (cycle %0d, %0t)", message, cycle, $realtime);
   endfunction
 
   // clocks
@@ -372,7 +380,7 @@ module hzf_tb;
     int die;
     int z;
     int truth;
-    bit [58:0] tag;
+    bit [50:0] tag;
     config_t cfg;
 
     cfg = configs.current();
@@ -431,8 +439,8 @@ module hzf_tb;
     if (z < 0) z = 0;
     if (z > 32767) z = 32767;
     chunk_sequence++;
-    tag = {27'(random.next()), 32'(chunk_sequence)};
-    return make_chunk(12'(x_min), 12'(x_max), 11'(y_min), 11'(y_max), 15'(z), tag);
+    tag = {19'(random.next()), 32'(chunk_sequence)};
+    return make_chunk(12'(x_min), 12'(x_max), 11'(y_min), 11'(y_max), 15'(z), issued_clear_number, tag);
   endfunction
 
   function automatic bit [119:0] random_chunk();
@@ -447,8 +455,14 @@ module hzf_tb;
 
   function automatic bit [119:0] with_tag(bit [119:0] chunk);
     chunk_sequence++;
-    chunk[119:61] = {27'(random.next()), 32'(chunk_sequence)};
+    chunk[119:69] = {19'(random.next()), 32'(chunk_sequence)};
+    chunk[68:61] = issued_clear_number;
     return chunk;
+  endfunction
+
+  // the sequence number in the tag names a chunk in messages and in the scoreboard
+  function automatic bit [31:0] chunk_id(bit [119:0] chunk);
+    return chunk[100:69];
   endfunction
 
   // expected outcome, judged once every read of the chunk has happened
@@ -486,7 +500,7 @@ module hzf_tb;
     if (result.options == 1 && result.may[0] == result.must[0]) verdicts_exact++;
     else if (verbose) begin
       note($sformatf("chunk %0h tiles %0d-%0d x %0d-%0d z %0d options %0d route %b may %b must %b",
-                     flight.chunk[92:61], fp.tile_x_min, fp.tile_x_max, fp.tile_y_min, fp.tile_y_max, fp.z_near,
+                     chunk_id(flight.chunk), fp.tile_x_min, fp.tile_x_max, fp.tile_y_min, fp.tile_y_max, fp.z_near,
                      result.options, result.route[0], result.may[0], result.must[0]));
     end
     return result;
@@ -527,23 +541,23 @@ module hzf_tb;
     int latency;
 
     if (expects.size() == 0) begin
-      fail($sformatf("routed chunk with tag %0h was not expected", data[92:61]));
+      fail($sformatf("routed chunk with tag %0h was not expected", chunk_id(data[119:0])));
       return;
     end
-    while (expects.size() > 0 && expects[0].chunk[92:61] != data[92:61]) begin
+    while (expects.size() > 0 && chunk_id(expects[0].chunk) != chunk_id(data[119:0])) begin
       e = expects.pop_front();
       if (e.lost_ok) continue;
-      if (!droppable(e)) fail($sformatf("chunk %0h is missing before chunk %0h", e.chunk[92:61], data[92:61]));
+      if (!droppable(e)) fail($sformatf("chunk %0h is missing before chunk %0h", chunk_id(e.chunk), chunk_id(data[119:0])));
       else resolve_dropped(e);
     end
     if (expects.size() == 0) begin
-      fail($sformatf("routed chunk %0h is out of order or unknown", data[92:61]));
+      fail($sformatf("routed chunk %0h is out of order or unknown", chunk_id(data[119:0])));
       return;
     end
     e = expects.pop_front();
     kept = data[123:120];
     removed = data[127:124];
-    if (data[119:0] !== e.chunk) fail($sformatf("chunk %0h left with changed fields", e.chunk[92:61]));
+    if (data[119:0] !== e.chunk) fail($sformatf("chunk %0h left with changed fields", chunk_id(e.chunk)));
     matched = 0;
     for (int i = 0; i < e.options; i++) begin
       if ((kept | removed) == e.route[i] && (kept & removed) == 0 && kept != 0
@@ -551,9 +565,9 @@ module hzf_tb;
     end
     if (!matched) begin
       fail($sformatf("chunk %0h left with mask %b removed %b, expected route %b may %b must %b (options %0d)",
-                     e.chunk[92:61], kept, removed, e.route[0], e.may[0], e.must[0], e.options));
+                     chunk_id(e.chunk), kept, removed, e.route[0], e.may[0], e.must[0], e.options));
       if (verbose) begin
-        note($sformatf("chunk %0h taken at %0d", e.chunk[92:61], e.accepted));
+        note($sformatf("chunk %0h taken at %0d", chunk_id(e.chunk), e.accepted));
         for (int d = 0; d < 4; d++) trackers[d].dump();
       end
     end
@@ -567,7 +581,7 @@ module hzf_tb;
       if (latency < latency_min) latency_min = latency;
       if (latency > latency_max) latency_max = latency;
     end
-    if (latency < LATENCY_CYCLES) fail($sformatf("chunk %0h left after %0d cycles", e.chunk[92:61], latency));
+    if (latency < LATENCY_CYCLES) fail($sformatf("chunk %0h left after %0d cycles", chunk_id(e.chunk), latency));
   endfunction
 
   // core domain: intake, scoreboard and router
@@ -668,10 +682,10 @@ module hzf_tb;
         if (checking && link_rst_n[d] && !core_in_reset && $isunknown(sampled_link_ready[d])) fail($sformatf("link %0d ready is unknown", d));
         if (!link_rst_n[d]) link_reset_age[d]++;
         else link_reset_age[d] = 0;
-        if (link_reset_age[d] > (scan_run ? 0 : 6) && sampled_link_ready[d] !== 1'b0) begin
+        if (link_reset_age[d] > (scan_run ? 1 : 4) && sampled_link_ready[d] !== 1'b0) begin
           fail($sformatf("link %0d ready in link reset", d));
         end
-        if (core_rst_n === 1'b0 && $realtime - core_reset_time > (scan_run ? SCAN_PERIOD / 2.0 + DRIVE : 10.0)
+        if (core_rst_n === 1'b0 && $realtime - core_reset_time > (scan_run ? SCAN_PERIOD + DRIVE : 10.0)
             && sampled_link_ready[d] !== 1'b0) begin
           fail($sformatf("link %0d ready in core reset", d));
         end
@@ -706,7 +720,6 @@ module hzf_tb;
     bit timed;
   } routed_t;
 
-  model exact;
   routed_t scan_expects[$];
   bit scan_timed = 1;
   realtime core_release_time = 0;
@@ -780,15 +793,15 @@ module hzf_tb;
           if (router_granted <= 0) fail("routed chunk sent without a credit");
           router_granted--;
           if (scan_expects.size() == 0) begin
-            fail($sformatf("routed chunk %0h was not expected", sampled_route_out_data[92:61]));
+            fail($sformatf("routed chunk %0h was not expected", chunk_id(sampled_route_out_data[119:0])));
           end else begin
             entry = scan_expects.pop_front();
             if (sampled_route_out_data !== entry.data) begin
-              fail($sformatf("chunk %0h left as %h, expected %h", entry.data[92:61], sampled_route_out_data[127:120],
+              fail($sformatf("chunk %0h left as %h, expected %h", chunk_id(entry.data[119:0]), sampled_route_out_data[127:120],
                              entry.data[127:120]));
             end
             if (entry.timed ? index != entry.due : index < entry.due) begin
-              fail($sformatf("chunk %0h taken at edge n left in cycle n + %0d, expected n + %0d", entry.data[92:61],
+              fail($sformatf("chunk %0h taken at edge n left in cycle n + %0d, expected n + %0d", chunk_id(entry.data[119:0]),
                              index - entry.due + SCAN_LATENCY_CYCLES, SCAN_LATENCY_CYCLES));
             end
             chunks_out++;
@@ -797,7 +810,7 @@ module hzf_tb;
           end
         end else if (scan_expects.size() > 0 && scan_expects[0].timed && index > scan_expects[0].due) begin
           entry = scan_expects.pop_front();
-          fail($sformatf("chunk %0h did not leave in cycle n + %0d", entry.data[92:61], SCAN_LATENCY_CYCLES));
+          fail($sformatf("chunk %0h did not leave in cycle n + %0d", chunk_id(entry.data[119:0]), SCAN_LATENCY_CYCLES));
         end
 
         // the router returns a credit for each chunk, and its buffers once it sees route_out_up
@@ -911,8 +924,7 @@ module hzf_tb;
   function automatic void note_config(config_t previous, config_t after, longint lb, longint ub);
     config_t middle;
     bit applied;
-    applied = previous.reverse_z != after.reverse_z || previous.block_shift != after.block_shift
-              || previous.die_map != after.die_map;
+    applied = applies(previous, after);
     if (previous == after) return;
     if (applied && previous.filter_enable != after.filter_enable) begin
       middle = previous;
@@ -973,7 +985,14 @@ module hzf_tb;
   function automatic void check_status(bit [31:0] value, longint lb, longint ub);
     bit can_be_valid;
     bit can_be_invalid;
-    if (value[31:9] != 0) fail($sformatf("STATUS unused bits set: %08h", value));
+    if (value[31:10] != 0) fail($sformatf("STATUS unused bits set: %08h", value));
+    if (value[9] != registers.checker_written) begin
+      if (status_written_wrong++ == 0) begin
+        fail($sformatf("STATUS checker_written reads %0d, expected %0d", value[9], registers.checker_written));
+      end else begin
+        failures++;
+      end
+    end
     for (int d = 0; d < 4; d++) begin
       trackers[d].valid_values(lb - 4, ub + 2, can_be_valid, can_be_invalid);
       if (value[d] && !can_be_valid) fail($sformatf("STATUS shows store valid for die %0d too early", d));
@@ -1054,8 +1073,12 @@ module hzf_tb;
     wait_cycles(DRAIN_CYCLES);
   endtask
 
-  task automatic send_clears(bit [3:0] dies = 4'hf);
+  // A new clear number marks a new frame. Chunks made from then on carry it, and so does every die's next clear.
+  // Without one, the clears repeat the last number and start a new epoch within the frame.
+  task automatic send_clears(bit [3:0] dies = 4'hf, bit new_number = 1);
+    if (new_number) issued_clear_number++;
     for (int d = 0; d < 4; d++) begin
+      sources[d].clear_number = issued_clear_number;
       if (dies[d]) link_queue[d].push_back(sources[d].clear());
     end
   endtask
@@ -1065,11 +1088,11 @@ module hzf_tb;
     bit changes_ownership;
     bit traffic [4];
     current = registers.configuration();
-    changes_ownership = next.reverse_z != current.reverse_z || next.block_shift != current.block_shift
-                        || next.die_map != current.die_map;
+    changes_ownership = applies(current, next);
     for (int d = 0; d < 4; d++) traffic[d] = link_traffic[d];
     if (changes_ownership) pause_links();
-    if (next.block_shift != current.block_shift || next.die_map != current.die_map) begin
+    if (next.block_shift != current.block_shift || next.die_map != current.die_map
+        || next.checker_written != current.checker_written) begin
       write_register(ADDR_CHECKER, {16'b0, next.die_map, 6'b0, next.block_shift});
     end
     if (next.filter_enable != current.filter_enable || next.reverse_z != current.reverse_z) begin
@@ -1105,6 +1128,7 @@ module hzf_tb;
       order[i] = order[other];
       order[other] = swap;
     end
+    cfg.checker_written = 1;
     cfg.filter_enable = filter_enable;
     cfg.reverse_z = reverse_z;
     cfg.block_shift = 2'(random.range(0, 3));
@@ -1217,8 +1241,9 @@ module hzf_tb;
     core_in_reset = 1;
     axi_in_reset = 1;
     core_reset_start = 0;
-    core_reset_time = 0;
-    wait_cycles(2 * LINK_RESET_CYCLES);
+    @(posedge core_clk);
+    core_reset_time = $realtime;
+    wait_cycles(2 * LINK_RESET_CYCLES - 1);
     @(posedge core_clk);
     core_rst_n <= #(DRIVE) 1;
     core_release_time = $realtime;
@@ -1260,7 +1285,7 @@ module hzf_tb;
     while (expects.size() > 0) begin
       e = expects.pop_front();
       if (e.lost_ok) continue;
-      if (!droppable(e)) fail($sformatf("chunk %0h never left", e.chunk[92:61]));
+      if (!droppable(e)) fail($sformatf("chunk %0h never left", chunk_id(e.chunk)));
       else resolve_dropped(e);
     end
   endtask
@@ -1272,9 +1297,7 @@ module hzf_tb;
     $display("chunks in %0d out %0d dropped %0d, verdicts %0d exact %0d, removals %0d, link messages %0d %0d %0d %0d",
              chunks_accepted, chunks_out, chunks_dropped, verdicts, verdicts_exact, verdicts_removed,
              trackers[0].accepted, trackers[1].accepted, trackers[2].accepted, trackers[3].accepted);
-    if (failures == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL: %0d errors", failures);
-    $finish;
+    print_verdict();
   endtask
 
   // tests
@@ -1372,6 +1395,14 @@ module hzf_tb;
     expect_register(ADDR_COUNTER_CLEAR, 0);
     for (int i = 0; i < 8; i++) expect_register(ADDR_COUNTERS + 12'(4 * i), 0);
 
+    note("checker_written, set only by a CHECKER write taken with byte 0 or 1 strobed");
+    write_register(ADDR_CHECKER, 32'h00ff_e400, 4'b1100);
+    write_register(ADDR_CHECKER, 32'h0000_e400, 4'b0000);
+    write_register(ADDR_CHECKER, 32'h0000_5500, 4'b0010);
+    read_status(value);
+    write_register(ADDR_CHECKER, 32'h0000_e400, 4'b0010);
+    wait_applied();
+
     note("unmapped addresses and read-only registers");
     unmapped = '{12'h014, 12'h018, 12'h01c, 12'h040, 12'h044, 12'h100, 12'h7fc, 12'hffc};
     foreach (unmapped[i]) begin
@@ -1381,7 +1412,8 @@ module hzf_tb;
     read_only = '{ADDR_STATUS, 12'h020, 12'h024, 12'h028, 12'h02c, 12'h030, 12'h034, 12'h038, 12'h03c};
     foreach (read_only[i]) begin
       write_register(read_only[i], 32'hffff_ffff);
-      expect_register(read_only[i], 0);
+      if (read_only[i] == ADDR_STATUS) read_status(value);
+      else expect_register(read_only[i], 0);
     end
 
     note("read-write registers with strobes");
@@ -1492,7 +1524,7 @@ module hzf_tb;
   function automatic bit [119:0] chunk_at(int x_min, int x_max, int y_min, int y_max, int z);
     if (z < 0) z = 0;
     if (z > 32767) z = 32767;
-    return with_tag(make_chunk(12'(x_min), 12'(x_max), 11'(y_min), 11'(y_max), 15'(z), 59'b0));
+    return with_tag(make_chunk(12'(x_min), 12'(x_max), 11'(y_min), 11'(y_max), 15'(z), 8'b0, 51'b0));
   endfunction
 
   // farthest bound of one die over a footprint, in tiles or in regions
@@ -1813,7 +1845,94 @@ module hzf_tb;
       if (status[7:4] == 0) break;
     end
     if (status[3:0] != 4'hf) fail($sformatf("store valid lost after clears, STATUS %08h", status));
+
+    note("a waiting clear stops the core side while every link offers a message in each cycle");
+    waiting_clear_burst();
     finish_run();
+  endtask
+
+  // messages taken until linkN_ready first falls, and cycles held off once it has risen again
+  task automatic burst_monitor(int d, output int taken_first, output int held_later, output int phase);
+    bit taken;
+    taken_first = 0;
+    held_later = 0;
+    phase = 0;
+    while (link_queue[d].size() > 0 || link_valid[d]) begin
+      @(posedge link_clk[d]);
+      taken = link_valid[d] && sampled_link_ready[d] === 1'b1;
+      case (phase)
+        0: if (taken) taken_first++;
+           else if (link_valid[d]) phase = 1;
+        1: if (taken) phase = 2;
+        default: if (link_valid[d] && !taken) held_later++;
+      endcase
+    end
+  endtask
+
+  // Each die takes a clear, which starts a sweep, then a second clear that waits for it at the head of the fifo,
+  // followed by region updates. Region entries are written at once and never swept, so each update must show as
+  // a removal afterwards, whatever the sweeps did.
+  task automatic waiting_clear_burst();
+    config_t cfg;
+    bit used [4][32][16];
+    int regions_x [4][$];
+    int regions_y [4][$];
+    int taken_first [4];
+    int held_later [4];
+    int phase [4];
+    int index;
+    int rx;
+    int ry;
+    int near;
+    cfg = configs.current();
+    for (int d = 0; d < 4; d++) link_queue[d].push_back(sources[d].clear());
+    wait_cycles(LINK_APPLY_CYCLES + 10);
+
+    for (int d = 0; d < 4; d++) begin
+      link_queue[d].push_back(sources[d].clear());
+      for (int x = 0; x < 32; x++) for (int y = 0; y < 16; y++) used[d][x][y] = 0;
+      while (link_queue[d].size() < 2 * LINK_FIFO_DEPTH) begin
+        index = random.range(0, 127);
+        rx = sources[d].owned_x[index];
+        ry = sources[d].owned_y[index];
+        if (rx == 31 || used[d][rx][ry] || used[d][rx + 1][ry]) continue;
+        regions_x[d].push_back(rx);
+        regions_y[d].push_back(ry);
+        for (int x = rx; x <= rx + 1; x++) begin
+          if (owner(cfg, x, ry) != d) continue;
+          used[d][x][ry] = 1;
+          near = random.range(800, 1000);
+          link_queue[d].push_back(cfg.reverse_z ? region_message(x, ry, 15'(32767 - near), 15'd32767)
+                                                : region_message(x, ry, 15'd0, 15'(near)));
+        end
+      end
+    end
+    fork
+      burst_monitor(0, taken_first[0], held_later[0], phase[0]);
+      burst_monitor(1, taken_first[1], held_later[1], phase[1]);
+      burst_monitor(2, taken_first[2], held_later[2], phase[2]);
+      burst_monitor(3, taken_first[3], held_later[3], phase[3]);
+    join
+    for (int d = 0; d < 4; d++) begin
+      note($sformatf("link %0d took %0d messages before it was held off", d, taken_first[d]));
+      if (phase[d] == 0) fail($sformatf("link %0d was never held off behind a waiting clear", d));
+      else if (phase[d] == 1) fail($sformatf("link %0d was never released", d));
+      if (taken_first[d] < LINK_FIFO_DEPTH - 2 || taken_first[d] > LINK_FIFO_DEPTH + 2) begin
+        fail($sformatf("link %0d took %0d messages into a stopped fifo of %0d", d, taken_first[d], LINK_FIFO_DEPTH));
+      end
+      if (held_later[d] != 0) fail($sformatf("link %0d held %0d cycles while its fifo drained", d, held_later[d]));
+    end
+
+    settle_links();
+    wait_cycles(SWEEP_WORDS + 40);
+    for (int d = 0; d < 4; d++) begin
+      for (int i = 0; i < regions_x[d].size(); i++) begin
+        chunk_queue.push_back(chunk_at(128 * regions_x[d][i] + random.range(0, 31), 128 * regions_x[d][i] + 160 + random.range(0, 95),
+                                       128 * regions_y[d][i] + random.range(0, 60), 128 * regions_y[d][i] + random.range(64, 127),
+                                       16000));
+      end
+    end
+    wait_chunks();
   endtask
 
   task automatic recover(config_t cfg, bit [3:0] dies = 4'hf);
@@ -1837,6 +1956,7 @@ module hzf_tb;
 
   task automatic test_resets();
     config_t cfg;
+    config_t owned;
     config_t defaults;
     longint released;
     longint previous;
@@ -1872,6 +1992,33 @@ module hzf_tb;
     traffic_on();
     wait_store_valid();
     wait_cycles(200);
+
+    // The dies keep the programmed checkerboard, so their updates fall outside the reset map.
+    note("register reset alone in mid-traffic, ownership unknown until CHECKER is written");
+    owned = cfg;
+    owned.block_shift = 1;
+    owned.die_map = DIE_MAP_DEFAULT;
+    set_config(owned);
+    wait_store_valid();
+    traffic_on();
+    wait_cycles(300);
+    assert_axi_reset(AXI_RESET_CYCLES);
+    wait_applied();
+    write_register(ADDR_CTRL, 32'h1);
+    previous = chunks_out;
+    wait_cycles(400);
+    if (chunks_out - previous < 100) fail($sformatf("only %0d chunks left while the ownership was unknown", chunks_out - previous));
+    check_error_register();
+    expect_register(ADDR_ERROR, 0);
+
+    // refused, since die_map 00 is no permutation
+    write_register(ADDR_CHECKER, 32'h0000_0001);
+    read_status(value);
+    set_config(owned);
+    wait_store_valid();
+    wait_cycles(300);
+    set_config(cfg);
+    wait_store_valid();
 
     note("each link reset alone");
     for (int d = 0; d < 4; d++) begin
@@ -2063,10 +2210,9 @@ module hzf_tb;
     check_error_register();
     write_register(ADDR_ERROR, 32'h0000_000f);
     check_error_register();
-    message = clear_message();
-    message[45:0] = 46'h1234_5678_9abc;
+    message = sources[3].clear();
+    message[45:8] = 38'h12_3456_789a;
     link_queue[3].push_back(message);
-    sources[3].forget();
     settle_links();
     wait_store_valid();
 
@@ -2187,6 +2333,7 @@ module hzf_tb;
 
   task automatic identity_filter();
     config_t cfg;
+    cfg.checker_written = 1;
     cfg.filter_enable = 1;
     cfg.reverse_z = 0;
     cfg.block_shift = 0;
@@ -2210,8 +2357,7 @@ module hzf_tb;
     assert_core_reset(CORE_RESET_CYCLES);
     wait_up();
     read_register(ADDR_COUNTERS + 12'h4, dropped);
-    sources[0].forget();
-    link_queue[0].push_back(clear_message());
+    link_queue[0].push_back(sources[0].clear());
     chunk_stream = 0;
     fork
       wait_sweep_end(0, ended);
@@ -2227,7 +2373,7 @@ module hzf_tb;
     wait_chunks();
     drain();
     expect_register(ADDR_COUNTERS + 12'h4, dropped);
-    send_clears(4'b1110);
+    send_clears(4'b1110, 0);
     wait_store_valid();
 
     note("region update of a new frame against a chunk of the old one");
@@ -2259,10 +2405,9 @@ module hzf_tb;
     note("link reset during the first sweep");
     assert_core_reset(CORE_RESET_CYCLES);
     wait_up();
-    sources[0].forget();
-    link_queue[0].push_back(clear_message());
+    link_queue[0].push_back(sources[0].clear());
     link_queue[0].push_back(tile_message(0, 0, 15'd0, 15'd1000));
-    send_clears(4'b1110);
+    send_clears(4'b1110, 0);
     wait_cycles(LINK_APPLY_CYCLES + 20);
     assert_link_reset(0, LINK_RESET_CYCLES);
     wait_sweep_end(0, ended);
@@ -2275,7 +2420,78 @@ module hzf_tb;
     if (value[0]) fail("store valid set by a sweep from before the link reset");
     link_queue[0].push_back(sources[0].clear());
     wait_store_valid();
+
+    new_frame_case();
     finish_run();
+  endtask
+
+  // every tile and the entry of region (0, 0) on die 0, near at zmax
+  task automatic near_corner(int zmax);
+    for (int t = 0; t < 16; t++) link_queue[0].push_back(tile_message(t % 4, t / 4, 15'd0, 15'(zmax)));
+    link_queue[0].push_back(region_message(0, 0, 15'd0, 15'(zmax)));
+  endtask
+
+  // window chunks on single tiles and on the whole region, and a region chunk reaching into die 1's region (1, 0)
+  task automatic corner_chunks(bit [7:0] clear_number, int z);
+    bit [119:0] chunk;
+    int tile;
+    tile = random.range(0, 15);
+    for (int i = 0; i < 3; i++) begin
+      case (i)
+        0: chunk = chunk_at(32 * (tile % 4) + 2, 32 * (tile % 4) + 29, 32 * (tile / 4) + 2, 32 * (tile / 4) + 29, z);
+        1: chunk = chunk_at(0, 127, 0, 127, z);
+        default: chunk = chunk_at(random.range(0, 60), 128 + random.range(0, 127), 0, random.range(64, 127), z);
+      endcase
+      chunk[68:61] = clear_number;
+      chunk_queue.push_back(chunk);
+    end
+  endtask
+
+  // Die 0 holds near bounds in region (0, 0), with forward depths. A chunk of a frame whose clear die 0 has not
+  // applied must keep die 0, whether that clear is held on the link or waits in the fifo behind a sweep, and so
+  // must a chunk of the frame before once the clear is applied. The front end's count starts near the wrap, so
+  // the numbers go from 255 to 0 on the way.
+  task automatic new_frame_case();
+    note("chunks of a frame whose clear die 0 has not applied, with the clear number wrapping");
+    issued_clear_number = 8'd253;
+    send_clears();
+    wait_cycles(SWEEP_WORDS + 60);
+    near_corner(100);
+    settle_links();
+    for (int i = 0; i < 4; i++) corner_chunks(8'd254, 5000);
+    wait_chunks();
+
+    note("clear 255 issued, die 0's clear held on its link");
+    send_clears(4'b1110);
+    settle_links();
+    for (int i = 0; i < 8; i++) begin
+      corner_chunks(8'd255, 5000);
+      wait_cycles(6);
+    end
+    wait_chunks();
+
+    note("clear 0 waits in die 0's fifo behind the sweep of clear 255");
+    link_queue[0].push_back(sources[0].clear());
+    near_corner(100);
+    send_clears();
+    while (link_queue[0].size() > 0 || link_valid[0]) wait_cycles(1);
+    wait_cycles(LINK_APPLY_CYCLES);
+    for (int i = 0; i < 12; i++) begin
+      corner_chunks(8'd0, 5000);
+      corner_chunks(8'd255, 5000);
+      wait_cycles(4);
+    end
+    wait_chunks();
+
+    note("clear 0 applied and swept");
+    wait_cycles(2 * SWEEP_WORDS + 60);
+    near_corner(100);
+    settle_links();
+    for (int i = 0; i < 4; i++) begin
+      corner_chunks(8'd0, 5000);
+      corner_chunks(8'd255, 5000);
+    end
+    wait_chunks();
   endtask
 
   // capture-like operation, every flop on scan_clk and resets straight from the ports
@@ -2284,7 +2500,7 @@ module hzf_tb;
     bit [31:0] status;
     config_t current;
     current = registers.configuration();
-    if (cfg.block_shift != current.block_shift || cfg.die_map != current.die_map) begin
+    if (cfg.block_shift != current.block_shift || cfg.die_map != current.die_map || !current.checker_written) begin
       write_register(ADDR_CHECKER, {16'b0, cfg.die_map, 6'b0, cfg.block_shift});
     end
     if (cfg.filter_enable != current.filter_enable || cfg.reverse_z != current.reverse_z) begin
@@ -2399,19 +2615,47 @@ module hzf_tb;
     for (int d = 0; d < 4; d++) die_cases(rx[d], ry[d]);
     scan_drain();
     expect_counters();
+
+    note("shift and capture windows with scan_en driven as the tester drives it");
+    scan_enable_windows();
+    if (scan_enable_probed && scan_enable_changes < 8) begin
+      fail($sformatf("the scan enable ports saw %0d changes of scan_en", scan_enable_changes));
+    end
+    if (!scan_enable_probed) note("the partitions' scan enable ports are not observed in this build");
     $display("chunks in %0d out %0d dropped %0d, removals %0d, link messages %0d %0d %0d %0d", chunks_accepted,
              chunks_out, chunks_dropped, verdicts_removed, trackers[0].accepted, trackers[1].accepted,
              trackers[2].accepted, trackers[3].accepted);
+    print_verdict();
+  endtask
+
+  // Windows of scan_en high and low, a one-cycle capture among them. scan_en changes after a rising edge of
+  // scan_clk, within 40% of the period. A netlist shifts its chains here, so the monitors stop first and the run
+  // checks no state afterwards.
+  task automatic scan_enable_windows();
+    int lengths [10];
+    lengths = '{4, 1, 6, 2, 1, 3, 9, 1, 2, 5};
+    started = 0;
+    foreach (lengths[w]) begin
+      @(posedge scan_clk);
+      scan_en <= #(SCAN_PERIOD * random.range(4, 40) / 100.0) (w % 2 == 0);
+      repeat (lengths[w] - 1) @(posedge scan_clk);
+    end
+    repeat (4) @(posedge scan_clk);
+  endtask
+
+  function automatic void print_verdict();
+    failures += probe_failures;
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", failures);
     $finish;
-  endtask
+  endfunction
 
 
   initial begin
     bit [63:0] seed64;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("report_limit=%d", report_limit));
     verbose = $test$plusargs("verbose");
     seed64 = 64'(seed) * 64'h2545_f491_4f6c_dd1d + 64'h1234_5678;
     random = new(seed64);

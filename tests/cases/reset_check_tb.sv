@@ -17,7 +17,9 @@ module reset_check_tb;
   logic chunk_in_valid = 1'b0;
   logic [119:0] chunk_in_data = '0;
   logic route_out_credit = 1'b0;
+  logic [11:0] s_axi_awaddr = '0;
   logic s_axi_awvalid = 1'b0;
+  logic [31:0] s_axi_wdata = '0;
   logic s_axi_wvalid = 1'b0;
 
   logic chunk_in_ready;
@@ -35,8 +37,8 @@ module reset_check_tb;
   logic [3:0] link_ready;
   logic [37:0] scan_out;
 
-  int core_cycles = 16;
-  int axi_cycles = 8;
+  int core_cycles = 18;
+  int axi_cycles = 9;
   int link_cycles = 16;
   int failures = 0;
   longint release_time;
@@ -54,10 +56,10 @@ module reset_check_tb;
     .route_out_up(route_out_up),
     .axi_clk(axi_clk),
     .axi_rst_n(axi_rst_n),
-    .s_axi_awaddr('0),
+    .s_axi_awaddr(s_axi_awaddr),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
-    .s_axi_wdata(32'h1),
+    .s_axi_wdata(s_axi_wdata),
     .s_axi_wstrb(4'hf),
     .s_axi_wvalid(s_axi_wvalid),
     .s_axi_wready(s_axi_wready),
@@ -167,16 +169,24 @@ module reset_check_tb;
     end
   end
 
-  // filter on, so that chunks read the macros' unknown contents
-  initial begin
-    wait (core_rst_n && axi_rst_n && (&link_rst_n));
+  // CHECKER written and the filter on, so that chunks read the macros' unknown contents
+  task automatic register_write(logic [11:0] address, logic [31:0] data);
     @(negedge axi_clk);
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
     s_axi_awvalid = 1'b1;
     s_axi_wvalid = 1'b1;
     do @(posedge axi_clk); while (!(s_axi_awready && s_axi_wready));
     @(negedge axi_clk);
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
+    do @(posedge axi_clk); while (!s_axi_bvalid);
+  endtask
+
+  initial begin
+    wait (core_rst_n && axi_rst_n && (&link_rst_n));
+    register_write(12'h004, 32'h0000_e400);
+    register_write(12'h000, 32'h0000_0001);
   end
 
   // credits and chunks
