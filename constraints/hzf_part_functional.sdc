@@ -17,11 +17,13 @@ set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 560 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
-# link
+# link, from and to the top's port registers
+# The top clocks those registers level with this block's flops, within the balance tolerance of its clock tree
+# stage, so a message can arrive up to 20 ps before the mean edge. The look-ahead ready passes through from link_valid.
 set link [at_mean_arrival link_clk]
-set_input_delay {*}$link -max 490 [get_ports {link_valid link_data*}]
-set_input_delay {*}$link -min 0 [get_ports {link_valid link_data*}]
-set_output_delay {*}$link -max 490 [get_ports link_ready]
+set_input_delay {*}$link -max 300 [get_ports {link_valid link_data*}]
+set_input_delay {*}$link -min -20 [get_ports {link_valid link_data*}]
+set_output_delay {*}$link -max 300 [get_ports link_ready]
 set_output_delay {*}$link -min 0 [get_ports link_ready]
 
 # raw link reset, bounded to one core period into both reset synchronizers

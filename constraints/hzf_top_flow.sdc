@@ -28,6 +28,12 @@ set_output_delay {*}$scan -clock_fall -min 0 -add_delay [get_ports $scan_out_b]
 set_input_delay {*}$scan -max 1000 [get_ports scan_en]
 set_input_delay {*}$scan -min 0 [get_ports scan_en]
 
+# the functional ports keep their test budgets beside the functional ones, so that their test-mode hold is repaired too
+set_input_delay {*}$scan -min 0 -add_delay [get_ports $test_inputs_a]
+set_output_delay {*}$scan -min 0 -add_delay [get_ports $test_outputs_a]
+set_input_delay {*}$scan -clock_fall -min 0 -add_delay [get_ports $test_inputs_b]
+set_output_delay {*}$scan -clock_fall -min 0 -add_delay [get_ports $test_outputs_b]
+
 # the scan-enable registers sample scan_en, which is 0 whenever core_clk runs, so nothing they launch at core_clk
 # ever changes; their scan_clk paths stay timed for setup and hold
 set_false_path -from [get_clocks core_clk] -through [get_pins u_scan_enable_*/QN]

@@ -49,3 +49,8 @@ set_false_path -hold -from [get_ports {core_rst_n axi_rst_n link*_rst_n}]
 # synchronized core reset into each partition's link-domain synchronizer, bounded to one core period
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link*_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link*_clk]
+
+# The scan hops out of the chain pieces of the link port registers cross into core_clk and axi_clk, and carry nothing
+# while scan_en is 0. They are bounded alike.
+set_max_delay 888.8 -ignore_clock_latency -from [get_clocks link*_clk] -to [get_clocks {core_clk axi_clk}]
+set_false_path -hold -from [get_clocks link*_clk] -to [get_clocks {core_clk axi_clk}]
