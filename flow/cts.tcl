@@ -47,11 +47,11 @@ proc registers_behind {term depth} {
 }
 
 # {SS mid FF mid}: the middle of the early and late arrival of the rising clock edge at a pin
-proc clock_arrival {pin} {
+proc clock_arrival {pin {clock {\S+}}} {
   set times {}
   foreach corner {SS FF} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
-    if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+    if {![regexp "\\(($clock) \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> found early late]} {
       error "cts: no rising clock arrival at $pin"
     }
     lappend times [expr {($early + $late) / 2.0}]
@@ -65,6 +65,7 @@ proc pin_name {term} {
 
 # clock muxes beside the ports of the clocks that they pass, so that no clock crosses the die before its tree
 set moved {}
+set mux_port {}
 foreach port $clock_mux_ports {
   set term [$block findBTerm $port]
   set box [$term getBBox]
@@ -78,6 +79,7 @@ foreach port $clock_mux_ports {
     }
     $inst setLocation $x $y
     lappend moved $inst
+    dict set mux_port $inst $port
   }
 }
 
@@ -116,7 +118,12 @@ foreach inst [$block getInsts] {
 # clock trees, from the muxes where there are any
 # A mux that feeds a single block pin gets one buffer and no tree, because the tree builder leads such a net round
 # the partitions to reach rows, which added up to 200 ps ahead of the block's own tree.
+# A mux of a link clock also drives the link port registers. Its tree is built for them alone, and the block pin is
+# hung on it afterwards, level with them at the block's own flops, because the path between them is the message
+# from the port register into the block's fifo.
 set tree_nets {}
+set sync_tree_nets {}
+set hung_blocks {}
 foreach inst $moved {
   set net [[driver_of_inst $inst] getNet]
   set registers 0
@@ -133,6 +140,15 @@ foreach inst $moved {
   }
   if {$registers} {
     lappend tree_nets [$net getName]
+    if {[dict get $mux_port $inst] in $synchronous_clock_ports} {
+      lappend sync_tree_nets [$net getName]
+    }
+    if {[dict get $mux_port $inst] in $hung_block_clock_ports} {
+      foreach load $blocks {
+        $load disconnect
+        lappend hung_blocks [list $load [$net getName] $inst]
+      }
+    }
   } elseif {[llength $blocks]} {
     set name [string map {/ _} [[[lindex $blocks 0] getInst] getName]_[[[lindex $blocks 0] getMTerm] getName]]
     lassign [$inst getLocation] x y
@@ -169,18 +185,18 @@ proc tree_registers {net} {
   return $found
 }
 
-proc tree_mean {pins} {
+proc tree_mean {pins {clock {\S+}}} {
   set sum 0.0
   foreach pin $pins {
-    set sum [expr {$sum + [lindex [clock_arrival $pin] 0]}]
+    set sum [expr {$sum + [lindex [clock_arrival $pin $clock] 0]}]
   }
   return [expr {$sum / [llength $pins]}]
 }
 
-if {[llength $tree_nets] > 1} {
+if {[llength $sync_tree_nets] > 1} {
   set samples {}
   set means {}
-  foreach name $tree_nets {
+  foreach name $sync_tree_nets {
     set pins [tree_registers [$block findNet $name]]
     set step [expr {max(1, [llength $pins] / $tree_balance_samples)}]
     set sample {}
@@ -191,7 +207,7 @@ if {[llength $tree_nets] > 1} {
     dict set means $name [tree_mean $sample]
   }
   set latest [tcl::mathfunc::max {*}[dict values $means]]
-  foreach name $tree_nets {
+  foreach name $sync_tree_nets {
     set root [[driver_of [$block findNet $name]] getInst]
     lassign [$root getLocation] x y
     set count 0
@@ -206,6 +222,78 @@ if {[llength $tree_nets] > 1} {
     puts [format "cts: tree %s, %d balance buffers, registers at %.1f ps against %.1f ps at SS" $name $count \
       [dict get $means $name] $latest]
   }
+}
+
+# the block's own tree latency behind each clock pin, from its routed layout, in ps at SS
+set block_latency {}
+if {[info exists block_latency_file]} {
+  set handle [open $block_latency_file]
+  foreach line [split [read $handle] \n] {
+    if {[llength $line] == 3} {
+      dict set block_latency [lindex $line 0] [lindex $line 1]
+    } elseif {[string trim $line] ne ""} {
+      error "cts: unparsed line in $block_latency_file: $line"
+    }
+  }
+  close $handle
+}
+
+proc sample_of {pins} {
+  set step [expr {max(1, [llength $pins] / $::tree_balance_samples)}]
+  set sample {}
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    lappend sample [lindex $pins $index]
+  }
+  return $sample
+}
+
+# link block pins, each on a buffer of its own from the mux, and the port registers' tree or the pin delayed until
+# the registers' mean arrival meets the pin's arrival plus the block's tree
+foreach item $hung_blocks {
+  lassign $item load net_name mux
+  set net [$block findNet $net_name]
+  set clock [dict get $mux_port $mux]
+  set pin [[$load getMTerm] getName]
+  if {![dict exists $block_latency $pin]} {
+    error "cts: no block latency for $pin"
+  }
+  set name [string map {/ _} [[$load getInst] getName]_$pin]
+  set tree_loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? [pin_name $term] : [continue]}}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_$name]
+  set block_net [odb::dbNet_create $block clknet_$name]
+  $block_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $block_net
+  $load connect $block_net
+  lassign [$mux getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+
+  set sample [sample_of [tree_registers $net]]
+  set count 0
+  while {1} {
+    set registers [tree_mean $sample $clock]
+    set target [expr {[lindex [clock_arrival [pin_name $load] $clock] 0] + [dict get $block_latency $pin]}]
+    if {$registers < $target - $tree_balance_tolerance} {
+      set loads [lmap name $tree_loads {get_pins $name}]
+      set tree_loads [list [pin_name [[insert_buffer -load_pins $loads -buffer_cell $tree_balance_buffer \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkbuf_ports_$name \
+        -net_name clknet_ports_$name] findITerm A]]]
+    } elseif {$registers > $target + $tree_balance_tolerance} {
+      insert_buffer -load_pins [get_pins [pin_name $load]] -buffer_cell $tree_balance_buffer \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkbuf_late_$name \
+        -net_name clknet_late_$name
+    } else {
+      break
+    }
+    incr count
+    if {$count > 40} {
+      error "cts: $name does not balance with its port registers"
+    }
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %s, %d buffers, port registers at %.1f ps, block flops at %.1f ps at SS" $name $count $registers $target]
 }
 
 # Each read clock pin gets a buffer of its own beside the macro, and the buffer's input, or the write clock gate's,
@@ -323,6 +411,132 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_design
+
+# Shift edges. In the test modes every mux passes the scan clock, so the scan clock's branch into each mux is delayed
+# until the middle of that mux's flops' shift arrivals, the blocks' own trees included, meets the latest mux's. Group B
+# counts from the falling edge. The groups' edges then lie apart by half a period less the spread inside the trees.
+proc fed_by_port {term port depth} {
+  set net [$term getNet]
+  if {$net eq "NULL" || $depth == 0} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return 1
+    }
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set inputs [lmap input [[$driver getInst] getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}]
+  if {[llength $inputs] != 1} {
+    return 0
+  }
+  return [fed_by_port [lindex $inputs 0] $port [expr {$depth - 1}]]
+}
+
+proc shift_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene SS -digits 3 [get_pins $pin]]
+  if {[regexp {\(scan_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  if {[regexp {\(scan_clk v\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0 - $::scan_half_period}]
+  }
+  error "cts: no shift edge at $pin"
+}
+
+proc shift_sinks {net} {
+  set found {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set master [[$load getInst] getMaster]
+    if {[$master isBlock] && [dict exists $::block_latency [[$load getMTerm] getName]]} {
+      lappend found [list [pin_name $load] [dict get $::block_latency [[$load getMTerm] getName]]]
+    } elseif {[$master isSequential] && ![$master isBlock]} {
+      lappend found [list [pin_name $load] 0.0]
+    } elseif {[string match $::clock_buffer_pattern [$master getName]]} {
+      lappend found {*}[shift_sinks [[driver_of_inst [$load getInst]] getNet]]
+    }
+  }
+  return $found
+}
+
+# the middle of the earliest and latest flop, which leaves the least spread against the other trees
+proc shift_middle {sinks} {
+  set times [lmap sink $sinks {expr {[shift_arrival [lindex $sink 0]] + [lindex $sink 1]}}]
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
+if {[info exists shift_balance_buffer]} {
+  set ::scan_half_period [expr {[get_property [get_clocks scan_clk] period] / 2.0}]
+  set shift_muxes {}
+  foreach inst $moved {
+    # a mux built from an OA222 takes the scan clock on two pins, and both go through the delay
+    set scan_inputs {}
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && [fed_by_port $term scan_clk 12]} {
+        lappend scan_inputs [pin_name $term]
+      }
+    }
+    set out [driver_of_inst $inst]
+    if {![llength $scan_inputs] || $out eq "NULL"} {
+      continue
+    }
+    set sinks [shift_sinks [$out getNet]]
+    if {![llength $sinks]} {
+      continue
+    }
+    dict set shift_muxes [$inst getName] [list $inst $scan_inputs [lindex $sinks 0 0] [shift_middle $sinks]]
+  }
+  set latest [tcl::mathfunc::max {*}[lmap {name entry} $shift_muxes {lindex $entry 3}]]
+  # a buffer ahead of the mux moves all its flops alike, so one of them is watched
+  dict for {name entry} $shift_muxes {
+    lassign $entry inst scan_pins watched middle
+    lassign [$inst getLocation] x y
+    set start [shift_arrival $watched]
+    set count 0
+    set moved_by 0.0
+    while {$latest - $middle - $moved_by > $shift_balance_tolerance} {
+      insert_buffer -load_pins [get_pins $scan_pins] -load_pins_on_diff_nets -buffer_cell $shift_balance_buffer \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkbuf_shift_[string map {/ _} $name] -net_name clknet_shift_[string map {/ _} $name]
+      incr count
+      estimate_parasitics -placement
+      set moved_by [expr {[shift_arrival $watched] - $start}]
+    }
+    puts [format "cts: shift edge through %s, %d buffers, flops centred at %.1f ps against %.1f ps at SS" $name $count \
+      [expr {$middle + $moved_by}] $latest]
+  }
+
+  # later repairs would buffer these nets again and undo the balance, so the scan clock's way to every mux is kept
+  proc keep_scan_path {term depth} {
+    set net [$term getNet]
+    if {$net eq "NULL" || $depth == 0 || [$net isDoNotTouch]} {
+      return
+    }
+    $net setDoNotTouch 1
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return
+    }
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal]} {
+        keep_scan_path $input [expr {$depth - 1}]
+      }
+    }
+  }
+  dict for {name entry} $shift_muxes {
+    foreach pin [lindex $entry 1] {
+      set cut [string last / $pin]
+      keep_scan_path [[$block findInst [string range $pin 0 $cut-1]] findITerm [string range $pin $cut+1 end]] 64
+    }
+  }
+}
+
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -1,5 +1,5 @@
 source flow/route_session.tcl
-read_db $build_dir/6_route.odb
+read_db $build_dir/6_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

@@ -51,7 +51,7 @@ if {$core_from eq "cells"} {
   set block_width [expr {double([[$db findMaster $block_master] getWidth]) / $dbu}]
   set block_height [expr {double([[$db findMaster $block_master] getHeight]) / $dbu}]
   set core_width [expr {$west_strip + 2 * $block_width + $column_channel + $east_strip}]
-  set core_height [expr {2 * $block_height + $spine}]
+  set core_height [expr {2 * $block_height + $spine + 2 * $link_band}]
 }
 
 # outline on the row and site grid

@@ -21,7 +21,6 @@ set route_clock_layers M4-M6
 set route_layer_adjustment 0.25
 # a margin of 10 ps at global route left three markers at a register file pin after detailed routing
 set route_setup_margin 0.0
-set route_hold_on_wires 0
 
 # fill, in every threshold flavour, since each flavour's implant needs its own fillers
 set fill_cells {}
@@ -30,3 +29,7 @@ foreach vt {R L SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
+
+# repair rounds on the routed layout's extracted wires
+set eco_rounds 2
+set eco_setup_margin 0.0

@@ -26,7 +26,6 @@ set route_clock_layers M4-M7
 set route_layer_adjustment 0.25
 # detailed routing and extraction have cost up to 20 ps against the global routes
 set route_setup_margin 10.0
-set route_hold_on_wires 1
 
 # fill, in every threshold flavour, since each flavour's implant needs its own fillers
 set fill_cells {}
@@ -36,7 +35,20 @@ foreach vt {R L SL} {
   }
 }
 
-# trees from different muxes meet at the latest one's mean, within the tolerance, by buffers at the earlier roots
+# trees of the synchronous clocks meet at the latest one's mean, within the tolerance, by buffers at the earlier roots
+set synchronous_clock_ports {core_clk axi_clk}
 set tree_balance_buffer BUFx4_ASAP7_75t_L
 set tree_balance_samples 40
 set tree_balance_tolerance 15.0
+
+# each link's block pin is hung after the port registers' tree, level with them at the block's flops
+set hung_block_clock_ports {link0_clk link1_clk link2_clk link3_clk}
+set block_latency_file build/hzf_part/6_final_SS.latency
+
+# the scan clock's branch into each mux is delayed until both groups' flops see their shift edges together
+set shift_balance_buffer BUFx2_ASAP7_75t_L
+set shift_balance_tolerance 15.0
+
+# repair rounds on the routed layout's extracted wires
+set eco_rounds 2
+set eco_setup_margin 10.0

@@ -7,6 +7,7 @@ set west_strip 12.0
 set column_channel 10.0
 set east_strip 26.0
 set spine 14.0
+set link_band 4.32
 set core_margin 2.16
 set macro_script flow/top_macros.tcl
 set macro_channel 8.0

@@ -24,8 +24,10 @@ if {$pair_gap < 2 * [lindex $macro_halo 0]} {
 set macro_y [expr {round(($core_margin + ($core_height - $macro_height) / 2) / 2.16) * 2.16}]
 
 set channel_boxes {}
+# x at 0.216 um past a multiple of 0.432 um (four sites) puts every macro edge half an M5 track off the M5 grid. At the
+# other three site phases the router left up to 444 markers between the pin wires and the macros' M4 supply pins.
 for {set pair 0} {$pair < 4} {incr pair} {
-  set left_x [expr {floor(($core_margin + $pair * ($pair_width + $pair_gap)) / 0.108) * 0.108}]
+  set left_x [expr {floor(($core_margin + $pair * ($pair_width + $pair_gap) - 0.216) / 0.432) * 0.432 + 0.216}]
   set right_x [expr {$left_x + $pair_step}]
   # the pins are on the macro's left edge, so the left macro is flipped to face the channel
   place_macro -macro_name [[lindex $macros [expr {2 * $pair}]] getName] -location [list $left_x $macro_y] -orientation MY -exact

@@ -7,9 +7,11 @@ ROUTE_CELL_GDS := $(foreach vt,R L SL,$(ROUTE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)
 ROUTE_EMPTY_CELLS := fakeregfile_.*
 
 ROUTE_BLOCK_LIBS_hzf_part :=
+ROUTE_BLOCK_LATENCY_hzf_part :=
 ROUTE_BLOCK_LEFS_hzf_part :=
 ROUTE_BLOCK_GDS_hzf_part :=
 ROUTE_BLOCK_LIBS_hzf_top := build/hzf_part/6_final_SS.lib build/hzf_part/6_final_FF.lib
+ROUTE_BLOCK_LATENCY_hzf_top := build/hzf_part/6_final_SS.latency
 ROUTE_BLOCK_LEFS_hzf_top := build/hzf_part/6_final.lef
 ROUTE_BLOCK_GDS_hzf_top := build/hzf_part/6_final.gds
 
@@ -19,6 +21,7 @@ ROUTE_VIEW_SDC_hzf_part := constraints/hzf_part_views_func.sdc
 define route_level
 
 build/$(1)/5_cts.hash: flow-hash-always build/$(1)/4_place.odb $$(FLOW_CONSTRAINTS) $$(ROUTE_BLOCK_LIBS_$(1)) \
+    $$(ROUTE_BLOCK_LATENCY_$(1)) \
     flow/cts.tcl flow/route_session.tcl flow/platform.tcl flow/rc.tcl flow/$(1).settings.tcl flow/$(1).route.tcl
 	$$(call flow_hash,$$(FLOW_SDC_$(1)))
 
@@ -26,13 +29,22 @@ build/$(1)/5_cts.odb: build/$(1)/5_cts.hash
 	$$(call flow_run,$(1),$$(FLOW_ENV_$(1)) $$(call run_layout,flow/cts.tcl),5_cts)
 
 build/$(1)/6_route.hash: flow-hash-always build/$(1)/5_cts.odb $$(FLOW_CONSTRAINTS) $$(ROUTE_BLOCK_LIBS_$(1)) \
-    flow/route.tcl flow/route_session.tcl flow/platform.tcl flow/rc.tcl flow/$(1).settings.tcl flow/$(1).route.tcl
+    flow/route.tcl flow/route_markers.tcl flow/route_session.tcl flow/platform.tcl flow/rc.tcl flow/$(1).settings.tcl \
+    flow/$(1).route.tcl
 	$$(call flow_hash,$$(FLOW_SDC_$(1)))
 
 build/$(1)/6_route.odb: build/$(1)/6_route.hash
 	$$(call flow_run,$(1),$$(FLOW_ENV_$(1)) $$(call run_layout,flow/route.tcl),6_route)
 
-build/$(1)/6_final.hash: flow-hash-always build/$(1)/6_route.odb $$(FLOW_CONSTRAINTS) $$(ROUTE_BLOCK_LIBS_$(1)) \
+build/$(1)/6_eco.hash: flow-hash-always build/$(1)/6_route.odb $$(FLOW_CONSTRAINTS) $$(ROUTE_BLOCK_LIBS_$(1)) \
+    flow/eco.tcl flow/route_markers.tcl flow/route_session.tcl flow/platform.tcl flow/rc.tcl flow/$(1).settings.tcl \
+    flow/$(1).route.tcl
+	$$(call flow_hash,$$(FLOW_SDC_$(1)))
+
+build/$(1)/6_eco.odb: build/$(1)/6_eco.hash
+	$$(call flow_run,$(1),$$(FLOW_ENV_$(1)) $$(call run_layout,flow/eco.tcl),6_eco)
+
+build/$(1)/6_final.hash: flow-hash-always build/$(1)/6_eco.odb $$(FLOW_CONSTRAINTS) $$(ROUTE_BLOCK_LIBS_$(1)) \
     flow/finish.tcl flow/route_session.tcl flow/platform.tcl flow/rc.tcl flow/$(1).settings.tcl flow/$(1).route.tcl
 	$$(call flow_hash,$$(FLOW_SDC_$(1)))
 
@@ -46,9 +58,10 @@ build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/gds.py $$(ROUTE_BLOCK_LEFS_$
 	  --def build/$(1)/6_final.def --top $(1) --lef $$(ROUTE_LEFS) $$(ROUTE_BLOCK_LEFS_$(1)) \
 	  --gds $$(ROUTE_CELL_GDS) $$(ROUTE_BLOCK_GDS_$(1)) --allow-empty '$$(ROUTE_EMPTY_CELLS)' --out $$@,6_final_gds)
 
-.PHONY: cts-$(1) route-$(1) final-$(1) gds-$(1)
+.PHONY: cts-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
 cts-$(1): build/$(1)/5_cts.odb
 route-$(1): build/$(1)/6_route.odb
+eco-$(1): build/$(1)/6_eco.odb
 final-$(1): build/$(1)/6_final.odb
 gds-$(1): build/$(1)/6_final.gds
 
@@ -68,6 +81,8 @@ build/hzf_part/6_final_$(1).lib: build/hzf_part/6_final_views.hash
 endef
 
 $(foreach corner,SS TT FF,$(eval $(call route_view,$(corner))))
+
+build/hzf_part/6_final_SS.latency build/hzf_part/6_final_FF.latency: build/hzf_part/6_final_%.latency: build/hzf_part/6_final_%.lib
 
 build/hzf_part/6_final.lef: build/hzf_part/6_final_SS.lib
 

@@ -1,4 +1,5 @@
 source flow/route_session.tcl
+source flow/route_markers.tcl
 read_db $build_dir/5_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -40,33 +41,12 @@ lassign [split $route_signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $build_dir/6_route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -verbose 1
 
-proc marker_count {file} {
-  set report [open $file]
-  set count [regexp -all {violation type:} [read $report]]
-  close $report
-  return $count
-}
-
 # markers left at the top's crowded port corner get a second pass from the routed state
 if {[marker_count $build_dir/6_route_drc.rpt]} {
   detailed_route -output_drc $build_dir/6_route_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -verbose 1
 }
-
-# Hold is repaired once more on the extracted wires, since the top's link data inputs came out up to 50 ps worse than
-# their global-route estimate, and the repaired nets are routed again from what is left of their wires.
-if {$route_hold_on_wires} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/6_route_wires.spef
-  read_spef $build_dir/6_route_wires.spef
-  global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_margin
-  detailed_placement
-  global_route -end_incremental
-  detailed_route -output_drc $build_dir/6_route_drc.rpt -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer -verbose 1
-}
+clear_markers $build_dir/6_route_drc.rpt $bottom_layer $top_layer
 
 set antenna_count [check_antennas -report_file $build_dir/6_route_antenna.rpt]
 puts "route: $antenna_count antenna violations"

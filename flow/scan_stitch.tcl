@@ -48,9 +48,10 @@ foreach inst [$block getInsts] {
   dict lappend flops [scan_property $inst scan_group] [list [scan_property $inst scan_clock] {*}[scan_center [$inst getBBox]] $inst]
 }
 
-# in the partition every chain starts and ends on a core_clk flop, so that scan_in and scan_out relate to core_clk
-# alone in the functional mode; the link-domain flops go inside the chains
-set ::scan_end_clock [expr {$::scan_level eq "hzf_top" ? "" : "core_clk"}]
+# every chain starts and ends on a flop of its group's core clock, so that scan_in and scan_out relate to core_clk
+# alone in the functional mode; the link-domain flops go inside the chains. At the top the clock of a flop is named by
+# its clock mux, and the group's core mux is the one with the most flops.
+set ::scan_end_clock core_clk
 
 proc scan_can_start {inst} {
   return [expr {$::scan_end_clock eq "" || [scan_property $inst scan_clock] eq $::scan_end_clock}]
@@ -104,6 +105,13 @@ foreach group [lsort -unique [dict values $chain_groups]] {
     error "scan stitch: group $group has no scan flops"
   }
   set order {}
+  if {$::scan_level eq "hzf_top"} {
+    set counts {}
+    foreach flop [dict get $flops $group] {
+      dict incr counts [lindex $flop 0]
+    }
+    set ::scan_end_clock [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  }
   foreach clock [lsort -unique [lmap flop [dict get $flops $group] {lindex $flop 0}]] {
     set members [lsearch -all -inline -index 0 [dict get $flops $group] $clock]
     set xs [lmap flop $members {lindex $flop 1}]

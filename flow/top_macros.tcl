@@ -17,8 +17,8 @@ if {[llength $parts] != 4 || [llength $queue_names] != 2} {
 # x on a multiple of 0.432 um keeps the partitions' M5 pins on the top's tracks and sites
 set west_x [expr {ceil(($core_margin + $west_strip) / 0.432) * 0.432}]
 set east_x [expr {ceil(($west_x + $block_width + $column_channel) / 0.432) * 0.432}]
-set south_y $core_margin
-set north_y [expr {$core_margin + $block_height + $spine}]
+set south_y [expr {$core_margin + $link_band}]
+set north_y [expr {$south_y + $block_height + $spine}]
 place_macro -macro_name [[lindex $parts 0] getName] -location [list $west_x $north_y] -orientation MX -exact
 place_macro -macro_name [[lindex $parts 1] getName] -location [list $east_x $north_y] -orientation MX -exact
 place_macro -macro_name [[lindex $parts 2] getName] -location [list $west_x $south_y] -orientation R0 -exact
@@ -35,7 +35,7 @@ set queue [lmap name [lsort -dictionary $queue_names] {$block findInst $name}]
 set macro_width [expr {double([[[lindex $queue 0] getMaster] getWidth]) / $dbu}]
 set macro_height [expr {double([[[lindex $queue 0] getMaster] getHeight]) / $dbu}]
 set queue_x [expr {floor(($core_margin + $core_width - $macro_channel - $macro_width) / 0.108) * 0.108}]
-set spine_y [expr {$core_margin + $block_height + $spine / 2}]
+set spine_y [expr {$south_y + $block_height + $spine / 2}]
 set upper_y [expr {ceil(($spine_y + 1.0) / 2.16) * 2.16}]
 set lower_y [expr {floor(($spine_y - 1.0 - $macro_height) / 2.16) * 2.16}]
 place_macro -macro_name [[lindex $queue 0] getName] -location [list $queue_x $upper_y] -orientation MY -exact

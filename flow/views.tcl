@@ -20,3 +20,21 @@ write_timing_model -library_name ${design_top}_$corner $build_dir/6_final_$corne
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/6_final.lef
 }
+
+# mean tree latency behind each clock pin, so that the top can balance the shift edges at the flops
+set latency_file [open $build_dir/6_final_$corner.latency w]
+foreach clock_pin {core_clk link_clk} {
+  set times {}
+  foreach pin [all_registers -clock_pins -clock [get_clocks $clock_pin]] {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early ne "" && $late ne ""} {
+      lappend times [expr {($early + $late) / 2.0}]
+    }
+  }
+  if {![llength $times]} {
+    error "views: no register arrival behind $clock_pin"
+  }
+  puts $latency_file [format "%s %.1f %d" $clock_pin [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
+}
+close $latency_file
