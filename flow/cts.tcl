@@ -163,6 +163,35 @@ if {[llength $tree_nets]} {
 }
 clock_tree_synthesis {*}$tree_options
 repair_clock_nets
+
+# The project's IR script found its worst VSS drop (0.621% at 1.25 times peak) under the core tree's root buffer, which
+# the tree builder had put in the rows between two macro pairs. Such a root buffer goes onto the first rows above the
+# macro row, at the same x.
+if {[info exists root_buffer_above_macros] && $root_buffer_above_macros} {
+  set macro_top 0
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $macro_master} {
+      set box [$inst getBBox]
+      set macro_top [expr {max($macro_top, [$box yMax])}]
+      lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set macro_bottom [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 1}]]
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_0_* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$y >= $macro_bottom && $y < $macro_top} {
+      set y_above [expr {$macro_top + round([lindex $macro_halo 1] * $dbu)}]
+      $inst setLocation $x $y_above
+      puts [format "cts: root buffer %s moved from y %.2f to %.2f um" [$inst getName] [expr {double($y) / $dbu}] \
+        [expr {double($y_above) / $dbu}]]
+    }
+  }
+  detailed_placement
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

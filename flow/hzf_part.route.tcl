@@ -10,6 +10,8 @@ set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_clock_gate ICGx2_ASAP7_75t_L
 set hold_margin 10.0
 set clock_mux_ports {}
+# root buffers stay off the rows between the macro pairs
+set root_buffer_above_macros 1
 
 proc block_libs {corner} {
   return {}

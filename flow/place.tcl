@@ -22,6 +22,21 @@ global_placement -timing_driven -virtual_cts -density $place_density
 source flow/scan_stitch.tcl
 buffer_ports
 
+# Repair split a port's fanout and hung loads straight on core_rst_n again, beside its port buffer, so every signal
+# port's net is kept as buffer_ports left it. Clock ports are left to the clock tree stage.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach term [[ord::get_db_block] getBTerms] {
+  set net [$term getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$term getName] ni $clock_ports} {
+    $net setDoNotTouch 1
+  }
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
