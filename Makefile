@@ -26,7 +26,7 @@ check-function:
 
 check-reset: own-reset_check
 
-check-flow: place-hzf_part abstract-hzf_part synth-hzf_top
+check-flow: place-hzf_part abstract-hzf_part place-hzf_top
 
 check-equiv: equiv-place-hzf_part
 
@@ -41,6 +41,9 @@ check-floorplan: check-flow
 	scripts/check_scan hzf_part
 	scripts/scan_shift_sim hzf_part
 	scripts/cell_mix build/hzf_part/4_place.v
+	scripts/check_floorplan hzf_top
+	scripts/check_scan hzf_top
+	scripts/scan_shift_sim hzf_top
 
 pictures: picture-hzf_part picture-hzf_top
 

@@ -52,8 +52,8 @@ output_ns = [0.0, 0.560]
 [[timing.port]]
 name = ["link_valid", "link_data", "link_ready"]
 modes = ["func"]
-input_ns = [0.0, 0.490]
-output_ns = [0.0, 0.490]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
 
 [[timing.port]]
 name = ["scan_in", "scan_out"]
