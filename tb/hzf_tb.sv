@@ -267,6 +267,7 @@ module hzf_tb;
   longint link_stalls [4] = '{default: 0};
   bit link_measure = 0;
   int link_reset_age [4] = '{default: 0};
+  int link_edges [4] = '{default: 0};
   longint core_reset_start = -1;
   realtime core_reset_time = 0;
   bit core_in_reset = 1;
@@ -677,15 +678,20 @@ module hzf_tb;
   for (genvar d = 0; d < 4; d++) begin : link_driver
     always @(posedge link_clk[d]) begin
       bit taken;
+      bit ready_known;
       if (started) begin
         taken = link_valid[d] && sampled_link_ready[d] === 1'b1;
         if (checking && link_rst_n[d] && !core_in_reset && $isunknown(sampled_link_ready[d])) fail($sformatf("link %0d ready is unknown", d));
         if (!link_rst_n[d]) link_reset_age[d]++;
         else link_reset_age[d] = 0;
-        if (link_reset_age[d] > (scan_run ? 1 : 4) && sampled_link_ready[d] !== 1'b0) begin
+        if (link_edges[d] < 3) link_edges[d]++;
+        // the scan enable registers have no reset, so each group's first edge after power-up may shift the ready
+        // register instead of loading it, and linkN_ready is known only from the third link edge
+        ready_known = !scan_run || link_edges[d] > 2;
+        if (ready_known && link_reset_age[d] > (scan_run ? 1 : 4) && sampled_link_ready[d] !== 1'b0) begin
           fail($sformatf("link %0d ready in link reset", d));
         end
-        if (core_rst_n === 1'b0 && $realtime - core_reset_time > (scan_run ? SCAN_PERIOD + DRIVE : 10.0)
+        if (ready_known && core_rst_n === 1'b0 && $realtime - core_reset_time > (scan_run ? SCAN_PERIOD + DRIVE : 10.0)
             && sampled_link_ready[d] !== 1'b0) begin
           fail($sformatf("link %0d ready in core reset", d));
         end
@@ -2376,6 +2382,28 @@ module hzf_tb;
     send_clears(4'b1110, 0);
     wait_store_valid();
 
+    // the tiles of region (0, 0) fill word 0, the first word of every sweep, in all eight macros. written in
+    // epoch 1, they carry the epoch that the first clear after the reset selects again.
+    note("stale words at the start of the first sweep");
+    near_corner(1000);
+    settle_links();
+    assert_core_reset(CORE_RESET_CYCLES);
+    wait_up();
+    read_register(ADDR_COUNTERS + 12'h4, dropped);
+    link_queue[0].push_back(sources[0].clear());
+    wait_sweep_end(0, ended);
+    wait_store_valid(4'b0001);
+
+    // one chunk on each tile
+    for (int t = 0; t < 16; t++) begin
+      chunk_queue.push_back(chunk_at(32 * (t % 4), 32 * (t % 4) + 31, 32 * (t / 4), 32 * (t / 4) + 31, 2000));
+    end
+    wait_chunks();
+    drain();
+    expect_register(ADDR_COUNTERS + 12'h4, dropped);
+    send_clears(4'b1110, 0);
+    wait_store_valid();
+
     note("region update of a new frame against a chunk of the old one");
     fork
       begin
@@ -2673,6 +2701,7 @@ module hzf_tb;
       link_offered[d] = 0;
       link_stalls[d] = 0;
       link_reset_age[d] = 0;
+      link_edges[d] = 0;
     end
     for (int b = 0; b < 5; b++) begin
       error_clear_lb[b] = 0;
