@@ -1,7 +1,7 @@
 Windowren-HZF integration notes
 ===============================
 
-Windowren-HZF is delivered as the hardened block ``hzf_top``, 284 x 174 um, which contains four hardened ``hzf_part``
+Windowren-HZF is delivered as the hardened block ``hzf_top``, 304.0 x 191.2 um, which contains four hardened ``hzf_part``
 partitions and two queue macros. It is placed on the I/O die between the draw front end on its west side and the draw
 router on its east side, with the four die links entering from the north and south. The function, floorplan and budgets
 are in the specification (Windowren-HZF specification), and every port, register and handshake is in the interface
@@ -91,21 +91,29 @@ Resets
 ------
 
 The resets are core_rst_n, axi_rst_n and link0_rst_n to link3_rst_n, all active low and asynchronous at the pins. Each
-has its own minimum length, given in the interface specification, section Resets (16 core cycles, 8 axi cycles and 16
+has its own minimum length, given in the interface specification, section Resets (18 core cycles, 9 axi cycles and 16
 link cycles). They may be asserted and released in any order.
 
 At power-up all clocks run, every reset is held for at least its minimum length and the resets are released in any
-order. Software then programs CHECKER and CTRL, waits until STATUS.apply_pending is clear, and has each die send a clear
-on its link. A die's store is used once that clear's sweep has ended (STATUS.store_valid). Until then the filter keeps
-every chunk for every owner, which is always safe.
+order. Until CHECKER is written the filter sends every chunk to all four dies untested (STATUS.checker_written is 0),
+because the reset value of CHECKER need not match the dies' checkerboard. Software then writes CHECKER and CTRL, waits
+until STATUS.apply_pending is clear, and has each die send a clear on its link. A die's store is used once that clear's
+sweep has ended (STATUS.store_valid). Until then the filter keeps every chunk for every owner, which is always safe. An
+AXI reset alone returns the filter to the same state: CHECKER must be written again before any die is removed.
 
 A core reset alone discards every chunk held in the filter (up to 128 in the queue and the chunks in the pipeline) and
 every message in the link FIFOs. The front end must be reset with the core or must tolerate the loss. A link reset alone
 discards that link's messages, and the die's store is used again after its next clear.
 
-The filter tests every chunk against the bounds that it holds when the chunk is tested. Ordering between the chunk stream
-and the link messages is the system's. A chunk of a new frame that reaches the filter before its die's clear has been
-popped is tested against that die's old frame.
+Chunks and depth messages reach the filter by different paths, so the filter orders them by clear number. The front end
+writes the number of the last depth clear that it issued, modulo 256, into chunk bits 68:61, and every die sends the same
+number in bits 7:0 of its clear message. A die is removed from a chunk's route mask only when the two numbers match, so a
+chunk of a new frame that arrives before its die's clear has been applied is kept for that die. The front end and the
+dies must never be 256 clears apart. The rest of the 59-bit tag, and bits 68:61 themselves, pass through unchanged.
+
+Each link enters through a register stage beside its ports. linkN_ready comes from a register, and a message that is
+taken is written into the die's FIFO one link cycle later. The link ports are therefore timed from registers at the top,
+and their 450 ps budgets count from those registers' clock.
 
 Router interface
 ----------------
@@ -124,7 +132,8 @@ Scan
 
 The block has 38 scan chains: 8 in each partition and 6 in the top. Group A holds partitions 0 and 2 and top chains 0
 to 2 and shifts on the rising edge of scan_clk. Group B holds partitions 1 and 3 and top chains 3 to 5 and shifts on the
-falling edge.
+falling edge. The top's link port registers follow their partition: links 0 and 2 are in group A, links 1 and 3 in
+group B.
 
 .. list-table::
    :header-rows: 1
@@ -160,8 +169,11 @@ falling edge.
 
 The separation of at least 1.0 ns between the two groups' shift edges assumes scan_clk's 50% duty cycle, so the tester
 must keep the duty cycle within the margin given in the specification, section Clocks and modes. scan_en is registered
-once for each group on that group's own edge, so a change at the scan_en port takes effect one group edge later. The
-tester must set scan_en at least one scan_clk cycle before the first shift or capture edge that depends on it. test_mode
+at the west end for group A on the rising edge, and group B's register takes group A's value on the following falling
+edge. A change at the scan_en port after a rising edge therefore reaches group A's flops at the second rising edge after
+it, and group B's half a period later, so both groups shift the same number of times and each in step with its own
+tester data. The tester must set scan_en at least two scan_clk cycles before the first shift or capture edge that
+depends on it, because the two registers have no reset. test_mode
 bypasses the reset synchronizers, so the tester drives the resets directly. Every scan hop inverts, and the chain lists
 written by the layout flow give each flop's position and inversion for pattern generation. The macros are not scanned
 and their enables are held off while scan_en is high.

@@ -481,7 +481,8 @@ that it has applied, and removes a die from a chunk's route mask only when the c
 clears travel by different paths, so a chunk of a new frame can reach the filter before the die's clear has arrived, or
 while the clear waits for an earlier sweep. Such a chunk is then kept for that die instead of being tested against the
 bounds of the frame before. The chunks that reach the filter and a die's applied clear must never be 256 or more clears
-apart, so that two live numbers never match by wrapping.
+apart, so that two live numbers never match by wrapping. A die that clears its depth buffer on its own sends the number that it has
+already applied, and its chunks are then tested under the epoch rules alone.
 
 Registers
 ---------
@@ -597,7 +598,11 @@ low when the link side of the FIFO will be in reset in the next cycle, and when 
 already taken, the one in the port register and one that may be taken at the coming edge. linkN_ready is therefore low
 while the link side of the FIFO is in reset and while fewer than three FIFO entries are free, as the link side counts
 them. Otherwise the link takes one message per link cycle. A clear that waits for a running sweep holds every message
-behind it in the FIFO, and linkN_ready falls when the FIFO fills.
+behind it in the FIFO, and linkN_ready falls when the FIFO fills. In the test modes, where the resets bypass their synchronizers, the
+link side of the FIFO enters reset at the first link edge of a reset and linkN_ready is low from the second. Neither
+the ready register nor the port register has a reset, and the ready register is a scan flop behind the scan-enable
+registers, which have none either. From a random power-up state the first edge of each group can still shift, so
+linkN_ready is known from the third link edge on.
 
 AXI4-Lite
 ~~~~~~~~~

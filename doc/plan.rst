@@ -318,7 +318,11 @@ Counterexamples and their tests
 
 **Stale word read before its sweep write (pipeline_valid).** After a reset the macros can hold words whose epoch equals the one that the first clear selects. A request that reads such a word in the cycle before its sweep write, and whose verdict comes after the last sweep write, sees the current epoch and a set store-valid flag. With only the flag at edge 7 it is hidden. The fix samples store-valid with the read address at edge 3 and also requires the flag at edge 7.
 
-Test. With forward depth, the filter on and the identity map (block_shift 0), a clear is sent on link 0, STATUS.store_valid[0] is awaited, and a tile update gives tile (120, 56) a zmax of 1000. Its region (30, 14) has slot 127, the last word that an ascending sweep writes. Core reset is asserted for 16 cycles and released, and another clear is sent on link 0. From the clear until 16 cycles after STATUS.sweep_busy[0] falls, a chunk covering only that tile with z_near 2000 is sent on every core cycle. Every one of them must keep die 0 in its route mask, and DROPPED_0 must not change.
+Test. With forward depth, the filter on and the identity map (block_shift 0), a clear is sent on link 0, STATUS.store_valid[0] is awaited, and a tile update gives tile (120, 56) a zmax of 1000. Its region (30, 14) has slot 127, the last word that an ascending sweep writes. Core reset is asserted for 18 cycles and released, and another clear is sent on link 0. From the clear until 16 cycles after STATUS.sweep_busy[0] falls, a chunk covering only that tile with z_near 2000 is sent on every core cycle. Every one of them must keep die 0 in its route mask, and DROPPED_0 must not change. The same run then gives all 16 tiles of region (0, 0), whose
+slot 0 is the first word that the sweep writes in every macro, a zmax of 1000, asserts core reset for 18 cycles, sends
+one clear and waits for store-valid. A chunk on each of the 16 tiles with z_near 2000 must keep die 0. This case
+covers a sweep whose pointers start at word 4 after a reset and leave words 0 to 3 unswept. A copy of the RTL with that
+fault fails it, and the bench before it did not.
 
 **Region update of a new frame against a chunk of the old one (pipeline_frame).** A region test is registered while its region is far. A clear is taken and a region update makes the region near before the verdict, which reads the entry at edge 7 and hides the chunk of the old frame. The fix keeps the epoch of edge 2 with the request and never reports hidden once it differs from the current epoch. With this rule the region entries may be read at any stage from edge 2 to edge 7.
 
@@ -616,7 +620,7 @@ limits at the workload's own power are the shares divided by 1.25.
      - 2.4%
 
 Power comes from a bump array at 50 um pitch over the whole block, with VDD and VSS alternating in a checkerboard. Over
-the 284 x 174 um die the centred grid holds 6 columns and 4 rows.
+the 304.0 x 191.2 um die as built the centred grid holds 6 columns and 4 rows.
 
 .. list-table::
    :header-rows: 1
