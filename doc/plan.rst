@@ -724,5 +724,5 @@ The RTL was first frozen at commit 2c90313 (the scan enable of each stagger grou
 RTL change needs a reason from a report, a review or a failing test, and is recorded with it. Four changes followed,
 each with its reason in the design review table: the clear numbers (R12), group B's scan-enable register (R13), the
 unknown ownership after an AXI reset (R14), and the link port registers with the look-ahead ready and the link side's
-reset register (R15 and R16). The RTL is frozen again at the commit that brought them, named in the run records.
+reset register (R15 and R16). The RTL is frozen again at commit 2d6e475, which brought them.
 Coverage is judged in CI from the first freeze on.

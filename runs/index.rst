@@ -178,6 +178,56 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - 0
      - 1,651
      - First full pass at both levels
+   * - 2026-12-23 03:55
+     - both
+     - bench on RTL before and after
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Review cases on the design before and after the change
+   * - 2026-12-23 04:10
+     - hzf_part
+     - routed
+     - -
+     - -
+     - -
+     - -
+     - 444, then 0 router markers
+     - -
+     - Partition macro pin phase
+   * - 2026-12-23 05:10
+     - hzf_top
+     - routed, ECO, sign-off slack and clocks
+     - +19.3
+     - 0
+     - +22.5
+     - -
+     - 0
+     - -
+     - Top link port registers and shift edges
+   * - 2026-12-23 06:19
+     - hzf_part
+     - sign-off, SIGNOFF PASS
+     - +78.7
+     - 0
+     - +1.1
+     - -
+     - 0
+     - 2,945
+     - Second full pass at both levels
+   * - 2026-12-23 06:35
+     - hzf_top
+     - sign-off, SIGNOFF PASS
+     - +69.6
+     - 0
+     - +18.4
+     - -
+     - 0
+     - 1,752
+     - Second full pass at both levels
 
 Records
 -------
@@ -201,3 +251,7 @@ Records
 * Top hold on extracted wires
 * First full pass at both levels
 * Sign-off report excerpts of the first full pass
+* Review cases on the design before and after the change
+* Partition macro pin phase
+* Top link port registers and shift edges
+* Second full pass at both levels
