@@ -52,7 +52,7 @@ planned 16 tiles, and the corrected planned sizes are in the specification. The 
 
 Both levels are signed off: the whole sign-off run of each gives SIGNOFF PASS, and every script of the project passes
 (record "Second full pass at both levels"). signoff/pending is empty. The partition's hold margin is 1.1 ps and the
-stagger's 5.8 ps at SS.
+stagger's 5.8 ps at SS. CI (`.ci/run` on a clean clone with an empty HOME) passed at commit `8d6459e` in 9.1 minutes.
 
 Closed:
 - specification, interface, review table (R1 to R18) and integration notes;
