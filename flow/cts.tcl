@@ -169,15 +169,14 @@ repair_clock_nets
 # macro row, at the same x.
 if {[info exists root_buffer_above_macros] && $root_buffer_above_macros} {
   set macro_top 0
-  set macro_boxes {}
+  set macro_bottom [[$block getDieArea] yMax]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $macro_master} {
       set box [$inst getBBox]
       set macro_top [expr {max($macro_top, [$box yMax])}]
-      lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set macro_bottom [expr {min($macro_bottom, [$box yMin])}]
     }
   }
-  set macro_bottom [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 1}]]
   foreach inst [$block getInsts] {
     if {![string match clkbuf_0_* [$inst getName]]} {
       continue
@@ -222,16 +221,20 @@ proc tree_mean {pins {clock {\S+}}} {
   return [expr {$sum / [llength $pins]}]
 }
 
+proc sample_of {pins} {
+  set step [expr {max(1, [llength $pins] / $::tree_balance_samples)}]
+  set sample {}
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    lappend sample [lindex $pins $index]
+  }
+  return $sample
+}
+
 if {[llength $sync_tree_nets] > 1} {
   set samples {}
   set means {}
   foreach name $sync_tree_nets {
-    set pins [tree_registers [$block findNet $name]]
-    set step [expr {max(1, [llength $pins] / $tree_balance_samples)}]
-    set sample {}
-    for {set index 0} {$index < [llength $pins]} {incr index $step} {
-      lappend sample [lindex $pins $index]
-    }
+    set sample [sample_of [tree_registers [$block findNet $name]]]
     dict set samples $name $sample
     dict set means $name [tree_mean $sample]
   }
@@ -267,15 +270,6 @@ if {[info exists block_latency_file]} {
   close $handle
 }
 
-proc sample_of {pins} {
-  set step [expr {max(1, [llength $pins] / $::tree_balance_samples)}]
-  set sample {}
-  for {set index 0} {$index < [llength $pins]} {incr index $step} {
-    lappend sample [lindex $pins $index]
-  }
-  return $sample
-}
-
 # link block pins, each on a buffer of its own from the mux, and the port registers' tree or the pin delayed until
 # the registers' mean arrival meets the pin's arrival plus the block's tree
 foreach item $hung_blocks {
@@ -298,6 +292,7 @@ foreach item $hung_blocks {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   estimate_parasitics -placement
+  set at_mux [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 
   set sample [sample_of [tree_registers $net]]
   set count 0
@@ -307,12 +302,10 @@ foreach item $hung_blocks {
     if {$registers < $target - $tree_balance_tolerance} {
       set loads [lmap name $tree_loads {get_pins $name}]
       set tree_loads [list [pin_name [[insert_buffer -load_pins $loads -buffer_cell $tree_balance_buffer \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkbuf_ports_$name \
-        -net_name clknet_ports_$name] findITerm A]]]
+        -location $at_mux -buffer_name clkbuf_ports_$name -net_name clknet_ports_$name] findITerm A]]]
     } elseif {$registers > $target + $tree_balance_tolerance} {
-      insert_buffer -load_pins [get_pins [pin_name $load]] -buffer_cell $tree_balance_buffer \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkbuf_late_$name \
-        -net_name clknet_late_$name
+      insert_buffer -load_pins [get_pins [pin_name $load]] -buffer_cell $tree_balance_buffer -location $at_mux \
+        -buffer_name clkbuf_late_$name -net_name clknet_late_$name
     } else {
       break
     }
