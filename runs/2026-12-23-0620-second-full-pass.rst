@@ -146,3 +146,8 @@ reset synchronizer's test_mode inverted, bit 2 of the sweep pointer inverted (wh
 sweep visits the words, left free by the specification) and a window read enable's corner term stuck at 1; at the top
 the epoch's reset value inverted (the store is not used before a sweep has written every word), a write clock gate's
 enable stuck at 1, bit 22 of a kept counter and bit 2 of partition 3's window column step stuck at 0.
+
+CI (``.ci/run`` on a clean clone with an empty HOME) passed at commit 8d6459e in 9.1 minutes (06:45 UTC), with the top
+now placed in CI and its floorplan, chain and scan shift checks run there. At 07:05 UTC both levels were rebuilt from
+the clock tree stage after a change that only tidied that stage's script (commit 626f1d3), and the clock-tree and final
+DEFs of both levels came out byte-identical to those of this pass.

@@ -178,6 +178,16 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - 0
      - 1,651
      - First full pass at both levels
+   * - 2026-12-23 03:48
+     - hzf_part
+     - routed, old RTL with new link budgets
+     - -
+     - -
+     - -
+     - -
+     - 311 router markers
+     - -
+     - Partition macro pin phase
    * - 2026-12-23 03:55
      - both
      - bench on RTL before and after
@@ -188,19 +198,89 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - -
      - -
      - Review cases on the design before and after the change
-   * - 2026-12-23 04:10
+   * - 2026-12-23 04:01
      - hzf_part
      - routed
      - -
      - -
      - -
      - -
-     - 444, then 0 router markers
+     - 444 router markers
      - -
      - Partition macro pin phase
-   * - 2026-12-23 05:10
+   * - 2026-12-23 04:08
+     - hzf_part
+     - routed, macros on one site phase
+     - -
+     - -
+     - -
+     - -
+     - 6, then 3, 6, 3 router markers
+     - -
+     - Partition macro pin phase
+   * - 2026-12-23 04:20
+     - hzf_part
+     - routed, GDS, views
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - Partition macro pin phase
+   * - 2026-12-23 04:24
      - hzf_top
-     - routed, ECO, sign-off slack and clocks
+     - sign-off slack and clocks
+     - -428.9
+     - -
+     - -551.8
+     - -
+     - -
+     - -
+     - Top link port registers and shift edges
+   * - 2026-12-23 04:35
+     - hzf_top
+     - sign-off slack and clocks
+     - -14.4
+     - -
+     - -173.9
+     - -
+     - -
+     - -
+     - Top link port registers and shift edges
+   * - 2026-12-23 04:42
+     - hzf_top
+     - sign-off slack and clocks
+     - +12.7
+     - -
+     - -101.4
+     - -
+     - -
+     - -
+     - Top link port registers and shift edges
+   * - 2026-12-23 04:52
+     - hzf_top
+     - sign-off slack and clocks
+     - -4.1
+     - -
+     - +22.5
+     - -
+     - -
+     - -
+     - Top link port registers and shift edges
+   * - 2026-12-23 04:58
+     - hzf_top
+     - sign-off slack and clocks, more route margin
+     - -99.2
+     - -0.36
+     - +21.9
+     - -
+     - -
+     - -
+     - Top link port registers and shift edges
+   * - 2026-12-23 05:05
+     - hzf_top
+     - ECO stage, sign-off slack and clocks
      - +19.3
      - 0
      - +22.5
@@ -208,6 +288,66 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - 0
      - -
      - Top link port registers and shift edges
+   * - 2026-12-23 05:13
+     - hzf_part
+     - sign-off, FAIL electrical
+     - +65.6
+     - 0
+     - +9.4
+     - -
+     - 0
+     - 2,959
+     - First whole runs after the changes
+   * - 2026-12-23 05:25
+     - hzf_top
+     - early sign-off on the placed DEF, timer stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - First whole runs after the changes
+   * - 2026-12-23 05:29
+     - hzf_part
+     - sign-off, SIGNOFF PASS
+     - +74.5
+     - 0
+     - +5.5
+     - -
+     - 0
+     - 2,950
+     - First whole runs after the changes
+   * - 2026-12-23 05:40
+     - hzf_top
+     - sign-off, FAIL gatesim and drc
+     - +38.6
+     - 0
+     - +21.4
+     - -
+     - 6 (M4.S.2)
+     - 1,787
+     - First whole runs after the changes
+   * - 2026-12-23 06:02
+     - hzf_part
+     - sign-off drc, two seeds, M5 offset 0.378 um
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - First whole runs after the changes
+   * - 2026-12-23 06:13
+     - hzf_top
+     - sign-off slack, clocks, electrical
+     - +69.6
+     - 0
+     - +18.4
+     - -
+     - -
+     - -
+     - Second full pass at both levels
    * - 2026-12-23 06:19
      - hzf_part
      - sign-off, SIGNOFF PASS
@@ -227,6 +367,26 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - -
      - 0
      - 1,752
+     - Second full pass at both levels
+   * - 2026-12-23 06:45
+     - both
+     - CI on a clean clone, passed in 9.1 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Second full pass at both levels
+   * - 2026-12-23 07:05
+     - both
+     - rebuilt from the clock tree, DEFs byte-identical
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
      - Second full pass at both levels
 
 Records
@@ -254,4 +414,5 @@ Records
 * Review cases on the design before and after the change
 * Partition macro pin phase
 * Top link port registers and shift edges
+* First whole runs after the changes
 * Second full pass at both levels
