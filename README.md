@@ -17,8 +17,9 @@ the review of the plan in [doc/design_review.rst](doc/design_review.rst) and the
 ## Targets
 
 Figures come from the run "Second full pass at both levels" (records in [runs/](runs/index.rst)) on the tree of commit
-`cf701b3`, unless the row names another run. Later commits change only documents, run records and pictures. Sign-off
-figures are the `signoff` command's; the others come from the project's own scripts and the bench.
+`cf701b3`, unless the row names another run. Later commits change documents, run records and pictures, and tidy the
+clock tree stage's script (commit `626f1d3`), after which both levels rebuilt to byte-identical DEFs. Sign-off figures
+are the `signoff` command's; the others come from the project's own scripts and the bench.
 
 | Target | Limit | hzf_part | hzf_top | Run |
 |---|---|---|---|---|
