@@ -30,3 +30,9 @@ uncertainty_ns = [0.008, 0.025]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.025]
+
+# outline at RTL freeze: 54% utilization of the core on the routed cell area (2,945 um2) and the eight macros (2,247 um2),
+# with the die's edge margin, rounded to the row and site grid
+[[goal]]
+figure = "die_area_um2"
+max = 10100

@@ -83,3 +83,8 @@ min = 100
 [[goal]]
 figure = "bench_latency_cycles"
 max = 11
+
+# outline at RTL freeze: the partitions at their 54% outline, the west, middle and east strips, the spine and the link bands
+[[goal]]
+figure = "die_area_um2"
+max = 57600
