@@ -24,7 +24,7 @@ set row_height 0.27
 set site_width 0.054
 
 if {$core_from eq "cells"} {
-  # core size from the synthesized cells, each flop at the size of its scan twin, with the allowances of the settings
+  # core size from the synthesized cells, each flop at the size of its scan twin, grown as the routed layout grows them
   set cell_area 0.0
   set cell_count 0
   set macro_area 0.0
@@ -41,9 +41,9 @@ if {$core_from eq "cells"} {
       incr cell_count
     }
   }
-  set core_area [expr {($cell_area * (1 + $repair_share) + $hold_buffer_area + $macro_area) / ($core_utilization - $tap_share)}]
-  puts [format "floorplan: %d cells %.1f um2 with scan, %.1f um2 for repair, %.1f um2 for hold, macros %.1f um2, core %.1f um2" \
-    $cell_count $cell_area [expr {$cell_area * $repair_share}] $hold_buffer_area $macro_area $core_area]
+  set core_area [expr {($cell_area * (1 + $routed_growth) + $macro_area) / $core_utilization}]
+  puts [format "floorplan: %d cells %.1f um2 with scan, %.1f um2 routed, macros %.1f um2, core %.1f um2" \
+    $cell_count $cell_area [expr {$cell_area * (1 + $routed_growth)}] $macro_area $core_area]
   set core_width [expr {sqrt($core_area * $core_aspect)}]
   set core_height [expr {$core_area / $core_width}]
 } else {

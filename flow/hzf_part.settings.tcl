@@ -3,11 +3,9 @@ set design_top hzf_part
 # floorplan
 set core_from cells
 set core_utilization 0.54
-# hold buffers for the macros' inputs come after the clock tree, so 150 um2 is kept for them
-set hold_buffer_area 150.0
-# port buffers and timing repair added 3.6% to the cell area, and taps took 0.8% of the core, in the first runs
-set repair_share 0.04
-set tap_share 0.008
+# The routed cells (port and hold buffers, the clock tree and repair, taps left out) took 7.6% more area than the
+# synthesized netlist with every flop at its scan twin's size, in the run "Second full pass at both levels".
+set routed_growth 0.076
 set core_aspect 1.55
 set core_margin 1.08
 set macro_script flow/part_macros.tcl
