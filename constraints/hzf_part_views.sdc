@@ -22,3 +22,8 @@ set_output_delay {*}$scan -max 1200 -add_delay [get_ports scan_out*]
 set_output_delay {*}$scan -min 0 -add_delay [get_ports scan_out*]
 set_input_delay {*}$scan -max 400 [get_ports scan_en]
 set_input_delay {*}$scan -min 0 [get_ports scan_en]
+
+# the functional ports keep their test budgets beside the functional ones, so that their test-mode hold is repaired
+# too; the test modes count them from the scan clock's mean over both clock pins, which the link flops pull early
+set_input_delay {*}$scan -min 0 -add_delay [get_ports {req_* cfg_* link_valid link_data*}]
+set_output_delay {*}$scan -min 0 -add_delay [get_ports {rsp_hidden sts_* link_ready}]

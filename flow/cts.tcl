@@ -5,24 +5,7 @@ source $rc_script
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-proc driver_of_inst {inst} {
-  foreach term [$inst getITerms] {
-    if {[$term isOutputSignal]} {
-      return $term
-    }
-  }
-  return NULL
-}
-
-proc driver_of {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      return $term
-    }
-  }
-  return NULL
-}
+source flow/clock_nets.tcl
 
 proc registers_behind {term depth} {
   set net [$term getNet]
@@ -57,10 +40,6 @@ proc clock_arrival {pin {clock {\S+}}} {
     lappend times [expr {($early + $late) / 2.0}]
   }
   return $times
-}
-
-proc pin_name {term} {
-  return "[[$term getInst] getName]/[[$term getMTerm] getName]"
 }
 
 # clock muxes beside the ports of the clocks that they pass, so that no clock crosses the die before its tree
@@ -257,18 +236,7 @@ if {[llength $sync_tree_nets] > 1} {
 }
 
 # the block's own tree latency behind each clock pin, from its routed layout, in ps at SS
-set block_latency {}
-if {[info exists block_latency_file]} {
-  set handle [open $block_latency_file]
-  foreach line [split [read $handle] \n] {
-    if {[llength $line] == 3} {
-      dict set block_latency [lindex $line 0] [lindex $line 1]
-    } elseif {[string trim $line] ne ""} {
-      error "cts: unparsed line in $block_latency_file: $line"
-    }
-  }
-  close $handle
-}
+set block_latency [expr {[info exists block_latency_file] ? [read_block_latency $block_latency_file] : {}}]
 
 # link block pins, each on a buffer of its own from the mux, and the port registers' tree or the pin delayed until
 # the registers' mean arrival meets the pin's arrival plus the block's tree
@@ -437,63 +405,9 @@ repair_design
 # Shift edges. In the test modes every mux passes the scan clock, so the scan clock's branch into each mux is delayed
 # until the middle of that mux's flops' shift arrivals, the blocks' own trees included, meets the latest mux's. Group B
 # counts from the falling edge. The groups' edges then lie apart by half a period less the spread inside the trees.
-proc fed_by_port {term port depth} {
-  set net [$term getNet]
-  if {$net eq "NULL" || $depth == 0} {
-    return 0
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] eq $port} {
-      return 1
-    }
-  }
-  set driver [driver_of $net]
-  if {$driver eq "NULL"} {
-    return 0
-  }
-  set inputs [lmap input [[$driver getInst] getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}]
-  if {[llength $inputs] != 1} {
-    return 0
-  }
-  return [fed_by_port [lindex $inputs 0] $port [expr {$depth - 1}]]
-}
-
-proc shift_arrival {pin} {
-  with_output_to_variable text [list report_arrival -scene SS -digits 3 [get_pins $pin]]
-  if {[regexp {\(scan_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-    return [expr {($early + $late) / 2.0}]
-  }
-  if {[regexp {\(scan_clk v\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-    return [expr {($early + $late) / 2.0 - $::scan_half_period}]
-  }
-  error "cts: no shift edge at $pin"
-}
-
-proc shift_sinks {net} {
-  set found {}
-  foreach load [$net getITerms] {
-    if {![$load isInputSignal]} {
-      continue
-    }
-    set master [[$load getInst] getMaster]
-    if {[$master isBlock] && [dict exists $::block_latency [[$load getMTerm] getName]]} {
-      lappend found [list [pin_name $load] [dict get $::block_latency [[$load getMTerm] getName]]]
-    } elseif {[$master isSequential] && ![$master isBlock]} {
-      lappend found [list [pin_name $load] 0.0]
-    } elseif {[string match $::clock_buffer_pattern [$master getName]]} {
-      lappend found {*}[shift_sinks [[driver_of_inst [$load getInst]] getNet]]
-    }
-  }
-  return $found
-}
-
-# the middle of the earliest and latest flop, which leaves the least spread against the other trees
-proc shift_middle {sinks} {
-  set times [lmap sink $sinks {expr {[shift_arrival [lindex $sink 0]] + [lindex $sink 1]}}]
-  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
-}
-
 if {[info exists shift_balance_buffer]} {
+  puts "cts: [mark_scan_trunk scan_clk] scan clock nets marked as clock nets"
+  estimate_parasitics -placement
   set ::scan_half_period [expr {[get_property [get_clocks scan_clk] period] / 2.0}]
   set shift_muxes {}
   foreach inst $moved {
@@ -534,23 +448,6 @@ if {[info exists shift_balance_buffer]} {
       [expr {$middle + $moved_by}] $latest]
   }
 
-  # later repairs would buffer these nets again and undo the balance, so the scan clock's way to every mux is kept
-  proc keep_scan_path {term depth} {
-    set net [$term getNet]
-    if {$net eq "NULL" || $depth == 0 || [$net isDoNotTouch]} {
-      return
-    }
-    $net setDoNotTouch 1
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return
-    }
-    foreach input [[$driver getInst] getITerms] {
-      if {[$input isInputSignal]} {
-        keep_scan_path $input [expr {$depth - 1}]
-      }
-    }
-  }
   dict for {name entry} $shift_muxes {
     foreach pin [lindex $entry 1] {
       set cut [string last / $pin]

@@ -1,5 +1,6 @@
 source flow/route_session.tcl
 source flow/route_markers.tcl
+source flow/clock_nets.tcl
 read_db $build_dir/6_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -22,10 +23,59 @@ set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts [format "eco: routed, setup %.1f ps, hold %.1f ps" $setup $hold]
 
+# Shift edges on the extracted wires. The clock tree stage balanced them on estimated wires, and routing moved the
+# muxes' flops apart again by up to 140 ps at the far link ports, so each mux that lies early gets more buffers in
+# its scan clock branch, counted from the delay of the buffers already there.
+set shift_trim {}
+if {[info exists shift_balance_buffer]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set ::scan_half_period [expr {[get_property [get_clocks scan_clk] period] / 2.0}]
+  set ::block_latency [read_block_latency $block_latency_file]
+  set shift_muxes [shift_muxes $clock_mux_ports]
+  set middles [shift_middles $shift_muxes]
+  set latest [tcl::mathfunc::max {*}[dict values $middles]]
+  set step [shift_buffer_delay clkbuf_shift_*]
+  dict for {name middle} $middles {
+    set count [expr {$latest - $middle > $shift_balance_tolerance ? int(round(($latest - $middle) / $step)) : 0}]
+    puts [format "eco: shift edge through %s at %.1f ps against %.1f ps at SS, %d buffers of %.1f ps to add" $name \
+      $middle $latest $count $step]
+    if {$count} {
+      dict set shift_trim $name $count
+    }
+  }
+}
+
+proc trim_shift_edges {} {
+  if {![dict size $::shift_trim]} {
+    return
+  }
+  dict for {name count} $::shift_trim {
+    lassign [dict get $::shift_muxes $name] inst scan_pins
+    lassign [$inst getLocation] x y
+    foreach pin $scan_pins {
+      set cut [string last / $pin]
+      [[[$::block findInst [string range $pin 0 $cut-1]] findITerm [string range $pin $cut+1 end]] getNet] setDoNotTouch 0
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -load_pins [get_pins $scan_pins] -load_pins_on_diff_nets -buffer_cell $::shift_balance_buffer \
+        -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+        -buffer_name clkbuf_trim_[string map {/ _} $name] -net_name clknet_trim_[string map {/ _} $name]
+    }
+    foreach pin $scan_pins {
+      set cut [string last / $pin]
+      keep_scan_path [[$::block findInst [string range $pin 0 $cut-1]] findITerm [string range $pin $cut+1 end]] 64
+    }
+  }
+  mark_scan_trunk scan_clk
+  set ::shift_trim {}
+}
+
 # Rounds of repair on the routed layout. Detailed routing and extraction cost the top up to 100 ps on paths that met
 # on their global routes, and its long link wires up to 50 ps of hold. Only the nets of changed cells are routed again.
-for {set round 1} {$round <= $eco_rounds && ($setup < $eco_setup_margin || $hold < 0)} {incr round} {
+for {set round 1} {$round <= $eco_rounds && ($setup < $eco_setup_margin || $hold < $eco_hold_margin || [dict size $shift_trim])} {incr round} {
   global_route -start_incremental
+  trim_shift_edges
   repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
@@ -37,6 +87,11 @@ for {set round 1} {$round <= $eco_rounds && ($setup < $eco_setup_margin || $hold
   set setup [worst_slack -max]
   set hold [worst_slack -min]
   puts [format "eco: round %d, setup %.1f ps, hold %.1f ps" $round $setup $hold]
+}
+if {[info exists shift_balance_buffer]} {
+  dict for {name middle} [shift_middles $shift_muxes] {
+    puts [format "eco: shift edge through %s at %.1f ps at SS" $name $middle]
+  }
 }
 
 report_design_area

@@ -35,3 +35,6 @@ foreach vt {R L SL} {
 # repair rounds on the routed layout's extracted wires
 set eco_rounds 2
 set eco_setup_margin 0.0
+# Sign-off read the partition's hold 4 ps below these extracted wires (the scan inputs into the first flop of each
+# chain), and flat timing reads hold inside the block 4 to 6 ps worse again, so hold is repaired up to the margin here.
+set eco_hold_margin $hold_margin

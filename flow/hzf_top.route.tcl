@@ -52,3 +52,4 @@ set shift_balance_tolerance 15.0
 # repair rounds on the routed layout's extracted wires
 set eco_rounds 2
 set eco_setup_margin 10.0
+set eco_hold_margin 0.0

@@ -22,7 +22,7 @@ define route_level
 
 build/$(1)/5_cts.hash: flow-hash-always build/$(1)/4_place.odb $$(FLOW_CONSTRAINTS) $$(ROUTE_BLOCK_LIBS_$(1)) \
     $$(ROUTE_BLOCK_LATENCY_$(1)) \
-    flow/cts.tcl flow/route_session.tcl flow/platform.tcl flow/rc.tcl flow/$(1).settings.tcl flow/$(1).route.tcl
+    flow/cts.tcl flow/clock_nets.tcl flow/route_session.tcl flow/platform.tcl flow/rc.tcl flow/$(1).settings.tcl flow/$(1).route.tcl
 	$$(call flow_hash,$$(FLOW_SDC_$(1)))
 
 build/$(1)/5_cts.odb: build/$(1)/5_cts.hash
@@ -37,7 +37,7 @@ build/$(1)/6_route.odb: build/$(1)/6_route.hash
 	$$(call flow_run,$(1),$$(FLOW_ENV_$(1)) $$(call run_layout,flow/route.tcl),6_route)
 
 build/$(1)/6_eco.hash: flow-hash-always build/$(1)/6_route.odb $$(FLOW_CONSTRAINTS) $$(ROUTE_BLOCK_LIBS_$(1)) \
-    flow/eco.tcl flow/route_markers.tcl flow/route_session.tcl flow/platform.tcl flow/rc.tcl flow/$(1).settings.tcl \
+    flow/eco.tcl flow/clock_nets.tcl flow/route_markers.tcl flow/route_session.tcl flow/platform.tcl flow/rc.tcl flow/$(1).settings.tcl \
     flow/$(1).route.tcl
 	$$(call flow_hash,$$(FLOW_SDC_$(1)))
 
