@@ -1,7 +1,8 @@
 include tools/tools.mk
 
 FLOW_RTL := rtl/hzf_pkg.sv $(filter-out rtl/hzf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-FLOW_CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+# The top's view constraints are read only for its hand-off views, so they stay out of every layout stage's hash.
+FLOW_CONSTRAINTS := $(filter-out constraints/hzf_top_views_func.sdc,$(sort $(wildcard constraints/*.sdc)))
 
 FLOW_SDC_hzf_part ?= constraints/hzf_part_flow.sdc
 FLOW_ABSTRACT_SDC_hzf_part ?= constraints/hzf_part_views_func.sdc
