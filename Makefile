@@ -7,6 +7,7 @@ include scripts/own.mk
 include tb/tb.mk
 include formal/formal.mk
 include tools/sim.mk
+include flow/handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
@@ -55,3 +56,4 @@ signoff: layout-hzf_part layout-hzf_top
 	scripts/scan_shift_sim hzf_top
 	scripts/cell_mix build/hzf_part/6_final.v build/hzf_top/6_final.v
 	$(MAKE) --no-print-directory own
+	$(MAKE) --no-print-directory handoff
