@@ -173,33 +173,106 @@ at the west end for group A on the rising edge, and group B's register takes gro
 edge. A change at the scan_en port after a rising edge therefore reaches group A's flops at the second rising edge after
 it, and group B's half a period later, so both groups shift the same number of times and each in step with its own
 tester data. The tester must set scan_en at least two scan_clk cycles before the first shift or capture edge that
-depends on it, because the two registers have no reset. test_mode
-bypasses the reset synchronizers, so the tester drives the resets directly. Every scan hop inverts, and the chain lists
-written by the layout flow give each flop's position and inversion for pattern generation. The macros are not scanned
-and their enables are held off while scan_en is high.
+depends on it, because the two registers have no reset. test_mode bypasses the reset synchronizers, so the tester drives
+the resets directly. Every scan hop inverts, and the hand-off's scan chain file gives each flop's position and inversion
+for pattern generation. The macros are not scanned and their enables are held off while scan_en is high.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout for each level, ``hzf_part`` and ``hzf_top``.
+``make handoff`` writes the views of each level, ``hzf_part`` and ``hzf_top``, from its signed-off layout into
+``build/handoff/<level>/``, and ``make signoff`` ends with it. Every file is named after its level, for example
+``hzf_top.gds`` or ``hzf_top_SS.lib``. A view is made again only when the content of its inputs changes, and a missing or
+empty view stops the target with the view's name.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Use
+     - Files
+     - Made by
    * - GDS
-     - layout for the chip's merge
-   * - LEF
-     - abstract for the chip's floorplan and routing
-   * - Liberty, SS and FF
-     - timing of the hardened block in the chip's timing
+     - ``<level>.gds``
+     - the finish stage's merge of the routed DEF with the cells' GDS (and the partition's at the top), as signed off
+   * - DEF
+     - ``<level>.def``
+     - the finish stage, after fill, as signed off
+   * - LEF abstract
+     - ``<level>.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` in the SS session of the level's timing views
+   * - Liberty
+     - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``
+     - ``write_timing_model`` on the routed layout with its SPEF, one corner a session, from
+       ``constraints/hzf_part_views_func.sdc`` (the partition's views stage) or ``constraints/hzf_top_views_func.sdc``
    * - Verilog netlist
-     - gate-level simulation and equivalence
+     - ``<level>.v``
+     - the finish stage's ``write_verilog``, for simulation and equivalence
+   * - Verilog netlist with supply pins
+     - ``<level>_pg.v``
+     - ``write_verilog -include_pwr_gnd`` on the routed layout, with the fill, decap and tap cells, for chip-level LVS
    * - SPEF
-     - parasitics of the block's own nets
-   * - SDC, func, shift and capture
-     - the block's constraints, arranged by clock and interface
+     - ``<level>.spef``
+     - the finish stage's extraction with the platform's ``rcx_patterns.rules`` and the resistances of ``flow/rc.tcl``
+   * - SDC
+     - ``<level>_func.sdc``, ``<level>_shift.sdc``, ``<level>_capture.sdc``
+     - the mode's file in ``constraints/`` with every file that it sources folded in
+   * - scan chains
+     - ``<level>_scan_chains.csv``
+     - ``scripts/scan_chains``, traced in the routed netlists and held against the stitch lists
+   * - static IR maps
+     - ``<level>_ir_<mode>_<net>.png``, func and shift, VDD and VSS
+     - ``scripts/ir_map`` from the voltage files of ``scripts/ir_peak``
+   * - manifest
+     - ``manifest.txt``
+     - ``scripts/handoff_manifest``
+
+Both timing views SDCs hold the func mode without ``set_driving_cell``, because the timing model would count the clock
+port's driving cell into every arc. The partition's keeps scan_en free on both clocks, so that the top can time its
+scan-enable registers into the partition. The top's holds test_mode, scan_en and scan_clk as in the func mode, so its
+Liberty has no arcs from them, and the test modes are timed with the SDC and SPEF of the block. Each corner is written
+in a session of its own, because with several corners loaded the fast view takes the slow clock-to-output. The timing
+model leaves out the path exceptions that have ``-through`` or ``-to``, so it can be tighter than the block's own
+timing.
+
+The ASAP7 platform has one set of extraction rules, and sign-off extracts with the same rules at SS, TT and FF, so one
+SPEF serves every corner. It is extracted with ``define_process_corner -ext_model_index 0`` and
+``extract_parasitics -ext_model_file rcx_patterns.rules``, after ``flow/rc.tcl`` has set the platform's layer and via
+resistances and the resistances of M8 and M9, which the platform leaves at zero.
+
+The mode SDCs are self-contained. The port budgets of the mode files count from the register clock pin nearest each
+clock's mean arrival, which the sign-off helper finds on the layout. In the folded file a small ``at_mean_arrival``
+procedure returns the pins that it found on the routed layout with SS and FF loaded, and the file ends with
+``set_propagated_clock [all_clocks]``. Each folded file is read back in the layout tool and must resolve to exactly the
+constraints of the mode file.
+
+The scan chain file has one row for each flop, ordered from scan_in (position 1) to scan_out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - chain
+     - chain number, the bit of scan_in and scan_out
+   * - scan_in, scan_out
+     - the chain's ports
+   * - group
+     - stagger group, A or B (``all`` in the partition's file, where every chain takes its instance's group)
+   * - shift_edge
+     - ``rise`` or ``fall`` of scan_clk at the block's pin; in the partition's file, the edge at its clock pins
+   * - length
+     - flops in the chain
+   * - scan_out_inverted
+     - 1 where scan_out gives the complement of the bit shifted in at scan_in
+   * - position, instance, cell
+     - the flop, by its hierarchical instance name (``u_part0/...`` for the partitions' flops at the top)
+   * - inverted
+     - 1 where the flop's output holds the complement of the bit shifted in at scan_in
+
+The IR maps show the static drop at 1.25 times peak power, from blue for no drop to full red at the level's share of the
+limit (0.6% for the partition, 2.4% for the top). ``scripts/ir_peak`` is run again whenever its inputs change, and it
+fails on a rail over its limit, so no map is drawn from a failing run. The manifest gives for each view its sha256
+checksum, its size, the commit that made it and whether the tree was clean, with the commit of the run that wrote it.
 
 The register-file macro's own views come from the ASAP7 kit and are not part of the hand-off. Its Liberty view is typical
 only, so timing and power that rest on it are estimates.

@@ -17,8 +17,8 @@ define handoff_session
 	@mkdir -p build/handoff/work/$(1) build/handoff/$(1)
 	@echo "$(2) -> build/handoff/work/$(1)/$(3).log"
 	@$(2) > build/handoff/work/$(1)/$(3).log 2>&1 || { tail -30 build/handoff/work/$(1)/$(3).log; rm -f $(4); exit 1; }
-	@for view in $(4); do test -s $$view || { echo "handoff: $$view was not written, see build/handoff/work/$(1)/$(3).log"; \
-	  rm -f $(4); exit 1; }; done
+	@for view in $(4); do test -s $$view || { echo "handoff: $$view was not written, see its log"; rm -f $(4); exit 1; }; \
+	  done
 endef
 
 define handoff_copy
@@ -105,18 +105,22 @@ build/handoff/$(1)/$(1)_$(2).sdc: build/handoff/work/$(1)/sdc_$(2).hash
 	scripts/fold_sdc constraints/$(1)_$(2).sdc --resolved $$(HANDOFF_AS_READ) \
 	  --title "$(1) $(2) mode: constraints/$(1)_$(2).sdc with every file it sources" --out $$@ || { rm -f $$@; exit 1; }
 	$$(call handoff_session,$(1),$$(HANDOFF_SESSION_ENV) FLOW_LEVEL=$(1) HANDOFF_SDC=$$@ \
-	  HANDOFF_WRITTEN_SDC=$$(HANDOFF_FOLDED_AS_READ) $$(call run_layout,flow/handoff_sdc.tcl),sdc_$(2)_folded,$$(HANDOFF_FOLDED_AS_READ))
+	  HANDOFF_WRITTEN_SDC=$$(HANDOFF_FOLDED_AS_READ) $$(call run_layout,flow/handoff_sdc.tcl),sdc_$(2)_folded,\
+	  $$(HANDOFF_FOLDED_AS_READ))
 	@cmp -s $$(HANDOFF_AS_READ) $$(HANDOFF_FOLDED_AS_READ) || { \
-	  echo "handoff: $$@ reads back other than constraints/$(1)_$(2).sdc"; diff $$(HANDOFF_AS_READ) $$(HANDOFF_FOLDED_AS_READ) | head -20; \
-	  rm -f $$@; exit 1; }
+	  echo "handoff: $$@ reads back other than constraints/$(1)_$(2).sdc"; \
+	  diff $$(HANDOFF_AS_READ) $$(HANDOFF_FOLDED_AS_READ) | head -20; rm -f $$@; exit 1; }
 	@scripts/handoff_manifest stamp $$@
 endef
 
 $(foreach level,hzf_part hzf_top,$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(level),$(mode)))))
 
 # the partition's timing views and abstract are those of its views stage
-$(foreach corner,$(HANDOFF_CORNERS),$(eval build/handoff/hzf_part/hzf_part_$(corner).lib: build/hzf_part/6_final_$(corner).lib ; \
-  $$(handoff_copy)))
+define handoff_part_view
+build/handoff/hzf_part/hzf_part_$(1).lib: build/hzf_part/6_final_$(1).lib
+	$$(handoff_copy)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_part_view,$(corner))))
 
 build/handoff/hzf_part/hzf_part.lef: build/hzf_part/6_final.lef
 	$(handoff_copy)
@@ -128,7 +132,8 @@ build/handoff/work/hzf_top/views.hash: flow-hash-always build/hzf_top/6_final.od
 	$(call flow_hash,$(HANDOFF_VIEW_SDC_hzf_top))
 
 define handoff_top_view
-HANDOFF_TOP_VIEWS_$(1) := build/handoff/hzf_top/hzf_top_$(1).lib $(if $(filter SS,$(1)),build/handoff/hzf_top/hzf_top.lef)
+HANDOFF_TOP_VIEWS_$(1) := build/handoff/hzf_top/hzf_top_$(1).lib \
+  $(if $(filter SS,$(1)),build/handoff/hzf_top/hzf_top.lef)
 $$(HANDOFF_TOP_VIEWS_$(1)) &: build/handoff/work/hzf_top/views.hash
 	$$(call handoff_session,hzf_top,$$(HANDOFF_SESSION_ENV) FLOW_LEVEL=hzf_top FLOW_CORNER=$(1) \
 	  FLOW_VIEW_SDC=$$(HANDOFF_VIEW_SDC_hzf_top) HANDOFF_DIR=build/handoff/hzf_top \

@@ -94,7 +94,8 @@ The machine's `signoff` command is the project's sign-off and must be installed,
 | `make layout-hzf_part layout-hzf_top` | clock trees, routing, GDS and the partition's hand-off views |
 | `make own` | the project's own reset, stagger, flat timing and IR scripts on the routed levels |
 | `make bench` | the 12 bench runs in Verilator (`make sim` in the four-state simulator) |
-| `make signoff` | both levels to GDS, the whole sign-off of each, and the project's own scripts (outside CI) |
+| `make signoff` | both levels to GDS, the whole sign-off of each, the project's own scripts and the hand-off views (outside CI) |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`, from the routed layouts (see the integration notes) |
 | `make model` | the Murphi models (needs Debian's rumur; not part of CI) |
 
 `build/` holds every result and is never committed. The layout pictures in `doc/images/` are generated from the
