@@ -209,10 +209,11 @@ empty view stops the target with the view's name.
      - the finish stage's ``write_verilog``, for simulation and equivalence
    * - Verilog netlist with supply pins
      - ``<level>_pg.v``
-     - ``write_verilog -include_pwr_gnd`` on the routed layout, with the fill, decap and tap cells, for chip-level LVS
+     - ``write_verilog -include_pwr_gnd`` on the routed layout, for chip-level LVS; cells without a signal pin (fill,
+       decap and taps) are left out, as in the netlist that the block passes LVS with at sign-off
    * - SPEF
      - ``<level>.spef``
-     - the finish stage's extraction with the platform's ``rcx_patterns.rules`` and the resistances of ``flow/rc.tcl``
+     - OpenROAD's extraction of the routed DEF (``flow/handoff_spef.tcl``), as sign-off extracts it
    * - SDC
      - ``<level>_func.sdc``, ``<level>_shift.sdc``, ``<level>_capture.sdc``
      - the mode's file in ``constraints/`` with every file that it sources folded in
@@ -234,10 +235,11 @@ in a session of its own, because with several corners loaded the fast view takes
 model leaves out the path exceptions that have ``-through`` or ``-to``, so it can be tighter than the block's own
 timing.
 
-The ASAP7 platform has one set of extraction rules, and sign-off extracts with the same rules at SS, TT and FF, so one
-SPEF serves every corner. It is extracted with ``define_process_corner -ext_model_index 0`` and
-``extract_parasitics -ext_model_file rcx_patterns.rules``, after ``flow/rc.tcl`` has set the platform's layer and via
-resistances and the resistances of M8 and M9, which the platform leaves at zero.
+The ASAP7 platform has one set of extraction rules with a single model, and sign-off extracts with it at SS, TT and FF
+alike, so one SPEF serves every corner. It is extracted with ``define_process_corner -ext_model_index 0`` and
+``extract_parasitics -ext_model_file rcx_patterns.rules``, after ``flow/rc.tcl`` has set the platform's via resistances.
+The layout tool's own extraction (``build/<level>/6_final.spef``), which the flow's timing, the Liberty views and the
+IR analysis read, carries about 9% more wire capacitance than this one.
 
 The mode SDCs are self-contained. The port budgets of the mode files count from the register clock pin nearest each
 clock's mean arrival, which the sign-off helper finds on the layout. In the folded file a small ``at_mean_arrival``

@@ -34,7 +34,7 @@ HANDOFF_VIEWS_$(1) := $$(addprefix build/handoff/$(1)/$(1),.gds .def .lef $$(HAN
   $$(HANDOFF_MODES:%=_%.sdc) _scan_chains.csv \
   $$(foreach mode,func shift,$$(foreach net,VDD VSS,_ir_$$(mode)_$$(net).png)))
 
-# layout, netlist and wires as signed off
+# layout and netlist as signed off
 build/handoff/$(1)/$(1).gds: build/$(1)/6_final.gds
 	$$(handoff_copy)
 
@@ -44,9 +44,6 @@ build/handoff/$(1)/$(1).def: build/$(1)/6_final.def
 build/handoff/$(1)/$(1).v: build/$(1)/6_final.v
 	$$(handoff_copy)
 
-build/handoff/$(1)/$(1).spef: build/$(1)/6_final.spef
-	$$(handoff_copy)
-
 # netlist with supply pins
 build/handoff/work/$(1)/netlist.hash: flow-hash-always build/$(1)/6_final.odb flow/handoff_netlist.tcl
 	$$(call flow_hash)
@@ -54,6 +51,17 @@ build/handoff/work/$(1)/netlist.hash: flow-hash-always build/$(1)/6_final.odb fl
 build/handoff/$(1)/$(1)_pg.v: build/handoff/work/$(1)/netlist.hash
 	$$(call handoff_session,$(1),$$(HANDOFF_SESSION_ENV) FLOW_LEVEL=$(1) HANDOFF_DIR=build/handoff/$(1) \
 	  $$(call run_layout,flow/handoff_netlist.tcl),netlist,$$@)
+	@scripts/handoff_manifest stamp $$@
+
+# The layout tool's own extraction gave the partition 9% more wire capacitance than sign-off's, so the hand-off's
+# wires are extracted by OpenROAD from the routed DEF with the rules and via resistances that sign-off takes.
+build/handoff/work/$(1)/spef.hash: flow-hash-always build/$(1)/6_final.def $$(ROUTE_BLOCK_LEFS_$(1)) \
+    flow/handoff_spef.tcl flow/platform.tcl flow/rc.tcl
+	$$(call flow_hash)
+
+build/handoff/$(1)/$(1).spef: build/handoff/work/$(1)/spef.hash
+	$$(call handoff_session,$(1),$$(HANDOFF_SESSION_ENV) FLOW_LEVEL=$(1) FLOW_BLOCK_LEFS='$$(ROUTE_BLOCK_LEFS_$(1))' \
+	  HANDOFF_DIR=build/handoff/$(1) openroad -exit -no_init flow/handoff_spef.tcl,spef,$$@)
 	@scripts/handoff_manifest stamp $$@
 
 # scan chains for the tester, traced in the routed netlists
