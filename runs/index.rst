@@ -388,6 +388,16 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - -
      - -
      - Second full pass at both levels
+   * - 2026-12-23 07:54
+     - both
+     - hand-off views from the routed layouts, 61 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - First hand-off of both levels
 
 Records
 -------
@@ -416,3 +426,4 @@ Records
 * Top link port registers and shift edges
 * First whole runs after the changes
 * Second full pass at both levels
+* First hand-off of both levels

@@ -69,6 +69,8 @@ Closed:
 - the project's own scripts: scan shift simulation of every chain (with scan_en lowered as the tester does at the top),
   four-state reset check, flat timing, stagger, IR at 1.25 times peak in both modes with IR maps, SLVT share, floorplan
   and chain checks;
+- the hand-off views of both levels from the routed layouts (`make handoff`, record "First hand-off of both levels"),
+  with the SPEF extracted as sign-off extracts it and every mode's SDC folded into one file;
 - CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the four-state reset check, both levels'
   flow through placement, equivalence of the partition's placed netlist, early sign-off at both levels, and the
   floorplan, scan, shift-simulation and SLVT checks of both levels.
