@@ -242,9 +242,9 @@ The layout tool's own extraction (``build/<level>/6_final.spef``), which the flo
 IR analysis read, carries about 9% more wire capacitance than this one.
 
 The mode SDCs are self-contained. The port budgets of the mode files count from the register clock pin nearest each
-clock's mean arrival, which the sign-off helper finds on the layout. In the folded file a small ``at_mean_arrival``
-procedure returns the pins that it found on the routed layout with SS and FF loaded, and the file ends with
-``set_propagated_clock [all_clocks]``. Each folded file is read back in the layout tool and must resolve to exactly the
+clock's mean arrival, which a procedure of the sign-off command finds on the layout. In the folded file a small
+``at_mean_arrival`` procedure returns the pins that it found on the routed layout with SS and FF loaded, and the file
+ends with ``set_propagated_clock [all_clocks]``. Each folded file is read back in the layout tool and must resolve to exactly the
 constraints of the mode file.
 
 The scan chain file has one row for each flop, ordered from scan_in (position 1) to scan_out.
