@@ -388,9 +388,9 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - -
      - -
      - Second full pass at both levels
-   * - 2026-12-23 07:54
+   * - 2026-12-23 07:59
      - both
-     - hand-off views from the routed layouts, 61 s
+     - hand-off views from the routed layouts, 63 s
      - -
      - -
      - -

@@ -1,8 +1,8 @@
 First hand-off of both levels
 =============================
 
-Run of 2026-12-23 07:54 UTC: ``make handoff`` on the routed layouts of the second full pass at both levels, from a clean
-tree at commit 4d358fd, with the sessions at two threads. It took 61 s from the routed layouts, the IR script's eight
+Run of 2026-12-23 07:59 UTC: ``make handoff`` on the routed layouts of the second full pass at both levels, from a clean
+tree at commit 7420f29, with the sessions at two threads. It took 63 s from the routed layouts, the IR script's eight
 analyses included, and 1.7 s when run again with nothing changed.
 
 Views
@@ -33,8 +33,8 @@ Views
      - 37,736,960
      - 15,599,145
    * - SDC func, shift, capture
-     - 3,753, 2,536, 2,680
-     - 5,292, 3,851, 3,781
+     - 3,756, 2,539, 2,683
+     - 5,295, 3,854, 3,784
    * - scan chains
      - 416,439
      - 1,990,650
