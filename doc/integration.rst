@@ -227,7 +227,7 @@ empty view stops the target with the view's name.
      - ``manifest.txt``
      - ``scripts/handoff_manifest``
 
-Both timing views SDCs hold the func mode without ``set_driving_cell``, because the timing model would count the clock
+The timing views' SDCs of both levels hold the func mode without ``set_driving_cell``, because the timing model would count the clock
 port's driving cell into every arc. The partition's keeps scan_en free on both clocks, so that the top can time its
 scan-enable registers into the partition. The top's holds test_mode, scan_en and scan_clk as in the func mode, so its
 Liberty has no arcs from them, and the test modes are timed with the SDC and SPEF of the block. Each corner is written
@@ -244,8 +244,8 @@ IR analysis read, carries about 9% more wire capacitance than this one.
 The mode SDCs are self-contained. The port budgets of the mode files count from the register clock pin nearest each
 clock's mean arrival, which a procedure of the sign-off command finds on the layout. In the folded file a small
 ``at_mean_arrival`` procedure returns the pins that it found on the routed layout with SS and FF loaded, and the file
-ends with ``set_propagated_clock [all_clocks]``. Each folded file is read back in the layout tool and must resolve to exactly the
-constraints of the mode file.
+ends with ``set_propagated_clock [all_clocks]``. Each folded file is read back in the layout tool and must resolve to
+exactly the constraints of the mode file.
 
 The scan chain file has one row for each flop, ordered from scan_in (position 1) to scan_out.
 
