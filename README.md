@@ -69,6 +69,8 @@ Closed:
 - the project's own scripts: scan shift simulation of every chain (with scan_en lowered as the tester does at the top),
   four-state reset check, flat timing, stagger, IR at 1.25 times peak in both modes with IR maps, SLVT share, floorplan
   and chain checks;
+- the hand-off views of both levels from the routed layouts (`make handoff`, record "First hand-off of both levels"),
+  with the SPEF extracted as sign-off extracts it and every mode's SDC folded into one file;
 - CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the four-state reset check, both levels'
   flow through placement, equivalence of the partition's placed netlist, early sign-off at both levels, and the
   floorplan, scan, shift-simulation and SLVT checks of both levels.
@@ -94,7 +96,8 @@ The machine's `signoff` command is the project's sign-off and must be installed,
 | `make layout-hzf_part layout-hzf_top` | clock trees, routing, GDS and the partition's hand-off views |
 | `make own` | the project's own reset, stagger, flat timing and IR scripts on the routed levels |
 | `make bench` | the 12 bench runs in Verilator (`make sim` in the four-state simulator) |
-| `make signoff` | both levels to GDS, the whole sign-off of each, and the project's own scripts (outside CI) |
+| `make signoff` | both levels to GDS, the whole sign-off of each, the project's own scripts and the hand-off views (outside CI) |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`, from the routed layouts (see the integration notes) |
 | `make model` | the Murphi models (needs Debian's rumur; not part of CI) |
 
 `build/` holds every result and is never committed. The layout pictures in `doc/images/` are generated from the
