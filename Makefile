@@ -33,7 +33,7 @@ check-equiv: equiv-place-hzf_part
 
 check-early: check-flow
 	$(SIGNOFF) run signoff/hzf_part.toml -j $(SIGNOFF_CORES) --early build/hzf_part/4_place.def
-	$(SIGNOFF) run signoff/hzf_top.toml -j $(SIGNOFF_CORES) --early build/hzf_top/1_synth.v \
+	$(SIGNOFF) run signoff/hzf_top.toml -j $(SIGNOFF_CORES) --early build/hzf_top/4_place.def \
 	  -D part_view=build/hzf_part/5_abstract -D part_view_slow=build/hzf_part/5_abstract_SS.lib \
 	  -D part_view_typical=build/hzf_part/5_abstract_TT.lib -D part_view_fast=build/hzf_part/5_abstract_FF.lib
 
