@@ -1,7 +1,7 @@
 source flow/platform.tcl
 set level $::env(IR_LEVEL)
 set mode $::env(IR_MODE)
-set_thread_count 4
+set_thread_count 2
 
 foreach lib [concat [corner_libs TT] [list $macro_lib]] {
   read_liberty $lib
@@ -25,10 +25,8 @@ read_spef $::env(IR_SPEF)
 
 # activity of the mode
 if {$mode eq "func"} {
-  # every data input changes at random each cycle, and every valid and credit is held high
-  set_power_activity -input -activity 0.5 -duty 0.5
-  set_power_activity -input_ports [get_ports -quiet {*_valid *_rst_n route_out_credit}] -activity 0 -duty 1
-  set_power_activity -input_ports [get_ports -quiet {s_axi_* cfg_*}] -activity 0 -duty 0
+  # workload activity in its peak window
+  read_saif -scope $::env(IR_SAIF_SCOPE) $::env(IR_SAIF)
 } else {
   # every flop toggles in half of the shift cycles
   set_power_activity -input -activity 0 -duty 0
@@ -46,15 +44,38 @@ foreach macro $macros {
 }
 
 # each partition copy draws what its own run of the mode gave
+set partitions {}
 if {$level eq "hzf_top"} {
-  foreach part {u_part0 u_part1 u_part2 u_part3} {
+  set partitions {u_part0 u_part1 u_part2 u_part3}
+  foreach part $partitions {
     set_pdnsim_inst_power -inst $part -power $::env(IR_PART_WATTS)
   }
 }
 
 report_power
 report_power -instances $macros
+
+# source of each pin's and each net's activity, a net by its driver
+set pin_sources [dict create]
+foreach pin [concat [get_pins *] [get_ports *]] {
+  dict incr pin_sources [lindex [get_property $pin activity] 2]
+}
+set net_sources [dict create]
+foreach net [get_nets *] {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver eq {}} {
+    set driver [get_ports -quiet -of_objects $net -filter "direction == input"]
+  }
+  if {$driver eq {}} {
+    dict incr net_sources undriven
+  } else {
+    dict incr net_sources [lindex [get_property [lindex $driver 0] activity] 2]
+  }
+}
+puts "activity pins $pin_sources"
+puts "activity nets $net_sources"
 puts "macros [llength $macros] at [format %.3f [expr {$macro_watts * 1e3}]] mW"
+puts "partitions [llength $partitions]"
 
 foreach net {VDD VSS} {
   if {$level eq "hzf_top"} {

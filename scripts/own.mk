@@ -14,4 +14,5 @@ own-flat_timing:
 	$(OWN_SESSION) scripts/flat_timing
 
 own-ir_peak:
-	$(OWN_SESSION) scripts/ir_peak
+	$(MAKE) --no-print-directory bench-power-build
+	$(OWN_SESSION) scripts/ir_peak --bench $(POWER_BENCH_BINARY)

@@ -32,3 +32,21 @@ bench: $(BENCH_BINARY)
 	  if grep -v '^- ' $$log | tail -1 | grep -qx 'BENCH PASS'; then echo "test=$$run seed=$$seed: pass ($$seconds s)"; \
 	  else echo "test=$$run seed=$$seed: FAIL ($$seconds s)"; status=1; fi; \
 	done; exit $$status
+
+# the bench under a wrapper that dumps the whole run, for the IR analysis
+# Arrays are traced up to 128 entries so that the region store is in the dump (the simulator stops at 32 by default).
+# The build is unoptimized: it takes a minute instead of five, and the workload still runs in seconds.
+POWER_BENCH_DIR := $(BENCH_DIR)/power
+POWER_BENCH_JOBS ?= 2
+POWER_BENCH_BINARY := $(POWER_BENCH_DIR)/Vhzf_power_tb
+
+.PHONY: bench-power-build
+bench-power-build: $(POWER_BENCH_BINARY)
+
+$(POWER_BENCH_BINARY): $(BENCH_RTL) $(BENCH_FILES) tb/hzf_power_tb.sv
+	mkdir -p $(POWER_BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module hzf_power_tb \
+	  --trace-vcd --trace-max-array 128 --build-jobs $(POWER_BENCH_JOBS) \
+	  -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' --Mdir $(POWER_BENCH_DIR) -o Vhzf_power_tb \
+	  $(BENCH_RTL) $(BENCH_FILES) tb/hzf_power_tb.sv > $(POWER_BENCH_DIR)/build.log 2>&1 \
+	  || (tail -40 $(POWER_BENCH_DIR)/build.log; false)
