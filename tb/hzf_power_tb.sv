@@ -6,7 +6,7 @@ module hzf_power_tb;
     string path;
     if ($value$plusargs("dump=%s", path)) begin
       $dumpfile(path);
-      $dumpvars(0, bench.dut);
+      $dumpvars(0, bench);
     end
   end
 
