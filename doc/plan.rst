@@ -636,9 +636,84 @@ the 304.0 x 191.2 um die as built the centred grid holds 6 columns and 4 rows.
    * - area served by each bump of a rail
      - about 4,120 um2
 
-The M8 and M9 straps are sized by calculation for the top's share, and each bump is fed as a pad-sized set of points. The
-project's IR analysis counts 3.5 mW for each macro at full rate (119 mW for the 34 macros), an estimate. Sign-off power
-adds nothing to the macros' Liberty power, which already charges about 3 mW for a clock port at full rate.
+The M8 and M9 straps are sized by calculation for the top's share, and each bump is fed as a pad-sized set of points.
+Sign-off power adds nothing to the macros' Liberty power, which already charges about 3 mW for a clock port at full rate.
+
+The project's IR script (``make own-ir_peak``) solves the static drop of both rails at both levels on the routed layouts,
+at the typical corner with the extracted wires. The partition is fed at its supply pins. The top is fed at the bumps, and
+each partition copy draws the partition's own power of the same mode at its pins. Static drop is linear in the current,
+so the drop at the analysed power is multiplied by 1.25 and compared with the level's share.
+
+Functional activity comes from the testbench's workload run, which sustains one chunk per core cycle and one update per
+link cycle on all four links. The simulator dumps the whole run, and the script takes its busiest window of 128 core
+cycles (113.8 ns) within the 6,800 cycles in which the bench measures the full rate. Windows are ranked by the
+transitions of the level's register outputs, macro outputs and input ports. Each partition copy is ranked on its own,
+and the busiest copy stands for all four. The window is long against the settling of the supply network, whose package
+resonance lies at some tens to a few hundred MHz, so its mean current acts as a steady load. A longer window would
+average the busiest stretch of the stream with quieter ones. Bursts shorter than the window belong to a dynamic
+analysis, which the project does not run.
+
+The window's activity is written as SAIF on the register, macro and input pins of the routed netlist, which keep their
+RTL names, and is read in the layout tool with the level's scope in the bench (``hzf_power_tb/bench/dut/u_part2`` for a
+partition). The layout tool propagates it through the logic, and the clock nets take the activity of their clocks. The
+script fails when fewer than 95% of those pins are annotated. The pins left out are the scan lockup latches, which the
+RTL does not hold, and the clock ports.
+
+Shift activity is statistical. Every flop toggles in half of the shift cycles at 400 MHz, as do the scan inputs, and the
+other inputs are held.
+
+Two inputs make every figure of the script an estimate. Each register file macro is counted at 3.5 mW at the full core
+rate (119 mW for the 34 macros), scaled to the mode's clock (1.244 mW in shift), in place of its Liberty power. The
+register file has typical views only, so the analysis runs at the typical corner alone.
+
+The script at commit 7cfeeed, on the layouts of commit 18c5a95, gave the figures below. Power is what the level's grid
+carries, which is its standard cells, its macros at the estimate and, at the top, the four partitions at the
+partition's figure of the mode. Both levels draw more in func than in shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Power
+     - Standard cells
+     - VDD at 1.25 x peak
+     - VSS at 1.25 x peak
+     - Share
+   * - hzf_part
+     - func
+     - 41.5 mW
+     - 13.5 mW
+     - 0.246%
+     - 0.216%
+     - 0.6%
+   * - hzf_part
+     - shift
+     - 17.6 mW
+     - 7.6 mW
+     - 0.103%
+     - 0.103%
+     - 0.6%
+   * - hzf_top
+     - func
+     - 181.0 mW
+     - 8.4 mW
+     - 1.016%
+     - 0.986%
+     - 2.4%
+   * - hzf_top
+     - shift
+     - 75.5 mW
+     - 2.6 mW
+     - 0.486%
+     - 0.389%
+     - 2.4%
+
+In that run the partition's window was u_part2's, from cycle 838 of the full-rate phase, at 1.24 times the phase's mean
+transitions, and the top's began at cycle 9, at 1.02 times its mean. The dump annotated 4,698 of the partition's 4,706
+register, macro and input pins, and the layout tool propagated activity to 14,205 of its nets (224 clock nets take their
+clocks'). At the top the dump annotated 2,492 of 2,507 pins, and 13,201 nets were propagated. ``make ir-maps`` draws
+both rails of both levels in both modes from the same run, full red at the level's share.
 
 Scan
 ----
