@@ -52,7 +52,7 @@ if {$level eq "hzf_top"} {
   }
 }
 
-report_power
+report_power -digits 5
 report_power -instances $macros
 
 # source of each pin's and each net's activity, a net by its driver
