@@ -648,7 +648,8 @@ Functional activity comes from the testbench's workload run, which sustains one 
 link cycle on all four links. The simulator dumps the whole run, and the script takes its busiest window of 128 core
 cycles (113.8 ns) within the 6,800 cycles in which the bench measures the full rate. Windows are ranked by the
 transitions of the level's register outputs, macro outputs and input ports. Each partition copy is ranked on its own,
-and the busiest copy stands for all four. The window is long against the settling of the supply network, whose package
+and the busiest copy stands for all four. The transitions are a proxy for power, so another window can draw slightly
+more than the one taken. The window is long against the settling of the supply network, whose package
 resonance lies at some tens to a few hundred MHz, so its mean current acts as a steady load. A longer window would
 average the busiest stretch of the stream with quieter ones. Bursts shorter than the window belong to a dynamic
 analysis, which the project does not run.
@@ -666,7 +667,7 @@ Two inputs make every figure of the script an estimate. Each register file macro
 rate (119 mW for the 34 macros), scaled to the mode's clock (1.244 mW in shift), in place of its Liberty power. The
 register file has typical views only, so the analysis runs at the typical corner alone.
 
-The script at commit 7cfeeed, on the layouts of commit 18c5a95, gave the figures below. Power is what the level's grid
+The script at commit 37f2c75, on the layouts of commit 18c5a95, gave the figures below. Power is what the level's grid
 carries, which is its standard cells, its macros at the estimate and, at the top, the four partitions at the
 partition's figure of the mode. Both levels draw more in func than in shift.
 
@@ -690,7 +691,7 @@ partition's figure of the mode. Both levels draw more in func than in shift.
    * - hzf_part
      - shift
      - 17.6 mW
-     - 7.6 mW
+     - 7.7 mW
      - 0.103%
      - 0.103%
      - 0.6%
