@@ -8,7 +8,7 @@ set clock_cluster_diameter 20
 set macro_clock_lead 40.0
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_clock_gate ICGx2_ASAP7_75t_L
-set hold_margin 10.0
+set hold_margin 5.0
 
 # clock muxes and the scan clock inverter go beside these ports, functional clocks first
 set clock_mux_ports {core_clk axi_clk link0_clk link1_clk link2_clk link3_clk scan_clk}
