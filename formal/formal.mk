@@ -33,6 +33,9 @@ endef
 
 MODEL_SOURCE_messages_owner := formal/tile_messages.m
 MODEL_SOURCE_messages_old_sweep := formal/tile_messages.m
+MODEL_SOURCE_messages_number := formal/tile_messages.m
+MODEL_SOURCE_messages_number_early := formal/tile_messages.m
+MODEL_SOURCE_messages_wrap := formal/tile_messages.m
 MODEL_SOURCE_pipeline_valid := formal/tile_pipeline.m
 MODEL_SOURCE_pipeline_frame := formal/tile_pipeline.m
 
@@ -43,5 +46,8 @@ model:
 	$(call model_pass,tile_pipeline,formal/tile_pipeline.m)
 	$(call model_fail,messages_owner,CHECK_OWNER,hides a visible chunk)
 	$(call model_fail,messages_old_sweep,DISCARD_OLD_SWEEP,hides a visible chunk)
+	$(call model_fail,messages_number,CHECK_CLEAR_NUMBER,hides a chunk of another frame)
+	$(call model_fail,messages_number_early,APPLY_NUMBER_WITH_EPOCH,hides a chunk of another frame)
+	$(call model_fail,messages_wrap,FRAMES_WITHIN_WRAP,hides a chunk of another frame)
 	$(call model_fail,pipeline_valid,SAMPLE_VALID_AT_READ,hides a chunk that the true depth leaves visible)
 	$(call model_fail,pipeline_frame,FRAME_CHECK,hides a chunk that the true depth leaves visible)
