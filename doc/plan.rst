@@ -155,7 +155,7 @@ Model-checked rules
 -------------------
 
 
-The tile store's versioning rules are checked in two Murphi models, which ``make model`` builds and runs with Rumur outside CI. ``formal/tile_messages.m`` follows the messages that a partition takes from its link: tile update, region update, clear and the reserved kind, together with link reset, invalidation and core reset. ``formal/tile_pipeline.m`` follows the partition's pipeline cycle by cycle, from the request register at edge 2 to the verdict at edge 7, against the write ports, the sweep, store-valid and the epoch. Both check that a test never reports hidden when the die's true depth leaves the chunk visible. Both also check that every reachable state can get back to store-valid and to a link that moves. Deadlock detection is on in both. Messages are taken in link order, and a clear that waits for a sweep holds every message behind it. The message model also checks that, while store-valid is set, every stored epoch is the current one or the one before it, which keeps the 2-bit epoch from wrapping onto a stale word.
+The tile store's versioning rules are checked in two Murphi models, which ``make model`` builds and runs with Rumur outside CI. ``formal/tile_messages.m`` follows the messages that a partition takes from its link: tile update, region update, clear and the reserved kind, together with link reset, invalidation and core reset, and the clear numbers of clears and chunks. ``formal/tile_pipeline.m`` follows the partition's pipeline cycle by cycle, from the request register at edge 2 to the verdict at edge 7, against the write ports, the sweep, store-valid and the epoch. Both check that a test never reports hidden when the die's true depth leaves the chunk visible, and the message model also that no chunk of another frame is hidden. Both also check that every reachable state can get back to store-valid and to a link that moves. Deadlock detection is on in both. Messages are taken in link order, and a clear that waits for a sweep holds every message behind it. The message model also checks that, while store-valid is set, every stored epoch is the current one or the one before it, which keeps the 2-bit epoch from wrapping onto a stale word.
 
 Reference for the die's depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -163,7 +163,11 @@ Reference for the die's depth
 
 The die's true depth is taken to be what the partition has taken from its link. A clear resets it to the far plane, and an update can only move it nearer, since within an epoch the die never sends a farther bound. After a core reset, a link reset or an invalidation the true depth is unknown until the next clear is taken, and in that time any hidden verdict is an error.
 
-A chunk belongs to the frame that is current at the edge at which the partition registers its request (edge 2). A clear taken at that same edge or later starts a later frame, and the chunk's true depth is then the one just before that clear. The models assume that every chunk belongs to the frame that the die has applied. In the design that is no longer a system rule: the clear number that each chunk and each clear message carry keeps a chunk of any other frame from being hidden, as given under Versioning and in the interface specification, section Clear numbers.
+In the pipeline model every chunk carries the clear number that the die has applied, and it belongs to the epoch that is current at the edge at which the partition registers its request (edge 2). A clear taken at that same edge or later starts a later epoch, and the chunk's true depth is then the one just before that clear.
+
+The message model follows frames as the die counts them. A clear of a new frame carries the die's next clear number, and a die that clears its depth on its own repeats the number of its frame. The stored frame is the frame of the last clear that the partition has taken. The model counts the frames that the die has started since then from the clears it has sent, never from their numbers, and a clear lost in a link reset still counts. Each state is tested with chunks of every frame from two before the stored one to two after it, which are the frames that the interface's limit, scaled to the model's numbers, lets reach the filter, whether or not the die has sent their clears. The die therefore starts a new frame only while it is fewer than two frames ahead of the stored one. A hidden verdict on a chunk of any frame other than the stored one is an error, whatever the depths. From a reset or an invalidation until the next clear is taken, chunks of any number are tested.
+
+Clear numbers are kept modulo 3. The design only copies a clear number and compares two of them for equality, so a verdict depends only on whether the chunk's number equals the applied one. The interface keeps every chunk that reaches the filter fewer than 256 clears from the die's applied clear, and the model keeps it fewer than 3, so with 8 bits as in the model two numbers are equal exactly when they name the same frame. A chunk 3 to 255 clears away from the applied clear therefore has the same verdicts as one 1 or 2 clears away, and the model's results hold for 8-bit numbers. Modulo 3 is the smallest size at which the fifo of 2 entries can hold clears of the two frames after the applied one while the three numbers stay distinct, and the numbers wrap from 2 to 0 at every third new frame. The variant messages_wrap shows that the limit is needed.
 
 Depths are reduced to two values, near (a bound that hides the chunk under test) and far. The store only moves bounds and compares them, so a hidden verdict on a visible chunk exists with 15-bit depths exactly when it exists with these two values.
 
@@ -214,7 +218,7 @@ The message model keeps store-valid and the sweep as one state, which the RTL is
      - stays STALE_SWEEP
 
 
-Core reset goes to INVALID from every state, stops the sweep and sets the epoch to 0. Tile and region updates are taken in every state. Updates for a region that the die does not own and messages of the reserved kind are dropped in every state. A clear advances the epoch, sets every region entry to far and starts the sweep. The model raises an error for a message or sweep end that a state has no entry for, and none is reached.
+Core reset goes to INVALID from every state, stops the sweep and sets the epoch to 0. Tile and region updates are taken in every state. Updates for a region that the die does not own and messages of the reserved kind are dropped in every state. A clear advances the epoch, replaces the applied clear number, sets every region entry to far and starts the sweep. From a core reset, a link reset or an invalidation until the next clear is taken, the model leaves the applied number undefined and lets it equal any chunk's number, because store-valid stays clear over that time. The design keeps the number then, and core reset sets it to 0. The model raises an error for a message or sweep end that a state has no entry for, and none is reached.
 
 Pipeline timing
 ~~~~~~~~~~~~~~~
@@ -264,41 +268,58 @@ Results
      - Time
      - Result
    * - tile_messages
-     - 2 macros of 1 word, 2 regions sharing that slot, fifo of 2, 4 epochs
-     - 1,923,476
-     - 18 s
+     - 2 macros of 1 word, 2 regions sharing that slot, fifo of 2, 4 epochs, clear numbers modulo 3
+     - 6,590,868
+     - 96 s
      - pass
    * - tile_pipeline
      - 2 macros of 2 words, one tile and one region followed, 4 epochs
      - 199,580
-     - 3 s
+     - 4 s
      - pass
    * - tile_pipeline, wider
      - 3 macros of 4 words
      - 2,403,542
      - 117 s
-     - pass (run once, not by make)
+     - pass (run once at 4 threads, not by make)
 
 
-Times are for 4 threads. A message model with a fifo of 3 entries reached about 27 million states in 90 s, and its liveness pass would have run several minutes more, so the fifo is kept at 2 entries. ``make model`` also runs four variants, each with one rule switched off by a model constant, and passes only when each fails with its assertion. They are the counterexamples below. Each reaches its failure in under 2 s.
+The figures are from ``make model MODEL_THREADS=2`` at commit b82c04a, pinned to two cores, which took 2 min 22 s in all. The liveness pass takes about half of the message model's time. Before the clear numbers were added, the message model had 1,923,476 states, and a version with a fifo of 3 entries reached about 27 million states in 90 s at 4 threads, and its liveness pass would have run several minutes more, so the fifo is kept at 2 entries. ``make model`` also runs seven variants, each with one rule switched off by a model constant, and passes only when each fails with its assertion. They are the counterexamples below. Each reaches its failure in at most 8 s on one thread.
 
 .. list-table::
    :header-rows: 1
 
    * - Variant
      - Constant set false
+     - Assertion that fails
      - States to the failure
    * - messages_owner
      - CHECK_OWNER
-     - 309,977
+     - tile test hides a visible chunk
+     - 697,237
    * - messages_old_sweep
      - DISCARD_OLD_SWEEP
-     - 370,626
+     - tile test hides a visible chunk
+     - 950,040
+   * - messages_number
+     - CHECK_CLEAR_NUMBER
+     - tile test hides a chunk of another frame
+     - 689,634
+   * - messages_number_early
+     - APPLY_NUMBER_WITH_EPOCH
+     - tile test hides a chunk of another frame
+     - 1,313,557
+   * - messages_wrap
+     - FRAMES_WITHIN_WRAP
+     - tile test hides a chunk of another frame
+     - 689,634
    * - pipeline_valid
      - SAMPLE_VALID_AT_READ
+     - test hides a chunk that the true depth leaves visible
      - 47,636
    * - pipeline_frame
      - FRAME_CHECK
+     - test hides a chunk that the true depth leaves visible
      - 71,161
 
 
@@ -308,13 +329,39 @@ What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 
-The pipeline model follows one request at a time. A test never writes the store, so other requests in flight cannot change its verdict. It follows one tile, in macro 0, and one region, and keeps only the write traffic and sweep order of the other words. The message model takes every test at one instant, so read and write collisions are checked only in the pipeline model. Neither model contains the clear number, which only removes hidden verdicts, the link port registers at the top, the bank crossbar, the half-word write mask, the window and region reduction over several tiles, ``reverse_z``, the 12-bit rounding of region entries or the link fifo's clock crossing. The pipeline model takes at most one message per core cycle and lets messages arrive in any cycle. A sweep of 1 or 2 words per macro stands for the sweep of 128 words, and the wider run checks 4.
+The pipeline model follows one request at a time. A test never writes the store, so other requests in flight cannot change its verdict. It follows one tile, in macro 0, and one region, and keeps only the write traffic and sweep order of the other words. The message model takes every test at one instant, so read and write collisions are checked only in the pipeline model. Neither model contains the link port registers at the top, the bank crossbar, the half-word write mask, the window and region reduction over several tiles, ``reverse_z``, the 12-bit rounding of region entries or the link fifo's clock crossing. The pipeline model takes at most one message per core cycle and lets messages arrive in any cycle. A sweep of 1 or 2 words per macro stands for the sweep of 128 words, and the wider run checks 4.
+
+The pipeline model has no clear numbers, and every chunk in it carries the applied one. The partition compares the two numbers at edge 3, one edge after the request register, against the applied number of that edge. The applied number changes only at an edge at which the epoch advances, and a request whose epoch of edge 2 differs from the epoch at edge 7 is never hidden, so a compare at any edge from 2 to 7 gives the same verdicts. The 2-bit epoch could return to the request's value only after four clears, and every clear after the first waits for a sweep of at least 128 core cycles.
+
+The link port registers change neither the order nor the contents of the messages. A message that the top takes is written into the FIFO one link cycle later, and both models already let messages arrive at any time. The port register holds a message for one edge only, and the FIFO write is blocked while the link side is in reset, so a message taken just before a link or core reset is lost like one in the FIFO, which the message model's resets discard, and no message taken before a reset is written after it. The registered ready and the FIFO's look-ahead count keep the FIFO from overflowing. The models take that for granted, since the message model sends only while the FIFO has room, and it is checked instead by the bench run test=clears, in the case in which a waiting clear stops the core side while every link offers a message in each cycle.
 
 Sweep progress under full update load is not a model result. The link runs at 1000 ps and the core at 888.8 ps, so at most 8 messages arrive in any 9 core cycles, and every macro has a free write cycle at least once in 9. A sweep of 128 words therefore ends within 1,152 core cycles (1.02 us). While a clear waits at the head of the fifo no update is taken, so every cycle is free to the sweep.
 
 Counterexamples and their tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+
+Each counterexample that lies within the interface is a case of the bench run test=counterexamples, named here by the note that the bench prints before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Bench case
+   * - pipeline_valid
+     - the run's first case, before any note, and stale words at the start of the first sweep
+   * - pipeline_frame
+     - region update of a new frame against a chunk of the old one
+   * - messages_owner
+     - update for a region that shares the owned slot
+   * - messages_old_sweep
+     - link reset during the first sweep
+   * - messages_number
+     - clear 255 issued, die 0's clear held on its link, and clear 0 applied and swept
+   * - messages_number_early
+     - clear 0 waits in die 0's fifo behind the sweep of clear 255
+   * - messages_wrap
+     - none, because the interface keeps such chunks from the filter
 
 **Stale word read before its sweep write (pipeline_valid).** After a reset the macros can hold words whose epoch equals the one that the first clear selects. A request that reads such a word in the cycle before its sweep write, and whose verdict comes after the last sweep write, sees the current epoch and a set store-valid flag. With only the flag at edge 7 it is hidden. The fix samples store-valid with the read address at edge 3 and also requires the flag at edge 7.
 
@@ -335,6 +382,16 @@ Test. With the identity map and block_shift 0, after a clear on link 0 and STATU
 **Link reset during the first sweep (messages_old_sweep).** A link reset clears store-valid, but the sweep of a clear taken before it carries on. If its end set store-valid, the store would be used while the die's depth is unknown. A sweep that was running at a link reset or an invalidation ends without setting store-valid, and only the sweep of a clear taken after the reset does.
 
 Test. After core reset, a clear and then a tile update giving tile (0, 0) a zmax of 1000 are sent on link 0, and link0_rst_n is held low for 16 link cycles while STATUS.sweep_busy[0] is still set. After sweep_busy[0] falls, STATUS.store_valid[0] must stay clear, and a chunk covering only tile (0, 0) with z_near 2000 must keep die 0. STATUS.store_valid[0] must then be set only after the sweep of the next clear on link 0 ends.
+
+**Chunk of another frame against the stored bounds (messages_number).** The partition takes a clear and a near tile update, and the sweep ends, so store-valid is set. A chunk of a later frame, whose clear the die has not yet sent, is then tested. Under the epoch rules alone the near tile hides it, although nothing of its frame has reached the partition. A chunk of the frame before the stored one is hidden in the same state. The fix removes a die only when the chunk's clear number equals the die's applied clear number.
+
+Test. With forward depth, the filter on and the identity map, clears up to number 254 are applied and swept, and die 0 gives all 16 tiles of region (0, 0) and the region entry a zmax of 100. Clear 255 is sent to dies 1 to 3 only, so die 0's clear is still held on its link. Chunks with clear number 255 and z_near 5000, on one tile, on the whole region and on a region footprint reaching into die 1's region (1, 0), must keep die 0. Later in the same case, after clear 0 has been applied and swept and die 0's bounds are near again, chunks with clear number 255 must keep die 0 as chunks of the frame before.
+
+**Clear number applied while its clear waits (messages_number_early).** The partition takes a clear and a near tile update, and the die sends the clear of its next frame, which waits at the head of the fifo for the running sweep. When the sweep ends, store-valid is set and the waiting clear has not yet been taken. A partition that took the number as the clear reached the head already holds the next frame's number, so a chunk of that frame is hidden by the bound of the frame before. The design replaces the applied number at the edge at which the clear starts its sweep and the epoch advances.
+
+Test. In the same case, die 0 takes clear 255 and near bounds of frame 255 for region (0, 0), and clear 0 then waits in its fifo behind the sweep of clear 255. Chunks with clear number 0 and z_near 5000 must keep die 0 while chunks with clear number 255 are sent among them.
+
+**Chunks as far from the applied clear as the wrap (messages_wrap).** With the variant, chunks may be as many clears from the applied one as the numbers have values. A chunk three frames after the stored one then carries the stored frame's number, and the near tile hides it. In the design the same holds for a chunk 256 clears away from the die's applied clear, which the interface rules out, so the case has no bench test.
 
 Pipeline
 --------

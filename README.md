@@ -57,7 +57,8 @@ stagger's 5.8 ps at SS. CI (`.ci/run` on a clean clone with an empty HOME) passe
 
 Closed:
 - specification, interface, review table (R1 to R18) and integration notes;
-- Murphi models of the tile store's versioning rules (`make model`), with four counterexamples as bench tests;
+- Murphi models of the tile store's versioning rules and clear numbers (`make model`), with seven fail variants, six
+  of them covered by bench tests;
 - full RTL of both levels, with the changes after the first freeze recorded in the specification's RTL freeze section
   (clear numbers, group B's scan enable, unknown ownership after an AXI reset, link port registers);
 - reference model and the self-checking bench (12 runs, all passing, mutants passing at both levels), with directed
@@ -80,7 +81,8 @@ Open or left as they are:
   sign-off bench, since it reads the partitions' scan_en pins;
 - mutant survivors that stand: a link-side reset synchronizer's test_mode inverted, a window read enable's corner term
   stuck at 1 (an extra macro read), and at the top those listed in the run record;
-- the Murphi models leave out the clear number and the link port registers (see the specification).
+- the pipeline model leaves out the clear number, and neither model has the link port registers, for the reasons
+  given in the specification.
 
 ## Use
 
