@@ -165,7 +165,7 @@ The die's true depth is taken to be what the partition has taken from its link. 
 
 In the pipeline model every chunk carries the clear number that the die has applied, and it belongs to the epoch that is current at the edge at which the partition registers its request (edge 2). A clear taken at that same edge or later starts a later epoch, and the chunk's true depth is then the one just before that clear.
 
-The message model follows frames as the die counts them. A clear of a new frame carries the die's next clear number, and a die that clears its depth on its own repeats the number of its frame. The stored frame is the frame of the last clear that the partition has taken. The model counts the frames that the die has started since then from the clears it has sent, never from their numbers, and a clear lost in a link reset still counts. Each state is tested with chunks of every frame from two before the stored one to two after it, which are the frames that the interface's limit, scaled to the model's numbers, lets reach the filter, whether or not the die has sent their clears. The die therefore starts a new frame only while it is fewer than two frames ahead of the stored one. A hidden verdict on a chunk of any frame other than the stored one is an error, whatever the depths. From a reset or an invalidation until the next clear is taken, chunks of any number are tested.
+The message model follows frames as the die counts them. A clear of a new frame carries the die's next clear number, and a die that clears its depth on its own repeats the number of its frame. The stored frame is the frame of the last clear that the partition has taken. The model counts the frames that the die has started since then from the clears it has sent, never from their numbers, and a clear lost in a link reset still counts. Each state is tested with chunks of every frame from two before the stored one to two after it, which are the frames that the interface's limit, scaled to the model's numbers, lets reach the filter, whether or not the die has sent their clears. The front end issues every clear before the die sends it, so the die is never further ahead of the stored frame than the chunks, and it starts a new frame only while it is fewer than two frames ahead. A hidden verdict on a chunk of any frame other than the stored one is an error, whatever the depths. From a reset or an invalidation until the next clear is taken, chunks of any number are tested.
 
 Clear numbers are kept modulo 3. The design only copies a clear number and compares two of them for equality, so a verdict depends only on whether the chunk's number equals the applied one. The interface keeps every chunk that reaches the filter fewer than 256 clears from the die's applied clear, and the model keeps it fewer than 3, so with 8 bits as in the model two numbers are equal exactly when they name the same frame. A chunk 3 to 255 clears away from the applied clear therefore has the same verdicts as one 1 or 2 clears away, and the model's results hold for 8-bit numbers. Modulo 3 is the smallest size at which the fifo of 2 entries can hold clears of the two frames after the applied one while the three numbers stay distinct, and the numbers wrap from 2 to 0 at every third new frame. The variant messages_wrap shows that the limit is needed.
 
