@@ -27,3 +27,8 @@ set_input_delay {*}$scan -min 0 [get_ports scan_en]
 # too; the test modes count them from the scan clock's mean over both clock pins, which the link flops pull early
 set_input_delay {*}$scan -min 0 -add_delay [get_ports {req_* cfg_* link_valid link_data*}]
 set_output_delay {*}$scan -min 0 -add_delay [get_ports {rsp_hidden sts_* link_ready}]
+
+# The top balances the shift edges behind the two clock pins only to within its trees' spread, and flat timing there
+# read the read pointer's hold into the link domain 45 ps tighter at FF than this block does alone. Those captures
+# get 60 ps of hold uncertainty in the flow, so that the repair covers the spread.
+set_clock_uncertainty -hold 60 [get_pins {u_link_fifo.u_read_pointer_sync.stage1*/CLK}]
