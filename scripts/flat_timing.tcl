@@ -1,9 +1,12 @@
 source scripts/flat_design.tcl
 
 # The top's constraints leave the link FIFOs' crossings inside each partition to the partition's view. They are
-# bounded here as in the partition's own constraints, to one core period without clock latency.
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks link*_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks link*_clk] -to [get_clocks core_clk]
+# bounded here as in the partition's own constraints, to one core period without clock latency. In the test modes
+# one scan clock runs both sides, and the paths are timed as they stand.
+if {$::env(FLAT_MODE) eq "func"} {
+  set_max_delay 888.8 -ignore_clock_latency -from [get_clocks link*_clk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks link*_clk] -to [get_clocks core_clk]
+}
 
 report_worst_slack -max
 report_worst_slack -min
