@@ -1,14 +1,16 @@
 Windowren-HZF integration notes
 ===============================
 
-Windowren-HZF is delivered as the hardened block ``hzf_top``, 304.0 x 191.2 um, which contains four hardened ``hzf_part``
-partitions and two queue macros. It is placed on the I/O die between the draw front end on its west side and the draw
-router on its east side, with the four die links entering from the north and south. The function, floorplan and budgets
-are in the specification (Windowren-HZF specification), and every port, register and handshake is in the interface
-specification (Windowren-HZF ports and registers).
+Windowren-HZF is delivered as the hardened block ``hzf_top``, 301.0 x 189.0 um, which contains four hardened
+``hzf_part`` partitions and two queue macros. It is placed on the I/O die between the draw front end on its west side
+and the draw router on its east side, with the four die links entering from the north and south. The function, floorplan
+and budgets are in the specification (Windowren-HZF specification), and every port, register and handshake is in the
+interface specification (Windowren-HZF ports and registers).
 
-Pins and port budgets
----------------------
+Ports and budgets
+-----------------
+
+The block's pins are on M4 and M5.
 
 .. list-table::
    :header-rows: 1
@@ -35,31 +37,58 @@ Pins and port budgets
      - link2_*, link3_*
      - south, over u_part2 (west) and u_part3 (east)
 
-The block is timed with the following external delays, as maximum delays with a minimum of 0. Every input is driven as
-by a BUFx4_ASAP7_75t_R and every output carries 5 fF. The integrator must keep the chip's wiring to the block within
-these budgets.
+Each budget is the chip's share of the cycle, given as an external delay. For an input it runs from the launching clock
+edge to the block's pin, and for an output from the block's pin to the capturing edge, setup included. The table gives
+the maximum delays. The minimum delays are 0, so a signal may change at the block's pin no earlier than the clock edge.
+
+Every budget counts from the mean arrival of its clock at the block's registers, not from the clock port, so the block's
+clock insertion delay lies outside the budget. The chip's clock tree must be balanced to the block's registers, so
+that the registers on the chip's side of each interface are clocked together with the block's, and the chip's path, with
+the skew between the two, must stay within the budget. The inputs, the clock ports included, are timed as driven by a
+BUFx4_ASAP7_75t_R, and the outputs as loaded with 5 fF.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - External delay, inputs and outputs
-   * - chunk_in_*
+     - Modes
+     - Budget, inputs and outputs
+   * - chunk_in_valid, chunk_in_data, chunk_in_ready
      - core_clk
+     - func
      - 356 ps
-   * - route_out_*
+   * - route_out_credit, route_out_valid, route_out_data, route_out_up
      - core_clk
-     - 444 ps, since the router is about a millimetre away
+     - func
+     - 444 ps
    * - linkN_valid, linkN_data, linkN_ready
      - linkN_clk
+     - func
      - 450 ps
    * - s_axi_*
      - axi_clk
-     - 50% of the period (888.8 ps)
-   * - scan and test ports in shift and capture
-     - scan_clk, falling edge for group B
-     - 40% of the period (1000 ps)
+     - func
+     - 888.8 ps (50% of the period)
+   * - scan_in, scan_out
+     - core_clk
+     - func
+     - 355.5 ps, although the ports carry nothing in this mode
+   * - scan_in and scan_out bits of group A, chunk_in_*, s_axi_*, and the valid, data and ready ports of links 0 and 2
+     - scan_clk, rising edge
+     - shift, capture
+     - 1000 ps (40% of the period)
+   * - scan_in and scan_out bits of group B, route_out_*, and the valid, data and ready ports of links 1 and 3
+     - scan_clk, falling edge
+     - shift, capture
+     - 1000 ps (40% of the period)
+   * - scan_en
+     - scan_clk, rising edge
+     - capture
+     - 1000 ps
+
+scan_en is held at 0 in func and at 1 in shift, and test_mode is held constant in each mode. The resets are
+asynchronous at the pins and pass synchronizers inside the block, so they have no budget.
 
 Clocks
 ------
@@ -71,69 +100,146 @@ Clocks
      - Period
      - Relation
    * - core_clk
-     - 888.8 ps
+     - 888.8 ps (1.125 GHz)
      - reference
    * - axi_clk
      - 1777.6 ps
      - core_clk divided by two, rising edges aligned at the block's pins
    * - link0_clk to link3_clk
-     - 1000 ps
+     - 1000 ps (1.0 GHz)
      - asynchronous to core_clk and to each other
    * - scan_clk
-     - 2500 ps
-     - tester clock with a 50% duty cycle, used only while test_mode is 1
+     - 2500 ps (400 MHz)
+     - tester clock, used only while test_mode is 1
 
-Paths between core_clk and axi_clk are timed as synchronous paths, so axi_clk must be divided from the source of
-core_clk and reach the block's pins with its rising edges aligned to those of core_clk. The link clocks may have any
-phase. Every reset in the block is synchronous, so all clocks must run while any reset is held.
+The block is timed with 25 ps of setup and 8 ps of hold uncertainty on every clock, which is all the margin that it
+holds for jitter at its clock ports and for skew between core_clk and axi_clk. The chip must ensure the following at
+the clock ports:
+
+* axi_clk is divided by two outside the block from the source of core_clk, and its rising edges reach the block's pin
+  aligned with those of core_clk. Paths between the two clocks are timed as ordinary synchronous paths, each clock
+  propagated from its port.
+* No clock has a shorter period than the table gives.
+* The link clocks may have any phase, and each needs no relation to core_clk or to the other links.
+* scan_clk is held low while test_mode is 0. core_clk, axi_clk and the link clocks are held low while test_mode is 1.
+* All clocks run while any reset is held, because the flops behind a reset have a synchronous reset or none.
 
 Resets
 ------
 
-The resets are core_rst_n, axi_rst_n and link0_rst_n to link3_rst_n, all active low and asynchronous at the pins. Each
-has its own minimum length, given in the interface specification, section Resets (18 core cycles, 9 axi cycles and 16
-link cycles). They may be asserted and released in any order.
+The resets core_rst_n, axi_rst_n and link0_rst_n to link3_rst_n are active low and asynchronous at the pins. Each passes
+a two-flop synchronizer in its own clock domain. Resets may be asserted and released in any order and may overlap, and
+each must be held low for at least its minimum length, with all clocks running (interface specification, section
+Resets). The synchronizer delays the start and the end of a reset alike, so it does not shorten it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Ports while the logic behind them is in reset
+   * - core_rst_n
+     - 18 core_clk cycles (16.0 ns)
+     - chunk pipeline and output queue, credit counter, KEPT_d and DROPPED_d, every die's epoch, sweeps and store-valid
+       flag, both sides of each link FIFO
+     - chunk_in_ready, route_out_valid and route_out_up low, and each linkN_ready low once the reset has reached the
+       link side
+   * - axi_rst_n
+     - 9 axi_clk cycles (16.0 ns)
+     - CTRL, CHECKER, STATUS.checker_written and ERROR, and a transaction in progress is abandoned without a response
+     - all AXI ready and valid outputs low
+   * - linkN_rst_n
+     - 16 linkN_clk cycles (16 ns)
+     - both sides of link N's FIFO, die N's store-valid flag
+     - linkN_ready low
+
+No port takes a transfer while the logic behind it is in reset, and each may take one from the first cycle after that
+logic has left reset. Sources must wait for ready rather than count cycles.
 
 At power-up all clocks run, every reset is held for at least its minimum length and the resets are released in any
 order. Until CHECKER is written the filter sends every chunk to all four dies untested (STATUS.checker_written is 0),
 because the reset value of CHECKER need not match the dies' checkerboard. Software then writes CHECKER and CTRL, waits
 until STATUS.apply_pending is clear, and has each die send a clear on its link. A die's store is used once that clear's
-sweep has ended (STATUS.store_valid). Until then the filter keeps every chunk for every owner, which is always safe. An
-AXI reset alone returns the filter to the same state: CHECKER must be written again before any die is removed.
+sweep has ended (STATUS.store_valid).
 
 A core reset alone discards every chunk held in the filter (up to 128 in the queue and the chunks in the pipeline) and
-every message in the link FIFOs. The front end must be reset with the core or must tolerate the loss. A link reset alone
-discards that link's messages, and the die's store is used again after its next clear.
+every message in the link FIFOs. It keeps CTRL, CHECKER and ERROR. The front end must be reset with the core or must
+tolerate the loss, and each die's store is used again after its next clear. An AXI reset alone leaves the core and the
+counters as they are, but filter_enable returns to 0 at once and, after the apply that follows, every chunk goes to all
+four dies until CHECKER is written again. The AXI master must be reset with the slave, as AXI requires. A link reset
+alone discards that link's messages and leaves the other links as they are, and the die's store is used again after
+its next clear.
+
+Chunk intake and clear numbers
+------------------------------
+
+A chunk is taken at a rising edge of core_clk at which chunk_in_valid and chunk_in_ready are both high, and
+chunk_in_ready does not depend on chunk_in_valid. chunk_in_ready is low while the core is in reset, while a
+configuration change is applied, and whenever the output queue lacks room for all chunks already in flight. With
+credits and room the intake takes one chunk per core cycle.
 
 Chunks and depth messages reach the filter by different paths, so the filter orders them by clear number. The front end
-writes the number of the last depth clear that it issued, modulo 256, into chunk bits 68:61, and every die sends the same
-number in bits 7:0 of its clear message. A die is removed from a chunk's route mask only when the two numbers match, so a
-chunk of a new frame that arrives before its die's clear has been applied is kept for that die. The front end and the
-dies must never be 256 clears apart. The rest of the 59-bit tag, and bits 68:61 themselves, pass through unchanged.
-
-Each link enters through a register stage beside its ports. linkN_ready comes from a register, and a message that is
-taken is written into the die's FIFO one link cycle later. The link ports are therefore timed from registers at the top,
-and their 450 ps budgets count from those registers' clock.
+writes the number of the last depth clear that it issued, modulo 256, into chunk bits 68:61, and each die sends the
+same number in bits 7:0 of its clear message. A die is removed from a chunk's route mask only when the two numbers
+match, so a chunk of a new frame that arrives before its die's clear has been applied is kept for that die. The front
+end and the dies must never be 256 clears apart. The tag in bits 119:69, and bits 68:61 themselves, pass through
+unchanged.
 
 Router interface
 ----------------
 
-The router grants credits and the filter sends a routed chunk only while it holds one. Each cycle in which
-route_out_credit is high returns one credit, and the filter holds at most 255. The router has no ready and must take
-every chunk for which it gave a credit.
+The filter sends each routed chunk as a one-cycle pulse on route_out_valid, with route_out_data valid in that cycle, and
+only while it holds a credit. There is no ready, so the router must take every chunk for which it gave a credit. Chunks
+leave in the order in which they were taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - route_out_data bits
+     - Field
+     - Meaning
+   * - 119:0
+     - chunk
+     - the chunk as received
+   * - 123:120
+     - route mask
+     - bit d is set when die d keeps the chunk after filtering
+   * - 127:124
+     - removed
+     - bit d is set when the filter removed die d
+
+The filter's credit counter has 8 bits and is 0 after core reset. Each cycle in which route_out_credit is high returns
+one credit, and pulses may come in consecutive cycles. route_out_credit is registered at the port, so a credit can be
+used from the cycle after its pulse. A credit pulse and a chunk in the same cycle both apply. The router must never give
+more than 255 credits, because a pulse that would take the count past 255 is dropped and sets ERROR[4]. A chunk taken at
+edge n with the queue empty and a credit held is launched at edge n + 9 and sampled by the router at edge n + 10.
+Without credits the filter holds up to 128 routed chunks.
 
 route_out_up is low while the filter's output side is in reset and rises one cycle after the reset ends. When the router
-sees it rise, it counts every credit it had given as returned and sends one credit pulse for each free buffer. It sends
-no credit pulse while route_out_up is low. The router must not be reset alone while route_out_up is high. It may be
-reset together with the filter's core, or while route_out_up is low.
+sees it rise, it counts all credits that it had given as returned and sends one credit pulse for each free buffer. A
+pulse sent while route_out_up is low may be lost, so the router sends none then. The router must not be reset alone
+while route_out_up is high, because the filter would keep credits for buffers that the router then counts as free. It
+may be reset together with the filter's core, or while route_out_up is low.
+
+Die links
+---------
+
+A message is taken at a rising edge of linkN_clk at which linkN_valid and linkN_ready are both high, and linkN_ready
+does not depend on linkN_valid. Each link enters through a register stage beside its ports. linkN_ready comes from a
+register, and a message that is taken is written into the die's 16-entry FIFO one link cycle later, so the link ports
+are timed from registers at the top. linkN_ready is low while fewer than three FIFO entries are free, and otherwise the
+link takes one message per link cycle. A clear that reaches the head of the FIFO while a sweep runs waits there until
+the sweep has ended and holds the messages behind it, so linkN_ready falls when the FIFO fills.
 
 Scan
 ----
 
-The block has 38 scan chains: 8 in each partition and 6 in the top. Group A holds partitions 0 and 2 and top chains 0
-to 2 and shifts on the rising edge of scan_clk. Group B holds partitions 1 and 3 and top chains 3 to 5 and shifts on the
-falling edge. The top's link port registers follow their partition: links 0 and 2 are in group A, links 1 and 3 in
-group B.
+The block has 38 scan chains of muxed scan flops, 8 in each partition and 6 in the top, on two stagger groups. Group A
+holds partitions 0 and 2 and top chains 0 to 2 and shifts on the rising edge of scan_clk. Group B holds partitions 1 and
+3 and top chains 3 to 5 and shifts on the falling edge. The top's link port registers follow their partition, so links
+0 and 2 are in group A and links 1 and 3 in group B. The chain lengths below are those of the run "Second full pass at
+both levels".
 
 .. list-table::
    :header-rows: 1
@@ -141,41 +247,73 @@ group B.
    * - Chains
      - scan_in and scan_out bits
      - Group
-     - Tester drives and strobes
+     - Shift edge
+     - Flops per chain
    * - partition 0
      - 0 to 7
      - A
-     - against the rising edge
+     - rising
+     - 507 to 508
    * - partition 1
      - 8 to 15
      - B
-     - half a period later, against the falling edge
+     - falling
+     - 507 to 508
    * - partition 2
      - 16 to 23
      - A
-     - against the rising edge
+     - rising
+     - 507 to 508
    * - partition 3
      - 24 to 31
      - B
-     - half a period later, against the falling edge
+     - falling
+     - 507 to 508
    * - top 0 to 2
      - 32 to 34
      - A
-     - against the rising edge
+     - rising
+     - 324 to 325
    * - top 3 to 5
      - 35 to 37
      - B
-     - half a period later, against the falling edge
+     - falling
+     - 302 to 303
 
-The separation of at least 1.0 ns between the two groups' shift edges assumes scan_clk's 50% duty cycle, so the tester
-must keep the duty cycle within the margin given in the specification, section Clocks and modes. scan_en is registered
-at the west end for group A on the rising edge, and group B's register takes group A's value on the following falling
-edge. A change at the scan_en port after a rising edge therefore reaches group A's flops at the second rising edge after
-it, and group B's half a period later, so both groups shift the same number of times and each in step with its own
-tester data. The tester must set scan_en at least two scan_clk cycles before the first shift or capture edge that
-depends on it, because the two registers have no reset. test_mode bypasses the reset synchronizers, so the tester drives
-the resets directly. Every scan hop inverts, and the hand-off's scan chain file gives each flop's position and inversion
-for pattern generation. The macros are not scanned and their enables are held off while scan_en is high.
+The chains shift at up to 400 MHz, the rate at which shift and capture are timed, so a full load of the longest chain
+takes 508 cycles (1.27 us). The tester drives group A's inputs within 1000 ps after a rising edge of scan_clk and
+strobes group A's outputs in the 1000 ps before the next rising edge. Group B's inputs and outputs are driven and
+strobed in the same way against the falling edge, half a period later. These times count from the mean arrival at the
+block's registers, as under Ports and budgets, and the chip's paths between the tester's pins and the block come out of
+them.
+
+scan_en passes two scan-enable registers at the west end, which are kept out of the chains and have no reset. Register A
+samples the scan_en port on the rising edge of scan_clk and drives group A's enable tree. Register B samples the output
+of register A on the following falling edge and drives group B's. Each register's output is gated with test_mode, so
+both enables are low while test_mode is 0, whatever the registers hold. The tester changes scan_en only within 1000 ps
+after a rising edge. Group A's flops take the new value from the second rising edge after the change, and group B's from
+the falling edge half a period later, so both groups shift exactly as many times between two changes of scan_en, each
+in step with its own tester data. Each scan_clk cycle with scan_en low at the port gives each group one capture edge.
+Because the registers have no reset, scan_en must be set at least two scan_clk cycles before the first shift or capture
+edge that depends on it. The macros are not scanned, and their read and write enables are held off while their group's
+enable is high.
+
+test_mode is static and is changed only while scan_clk and every functional clock are held low, because it switches the
+clock muxes that feed the clock pins from scan_clk in the test modes. Group B's clock pins take the inverted scan
+clock, so raising test_mode with scan_clk low gives them one rising edge, and the chains are loaded only after it.
+test_mode also bypasses the reset synchronizers, so the tester drives the resets directly. Shift and capture are timed
+with all resets released and the functional clocks held low.
+
+The two groups' shift edges must stay at least 1.0 ns apart at the chain flops (specification, section Clocks and
+modes). With scan_clk at a 50% duty cycle, the run "Second full pass at both levels" found 1005.8 ps from a group A edge
+to the following group B edge and 1094.6 ps from group B to the next group A edge at SS, and 1082.2 and 1166.7 ps at FF.
+The first gap follows the high phase of scan_clk at the block's pin and the second its low phase, so the high phase must
+lie between 1244.2 and 1344.6 ps (a duty cycle of 49.8% to 53.8%), distortion between the tester and the pin included.
+
+The kit's scan flop has only an inverted output, so every scan hop inverts. Lockup latches sit where a top chain passes
+between the flops of two clock roots, and no chain ends on the first stage of a synchronizer. The hand-off's scan chain
+file (section Hand-off views) gives each chain's ports, group, shift edge, length and scan_out inversion, and each
+flop's position, instance and inversion, for pattern generation.
 
 Hand-off views
 --------------
@@ -282,13 +420,110 @@ only, so timing and power that rest on it are estimates.
 Power
 -----
 
-The block is fed from a bump array at 50 um pitch over its whole area, with VDD and VSS alternating in a checkerboard. The
-centred grid over the die holds 24 bumps (6 columns at x = 17 + 50 i um and 4 rows at y = 12 + 50 j um), with VDD where
-i + j is even. The top carries power on M8 and M9 and feeds the partitions' M6 supply pins. The chip's bump grid must
-land on these positions, or the top's grid is rebuilt for the chip's own bump positions. The block's static drop
-limit is 3% of the supply at 1.25 times its peak power, of which 2.4% is the top's share and 0.6% the partitions'.
+The top carries power on M8 and M9 and feeds the partitions' M6 supply pins, and the block's supply pins are its M9
+straps. The specification places a bump array at 50 um pitch over the whole block, in a grid centred on the die, with
+VDD and VSS alternating in a checkerboard. On the 301.0 x 189.0 um outline, with each 16 um bump pad inside the die,
+that rule gives the grid below, measured from the die's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - bump columns, x
+     - 6, at 25.5 + 50 i um (i = 0 to 5)
+   * - bump rows, y
+     - 4, at 19.5 + 50 j um (j = 0 to 3)
+   * - bumps
+     - 24, 12 VDD (i + j even) and 12 VSS
+   * - area served by each bump of a rail
+     - about 4,740 um2
+
+The chip's bumps must land on these positions, or the top's grid is rebuilt for the chip's own bump positions. In the
+block's analysis each bump feeds the M9 straps of its rail under its pad.
+
+The specification's static drop limit is 3% of the supply on each rail at 1.25 times peak power, in func and in shift.
+It is measured from the bumps to the cells, and the block takes all of it, 0.6% in each partition and 2.4% in the top.
+At the workload's power the shares are 0.48% and 1.92%. The package and the chip's supply network above the bumps
+have no share of the 3%. The chip must therefore deliver the full supply at every bump, and the drop in the package and
+in the chip's grid must be held within the chip's own budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (all estimates)
+     - hzf_part
+     - hzf_top
+     - Run
+   * - power at the workload, sign-off
+     - 39.7 mW
+     - 172.3 mW, partitions included
+     - Second full pass at both levels
+   * - static IR at workload power, sign-off
+     - 0.156% (limit 0.48%)
+     - 0.951% (limit 1.92%)
+     - Second full pass at both levels
+   * - power in the workload's busiest window, func / shift
+     - 41.5 / 17.6 mW
+     - 181.0 / 75.5 mW, partitions included
+     - the IR script at commit 37f2c75 on the same layouts
+   * - static IR at 1.25 x peak, func, VDD / VSS
+     - 0.246% / 0.216%
+     - 1.016% / 0.986%
+     - the IR script at commit 37f2c75 on the same layouts
+   * - static IR at 1.25 x peak, shift, VDD / VSS
+     - 0.103% / 0.103%
+     - 0.486% / 0.389%
+     - the IR script at commit 37f2c75 on the same layouts
+
+Every figure in the table is an estimate, because the register file has typical views only. Power and IR are analysed at
+the typical corner alone, sign-off takes the macros' power from their typical Liberty view, and the project's IR script
+counts each of the 34 macros at an estimated 3.5 mW at the full core rate (1.244 mW in shift) in place of it. The IR
+script's method and run are given in the specification, section Power and IR drop.
 
 Status
 ------
 
-The figures that the block has reached, and what is not yet signed off, are listed in the README.
+Both levels give SIGNOFF PASS in the run "Second full pass at both levels", in the func, shift and capture modes at SS,
+TT and FF, on the layouts built from commit 18c5a95, and all of the project's own scripts pass on them. The hand-off
+views were made from the same layouts in the run "First hand-off of both levels". Those layouts have a die of
+304.0 x 191.2 um. The 301.0 x 189.0 um outline has no recorded run yet, so the run figures in these notes come from the
+earlier layouts. The table gives the main figures of the run "Second full pass at both levels", in which the project's
+scan shift simulation also flushed all 38 chains (18,120 flops) with scan_en lowered as the tester does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - hzf_part
+     - hzf_top
+     - Limit
+   * - sign-off setup slack, every mode and corner
+     - +78.7 ps
+     - +69.6 ps
+     - at least 0
+   * - sign-off hold slack, every mode and corner
+     - +1.1 ps
+     - +18.4 ps
+     - at least 0
+   * - flat setup slack across the hierarchy, func SS / FF
+     -
+     - +25.4 / +243.4 ps
+     - at least 0
+   * - stagger of the shift edges, SS / FF
+     -
+     - 1005.8 / 1082.2 ps
+     - at least 1000 ps
+
+The paths through the register files are timed on their typical-only view with 10% OCV against the cells' 5%, so their
+slack is an estimate, as are the power and IR figures under Power.
+
+The following are open or unchecked:
+
+* The specification's outline limits (10,100 um2 for the partition and 57,600 um2 for the block) are listed as open
+  against those layouts, whose dies have 10,327 and 58,118 um2.
+* Sign-off checks DRC with the flow's KLayout deck, because the kit has no sign-off deck, and on a die of more than 36
+  windows of 10 um it checks only a sample of them (36 of 117 in the partition and 124 of 620 at the top). The chip's
+  DRC must cover the whole block.
+* Sign-off runs no antenna check, because the kit has no antenna rules.
+* The netlists with supply pins were not run through LVS in the hand-off run.
