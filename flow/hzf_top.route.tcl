@@ -8,7 +8,10 @@ set clock_cluster_diameter 20
 set macro_clock_lead 40.0
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_clock_gate ICGx2_ASAP7_75t_L
-set hold_margin 5.0
+# With a margin of 0 or more, hold repair also pads every end that meets hold narrowly, for coupling and variation
+# that sign-off does not count; that padding made up half of the top's hold buffers. The top aims just under 0,
+# which leaves it out, since sign-off reads the top's hold 13 ps above the flow's own figure.
+set hold_margin -0.01
 
 # clock muxes and the scan clock inverter go beside these ports, functional clocks first
 set clock_mux_ports {core_clk axi_clk link0_clk link1_clk link2_clk link3_clk scan_clk}
