@@ -28,7 +28,9 @@ set_input_delay {*}$scan -min 0 [get_ports scan_en]
 set_input_delay {*}$scan -min 0 -add_delay [get_ports {req_* cfg_* link_valid link_data*}]
 set_output_delay {*}$scan -min 0 -add_delay [get_ports {rsp_hidden sts_* link_ready}]
 
-# The top balances the shift edges behind the two clock pins only to within its trees' spread, and flat timing there
-# read the read pointer's hold into the link domain 45 ps tighter at FF than this block does alone. Those captures
-# get 60 ps of hold uncertainty in the flow, so that the repair covers the spread.
-set_clock_uncertainty -hold 60 [get_pins {u_link_fifo.u_read_pointer_sync.stage1*/CLK}]
+# In the test modes one scan clock runs both clock pins. Alone, this block sees its link flops about 80 ps ahead of
+# its core flops (the link tree is the shorter), while the top sets the shift edges behind both pins level, to
+# within its trees' spread, which flat timing read as up to 45 ps the other way. The captures of paths between the two
+# domains therefore get more hold uncertainty in the flow: 120 ps into the link domain and 60 ps into the core domain.
+set_clock_uncertainty -hold 120 [get_pins {u_link_fifo.u_read_pointer_sync.stage1*/CLK}]
+set_clock_uncertainty -hold 60 [get_pins {u_link_fifo.u_write_pointer_sync.stage1*/CLK u_update.message*/CLK}]

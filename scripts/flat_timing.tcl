@@ -8,6 +8,25 @@ if {$::env(FLAT_MODE) eq "func"} {
   set_false_path -hold -from [get_clocks link*_clk] -to [get_clocks core_clk]
 }
 
+# Port budgets count from the mean clock arrival at the block's registers, which sign-off takes on the top's own
+# registers and the partitions' clock pins; here the partitions' flops join that mean and move it, so paths from and
+# to the top's ports are left to sign-off and the worst path between registers is reported.
+foreach delay {max min} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    if {[string first / $start] >= 0 && [string first / $end] >= 0} {
+      set worst [get_property $path slack]
+      puts "worst path $delay $worst $start $end"
+      break
+    }
+  }
+  if {$worst eq ""} {
+    error "flat timing: no path between registers among the 5000 worst $delay paths"
+  }
+  puts "worst slack $delay $worst"
+}
 report_worst_slack -max
 report_worst_slack -min
 
