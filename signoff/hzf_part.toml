@@ -129,3 +129,51 @@ reason = "lockup latches where a scan chain passes from the core clock's flops t
 what = "unread_input"
 names = ["link_data[30]", "link_data[31]", "link_data[32]"]
 reason = "bits 32 to 30 of a link message are zero in every message kind and are ignored, so the FIFO does not store them"
+
+# faults for the project's own scripts on the partition
+[[fault]]
+name = "scan_input_crossed"
+build = "python3 tests/faults/cross_scan_input.py"
+command = "scripts/scan_shift_sim hzf_part --netlist build/hzf_part/6_final.v"
+says = "SCAN SHIFT FAIL"
+release = true
+needs = ["build/hzf_part/6_final.v", "build/hzf_part/scan_chains.txt"]
+
+[[fault]]
+name = "cells_swapped_to_slvt"
+build = '''sed -i -E 's/^( *\w+_ASAP7_75t_)R /\1SL /' build/hzf_part/4_place.v'''
+command = "scripts/cell_mix build/hzf_part/4_place.v"
+says = "FAIL build/hzf_part/4_place.v"
+needs = ["build/hzf_part/4_place.v"]
+
+[[fault]]
+name = "macro_off_its_row"
+build = "python3 tests/faults/move_macro.py"
+command = "scripts/check_floorplan hzf_part"
+says = "FAIL macro row"
+needs = ["build/hzf_part/4_place.def"]
+
+[[fault]]
+name = "slvt_lef_not_listed"
+patch = "tests/faults/platform_without_slvt_lef.patch"
+command = "scripts/cell_classes hzf_part=build/hzf_part/4_place.def"
+says = "FAIL cell_classes"
+needs = ["build/hzf_part/4_place.def"]
+
+[[fault]]
+name = "vdd_straps_sparse"
+build = "python3 tests/faults/sparse_part_straps.py"
+command = "make -s own-ir_peak-shift"
+says = "FAIL ir hzf_part shift VDD"
+release = true
+needs = ["build/hzf_part/6_final.def", "build/hzf_part/6_final.spef", "build/hzf_part/6_final.lef",
+         "build/hzf_part/6_final_TT.lib", "build/hzf_top/6_final.def", "build/hzf_top/6_final.spef",
+         "build/hzf_top/3_bump_sources.toml"]
+
+[[fault]]
+name = "voltage_file_empty"
+build = "sed -i '2,$d' build/own/ir_peak/hzf_part_shift_VDD.csv"
+command = "scripts/ir_map build/own/ir_peak/hzf_part_shift_VDD.csv build/own/ir_peak/hzf_part_shift_vdd.png --factor 1.25 --limit-pct 0.6"
+says = "holds no points"
+release = true
+needs = ["build/own/ir_peak/hzf_part_shift_VDD.csv"]
