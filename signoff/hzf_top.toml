@@ -99,3 +99,35 @@ reason = "the register slave answers only OKAY (00) and SLVERR (10), so the low 
 what = "unread_input"
 names = ["s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
 reason = "no register holds write data in bits 7 to 5 or in bytes 2 and 3, so those data bits and their strobes are ignored"
+
+# faults for the project's own scripts on the top
+[[fault]]
+name = "credit_not_reset"
+patch = "tests/faults/output_credit_no_reset.patch"
+command = "make -s own-reset_check"
+says = "RESET CHECK FAIL"
+
+[[fault]]
+name = "lockup_latch_bypassed"
+build = "python3 tests/faults/bypass_lockup.py"
+command = "scripts/check_scan hzf_top"
+says = "has no lockup latch"
+needs = ["build/hzf_top/4_place.v", "build/hzf_top/scan_chains.txt"]
+
+[[fault]]
+name = "partition_spef_unit"
+build = "sed -i 's/^[*]C_UNIT 1 PF$/*C_UNIT 10 PF/' build/hzf_part/6_final.spef"
+command = "make -s own-flat_timing"
+says = "FAIL flat setup func SS"
+release = true
+needs = ["build/hzf_top/6_final.v", "build/hzf_part/6_final.v", "build/hzf_top/6_final.spef",
+         "build/hzf_part/6_final.spef"]
+
+[[fault]]
+name = "shift_balance_removed"
+build = "python3 tests/faults/drop_shift_balance.py"
+command = "make -s own-stagger"
+says = "FAIL stagger shift SS"
+release = true
+needs = ["build/hzf_top/6_final.v", "build/hzf_part/6_final.v", "build/hzf_top/6_final.spef",
+         "build/hzf_part/6_final.spef", "build/hzf_top/scan_chains.txt", "build/hzf_part/scan_chains.txt"]
