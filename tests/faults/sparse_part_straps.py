@@ -22,6 +22,8 @@ for number in range(start, len(lines)):
     if net == "VDD" and strap:
         straps.setdefault(int(strap.group(1)), []).append(number)
 
+# Every fourth column stays. With fewer, rail pieces beside the macro row are cut off and the analysis stops on
+# connectivity instead of giving a drop (seen with one column in five and in eight).
 columns = sorted(straps)
 removed = {number for index, x in enumerate(columns) if index % 4 for number in straps[x]}
 if len(columns) < 8 or not removed:
