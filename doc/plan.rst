@@ -549,12 +549,21 @@ that every clock pin of both groups sees its shift edge at about the same time.
 Floorplan
 ---------
 
-The partition outline is set for 54% utilization with the hold buffers counted. The first synthesis, with the window at
-its planned 16 tiles, gave 16,328 cells a partition against the estimate of 22,000, and 5,034 cells at the top against
-13,000, so the planned sizes are about 16,300 and 5,000 cells before the clock trees and hold buffers. The cell estimate includes about 150 um2
-of hold buffers (roughly 2,000 small buffers, about 6% of the logic area), which assumes that the macros' clock pins run
-early as described under Macro timing. The outline is recomputed from the first synthesis, with the same hold-buffer
-allowance added, and the table row marked below holds that figure.
+The partition outline is set for 54% utilization of the routed layout. Utilization counts the placed standard cells,
+without taps, fill and decap, and the macros, over the core:
+
+    utilization = (routed cell area + macro area) / core area
+
+The routed cells take more area than synthesis gives, because every flop becomes its scan twin and the port buffers,
+clock trees, hold buffers and timing repair come on top. The floorplan stage therefore sizes the core from the
+synthesized netlist, with every flop at its scan twin's size, grown by the share g that the routed layout adds:
+
+    core area = (synthesized cell area with scan flops x (1 + g) + macro area) / 0.54
+
+g is 7.6%, from the run "Second full pass at both levels" (2,736.7 um2 with scan flops, 2,945.4 um2 routed). The floorplan
+check reads the routed DEF and holds its utilization to 54% within one point. The first synthesis, with the window at
+its planned 16 tiles, gave about 16,300 cells a partition against the estimate of 22,000 and about 5,000 at the top
+against 13,000, so the planned sizes are those of the table below.
 
 .. list-table::
    :header-rows: 1
@@ -562,29 +571,99 @@ allowance added, and the table row marked below holds that figure.
    * - Item
      - Figure
      - Basis
-   * - partition cells, hold buffers included
-     - 22,000 cells, about 2,550 um2
-     - 2,400 um2 of logic and 150 um2 of hold buffers
-   * - synthesized cell area with the hold-buffer allowance
-     - 16,328 cells, 2,373 um2 of logic at first synthesis, 2,523 um2 with the allowance
-     - run record "Both levels placed within target"; scan flops, repair (4%) and taps (0.8% of the core) set the
-       placed core at 123.3 x 79.9 um
+   * - synthesized partition
+     - 16,617 cells, 2,736.7 um2 with scan flops
+     - synthesis of the frozen RTL
    * - partition macros
-     - 2,247 um2
+     - 2,247.2 um2
      - 8 x 8.36 x 33.6 um
    * - core area at 54%
-     - 8,884 um2
-     - (2,550 + 2,247) / 0.54
+     - 9,614.6 um2
+     - (2,736.7 x 1.076 + 2,247.2) / 0.54
+   * - partition core on the row and site grid
+     - 122.148 x 78.840 um (9,630.2 um2)
+     - aspect 1.55, rounded up to pairs of rows and sites
+   * - partition die
+     - 124.308 x 81.000 um (10,068.9 um2)
+     - 1.08 um edge margin; the specification's goal is 10,100 um2
+   * - routed utilization
+     - 54.3%
+     - (2,977.9 + 2,247.2) / 9,630.2, run "Closure at the 54% outline"
    * - macro row width
-     - 98.9 um
-     - four facing pairs of 2 x 8.36 um with an 8 um channel
-   * - partition outline
-     - 118 x 76 um (8,968 um2, 53.5%)
-     - width from the macro row, height from the area
+     - 99.1 um
+     - four facing pairs of 2 x 8.36 um with an 8.056 um channel
+
+The placed cells of the routed layouts fall into these classes (run "Closure at the 54% outline", from the routed
+DEFs by ``scripts/cell_classes``). The top grows from 5,468 synthesized cells to 11,895 placed, mostly by hold buffers
+at its input ports and on its scan hops and by the repair of slew and setup on the nets into and over the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - hzf_part cells
+     - hzf_part um2
+     - hzf_top cells
+     - hzf_top um2
+   * - taps and end caps
+     - 2,506
+     - 73.1
+     - 4,781
+     - 139.4
+   * - clock tree
+     - 205
+     - 35.6
+     - 297
+     - 37.8
+   * - port buffers
+     - 135
+     - 10.2
+     - 538
+     - 41.0
+   * - hold buffers
+     - 1,109
+     - 91.5
+     - 2,512
+     - 208.4
+   * - setup and slew repair
+     - 1,009
+     - 91.5
+     - 2,940
+     - 242.1
+   * - lockup latches
+     - 6
+     - 1.3
+     - 9
+     - 2.2
+   * - scan flops
+     - 4,060
+     - 1,479.9
+     - 1,880
+     - 685.3
+   * - flops and latches
+     - 0
+     - 0.0
+     - 2
+     - 0.6
+   * - logic
+     - 12,506
+     - 1,267.8
+     - 3,717
+     - 278.2
+   * - placed cells
+     - 19,030
+     - 2,977.9
+     - 11,895
+     - 1,495.5
+   * - placed cells with taps
+     - 21,536
+     - 3,051.0
+     - 16,676
+     - 1,635.0
 
 Inside the partition the eight macros stand upright in one row across the middle, in four facing pairs. Each pair has its
-M4 pin edges toward an 8 um channel that holds the pair's address and read data registers, and each pair is centred in a
-quarter of the width, which leaves 4.8 um of rows between pairs and 2.4 um at each end. That leaves 21.2 um above and
+M4 pin edges toward an 8 um channel that holds the pair's address and read data registers. The outer pairs stand flush
+with the core edges, since short rows beside a macro get no tap, which leaves 7.6 um of rows between pairs. That leaves 21.2 um above and
 below the macro row. The read, crossbar and compare logic lies between the macros and the spine edge, and the FIFO and
 the write path lie between the macros and the link edge. The outline is rounded up to the row and site grid.
 
@@ -604,7 +683,7 @@ its link pins on the die edge.
      -
      - intake, decode, register slave, clock muxes, reset synchronizers, scan ports
    * - partition columns
-     - 2 x 118 um
+     - 2 x 124.3 um
      -
      - u_part0 and u_part2 west, u_part1 and u_part3 east
    * - channel between columns
@@ -617,7 +696,7 @@ its link pins on the die edge.
      - gather, counters, output register, queue macros
    * - partitions
      -
-     - 2 x 76 um
+     - 2 x 81.0 um
      - u_part2 and u_part3 south, u_part0 and u_part1 north
    * - spine
      -
@@ -628,9 +707,9 @@ its link pins on the die edge.
      - 2 x 4.32 um (16 rows)
      - link port registers, port buffers and link clock muxes at the north and south edges
    * - die
-     - 284 um planned, 304.0 um built
-     - 174 um planned, 191.2 um built
-     - 58,110 um2 built, aspect 1.59:1
+     - 284 um planned, 301.0 um built
+     - 174 um planned, 189.0 um built
+     - 56,888 um2 built (the specification's goal is 57,600 um2), aspect 1.59:1
 
 The two queue macros stand upright one above the other at the west side of the east strip, centred on the spine, with
 their pin edges facing east into one 8 um channel that holds the queue's address and data registers. That leaves 9.6 um
@@ -676,8 +755,9 @@ limits at the workload's own power are the shares divided by 1.25.
      - 3.0%
      - 2.4%
 
-Power comes from a bump array at 50 um pitch over the whole block, with VDD and VSS alternating in a checkerboard. Over
-the 304.0 x 191.2 um die as built the centred grid holds 6 columns and 4 rows.
+Power comes from a bump array at 50 um pitch over the whole block, with VDD and VSS alternating in a checkerboard. The
+grid holds as many bumps as fit with each 16 um pad inside the die, centred on it, so over the 301.0 x 189.0 um die as
+built it holds 6 columns and 4 rows.
 
 .. list-table::
    :header-rows: 1
@@ -685,13 +765,13 @@ the 304.0 x 191.2 um die as built the centred grid holds 6 columns and 4 rows.
    * - Item
      - Figure
    * - bump columns, x
-     - 6, at 17 + 50 i um (i = 0 to 5)
+     - 6, at 25.5 + 50 i um (i = 0 to 5)
    * - bump rows, y
-     - 4, at 12 + 50 j um (j = 0 to 3)
+     - 4, at 19.5 + 50 j um (j = 0 to 3)
    * - bumps
      - 24, 12 VDD (i + j even) and 12 VSS
    * - area served by each bump of a rail
-     - about 4,120 um2
+     - about 4,740 um2 (56,888 um2 over 12)
 
 The M8 and M9 straps are sized by calculation for the top's share, and each bump is fed as a pad-sized set of points.
 Sign-off power adds nothing to the macros' Liberty power, which already charges about 3 mW for a clock port at full rate.
