@@ -594,7 +594,7 @@ against 13,000, so the planned sizes are those of the table below.
      - four facing pairs of 2 x 8.36 um with an 8.056 um channel
 
 The placed cells of the routed layouts fall into these classes (run "Closure at the 54% outline", from the routed
-DEFs by ``scripts/cell_classes``). The top grows from 5,468 synthesized cells to 11,895 placed, mostly by hold buffers
+DEFs by ``scripts/cell_classes``). The top grows from 5,446 synthesized cells (sign-off's count) to 11,895 placed, mostly by hold buffers
 at its input ports and on its scan hops and by the repair of slew and setup on the nets into and over the partitions.
 
 .. list-table::

@@ -398,6 +398,126 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - -
      - -
      - First hand-off of both levels
+   * - 2026-12-23 07:38
+     - hzf_part
+     - GDS, outline at 54% (124.3 x 81.0 um), sign-off slack
+     - +24.7
+     - 0
+     - +2.4 (shift FF, cfg_reverse_z)
+     - -
+     - 0
+     - 2,931 routed, 53.8%
+     - Closure at the 54% outline
+   * - 2026-12-23 07:44
+     - hzf_top
+     - clock tree, skew bound 20 ps (scratch copy), dropped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Closure at the 54% outline
+   * - 2026-12-23 07:48
+     - hzf_top
+     - GDS, scan clock nets as clock nets and ECO shift trim (scratch copy)
+     - +38.7 (flow)
+     - 0
+     - +10.4 (flow)
+     - -
+     - 0
+     - 1,709 routed
+     - Closure at the 54% outline
+   * - 2026-12-23 07:51
+     - hzf_part
+     - GDS, test budgets in the flow SDC, ECO hold to margin, sign-off slack
+     - +78.0
+     - 0
+     - +12.6
+     - -
+     - 0
+     - 2,956 routed, 54.0%
+     - Closure at the 54% outline
+   * - 2026-12-23 07:52
+     - hzf_top
+     - GDS on the refitted partition, sign-off slack
+     - +40.4
+     - 0
+     - +25.0
+     - -
+     - 0
+     - 1,746 routed, 5,592 hold buffers
+     - Closure at the 54% outline
+   * - 2026-12-23 07:59
+     - hzf_top
+     - GDS, no skew on purpose (scratch copy), identical, dropped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Closure at the 54% outline
+   * - 2026-12-23 08:03
+     - hzf_top
+     - GDS, hold margin 5 ps
+     - +41.4 (flow)
+     - 0
+     - +13.8 (flow)
+     - -
+     - 0
+     - 1,680 routed, 4,651 hold buffers
+     - Closure at the 54% outline
+   * - 2026-12-23 08:06
+     - both
+     - GDS, read pointer hold uncertainty 60 ps, sign-off slack
+     - +38.9 / -
+     - 0
+     - +11.2 / -
+     - -
+     - 0
+     - flat hold shift FF +2.6
+     - Closure at the 54% outline
+   * - 2026-12-23 08:12
+     - hzf_top
+     - GDS, hold margin just under zero (scratch copy), sign-off slack
+     - +27.2
+     - 0
+     - +13.7
+     - -
+     - 0
+     - 1,500 routed, 2,573 hold buffers
+     - Closure at the 54% outline
+   * - 2026-12-23 08:26
+     - hzf_top
+     - GDS, inputs 10 ps beyond their budgets
+     - +21.8 (flow)
+     - 0
+     - +1.0 (flow)
+     - -
+     - 0
+     - flat hold shift FF -5.4 (fifo words)
+     - Closure at the 54% outline
+   * - 2026-12-23 08:28
+     - both
+     - GDS, 60 ps on all cross-domain captures
+     - +54.0 / +12.8 (flow)
+     - 0
+     - +11.8 / +0.1 (flow)
+     - -
+     - 0
+     - flat hold shift FF -5.0 (read pointer)
+     - Closure at the 54% outline
+   * - 2026-12-23 08:31
+     - both
+     - GDS, 120 / 60 ps on cross-domain captures, sign-off slack
+     - +65.9 / +15.3
+     - 0
+     - +8.0 / +14.6
+     - -
+     - 0
+     - 2,978 / 1,496 routed, 54.3%
+     - Closure at the 54% outline
 
 Records
 -------
@@ -427,3 +547,4 @@ Records
 * First whole runs after the changes
 * Second full pass at both levels
 * First hand-off of both levels
+* Closure at the 54% outline
