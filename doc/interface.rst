@@ -742,6 +742,44 @@ The synchronizer at the input delays the start and the end of a reset alike, so 
 another clock takes up to three cycles of that clock (two flops and one for the sampling phase), and a synchronous reset
 acts at one edge.
 
+In func mode a synchronizer passes a change of its input at the second edge of its clock, and the logic behind it follows
+at the next edge. The ports therefore follow each reset at the edges below. Edges are counted on the port's own clock
+among those at which the reset input is seen low, or high for the end of the reset, and a range includes both ends. The
+core reset reaches the link side through the top's synchronizer, so the link edges are counted after the second core
+edge at which core_rst_n is seen low or high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Reset
+     - Port
+     - Held off at
+   * - core_rst_n
+     - chunk_in_ready low
+     - the third core edge low to the second high
+   * - core_rst_n
+     - route_out_valid and route_out_up low
+     - the fourth core edge low to the third high, and route_out_up is high from the fourth
+   * - core_rst_n
+     - every linkN_ready low
+     - the fourth link edge low to the third high
+   * - axi_rst_n
+     - s_axi_awready, s_axi_wready and s_axi_arready low
+     - the third axi edge low to the second high
+   * - axi_rst_n
+     - s_axi_bvalid and s_axi_rvalid low
+     - the fourth axi edge low to the third high, and no response follows for a transaction from before the reset
+   * - linkN_rst_n
+     - linkN_ready low
+     - the fourth link edge low to the third high
+   * - linkN_rst_n
+     - die N's store-valid flag clear, seen by the verdict of edge 7
+     - from the edge after the third core edge low
+
+A message taken at the third link edge of a reset is lost from the port register, as under Concurrent requests. In the
+test modes the synchronizers are bypassed and every count is two edges shorter.
+
 A core reset must also reset the link side of every FIFO and let the zeroed write pointer reach the core side before the
 core side leaves reset. That takes 4 link cycles (4.0 ns) to carry the reset into the link domain (two synchronizer
 flops, one cycle for the sampling phase and the link side's reset register), 1 link cycle (1.0 ns) to apply it and 3 core

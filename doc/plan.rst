@@ -104,6 +104,12 @@ with c and r from 0 to 3, is tile ``(tx_min + c, (ty_min & ~1) + r)``.
 A tile update writes one half word under the bit mask. Both bounds are kept so that either depth direction can be
 tested.
 
+Each window test reads every macro once, at edge 4, at the word of the region that holds the macro's tiles of the 4 x 4
+window. The read is made only when the die owns that region and the region lies on the screen, and it does not depend
+on how much of the window the footprint covers. No macro is read at any other edge, so a region test, a cycle without
+a request and a cycle of core reset read nothing. A macro is written only for a tile update of one of its tiles, with
+one half of the mask set, and for a sweep write, with the whole mask set.
+
 Region store
 ------------
 
@@ -123,7 +129,8 @@ epoch differs from the current one reads as the far plane.
 
 A clear message advances the epoch, sets every region entry to far and starts a sweep that writes a far word (zmin 0,
 zmax 32767 in both halves, with the new epoch and all mask bits set) into all 128 words of all eight macros. The new epoch
-takes effect at once, so tests see the clear before the sweep has reached any word. Each macro has its own 7-bit sweep
+takes effect at once, so tests see the clear before the sweep has reached any word. Each sweep writes every word of
+every macro exactly once, in an order that is left free. Each macro has its own 7-bit sweep
 pointer. Tile updates keep priority at each macro's write port and the pointer advances only in that macro's free write
 cycles, so a sweep never holds up the link. A sweep write that reaches a word already updated in the new epoch returns
 both tiles of that word to far, which is conservative.
@@ -144,6 +151,10 @@ epoch advances. Core reset sets it to 0, and until the first clear after a reset
 only when the two were equal and the epoch at the verdict is still the request's own. The stores hold the depths of the
 frame that follows the applied clear, so a chunk of a later frame, which can reach the filter before the die's clear,
 must never be tested against them. Such a chunk is kept for that die.
+
+Because store-valid is sampled with the read address, a test whose sample is set never reads a word that no sweep has
+written since the last core reset. The epoch is only ever compared for equality, between values counted from the same
+reset, so its reset value does not change any verdict.
 
 Each partition has a store-valid flag. Core reset, the die's own link reset and a configuration apply
 (``cfg_invalidate``) clear it. It is set only when the sweep of the first clear after the last of these events has ended,
@@ -593,7 +604,8 @@ write clock) are therefore balanced about 40 ps ahead of the registers that driv
 slack at the inputs. The input paths lose the 40 ps of setup, which their registers in the pin channel can spare, and
 the read data path gains it.
 
-Each macro's write clock is gated when no write is pending, and the macros' read and write enables are held off while
+Each macro's write clock is gated when no write is pending. It pulses at exactly the edges at which the macro's write
+enable is high, in the tile store and in the output queue alike. The macros' read and write enables are held off while
 scan_en is high.
 
 Power and IR drop

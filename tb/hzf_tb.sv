@@ -268,6 +268,17 @@ module hzf_tb;
   bit link_measure = 0;
   int link_reset_age [4] = '{default: 0};
   int link_edges [4] = '{default: 0};
+  int link_low_run [4] = '{default: 0};
+  int link_high_edges [4] = '{default: 0};
+  int core_link_low [4] = '{default: 0};
+  int core_link_high [4] = '{default: 0};
+  bit link_first_offer [4] = '{default: 0};
+  int core_low_run = 0;
+  int core_high_edges = 0;
+  int link_low_core [4] = '{default: 0};
+  longint link_reset_third_edge [4] = '{default: -1};
+  // the top's synchronized core reset, which follows core_rst_n at the second core edge
+  bit core_sync_low = 0;
   longint core_reset_start = -1;
   realtime core_reset_time = 0;
   bit core_in_reset = 1;
@@ -585,7 +596,7 @@ module hzf_tb;
     if (latency < LATENCY_CYCLES) fail($sformatf("chunk %0h left after %0d cycles", chunk_id(e.chunk), latency));
   endfunction
 
-  // core domain: intake, scoreboard and router
+  // core domain: reset edges, intake, scoreboard and router
 
   always @(posedge core_clk) begin
     longint now;
@@ -594,15 +605,31 @@ module hzf_tb;
     now = cycle;
     cycle <= cycle + 1;
 
+    if (core_rst_n === 1'b0) begin
+      if (core_high_edges > 0) core_low_run = 0;
+      core_high_edges = 0;
+      core_low_run++;
+    end else core_high_edges++;
+    if (core_rst_n === 1'b0 && core_low_run == 2) core_sync_low = 1;
+    if (core_rst_n === 1'b1 && core_high_edges == 2) core_sync_low = 0;
+    for (int d = 0; d < 4; d++) begin
+      if (link_rst_n[d] === 1'b0) link_low_core[d]++;
+      else link_low_core[d] = 0;
+      if (link_low_core[d] == 3) link_reset_third_edge[d] = now;
+    end
+
     if (started && !scan_run) begin
       // intake
       taken = chunk_in_valid && sampled_chunk_in_ready === 1'b1;
       if (checking && !core_in_reset && $isunknown({sampled_chunk_in_ready, sampled_route_out_valid, sampled_route_out_up})) begin
         fail("chunk or route control output is unknown");
       end
-      if (core_rst_n === 1'b0 && now - core_reset_start > 4 && (sampled_chunk_in_ready !== 1'b0 || sampled_route_out_valid !== 1'b0
-                                                          || sampled_route_out_up !== 1'b0)) begin
-        fail("chunk ports active in core reset");
+      if (core_window(3, 2) && sampled_chunk_in_ready !== 1'b0) fail("chunk_in_ready high at a core edge of the reset");
+      if (core_window(4, 3) && {sampled_route_out_valid, sampled_route_out_up} !== 2'b00) begin
+        fail("route_out_valid or route_out_up high at a core edge of the reset");
+      end
+      if (core_low_run >= 4 && core_high_edges == 4 && sampled_route_out_up !== 1'b1) begin
+        fail("route_out_up low at the fourth core edge after the reset");
       end
       if (taken) begin
         flight.chunk = chunk_in_data;
@@ -688,12 +715,38 @@ module hzf_tb;
         // the scan enable registers have no reset, so each group's first edge after power-up may shift the ready
         // register instead of loading it, and linkN_ready is known only from the third link edge
         ready_known = !scan_run || link_edges[d] > 2;
-        if (ready_known && link_reset_age[d] > (scan_run ? 1 : 4) && sampled_link_ready[d] !== 1'b0) begin
-          fail($sformatf("link %0d ready in link reset", d));
+        if (link_rst_n[d]) link_high_edges[d]++;
+        else begin
+          if (link_high_edges[d] > 0) link_low_run[d] = 0;
+          link_high_edges[d] = 0;
+          link_low_run[d]++;
         end
-        if (ready_known && core_rst_n === 1'b0 && $realtime - core_reset_time > (scan_run ? SCAN_PERIOD + DRIVE : 10.0)
-            && sampled_link_ready[d] !== 1'b0) begin
-          fail($sformatf("link %0d ready in core reset", d));
+        if (core_sync_low) begin
+          if (core_link_high[d] > 0) core_link_low[d] = 0;
+          core_link_high[d] = 0;
+          core_link_low[d]++;
+        end else core_link_high[d]++;
+        if (scan_run) begin
+          if (ready_known && link_reset_age[d] > 1 && sampled_link_ready[d] !== 1'b0) begin
+            fail($sformatf("link %0d ready in link reset", d));
+          end
+          if (ready_known && core_rst_n === 1'b0 && $realtime - core_reset_time > SCAN_PERIOD + DRIVE
+              && sampled_link_ready[d] !== 1'b0) begin
+            fail($sformatf("link %0d ready in core reset", d));
+          end
+        end else begin
+          if (link_window(d) && sampled_link_ready[d] !== 1'b0) begin
+            fail($sformatf("link %0d ready at a link edge of its reset", d));
+          end
+          if (core_link_window(d) && sampled_link_ready[d] !== 1'b0) begin
+            fail($sformatf("link %0d ready at a link edge of the core reset", d));
+          end
+        end
+        if (taken && link_first_offer[d] && link_rst_n[d]) begin
+          link_first_offer[d] = 0;
+          if (link_high_edges[d] != 4) begin
+            fail($sformatf("link %0d took its first message at the link edge %0d after its reset", d, link_high_edges[d]));
+          end
         end
         if (link_measure && link_valid[d]) begin
           link_offered[d]++;
@@ -842,6 +895,30 @@ module hzf_tb;
   // axi master
 
   int axi_reset_age = 0;
+  int axi_low_run = 0;
+  int axi_high_edges = 0;
+
+  // Edges of a reset, counted as the interface specification counts them: among the edges of the port's clock at
+  // which the reset is seen low, then high. A window covers the edges from the first count to the second.
+  function automatic bit core_window(int from_low, int to_high);
+    if (core_rst_n === 1'b0) return core_low_run >= from_low;
+    return core_low_run >= from_low && core_high_edges <= to_high;
+  endfunction
+
+  function automatic bit axi_window(int from_low, int to_high);
+    if (axi_rst_n === 1'b0) return axi_low_run >= from_low;
+    return axi_low_run >= from_low && axi_high_edges <= to_high;
+  endfunction
+
+  function automatic bit link_window(int d);
+    if (link_rst_n[d] === 1'b0) return link_low_run[d] >= 4;
+    return link_low_run[d] >= 4 && link_high_edges[d] <= 3;
+  endfunction
+
+  function automatic bit core_link_window(int d);
+    if (core_sync_low) return core_link_low[d] >= 4;
+    return core_link_low[d] >= 4 && core_link_high[d] <= 3;
+  endfunction
 
   always @(posedge axi_clk) begin
     if (axi_rst_n === 1'b0) axi_reset_age++;
@@ -850,8 +927,20 @@ module hzf_tb;
         && $isunknown({sampled_s_axi_awready, sampled_s_axi_wready, sampled_s_axi_bvalid, sampled_s_axi_arready, sampled_s_axi_rvalid})) begin
       fail("register slave handshake output is unknown");
     end
-    if (started && axi_reset_age > 3 && {sampled_s_axi_awready, sampled_s_axi_wready, sampled_s_axi_bvalid,
-                                          sampled_s_axi_arready, sampled_s_axi_rvalid} !== 5'b0) begin
+    if (axi_rst_n === 1'b0) begin
+      if (axi_high_edges > 0) axi_low_run = 0;
+      axi_high_edges = 0;
+      axi_low_run++;
+    end else axi_high_edges++;
+    if (started && !scan_run) begin
+      if (axi_window(3, 2) && {sampled_s_axi_awready, sampled_s_axi_wready, sampled_s_axi_arready} !== 3'b0) begin
+        fail("register slave ready at an axi edge of its reset");
+      end
+      if (axi_window(4, 3) && {sampled_s_axi_bvalid, sampled_s_axi_rvalid} !== 2'b0) begin
+        fail("register slave response at an axi edge of its reset");
+      end
+    end else if (started && axi_reset_age > 3 && {sampled_s_axi_awready, sampled_s_axi_wready, sampled_s_axi_bvalid,
+                                                   sampled_s_axi_arready, sampled_s_axi_rvalid} !== 5'b0) begin
       fail("register slave active in its reset");
     end
   end
@@ -1647,6 +1736,55 @@ module hzf_tb;
     end
   endtask
 
+  // a tile update sent straight to the link, kept in the die's own depth buffer as well
+  task automatic send_tile(int die, int tile_x, int tile_y, bit near);
+    bit [14:0] zmin;
+    bit [14:0] zmax;
+    zmin = configs.current().reverse_z ? (near ? 15'd31000 : 15'd32767) : 15'd0;
+    zmax = configs.current().reverse_z ? 15'd32767 : (near ? 15'd1000 : 15'd32767);
+    sources[die].tile_zmin[tile_x][tile_y] = zmin;
+    sources[die].tile_zmax[tile_x][tile_y] = zmax;
+    link_queue[die].push_back(tile_message(tile_x, tile_y, zmin, zmax));
+  endtask
+
+  // Windows whose origin column lies in region column rx - 1 at phase q, so that the macros of tile columns below q
+  // read the word of region rx. Region rx is near throughout, and so are the tiles of region rx - 1 inside the
+  // window; its columns left of the window stay far, and a macro that read the wrong region would see them.
+  task automatic window_phase_cases();
+    config_t cfg;
+    bit used [32][16];
+    int index;
+    int rx;
+    int ry;
+    int near_z;
+    cfg = configs.current();
+    near_z = cfg.reverse_z ? 30000 : 2000;
+    for (int x = 0; x < 32; x++) for (int y = 0; y < 16; y++) used[x][y] = 0;
+    for (int d = 0; d < 4; d++) begin
+      for (int q = 1; q < 4; q++) begin
+        do begin
+          index = random.range(0, 127);
+          rx = sources[d].owned_x[index];
+          ry = sources[d].owned_y[index];
+        end while (rx == 0 || used[rx][ry] || used[rx - 1][ry]);
+        used[rx][ry] = 1;
+        used[rx - 1][ry] = 1;
+        for (int t = 0; t < 16; t++) send_tile(d, 4 * rx + t % 4, 4 * ry + t / 4, 1);
+        if (owner(cfg, rx - 1, ry) == d) begin
+          for (int t = 0; t < 16; t++) send_tile(d, 4 * (rx - 1) + t % 4, 4 * ry + t / 4, t % 4 >= q);
+        end
+        settle_links();
+        for (int row = 0; row < 4; row += 2) begin
+          chunk_queue.push_back(chunk_at(32 * (4 * (rx - 1) + q), 32 * (4 * (rx - 1) + q + 3) + 31,
+                                         32 * (4 * ry + row), 32 * (4 * ry + row + 1) + 31, near_z));
+        end
+        chunk_queue.push_back(chunk_at(32 * (4 * (rx - 1) + q), 32 * (4 * (rx - 1) + q + 3) + 31,
+                                       32 * (4 * ry + 1), 32 * (4 * ry + 3) + 31, near_z));
+      end
+    end
+    wait_chunks();
+  endtask
+
   task automatic test_footprints();
     config_t cfg;
     longint judged;
@@ -1732,6 +1870,9 @@ module hzf_tb;
       end
       wait_chunks();
       wait_store_valid();
+
+      note("windows across a region column at every origin phase, on every die");
+      window_phase_cases();
     end
     finish_run();
   endtask
@@ -2235,6 +2376,30 @@ module hzf_tb;
     finish_run();
   endtask
 
+  // One chunk waits in the queue without a credit. A second chunk is offered, and two credits follow it in
+  // consecutive cycles after each offset, so that at one offset the second chunk reaches the output stage in the
+  // cycle after the queued chunk is read. It must follow the queued chunk out, not replace it.
+  task automatic queue_then_bypass();
+    router_hold = 1;
+    for (int i = 0; i < 400 && router_granted > 0; i++) begin
+      chunk_queue.push_back(near_chunk());
+      wait_cycles(LATENCY_CYCLES + 4);
+    end
+    if (router_granted != 0) fail($sformatf("%0d credits left after the router stopped", router_granted));
+    for (int offset = 0; offset < 14; offset++) begin
+      chunk_queue.push_back(near_chunk());
+      wait_cycles(LATENCY_CYCLES + 6);
+      chunk_queue.push_back(near_chunk());
+      wait_cycles(offset);
+      router_buffers += 2;
+      router_extra = 2;
+      wait_cycles(LATENCY_CYCLES + 12);
+      if (router_granted != 0) fail($sformatf("%0d credits left after the queued and the offered chunk", router_granted));
+    end
+    router_hold = 0;
+    wait_cycles(200);
+  endtask
+
   task automatic test_credits();
     longint out_before;
     longint accepted_before;
@@ -2271,6 +2436,9 @@ module hzf_tb;
     end
     router_hold = 0;
     drain();
+
+    note("the last queued chunk leaves on a credit while the next one reaches the output stage");
+    queue_then_bypass();
 
     note("two credits, each returned in the cycle its chunk leaves, keep the output busy");
     router_buffers = 2;
@@ -2403,6 +2571,40 @@ module hzf_tb;
     expect_register(ADDR_COUNTERS + 12'h4, dropped);
     send_clears(4'b1110, 0);
     wait_store_valid();
+
+    // Every tile of die 0 is near in epoch 1, so a word that the first sweep after the reset skips hides the chunk
+    // on its two tiles. The clear lands at a different core cycle after each reset, which moves the sweep's start.
+    note("stale words in every word of every macro at the first sweep");
+    for (int round = 0; round < 3; round++) begin
+      for (int region = 0; region < 128; region++) begin
+        for (int t = 0; t < 16; t++) begin
+          link_queue[0].push_back(tile_message(4 * sources[0].owned_x[region] + t % 4, 4 * sources[0].owned_y[region] + t / 4,
+                                               15'd0, 15'd1000));
+        end
+      end
+      settle_links();
+      assert_core_reset(CORE_RESET_CYCLES);
+      wait_up();
+      read_register(ADDR_COUNTERS + 12'h4, dropped);
+      wait_cycles(round);
+      link_queue[0].push_back(sources[0].clear());
+      wait_sweep_end(0, ended);
+      wait_store_valid(4'b0001);
+      // one chunk on the two tiles of each word
+      for (int region = 0; region < 128; region++) begin
+        for (int word = 0; word < 8; word++) begin
+          chunk_queue.push_back(chunk_at(32 * (4 * sources[0].owned_x[region] + word % 4),
+                                         32 * (4 * sources[0].owned_x[region] + word % 4) + 31,
+                                         32 * (4 * sources[0].owned_y[region] + 2 * (word / 4)),
+                                         32 * (4 * sources[0].owned_y[region] + 2 * (word / 4)) + 63, 2000));
+        end
+      end
+      wait_chunks();
+      drain();
+      expect_register(ADDR_COUNTERS + 12'h4, dropped);
+      send_clears(4'b1110, 0);
+      wait_store_valid();
+    end
 
     note("region update of a new frame against a chunk of the old one");
     fork
