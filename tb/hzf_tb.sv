@@ -245,6 +245,12 @@ module hzf_tb;
   int latency_min = 1000;
   int latency_max = 0;
   increment_t increments[$];
+  bit outcome_log = 0;
+  longint outcome_accepted[$];
+  bit [3:0] outcome_removed[$];
+  bit [31:0] watched_chunk = 0;
+  bit watched_left = 0;
+  int watched_edge = -1;
   longint counter_clear_lb = 0;
   longint counter_clear_ub = 0;
 
@@ -583,6 +589,11 @@ module hzf_tb;
         for (int d = 0; d < 4; d++) trackers[d].dump();
       end
     end
+    if (outcome_log) begin
+      outcome_accepted.push_back(e.accepted);
+      outcome_removed.push_back(removed);
+    end
+    if (watched_chunk != 0 && chunk_id(e.chunk) == watched_chunk) watched_left = 1;
     if (removed != 0) verdicts_removed++;
     chunks_out++;
     last_output_cycle = cycle;
@@ -632,6 +643,7 @@ module hzf_tb;
         fail("route_out_up low at the fourth core edge after the reset");
       end
       if (taken) begin
+        if (watched_chunk != 0 && chunk_id(chunk_in_data) == watched_chunk) watched_edge = core_high_edges;
         flight.chunk = chunk_in_data;
         flight.accepted = now;
         flights.push_back(flight);
@@ -2101,6 +2113,176 @@ module hzf_tb;
     chunk_stream = 1;
   endtask
 
+  // Die d hides a chunk on its tile beside a region of another die, which keeps every chunk in flight. A link
+  // reset clears the flag at the third core edge at which it is seen low, so the verdict of edge 7 removes die d
+  // from every chunk whose edge 7 comes no later than that edge, and from none after it.
+  task automatic link_reset_verdicts(int d);
+    config_t cfg;
+    int index;
+    int rx;
+    int ry;
+    longint third_edge;
+    bit removed;
+    cfg = configs.current();
+    do begin
+      index = random.range(0, 127);
+      rx = sources[d].owned_x[index];
+      ry = sources[d].owned_y[index];
+    end while (rx == 31 || owner(cfg, rx + 1, ry) == d);
+    send_tile(d, 4 * rx + 3, 4 * ry, 1);
+    settle_links();
+    outcome_log = 1;
+    outcome_accepted.delete();
+    outcome_removed.delete();
+    fork
+      for (int i = 0; i < 60; i++) begin
+        chunk_queue.push_back(chunk_at(32 * (4 * rx + 3) + 5, 32 * (4 * rx + 4) + 5, 32 * 4 * ry + 3, 32 * 4 * ry + 20,
+                                       cfg.reverse_z ? 30000 : 2000));
+        wait_cycles(1);
+      end
+      begin
+        wait_cycles(30);
+        assert_link_reset(d, LINK_RESET_CYCLES);
+      end
+    join
+    wait_chunks();
+    drain();
+    outcome_log = 0;
+    third_edge = link_reset_third_edge[d];
+    if (outcome_accepted.size() < 50) fail($sformatf("only %0d chunks left around the link %0d reset", outcome_accepted.size(), d));
+    foreach (outcome_accepted[i]) begin
+      removed = outcome_removed[i][d];
+      if (outcome_accepted[i] + 7 <= third_edge && !removed) begin
+        fail($sformatf("die %0d kept a hidden chunk taken %0d cycles before the third core edge of its link reset",
+                       d, third_edge - outcome_accepted[i]));
+      end
+      if (outcome_accepted[i] + 7 > third_edge && removed) begin
+        fail($sformatf("die %0d removed from a chunk taken %0d cycles before the third core edge of its link reset",
+                       d, third_edge - outcome_accepted[i]));
+      end
+    end
+    link_queue[d].push_back(sources[d].clear());
+    wait_store_valid(4'(1 << d), 80);
+  endtask
+
+  // A chunk is offered through the core reset and must be taken at the third core edge after it, and a clear
+  // through each link reset, taken at the fourth link edge after it.
+  task automatic first_accesses();
+    bit [119:0] chunk;
+    chunk_stream = 0;
+    drain();
+    chunk = near_chunk();
+    watched_chunk = chunk_id(chunk);
+    watched_left = 0;
+    watched_edge = -1;
+    fork
+      assert_core_reset(CORE_RESET_CYCLES);
+      begin
+        wait_cycles(CORE_RESET_CYCLES / 2);
+        chunk_queue.push_back(chunk);
+      end
+    join
+    wait_up();
+    wait_cycles(40);
+    if (watched_edge != 3) fail($sformatf("chunk offered through the core reset taken at the core edge %0d after it", watched_edge));
+    if (!watched_left) fail("chunk offered through the core reset never left");
+    watched_chunk = 0;
+    send_clears();
+    wait_store_valid();
+
+    for (int d = 0; d < 4; d++) begin
+      fork
+        assert_link_reset(d, LINK_RESET_CYCLES);
+        begin
+          repeat (LINK_RESET_CYCLES / 2) @(posedge link_clk[d]);
+          link_first_offer[d] = 1;
+          link_queue[d].push_back(sources[d].clear());
+        end
+      join
+      wait_store_valid(4'(1 << d), 80);
+      if (link_first_offer[d]) fail($sformatf("clear offered through the link %0d reset was never taken", d));
+    end
+  endtask
+
+  // a write and a read both wait for their responses when the register reset comes, and neither response follows
+  task automatic axi_reset_mid_transaction();
+    bit [31:0] value;
+    bit [1:0] resp;
+    @(posedge axi_clk);
+    s_axi_awaddr <= #(DRIVE) ADDR_CTRL;
+    s_axi_awvalid <= #(DRIVE) 1;
+    s_axi_wdata <= #(DRIVE) registers.read_static(ADDR_CTRL);
+    s_axi_wstrb <= #(DRIVE) 4'hf;
+    s_axi_wvalid <= #(DRIVE) 1;
+    s_axi_araddr <= #(DRIVE) ADDR_CHECKER;
+    s_axi_arvalid <= #(DRIVE) 1;
+    for (int i = 0; i < 20 && (s_axi_awvalid || s_axi_wvalid || s_axi_arvalid); i++) begin
+      @(posedge axi_clk);
+      if (sampled_s_axi_awready === 1'b1) s_axi_awvalid <= #(DRIVE) 0;
+      if (sampled_s_axi_wready === 1'b1) s_axi_wvalid <= #(DRIVE) 0;
+      if (sampled_s_axi_arready === 1'b1) s_axi_arvalid <= #(DRIVE) 0;
+    end
+    repeat (3) @(posedge axi_clk);
+    if (sampled_s_axi_bvalid !== 1'b1 || sampled_s_axi_rvalid !== 1'b1) fail("responses not waiting before the register reset");
+    assert_axi_reset(AXI_RESET_CYCLES);
+    s_axi_bready <= #(DRIVE) 1;
+    s_axi_rready <= #(DRIVE) 1;
+    repeat (8) begin
+      @(posedge axi_clk);
+      if (sampled_s_axi_bvalid !== 1'b0 || sampled_s_axi_rvalid !== 1'b0) fail("response to a transaction from before the register reset");
+    end
+    s_axi_bready <= #(DRIVE) 0;
+    s_axi_rready <= #(DRIVE) 0;
+    expect_register(ADDR_CTRL, 0);
+  endtask
+
+  // A write and a read are offered from the first cycle after the register reset ends, and both must be taken at
+  // its third axi edge. The loop below starts at the first edge at which the reset is seen high.
+  task automatic axi_reset_then_access(int cycles);
+    int taken [2];
+    fork
+      assert_axi_reset(cycles);
+      begin
+        @(posedge axi_clk);
+        while (axi_rst_n !== 1'b0) @(posedge axi_clk);
+        while (axi_rst_n !== 1'b1) @(posedge axi_clk);
+        s_axi_awaddr <= #(DRIVE) ADDR_CTRL;
+        s_axi_awvalid <= #(DRIVE) 1;
+        s_axi_wdata <= #(DRIVE) 0;
+        s_axi_wstrb <= #(DRIVE) 4'hf;
+        s_axi_wvalid <= #(DRIVE) 1;
+        s_axi_araddr <= #(DRIVE) ADDR_CHECKER;
+        s_axi_arvalid <= #(DRIVE) 1;
+        taken = '{-1, -1};
+        for (int i = 1; i < 20 && (taken[0] < 0 || taken[1] < 0); i++) begin
+          @(posedge axi_clk);
+          if (taken[0] < 0 && sampled_s_axi_awready === 1'b1 && sampled_s_axi_wready === 1'b1) begin
+            taken[0] = i + 1;
+            s_axi_awvalid <= #(DRIVE) 0;
+            s_axi_wvalid <= #(DRIVE) 0;
+          end
+          if (taken[1] < 0 && sampled_s_axi_arready === 1'b1) begin
+            taken[1] = i + 1;
+            s_axi_arvalid <= #(DRIVE) 0;
+          end
+        end
+      end
+    join
+    s_axi_bready <= #(DRIVE) 1;
+    s_axi_rready <= #(DRIVE) 1;
+    for (int i = 0; i < 20 && !(sampled_s_axi_bvalid === 1'b1 && sampled_s_axi_rvalid === 1'b1); i++) @(posedge axi_clk);
+    if (sampled_s_axi_bresp !== RESP_OKAY || sampled_s_axi_rresp !== RESP_OKAY || sampled_s_axi_rdata !== 32'h0000_e400) begin
+      fail($sformatf("accesses after the register reset answered %0d and %0d with %08h", sampled_s_axi_bresp,
+                     sampled_s_axi_rresp, sampled_s_axi_rdata));
+    end
+    @(posedge axi_clk);
+    s_axi_bready <= #(DRIVE) 0;
+    s_axi_rready <= #(DRIVE) 0;
+    if (taken[0] != 3 || taken[1] != 3) begin
+      fail($sformatf("write and read after the register reset taken at the axi edges %0d and %0d after it", taken[0], taken[1]));
+    end
+  endtask
+
   task automatic test_resets();
     config_t cfg;
     config_t owned;
@@ -2109,6 +2291,7 @@ module hzf_tb;
     longint previous;
     bit [31:0] value;
     bit [1:0] resp;
+    int offset;
     watchdog_ns = 90000.0;
     chunk_valid_percent = 80;
     cfg = random_config(1, 0);
@@ -2131,6 +2314,12 @@ module hzf_tb;
     pause_links();
     axi_reset_then_read(AXI_RESET_CYCLES, ADDR_CHECKER, value);
     if (value != 32'h0000_e400) fail($sformatf("CHECKER after register reset reads %08h", value));
+    wait_applied();
+    axi_reset_then_access(AXI_RESET_CYCLES);
+    wait_applied();
+
+    note("register reset alone while a write and a read wait for their responses");
+    axi_reset_mid_transaction();
     wait_applied();
     for (int d = 0; d < 4; d++) sources[d].set_config(registers.configuration());
     wait_cycles(100);
@@ -2176,6 +2365,19 @@ module hzf_tb;
       if (trackers[d].accepted == previous) fail($sformatf("link %0d took nothing after its reset", d));
     end
 
+    note("store-valid of each die against the edge of its link reset");
+    for (int d = 0; d < 4; d++) link_traffic[d] = 0;
+    chunk_stream = 0;
+    drain();
+    send_clears();
+    wait_store_valid();
+    for (int d = 0; d < 4; d++) link_reset_verdicts(d);
+
+    note("a chunk offered through the core reset and a clear through each link reset");
+    first_accesses();
+    traffic_on();
+    wait_cycles(200);
+
     note("every reset together at its minimum length");
     pause_links();
     fork
@@ -2192,12 +2394,13 @@ module hzf_tb;
     wait_cycles(200);
 
     note("a core reset or a link reset in each cycle of a message crossing");
-    for (int offset = 0; offset < 6; offset++) begin
+    for (int step = 0; step < 20; step++) begin
+      offset = step / 2;
       previous = trackers[1].accepted;
       link_queue[1].push_back(sources[1].clear());
       for (int i = 0; i < 200 && trackers[1].accepted == previous; i++) @(posedge link_clk[1]);
       wait_cycles(offset);
-      if (offset % 2 == 0) begin
+      if (step % 2 == 0) begin
         assert_core_reset(CORE_RESET_CYCLES + offset);
         send_clears();
       end else begin
