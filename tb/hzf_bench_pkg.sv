@@ -17,6 +17,7 @@ package hzf_bench_pkg;
   int probe_failures = 0;
   bit scan_enable_probed = 0;
   int scan_enable_changes = 0;
+  bit design_reset_done = 0;
 
   class random_source;
     bit [63:0] state;

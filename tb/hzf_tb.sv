@@ -1361,6 +1361,7 @@ module hzf_tb;
     wait_cycles(RESET_EFFECT_CYCLES);
     core_in_reset = 0;
     axi_in_reset = 0;
+    design_reset_done = 1;
     wait_up();
     checking = 1;
   endtask
