@@ -1885,6 +1885,7 @@ module hzf_tb;
       wait_store_valid();
 
       note("windows across a region column at every origin phase, on every die");
+      wait_cycles(SWEEP_WORDS + 60);
       window_phase_cases();
     end
     finish_run();
@@ -2372,6 +2373,7 @@ module hzf_tb;
     drain();
     send_clears();
     wait_store_valid();
+    wait_cycles(SWEEP_WORDS + 60);
     for (int d = 0; d < 4; d++) link_reset_verdicts(d);
 
     note("a chunk offered through the core reset and a clear through each link reset");

@@ -7,6 +7,7 @@ BENCH_RTL := rtl/hzf_pkg.sv $(filter-out rtl/hzf_pkg.sv,$(sort $(wildcard rtl/*.
 BENCH_FILES := tb/cells/ICGx1_ASAP7_75t_R.sv model/hzf_model.sv tb/hzf_bench_pkg.sv tb/hzf_tb.sv tb/hzf_scan_enable_check.sv tb/hzf_macro_check.sv
 BENCH_RUNS := workload registers footprints clears resets config link_errors credits counterexamples scan
 BENCH_SEEDED := clears:2 footprints:4
+BENCH_RANDOM := resets:3 resets:5
 BENCH_BINARY := $(BENCH_DIR)/verilator/Vhzf_tb
 
 .PHONY: bench bench-build $(addprefix bench-,$(BENCH_RUNS))
@@ -15,7 +16,7 @@ bench-build: $(BENCH_BINARY)
 
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module hzf_tb \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module hzf_tb --x-initial unique --x-assign unique \
 	  --build-jobs $(BENCH_THREADS) --Mdir $(BENCH_DIR)/verilator -o Vhzf_tb \
 	  $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; false)
 
@@ -31,4 +32,11 @@ bench: $(BENCH_BINARY)
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  if grep -v '^- ' $$log | tail -1 | grep -qx 'BENCH PASS'; then echo "test=$$run seed=$$seed: pass ($$seconds s)"; \
 	  else echo "test=$$run seed=$$seed: FAIL ($$seconds s)"; status=1; fi; \
+	done; \
+	for entry in $(BENCH_RANDOM); do \
+	  run=$${entry%%:*}; seed=$${entry#*:}; log=$(BENCH_DIR)/$$run-random-$$seed.log; start=$$(date +%s.%N); \
+	  $(BENCH_BINARY) +verilator+rand+reset+2 +verilator+seed+$$seed +test=$$run +seed=$$seed > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if grep -v '^- ' $$log | tail -1 | grep -qx 'BENCH PASS'; then echo "test=$$run seed=$$seed random start: pass ($$seconds s)"; \
+	  else echo "test=$$run seed=$$seed random start: FAIL ($$seconds s)"; status=1; fi; \
 	done; exit $$status
