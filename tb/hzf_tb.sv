@@ -621,8 +621,9 @@ module hzf_tb;
       core_high_edges = 0;
       core_low_run++;
     end else core_high_edges++;
-    if (core_rst_n === 1'b0 && core_low_run == 2) core_sync_low = 1;
-    if (core_rst_n === 1'b1 && core_high_edges == 2) core_sync_low = 0;
+    // nonblocking, as in the synchronizer, so that a link edge at the same instant still sees the old value
+    if (core_rst_n === 1'b0 && core_low_run == 2) core_sync_low <= 1;
+    if (core_rst_n === 1'b1 && core_high_edges == 2) core_sync_low <= 0;
     for (int d = 0; d < 4; d++) begin
       if (link_rst_n[d] === 1'b0) link_low_core[d]++;
       else link_low_core[d] = 0;

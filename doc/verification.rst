@@ -1,0 +1,129 @@
+Windowren-HZF verification plan
+===============================
+
+Windowren-HZF is verified at the ports of ``hzf_top`` by one self-checking testbench, ``hzf_tb``. The bench drives
+chunks, link messages, credits and register accesses, and a scoreboard judges every routed chunk against the windows of
+store states that the reference model allows. A run is chosen with ``+test=NAME`` and its random choices with
+``+seed=N``. The sign-off bench consists of the twelve runs listed in the design descriptions, which is as many as the
+sign-off takes, and it never reaches inside the design. The project's own builds (``make bench`` in Verilator and
+``make sim`` in the four-state simulator) run the same twelve runs with two probes bound into the design, and ``make
+bench`` adds two runs from a random start state.
+
+Probes
+------
+
+The probes read pins inside the design, so only the project's builds list them. Each reports through the bench
+package, and a run with a probe failure fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Probe
+     - Checks
+   * - scan enable check
+     - Both groups' scan enables at the partitions against the scan_en port, at every scan_clk edge of test=scan.
+   * - tile store check, in every partition
+     - Every macro read at edge 4 against the request of edge 2: enable, word, the die's ownership and the screen.
+       Every sweep that no core reset cuts writes each word of each macro exactly once. No macro read with the
+       partition's store-valid sample set reads a word that no sweep has written since the last core reset.
+   * - macro clock check, on every macro
+     - The write clock pulses at exactly the core edges at which the write enable is high, in the tile store and the
+       output queue.
+
+Each check was seen to fail on a copy of the RTL with a matching fault: an extra read for an unowned corner, reads
+without a request, a write clock gate held enabled, a sweep pointer that skips words, and a store-valid flag set at the
+clear instead of after the sweep.
+
+Reset cases
+-----------
+
+The reset windows of the interface specification (section Resets) are checked at every edge of every functional run:
+chunk_in_ready, route_out_valid, route_out_up, every linkN_ready for its link reset and for the core reset, the three
+AXI readies and the two AXI responses. test=scan checks the test-mode windows of the same ports with its own margins.
+The cases below are all in test=resets with seed 1 unless the table names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Case
+     - Run and seed
+     - Checks
+   * - core reset alone in mid-traffic, 18 cycles
+     - test=resets, 1
+     - chunk and link traffic on; route_out_up rises at the fourth core edge after the reset; the programmed map stays
+       in force and the router keeps its state
+   * - register reset alone in mid-traffic, 9 cycles
+     - test=resets, 1
+     - with a non-default map every chunk goes to all four dies until CHECKER is written, and no link error is set;
+       a refused CHECKER write, then an accepted one
+   * - register reset during a transaction
+     - test=resets, 1
+     - a write and a read wait for their responses; no response follows after the reset, and CTRL reads its reset value
+   * - each link reset alone in mid-traffic, 16 cycles
+     - test=resets, 1
+     - every link takes messages again, and each die's store is used only after its next clear has been swept
+   * - store-valid against the link reset
+     - test=resets, 1
+     - for each die, chunks hidden on one tile every cycle; die d is removed from every chunk whose edge 7 comes no
+       later than the third core edge of the link reset and from none after it
+   * - first access after the register reset
+     - test=resets, 1
+     - a read offered from the first cycle returns CHECKER's reset value; a write and a read offered together are both
+       taken at the third axi edge and answer OKAY
+   * - first access after the core reset
+     - test=resets, 1
+     - a chunk offered through the reset is taken at the third core edge after it and leaves
+   * - first access after each link reset
+     - test=resets, 1
+     - a clear offered through the reset is taken at the fourth link edge after it and makes the store valid
+   * - every reset together at its minimum length
+     - test=resets, 1
+     - all six resets at 18 core, 9 axi and 16 link cycles; every store recovers after its clear
+   * - in each cycle of a message crossing
+     - test=resets, 1
+     - a core reset and a link reset at each of the first ten core cycles after a handshake on link 1, and a link
+       reset at four link-cycle offsets on link 2; no message from before the reset lands
+   * - resets of random kind and length
+     - test=resets, 1
+     - three resets from random traffic states, each followed by recovery
+   * - random start state
+     - test=resets, 3 and 5, random start
+     - the design starts from Verilator's random state (``+verilator+rand+reset+2 +verilator+seed+N``) and every check
+       above holds from the first reset on
+   * - resets in test mode
+     - test=scan, 1
+     - core and link resets straight from the ports, with the synchronizers bypassed
+
+``make sim-random`` runs every run from the four-state simulator's random two-state start as well. The random-start
+runs of ``make bench`` use Verilator's option, because the sign-off bench runs in Verilator.
+
+Paths between the core and the AXI domain are synchronous and are not swept cycle by cycle. The register reset and core
+reset cases cover them only at the phases that the traffic gives.
+
+Mutation testing
+----------------
+
+The sign-off's mutants check runs the sign-off bench, without the probes. The mutants that it still leaves are listed
+here with their reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Mutant
+     - Reason
+   * - a macro read for an unowned corner (partition, and u_part3 at the top)
+     - The extra read data never reaches a counted lane, so no port shows it. The tile store check fails on it.
+   * - reads without a request (u_part3)
+     - As above.
+   * - a write clock gate held enabled (u_part3, macro 5)
+     - The macro writes only while its write enable is high, so only power changes. The macro clock check fails on it.
+   * - bit 22 of KEPT_0 stuck at 0
+     - The bit first rises after 4,194,304 kept chunks. The bench runs at about 20,000 core cycles a second, so a run
+       that reaches it would take over three minutes against the 20 s that each run is given.
+   * - the epoch's reset value (u_part3)
+     - Equivalent. The epoch is only compared for equality between values counted from the same reset, and the tile
+       store check asserts in every run that no test with its store-valid sample set reads a word that no sweep has
+       written since the core reset.
