@@ -104,10 +104,10 @@ with c and r from 0 to 3, is tile ``(tx_min + c, (ty_min & ~1) + r)``.
 A tile update writes one half word under the bit mask. Both bounds are kept so that either depth direction can be
 tested.
 
-Each window test reads every macro once, at edge 4, at the word of the region that holds the macro's tiles of the 4 x 4
-window. The read is made only when the die owns that region and the region lies on the screen, and it does not depend
-on how much of the window the footprint covers. No macro is read at any other edge, so a region test, a cycle without
-a request and a cycle of core reset read nothing. A macro is written only for a tile update of one of its tiles, with
+Each window test reads each macro at most once, at edge 4, at the word of the region that holds the macro's tiles of
+the 4 x 4 window. The read is made only when the die owns that region and the region lies on the screen, and it does
+not depend on how much of the window the footprint covers. No macro is read at any other edge, so a region test and a
+cycle without a request read nothing. A macro is written only for a tile update of one of its tiles, with
 one half of the mask set, and for a sweep write, with the whole mask set.
 
 Region store

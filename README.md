@@ -93,7 +93,7 @@ The machine's `signoff` command is the project's sign-off and must be installed,
 | `make all` | both levels through placement, the partition's abstracts and the layout pictures |
 | `make layout-hzf_part layout-hzf_top` | clock trees, routing, GDS and the partition's hand-off views |
 | `make own` | the project's own reset, stagger, flat timing and IR scripts on the routed levels |
-| `make bench` | the 12 bench runs in Verilator (`make sim` in the four-state simulator) |
+| `make bench` | the 12 bench runs and two random-start runs of test=resets in Verilator, with the macro probes (`make sim` in the four-state simulator) |
 | `make signoff` | both levels to GDS, the whole sign-off of each, and the project's own scripts (outside CI) |
 | `make model` | the Murphi models (needs Debian's rumur; not part of CI) |
 
