@@ -245,6 +245,12 @@ module hzf_tb;
   int latency_min = 1000;
   int latency_max = 0;
   increment_t increments[$];
+  bit outcome_log = 0;
+  longint outcome_accepted[$];
+  bit [3:0] outcome_removed[$];
+  bit [31:0] watched_chunk = 0;
+  bit watched_left = 0;
+  int watched_edge = -1;
   longint counter_clear_lb = 0;
   longint counter_clear_ub = 0;
 
@@ -268,6 +274,17 @@ module hzf_tb;
   bit link_measure = 0;
   int link_reset_age [4] = '{default: 0};
   int link_edges [4] = '{default: 0};
+  int link_low_run [4] = '{default: 0};
+  int link_high_edges [4] = '{default: 0};
+  int core_link_low [4] = '{default: 0};
+  int core_link_high [4] = '{default: 0};
+  bit link_first_offer [4] = '{default: 0};
+  int core_low_run = 0;
+  int core_high_edges = 0;
+  int link_low_core [4] = '{default: 0};
+  longint link_reset_third_edge [4] = '{default: -1};
+  // the top's synchronized core reset, which follows core_rst_n at the second core edge
+  bit core_sync_low = 0;
   longint core_reset_start = -1;
   realtime core_reset_time = 0;
   bit core_in_reset = 1;
@@ -572,6 +589,11 @@ module hzf_tb;
         for (int d = 0; d < 4; d++) trackers[d].dump();
       end
     end
+    if (outcome_log) begin
+      outcome_accepted.push_back(e.accepted);
+      outcome_removed.push_back(removed);
+    end
+    if (watched_chunk != 0 && chunk_id(e.chunk) == watched_chunk) watched_left = 1;
     if (removed != 0) verdicts_removed++;
     chunks_out++;
     last_output_cycle = cycle;
@@ -585,7 +607,7 @@ module hzf_tb;
     if (latency < LATENCY_CYCLES) fail($sformatf("chunk %0h left after %0d cycles", chunk_id(e.chunk), latency));
   endfunction
 
-  // core domain: intake, scoreboard and router
+  // core domain: reset edges, intake, scoreboard and router
 
   always @(posedge core_clk) begin
     longint now;
@@ -594,17 +616,35 @@ module hzf_tb;
     now = cycle;
     cycle <= cycle + 1;
 
+    if (core_rst_n === 1'b0) begin
+      if (core_high_edges > 0) core_low_run = 0;
+      core_high_edges = 0;
+      core_low_run++;
+    end else core_high_edges++;
+    // nonblocking, as in the synchronizer, so that a link edge at the same instant still sees the old value
+    if (core_rst_n === 1'b0 && core_low_run == 2) core_sync_low <= 1;
+    if (core_rst_n === 1'b1 && core_high_edges == 2) core_sync_low <= 0;
+    for (int d = 0; d < 4; d++) begin
+      if (link_rst_n[d] === 1'b0) link_low_core[d]++;
+      else link_low_core[d] = 0;
+      if (link_low_core[d] == 3) link_reset_third_edge[d] = now;
+    end
+
     if (started && !scan_run) begin
       // intake
       taken = chunk_in_valid && sampled_chunk_in_ready === 1'b1;
       if (checking && !core_in_reset && $isunknown({sampled_chunk_in_ready, sampled_route_out_valid, sampled_route_out_up})) begin
         fail("chunk or route control output is unknown");
       end
-      if (core_rst_n === 1'b0 && now - core_reset_start > 4 && (sampled_chunk_in_ready !== 1'b0 || sampled_route_out_valid !== 1'b0
-                                                          || sampled_route_out_up !== 1'b0)) begin
-        fail("chunk ports active in core reset");
+      if (core_window(3, 2) && sampled_chunk_in_ready !== 1'b0) fail("chunk_in_ready high at a core edge of the reset");
+      if (core_window(4, 3) && {sampled_route_out_valid, sampled_route_out_up} !== 2'b00) begin
+        fail("route_out_valid or route_out_up high at a core edge of the reset");
+      end
+      if (core_low_run >= 4 && core_high_edges == 4 && sampled_route_out_up !== 1'b1) begin
+        fail("route_out_up low at the fourth core edge after the reset");
       end
       if (taken) begin
+        if (watched_chunk != 0 && chunk_id(chunk_in_data) == watched_chunk) watched_edge = core_high_edges;
         flight.chunk = chunk_in_data;
         flight.accepted = now;
         flights.push_back(flight);
@@ -688,12 +728,38 @@ module hzf_tb;
         // the scan enable registers have no reset, so each group's first edge after power-up may shift the ready
         // register instead of loading it, and linkN_ready is known only from the third link edge
         ready_known = !scan_run || link_edges[d] > 2;
-        if (ready_known && link_reset_age[d] > (scan_run ? 1 : 4) && sampled_link_ready[d] !== 1'b0) begin
-          fail($sformatf("link %0d ready in link reset", d));
+        if (link_rst_n[d]) link_high_edges[d]++;
+        else begin
+          if (link_high_edges[d] > 0) link_low_run[d] = 0;
+          link_high_edges[d] = 0;
+          link_low_run[d]++;
         end
-        if (ready_known && core_rst_n === 1'b0 && $realtime - core_reset_time > (scan_run ? SCAN_PERIOD + DRIVE : 10.0)
-            && sampled_link_ready[d] !== 1'b0) begin
-          fail($sformatf("link %0d ready in core reset", d));
+        if (core_sync_low) begin
+          if (core_link_high[d] > 0) core_link_low[d] = 0;
+          core_link_high[d] = 0;
+          core_link_low[d]++;
+        end else core_link_high[d]++;
+        if (scan_run) begin
+          if (ready_known && link_reset_age[d] > 1 && sampled_link_ready[d] !== 1'b0) begin
+            fail($sformatf("link %0d ready in link reset", d));
+          end
+          if (ready_known && core_rst_n === 1'b0 && $realtime - core_reset_time > SCAN_PERIOD + DRIVE
+              && sampled_link_ready[d] !== 1'b0) begin
+            fail($sformatf("link %0d ready in core reset", d));
+          end
+        end else begin
+          if (link_window(d) && sampled_link_ready[d] !== 1'b0) begin
+            fail($sformatf("link %0d ready at a link edge of its reset", d));
+          end
+          if (core_link_window(d) && sampled_link_ready[d] !== 1'b0) begin
+            fail($sformatf("link %0d ready at a link edge of the core reset", d));
+          end
+        end
+        if (taken && link_first_offer[d] && link_rst_n[d]) begin
+          link_first_offer[d] = 0;
+          if (link_high_edges[d] != 4) begin
+            fail($sformatf("link %0d took its first message at the link edge %0d after its reset", d, link_high_edges[d]));
+          end
         end
         if (link_measure && link_valid[d]) begin
           link_offered[d]++;
@@ -842,6 +908,30 @@ module hzf_tb;
   // axi master
 
   int axi_reset_age = 0;
+  int axi_low_run = 0;
+  int axi_high_edges = 0;
+
+  // Edges of a reset, counted as the interface specification counts them: among the edges of the port's clock at
+  // which the reset is seen low, then high. A window covers the edges from the first count to the second.
+  function automatic bit core_window(int from_low, int to_high);
+    if (core_rst_n === 1'b0) return core_low_run >= from_low;
+    return core_low_run >= from_low && core_high_edges <= to_high;
+  endfunction
+
+  function automatic bit axi_window(int from_low, int to_high);
+    if (axi_rst_n === 1'b0) return axi_low_run >= from_low;
+    return axi_low_run >= from_low && axi_high_edges <= to_high;
+  endfunction
+
+  function automatic bit link_window(int d);
+    if (link_rst_n[d] === 1'b0) return link_low_run[d] >= 4;
+    return link_low_run[d] >= 4 && link_high_edges[d] <= 3;
+  endfunction
+
+  function automatic bit core_link_window(int d);
+    if (core_sync_low) return core_link_low[d] >= 4;
+    return core_link_low[d] >= 4 && core_link_high[d] <= 3;
+  endfunction
 
   always @(posedge axi_clk) begin
     if (axi_rst_n === 1'b0) axi_reset_age++;
@@ -850,8 +940,20 @@ module hzf_tb;
         && $isunknown({sampled_s_axi_awready, sampled_s_axi_wready, sampled_s_axi_bvalid, sampled_s_axi_arready, sampled_s_axi_rvalid})) begin
       fail("register slave handshake output is unknown");
     end
-    if (started && axi_reset_age > 3 && {sampled_s_axi_awready, sampled_s_axi_wready, sampled_s_axi_bvalid,
-                                          sampled_s_axi_arready, sampled_s_axi_rvalid} !== 5'b0) begin
+    if (axi_rst_n === 1'b0) begin
+      if (axi_high_edges > 0) axi_low_run = 0;
+      axi_high_edges = 0;
+      axi_low_run++;
+    end else axi_high_edges++;
+    if (started && !scan_run) begin
+      if (axi_window(3, 2) && {sampled_s_axi_awready, sampled_s_axi_wready, sampled_s_axi_arready} !== 3'b0) begin
+        fail("register slave ready at an axi edge of its reset");
+      end
+      if (axi_window(4, 3) && {sampled_s_axi_bvalid, sampled_s_axi_rvalid} !== 2'b0) begin
+        fail("register slave response at an axi edge of its reset");
+      end
+    end else if (started && axi_reset_age > 3 && {sampled_s_axi_awready, sampled_s_axi_wready, sampled_s_axi_bvalid,
+                                                   sampled_s_axi_arready, sampled_s_axi_rvalid} !== 5'b0) begin
       fail("register slave active in its reset");
     end
   end
@@ -1260,6 +1362,7 @@ module hzf_tb;
     wait_cycles(RESET_EFFECT_CYCLES);
     core_in_reset = 0;
     axi_in_reset = 0;
+    design_reset_done = 1;
     wait_up();
     checking = 1;
   endtask
@@ -1647,6 +1750,55 @@ module hzf_tb;
     end
   endtask
 
+  // a tile update sent straight to the link, kept in the die's own depth buffer as well
+  task automatic send_tile(int die, int tile_x, int tile_y, bit near);
+    bit [14:0] zmin;
+    bit [14:0] zmax;
+    zmin = configs.current().reverse_z ? (near ? 15'd31000 : 15'd32767) : 15'd0;
+    zmax = configs.current().reverse_z ? 15'd32767 : (near ? 15'd1000 : 15'd32767);
+    sources[die].tile_zmin[tile_x][tile_y] = zmin;
+    sources[die].tile_zmax[tile_x][tile_y] = zmax;
+    link_queue[die].push_back(tile_message(tile_x, tile_y, zmin, zmax));
+  endtask
+
+  // Windows whose origin column lies in region column rx - 1 at phase q, so that the macros of tile columns below q
+  // read the word of region rx. Region rx is near throughout, and so are the tiles of region rx - 1 inside the
+  // window; its columns left of the window stay far, and a macro that read the wrong region would see them.
+  task automatic window_phase_cases();
+    config_t cfg;
+    bit used [32][16];
+    int index;
+    int rx;
+    int ry;
+    int near_z;
+    cfg = configs.current();
+    near_z = cfg.reverse_z ? 30000 : 2000;
+    for (int x = 0; x < 32; x++) for (int y = 0; y < 16; y++) used[x][y] = 0;
+    for (int d = 0; d < 4; d++) begin
+      for (int q = 1; q < 4; q++) begin
+        do begin
+          index = random.range(0, 127);
+          rx = sources[d].owned_x[index];
+          ry = sources[d].owned_y[index];
+        end while (rx == 0 || used[rx][ry] || used[rx - 1][ry]);
+        used[rx][ry] = 1;
+        used[rx - 1][ry] = 1;
+        for (int t = 0; t < 16; t++) send_tile(d, 4 * rx + t % 4, 4 * ry + t / 4, 1);
+        if (owner(cfg, rx - 1, ry) == d) begin
+          for (int t = 0; t < 16; t++) send_tile(d, 4 * (rx - 1) + t % 4, 4 * ry + t / 4, t % 4 >= q);
+        end
+        settle_links();
+        for (int row = 0; row < 4; row += 2) begin
+          chunk_queue.push_back(chunk_at(32 * (4 * (rx - 1) + q), 32 * (4 * (rx - 1) + q + 3) + 31,
+                                         32 * (4 * ry + row), 32 * (4 * ry + row + 1) + 31, near_z));
+        end
+        chunk_queue.push_back(chunk_at(32 * (4 * (rx - 1) + q), 32 * (4 * (rx - 1) + q + 3) + 31,
+                                       32 * (4 * ry + 1), 32 * (4 * ry + 3) + 31, near_z));
+      end
+    end
+    wait_chunks();
+  endtask
+
   task automatic test_footprints();
     config_t cfg;
     longint judged;
@@ -1732,6 +1884,10 @@ module hzf_tb;
       end
       wait_chunks();
       wait_store_valid();
+
+      note("windows across a region column at every origin phase, on every die");
+      wait_cycles(SWEEP_WORDS + 60);
+      window_phase_cases();
     end
     finish_run();
   endtask
@@ -1960,6 +2116,176 @@ module hzf_tb;
     chunk_stream = 1;
   endtask
 
+  // Die d hides a chunk on its tile beside a region of another die, which keeps every chunk in flight. A link
+  // reset clears the flag at the third core edge at which it is seen low, so the verdict of edge 7 removes die d
+  // from every chunk whose edge 7 comes no later than that edge, and from none after it.
+  task automatic link_reset_verdicts(int d);
+    config_t cfg;
+    int index;
+    int rx;
+    int ry;
+    longint third_edge;
+    bit removed;
+    cfg = configs.current();
+    do begin
+      index = random.range(0, 127);
+      rx = sources[d].owned_x[index];
+      ry = sources[d].owned_y[index];
+    end while (rx == 31 || owner(cfg, rx + 1, ry) == d);
+    send_tile(d, 4 * rx + 3, 4 * ry, 1);
+    settle_links();
+    outcome_log = 1;
+    outcome_accepted.delete();
+    outcome_removed.delete();
+    fork
+      for (int i = 0; i < 60; i++) begin
+        chunk_queue.push_back(chunk_at(32 * (4 * rx + 3) + 5, 32 * (4 * rx + 4) + 5, 32 * 4 * ry + 3, 32 * 4 * ry + 20,
+                                       cfg.reverse_z ? 30000 : 2000));
+        wait_cycles(1);
+      end
+      begin
+        wait_cycles(30);
+        assert_link_reset(d, LINK_RESET_CYCLES);
+      end
+    join
+    wait_chunks();
+    drain();
+    outcome_log = 0;
+    third_edge = link_reset_third_edge[d];
+    if (outcome_accepted.size() < 50) fail($sformatf("only %0d chunks left around the link %0d reset", outcome_accepted.size(), d));
+    foreach (outcome_accepted[i]) begin
+      removed = outcome_removed[i][d];
+      if (outcome_accepted[i] + 7 <= third_edge && !removed) begin
+        fail($sformatf("die %0d kept a hidden chunk taken %0d cycles before the third core edge of its link reset",
+                       d, third_edge - outcome_accepted[i]));
+      end
+      if (outcome_accepted[i] + 7 > third_edge && removed) begin
+        fail($sformatf("die %0d removed from a chunk taken %0d cycles before the third core edge of its link reset",
+                       d, third_edge - outcome_accepted[i]));
+      end
+    end
+    link_queue[d].push_back(sources[d].clear());
+    wait_store_valid(4'(1 << d), 80);
+  endtask
+
+  // A chunk is offered through the core reset and must be taken at the third core edge after it, and a clear
+  // through each link reset, taken at the fourth link edge after it.
+  task automatic first_accesses();
+    bit [119:0] chunk;
+    chunk_stream = 0;
+    drain();
+    chunk = near_chunk();
+    watched_chunk = chunk_id(chunk);
+    watched_left = 0;
+    watched_edge = -1;
+    fork
+      assert_core_reset(CORE_RESET_CYCLES);
+      begin
+        wait_cycles(CORE_RESET_CYCLES / 2);
+        chunk_queue.push_back(chunk);
+      end
+    join
+    wait_up();
+    wait_cycles(40);
+    if (watched_edge != 3) fail($sformatf("chunk offered through the core reset taken at the core edge %0d after it", watched_edge));
+    if (!watched_left) fail("chunk offered through the core reset never left");
+    watched_chunk = 0;
+    send_clears();
+    wait_store_valid();
+
+    for (int d = 0; d < 4; d++) begin
+      fork
+        assert_link_reset(d, LINK_RESET_CYCLES);
+        begin
+          repeat (LINK_RESET_CYCLES / 2) @(posedge link_clk[d]);
+          link_first_offer[d] = 1;
+          link_queue[d].push_back(sources[d].clear());
+        end
+      join
+      wait_store_valid(4'(1 << d), 80);
+      if (link_first_offer[d]) fail($sformatf("clear offered through the link %0d reset was never taken", d));
+    end
+  endtask
+
+  // a write and a read both wait for their responses when the register reset comes, and neither response follows
+  task automatic axi_reset_mid_transaction();
+    bit [31:0] value;
+    bit [1:0] resp;
+    @(posedge axi_clk);
+    s_axi_awaddr <= #(DRIVE) ADDR_CTRL;
+    s_axi_awvalid <= #(DRIVE) 1;
+    s_axi_wdata <= #(DRIVE) registers.read_static(ADDR_CTRL);
+    s_axi_wstrb <= #(DRIVE) 4'hf;
+    s_axi_wvalid <= #(DRIVE) 1;
+    s_axi_araddr <= #(DRIVE) ADDR_CHECKER;
+    s_axi_arvalid <= #(DRIVE) 1;
+    for (int i = 0; i < 20 && (s_axi_awvalid || s_axi_wvalid || s_axi_arvalid); i++) begin
+      @(posedge axi_clk);
+      if (sampled_s_axi_awready === 1'b1) s_axi_awvalid <= #(DRIVE) 0;
+      if (sampled_s_axi_wready === 1'b1) s_axi_wvalid <= #(DRIVE) 0;
+      if (sampled_s_axi_arready === 1'b1) s_axi_arvalid <= #(DRIVE) 0;
+    end
+    repeat (3) @(posedge axi_clk);
+    if (sampled_s_axi_bvalid !== 1'b1 || sampled_s_axi_rvalid !== 1'b1) fail("responses not waiting before the register reset");
+    assert_axi_reset(AXI_RESET_CYCLES);
+    s_axi_bready <= #(DRIVE) 1;
+    s_axi_rready <= #(DRIVE) 1;
+    repeat (8) begin
+      @(posedge axi_clk);
+      if (sampled_s_axi_bvalid !== 1'b0 || sampled_s_axi_rvalid !== 1'b0) fail("response to a transaction from before the register reset");
+    end
+    s_axi_bready <= #(DRIVE) 0;
+    s_axi_rready <= #(DRIVE) 0;
+    expect_register(ADDR_CTRL, 0);
+  endtask
+
+  // A write and a read are offered from the first cycle after the register reset ends, and both must be taken at
+  // its third axi edge. The loop below starts at the first edge at which the reset is seen high.
+  task automatic axi_reset_then_access(int cycles);
+    int taken [2];
+    fork
+      assert_axi_reset(cycles);
+      begin
+        @(posedge axi_clk);
+        while (axi_rst_n !== 1'b0) @(posedge axi_clk);
+        while (axi_rst_n !== 1'b1) @(posedge axi_clk);
+        s_axi_awaddr <= #(DRIVE) ADDR_CTRL;
+        s_axi_awvalid <= #(DRIVE) 1;
+        s_axi_wdata <= #(DRIVE) 0;
+        s_axi_wstrb <= #(DRIVE) 4'hf;
+        s_axi_wvalid <= #(DRIVE) 1;
+        s_axi_araddr <= #(DRIVE) ADDR_CHECKER;
+        s_axi_arvalid <= #(DRIVE) 1;
+        taken = '{-1, -1};
+        for (int i = 1; i < 20 && (taken[0] < 0 || taken[1] < 0); i++) begin
+          @(posedge axi_clk);
+          if (taken[0] < 0 && sampled_s_axi_awready === 1'b1 && sampled_s_axi_wready === 1'b1) begin
+            taken[0] = i + 1;
+            s_axi_awvalid <= #(DRIVE) 0;
+            s_axi_wvalid <= #(DRIVE) 0;
+          end
+          if (taken[1] < 0 && sampled_s_axi_arready === 1'b1) begin
+            taken[1] = i + 1;
+            s_axi_arvalid <= #(DRIVE) 0;
+          end
+        end
+      end
+    join
+    s_axi_bready <= #(DRIVE) 1;
+    s_axi_rready <= #(DRIVE) 1;
+    for (int i = 0; i < 20 && !(sampled_s_axi_bvalid === 1'b1 && sampled_s_axi_rvalid === 1'b1); i++) @(posedge axi_clk);
+    if (sampled_s_axi_bresp !== RESP_OKAY || sampled_s_axi_rresp !== RESP_OKAY || sampled_s_axi_rdata !== 32'h0000_e400) begin
+      fail($sformatf("accesses after the register reset answered %0d and %0d with %08h", sampled_s_axi_bresp,
+                     sampled_s_axi_rresp, sampled_s_axi_rdata));
+    end
+    @(posedge axi_clk);
+    s_axi_bready <= #(DRIVE) 0;
+    s_axi_rready <= #(DRIVE) 0;
+    if (taken[0] != 3 || taken[1] != 3) begin
+      fail($sformatf("write and read after the register reset taken at the axi edges %0d and %0d after it", taken[0], taken[1]));
+    end
+  endtask
+
   task automatic test_resets();
     config_t cfg;
     config_t owned;
@@ -1968,6 +2294,7 @@ module hzf_tb;
     longint previous;
     bit [31:0] value;
     bit [1:0] resp;
+    int offset;
     watchdog_ns = 90000.0;
     chunk_valid_percent = 80;
     cfg = random_config(1, 0);
@@ -1990,6 +2317,12 @@ module hzf_tb;
     pause_links();
     axi_reset_then_read(AXI_RESET_CYCLES, ADDR_CHECKER, value);
     if (value != 32'h0000_e400) fail($sformatf("CHECKER after register reset reads %08h", value));
+    wait_applied();
+    axi_reset_then_access(AXI_RESET_CYCLES);
+    wait_applied();
+
+    note("register reset alone while a write and a read wait for their responses");
+    axi_reset_mid_transaction();
     wait_applied();
     for (int d = 0; d < 4; d++) sources[d].set_config(registers.configuration());
     wait_cycles(100);
@@ -2035,6 +2368,20 @@ module hzf_tb;
       if (trackers[d].accepted == previous) fail($sformatf("link %0d took nothing after its reset", d));
     end
 
+    note("store-valid of each die against the edge of its link reset");
+    for (int d = 0; d < 4; d++) link_traffic[d] = 0;
+    chunk_stream = 0;
+    drain();
+    send_clears();
+    wait_store_valid();
+    wait_cycles(SWEEP_WORDS + 60);
+    for (int d = 0; d < 4; d++) link_reset_verdicts(d);
+
+    note("a chunk offered through the core reset and a clear through each link reset");
+    first_accesses();
+    traffic_on();
+    wait_cycles(200);
+
     note("every reset together at its minimum length");
     pause_links();
     fork
@@ -2051,12 +2398,13 @@ module hzf_tb;
     wait_cycles(200);
 
     note("a core reset or a link reset in each cycle of a message crossing");
-    for (int offset = 0; offset < 6; offset++) begin
+    for (int step = 0; step < 20; step++) begin
+      offset = step / 2;
       previous = trackers[1].accepted;
       link_queue[1].push_back(sources[1].clear());
       for (int i = 0; i < 200 && trackers[1].accepted == previous; i++) @(posedge link_clk[1]);
       wait_cycles(offset);
-      if (offset % 2 == 0) begin
+      if (step % 2 == 0) begin
         assert_core_reset(CORE_RESET_CYCLES + offset);
         send_clears();
       end else begin
@@ -2235,6 +2583,30 @@ module hzf_tb;
     finish_run();
   endtask
 
+  // One chunk waits in the queue without a credit. A second chunk is offered, and two credits follow it in
+  // consecutive cycles after each offset, so that at one offset the second chunk reaches the output stage in the
+  // cycle after the queued chunk is read. It must follow the queued chunk out, not replace it.
+  task automatic queue_then_bypass();
+    router_hold = 1;
+    for (int i = 0; i < 400 && router_granted > 0; i++) begin
+      chunk_queue.push_back(near_chunk());
+      wait_cycles(LATENCY_CYCLES + 4);
+    end
+    if (router_granted != 0) fail($sformatf("%0d credits left after the router stopped", router_granted));
+    for (int offset = 0; offset < 14; offset++) begin
+      chunk_queue.push_back(near_chunk());
+      wait_cycles(LATENCY_CYCLES + 6);
+      chunk_queue.push_back(near_chunk());
+      wait_cycles(offset);
+      router_buffers += 2;
+      router_extra = 2;
+      wait_cycles(LATENCY_CYCLES + 12);
+      if (router_granted != 0) fail($sformatf("%0d credits left after the queued and the offered chunk", router_granted));
+    end
+    router_hold = 0;
+    wait_cycles(200);
+  endtask
+
   task automatic test_credits();
     longint out_before;
     longint accepted_before;
@@ -2271,6 +2643,9 @@ module hzf_tb;
     end
     router_hold = 0;
     drain();
+
+    note("the last queued chunk leaves on a credit while the next one reaches the output stage");
+    queue_then_bypass();
 
     note("two credits, each returned in the cycle its chunk leaves, keep the output busy");
     router_buffers = 2;
@@ -2403,6 +2778,40 @@ module hzf_tb;
     expect_register(ADDR_COUNTERS + 12'h4, dropped);
     send_clears(4'b1110, 0);
     wait_store_valid();
+
+    // Every tile of die 0 is near in epoch 1, so a word that the first sweep after the reset skips hides the chunk
+    // on its two tiles. The clear lands at a different core cycle after each reset, which moves the sweep's start.
+    note("stale words in every word of every macro at the first sweep");
+    for (int round = 0; round < 3; round++) begin
+      for (int region = 0; region < 128; region++) begin
+        for (int t = 0; t < 16; t++) begin
+          link_queue[0].push_back(tile_message(4 * sources[0].owned_x[region] + t % 4, 4 * sources[0].owned_y[region] + t / 4,
+                                               15'd0, 15'd1000));
+        end
+      end
+      settle_links();
+      assert_core_reset(CORE_RESET_CYCLES);
+      wait_up();
+      read_register(ADDR_COUNTERS + 12'h4, dropped);
+      wait_cycles(round);
+      link_queue[0].push_back(sources[0].clear());
+      wait_sweep_end(0, ended);
+      wait_store_valid(4'b0001);
+      // one chunk on the two tiles of each word
+      for (int region = 0; region < 128; region++) begin
+        for (int word = 0; word < 8; word++) begin
+          chunk_queue.push_back(chunk_at(32 * (4 * sources[0].owned_x[region] + word % 4),
+                                         32 * (4 * sources[0].owned_x[region] + word % 4) + 31,
+                                         32 * (4 * sources[0].owned_y[region] + 2 * (word / 4)),
+                                         32 * (4 * sources[0].owned_y[region] + 2 * (word / 4)) + 63, 2000));
+        end
+      end
+      wait_chunks();
+      drain();
+      expect_register(ADDR_COUNTERS + 12'h4, dropped);
+      send_clears(4'b1110, 0);
+      wait_store_valid();
+    end
 
     note("region update of a new frame against a chunk of the old one");
     fork
