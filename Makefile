@@ -48,12 +48,19 @@ check-floorplan: check-flow
 
 pictures: picture-hzf_part picture-hzf_top
 
-# every level from a clean checkout to GDS, the whole sign-off of each, then the project's own scripts
+# every level from a clean checkout to GDS, its hand-off views, the whole sign-off of each, then the project's own
+# scripts on the same routed layouts. The views come first, so that their manifest names a clean tree while
+# SIGNOFF_RECORD=--record renews runs/signoff.csv.
+SIGNOFF_RECORD ?=
 signoff: layout-hzf_part layout-hzf_top
-	$(SIGNOFF) run signoff/hzf_part.toml -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/hzf_top.toml -j $(SIGNOFF_CORES)
-	scripts/check_scan hzf_top
-	scripts/scan_shift_sim hzf_top
-	scripts/cell_mix build/hzf_part/6_final.v build/hzf_top/6_final.v
-	$(MAKE) --no-print-directory own
 	$(MAKE) --no-print-directory handoff
+	$(SIGNOFF) run signoff/hzf_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
+	$(SIGNOFF) run signoff/hzf_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
+	scripts/check_floorplan hzf_part --def build/hzf_part/6_final.def
+	scripts/check_floorplan hzf_top --def build/hzf_top/6_final.def
+	scripts/check_scan hzf_part --netlist build/hzf_part/6_final.v
+	scripts/check_scan hzf_top --netlist build/hzf_top/6_final.v
+	scripts/scan_shift_sim hzf_top --netlist build/hzf_top/6_final.v --part-netlist build/hzf_part/6_final.v
+	scripts/cell_mix build/hzf_part/6_final.v build/hzf_top/6_final.v
+	scripts/cell_classes hzf_part=build/hzf_part/6_final.def hzf_top=build/hzf_top/6_final.def --lef build/hzf_part/6_final.lef
+	$(MAKE) --no-print-directory own
