@@ -368,7 +368,8 @@ Each counterexample that lies within the interface is a case of the bench run te
    * - messages_old_sweep
      - link reset during the first sweep
    * - messages_number
-     - clear 255 issued, die 0's clear held on its link, and clear 0 applied and swept
+     - clear 255 issued, die 0's clear held on its link; clear 0 issued, die 0's clears of 255 and 0 both held on its
+       link (two frames ahead, as in the trace); and clear 0 applied and swept
    * - messages_number_early
      - clear 0 waits in die 0's fifo behind the sweep of clear 255
    * - messages_wrap
@@ -396,7 +397,7 @@ Test. After core reset, a clear and then a tile update giving tile (0, 0) a zmax
 
 **Chunk of another frame against the stored bounds (messages_number).** The partition takes a clear and a near tile update, and the sweep ends, so store-valid is set. A chunk of a later frame, whose clear the die has not yet sent, is then tested. Under the epoch rules alone the near tile hides it, although nothing of its frame has reached the partition. A chunk of the frame before the stored one is hidden in the same state. The fix removes a die only when the chunk's clear number equals the die's applied clear number.
 
-Test. With forward depth, the filter on and the identity map, clears up to number 254 are applied and swept, and die 0 gives all 16 tiles of region (0, 0) and the region entry a zmax of 100. Clear 255 is sent to dies 1 to 3 only, so die 0's clear is still held on its link. Chunks with clear number 255 and z_near 5000, on one tile, on the whole region and on a region footprint reaching into die 1's region (1, 0), must keep die 0. Later in the same case, after clear 0 has been applied and swept and die 0's bounds are near again, chunks with clear number 255 must keep die 0 as chunks of the frame before.
+Test. With forward depth, the filter on and the identity map, clears up to number 254 are applied and swept, and die 0 gives all 16 tiles of region (0, 0) and the region entry a zmax of 100. Clear 255 is sent to dies 1 to 3 only, so die 0's clear is still held on its link. Chunks with clear number 255 and z_near 5000, on one tile, on the whole region and on a region footprint reaching into die 1's region (1, 0), must keep die 0. Clear 0 is then sent to dies 1 to 3 only as well, and chunks with clear number 0, two frames after die 0's applied clear as in the model's trace, must keep die 0 beside chunks with number 255. Later in the same case, after clear 0 has been applied and swept and die 0's bounds are near again, chunks with clear number 255 must keep die 0 as chunks of the frame before.
 
 **Clear number applied while its clear waits (messages_number_early).** The partition takes a clear and a near tile update, and the die sends the clear of its next frame, which waits at the head of the fifo for the running sweep. When the sweep ends, store-valid is set and the waiting clear has not yet been taken. A partition that took the number as the clear reached the head already holds the next frame's number, so a chunk of that frame is hidden by the bound of the frame before. The design replaces the applied number at the edge at which the clear starts its sweep and the epoch advances.
 

@@ -2907,10 +2907,23 @@ module hzf_tb;
     end
     wait_chunks();
 
+    // two frames ahead of die 0's applied number, as in the message model's trace
+    note("clear 0 issued, die 0's clears of 255 and 0 both held on its link");
+    send_clears(4'b1110);
+    settle_links();
+    for (int i = 0; i < 8; i++) begin
+      corner_chunks(8'd0, 5000);
+      corner_chunks(8'd255, 5000);
+      wait_cycles(6);
+    end
+    wait_chunks();
+
     note("clear 0 waits in die 0's fifo behind the sweep of clear 255");
+    sources[0].clear_number = 8'd255;
     link_queue[0].push_back(sources[0].clear());
     near_corner(100);
-    send_clears();
+    sources[0].clear_number = 8'd0;
+    link_queue[0].push_back(sources[0].clear());
     while (link_queue[0].size() > 0 || link_valid[0]) wait_cycles(1);
     wait_cycles(LINK_APPLY_CYCLES);
     for (int i = 0; i < 12; i++) begin
