@@ -48,6 +48,16 @@ check-floorplan: check-flow
 
 pictures: picture-hzf_part picture-hzf_top
 
+# the routed layouts' pictures in doc/images, generated here and committed with this rule
+.PHONY: doc-pictures
+doc-pictures: build/hzf_part/6_final.def build/hzf_top/6_final.def
+	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=hzf_part FLOW_BLOCK_LEFS= FLOW_PICTURE_DEF=build/hzf_part/6_final.def \
+	  FLOW_PICTURE=doc/images/hzf_part_routed.png FLOW_PICTURE_WIDTH=480 openroad -exit -no_init flow/picture.tcl \
+	  > build/hzf_part/6_final_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=hzf_top FLOW_BLOCK_LEFS=build/hzf_part/6_final.lef \
+	  FLOW_PICTURE_DEF=build/hzf_top/6_final.def FLOW_PICTURE=doc/images/hzf_top_routed.png FLOW_PICTURE_WIDTH=900 \
+	  openroad -exit -no_init flow/picture.tcl > build/hzf_top/6_final_picture.log 2>&1
+
 # every level from a clean checkout to GDS, its hand-off views, the whole sign-off of each, then the project's own
 # scripts on the same routed layouts. The views come first, so that their manifest names a clean tree while
 # SIGNOFF_RECORD=--record renews runs/signoff.csv.

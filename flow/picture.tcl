@@ -8,4 +8,6 @@ foreach lef [concat $cell_lefs [list $macro_lef] $::env(FLOW_BLOCK_LEFS)] {
 }
 read_def $::env(FLOW_PICTURE_DEF)
 
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_PICTURE)
+set width [expr {[info exists ::env(FLOW_PICTURE_WIDTH)] ? $::env(FLOW_PICTURE_WIDTH) : 1600}]
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+save_image -width $width {*}$options $::env(FLOW_PICTURE)
