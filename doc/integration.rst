@@ -238,8 +238,8 @@ Scan
 The block has 38 scan chains of muxed scan flops, 8 in each partition and 6 in the top, on two stagger groups. Group A
 holds partitions 0 and 2 and top chains 0 to 2 and shifts on the rising edge of scan_clk. Group B holds partitions 1 and
 3 and top chains 3 to 5 and shifts on the falling edge. The top's link port registers follow their partition, so links
-0 and 2 are in group A and links 1 and 3 in group B. The chain lengths below are those of the run "Second full pass at
-both levels".
+0 and 2 are in group A and links 1 and 3 in group B. The chain lengths below are those of the run "Release 1.0
+sign-off".
 
 .. list-table::
    :header-rows: 1
@@ -305,10 +305,10 @@ test_mode also bypasses the reset synchronizers, so the tester drives the resets
 with all resets released and the functional clocks held low.
 
 The two groups' shift edges must stay at least 1.0 ns apart at the chain flops (specification, section Clocks and
-modes). With scan_clk at a 50% duty cycle, the run "Second full pass at both levels" found 1005.8 ps from a group A edge
-to the following group B edge and 1094.6 ps from group B to the next group A edge at SS, and 1082.2 and 1166.7 ps at FF.
-The first gap follows the high phase of scan_clk at the block's pin and the second its low phase, so the high phase must
-lie between 1244.2 and 1344.6 ps (a duty cycle of 49.8% to 53.8%), distortion between the tester and the pin included.
+modes). With scan_clk at a 50% duty cycle, the run "Release 1.0 sign-off" found 1145.1 ps from a group A edge to the
+following group B edge and 1058.0 ps from group B to the next group A edge at SS, and 1173.3 and 1157.6 ps at FF. The
+first gap follows the high phase of scan_clk at the block's pin and the second its low phase, so the high phase must lie
+between 1104.9 and 1308.0 ps (a duty cycle of 44.2% to 52.3%), distortion between the tester and the pin included.
 
 The kit's scan flop has only an inverted output, so every scan hop inverts. Lockup latches sit where a top chain passes
 between the flops of two clock roots, and no chain ends on the first stage of a synchronizer. The hand-off's scan chain

@@ -600,13 +600,13 @@ against 13,000, so the planned sizes are those of the table below.
      - 1.08 um edge margin; the specification's goal is 10,100 um2
    * - routed utilization
      - 54.3%
-     - (2,977.9 + 2,247.2) / 9,630.2, run "Closure at the 54% outline"
+     - (2,977.9 + 2,247.2) / 9,630.2, run "Release 1.0 sign-off"
    * - macro row width
      - 99.1 um
      - four facing pairs of 2 x 8.36 um with an 8.056 um channel
 
-The placed cells of the routed layouts fall into these classes (run "Closure at the 54% outline", from the routed
-DEFs by ``scripts/cell_classes``). The top grows from 5,446 synthesized cells (sign-off's count) to 11,895 placed, mostly by hold buffers
+The placed cells of the routed layouts fall into these classes (run "Release 1.0 sign-off", from the routed
+DEFs by ``scripts/cell_classes``). The top grows from 5,462 synthesized cells (sign-off's count) to 11,895 placed, mostly by hold buffers
 at its input ports and on its scan hops and by the repair of slew and setup on the nets into and over the partitions.
 
 .. list-table::
@@ -817,9 +817,9 @@ Two inputs make every figure of the script an estimate. Each register file macro
 rate (119 mW for the 34 macros), scaled to the mode's clock (1.244 mW in shift), in place of its Liberty power. The
 register file has typical views only, so the analysis runs at the typical corner alone.
 
-The script at commit 37f2c75, on the layouts of commit 18c5a95, gave the figures below. Power is what the level's grid
-carries, which is its standard cells, its macros at the estimate and, at the top, the four partitions at the
-partition's figure of the mode. Both levels draw more in func than in shift.
+The script in the run "Release 1.0 sign-off", on the layouts of commit 4b49b5b, gave the figures below. Power is what
+the level's grid carries, which is its standard cells, its macros at the estimate and, at the top, the four partitions
+at the partition's figure of the mode. Both levels draw more in func than in shift.
 
 .. list-table::
    :header-rows: 1
@@ -833,37 +833,37 @@ partition's figure of the mode. Both levels draw more in func than in shift.
      - Share
    * - hzf_part
      - func
-     - 41.5 mW
-     - 13.5 mW
-     - 0.246%
-     - 0.216%
+     - 41.6 mW
+     - 13.6 mW
+     - 0.245%
+     - 0.305%
      - 0.6%
    * - hzf_part
      - shift
-     - 17.6 mW
+     - 17.7 mW
      - 7.7 mW
-     - 0.103%
-     - 0.103%
+     - 0.094%
+     - 0.116%
      - 0.6%
    * - hzf_top
      - func
      - 181.0 mW
-     - 8.4 mW
-     - 1.016%
-     - 0.986%
+     - 7.6 mW
+     - 1.020%
+     - 1.071%
      - 2.4%
    * - hzf_top
      - shift
-     - 75.5 mW
-     - 2.6 mW
-     - 0.486%
-     - 0.389%
+     - 75.4 mW
+     - 2.1 mW
+     - 0.463%
+     - 0.411%
      - 2.4%
 
 In that run the partition's window was u_part2's, from cycle 838 of the full-rate phase, at 1.24 times the phase's mean
 transitions, and the top's began at cycle 9, at 1.02 times its mean. The dump annotated 4,698 of the partition's 4,706
-register, macro and input pins, and the layout tool propagated activity to 14,205 of its nets (224 clock nets take their
-clocks'). At the top the dump annotated 2,492 of 2,507 pins, and 13,201 nets were propagated. ``make ir-maps`` draws
+register, macro and input pins, and the layout tool propagated activity to 14,763 of its nets (207 clock nets take their
+clocks'). At the top the dump annotated 2,492 of 2,507 pins, and 9,892 nets were propagated. ``make ir-maps`` draws
 both rails of both levels in both modes from the same run, full red at the level's share.
 
 Scan
