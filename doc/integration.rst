@@ -456,25 +456,25 @@ in the chip's grid must be held within the chip's own budget.
      - hzf_top
      - Run
    * - power at the workload, sign-off
-     - 39.7 mW
-     - 172.3 mW, partitions included
-     - Second full pass at both levels
-   * - static IR at workload power, sign-off
-     - 0.156% (limit 0.48%)
-     - 0.951% (limit 1.92%)
-     - Second full pass at both levels
+     - 39.8 mW
+     - 172.2 mW, partitions included
+     - Release 1.0 sign-off
+   * - static IR at workload power, sign-off, VDD / VSS
+     - 0.121% / 0.154% (limit 0.48%)
+     - 0.470% / 0.921% (limit 1.92%)
+     - Release 1.0 sign-off
    * - power in the workload's busiest window, func / shift
-     - 41.5 / 17.6 mW
-     - 181.0 / 75.5 mW, partitions included
-     - the IR script at commit 37f2c75 on the same layouts
+     - 41.6 / 17.7 mW
+     - 181.0 / 75.4 mW, partitions included
+     - Release 1.0 sign-off
    * - static IR at 1.25 x peak, func, VDD / VSS
-     - 0.246% / 0.216%
-     - 1.016% / 0.986%
-     - the IR script at commit 37f2c75 on the same layouts
+     - 0.245% / 0.305%
+     - 1.020% / 1.071%
+     - Release 1.0 sign-off
    * - static IR at 1.25 x peak, shift, VDD / VSS
-     - 0.103% / 0.103%
-     - 0.486% / 0.389%
-     - the IR script at commit 37f2c75 on the same layouts
+     - 0.094% / 0.116%
+     - 0.463% / 0.411%
+     - Release 1.0 sign-off
 
 Every figure in the table is an estimate, because the register file has typical views only. Power and IR are analysed at
 the typical corner alone, sign-off takes the macros' power from their typical Liberty view, and the project's IR script
@@ -484,12 +484,11 @@ script's method and run are given in the specification, section Power and IR dro
 Status
 ------
 
-Both levels give SIGNOFF PASS in the run "Second full pass at both levels", in the func, shift and capture modes at SS,
-TT and FF, on the layouts built from commit 18c5a95, and all of the project's own scripts pass on them. The hand-off
-views were made from the same layouts in the run "First hand-off of both levels". Those layouts have a die of
-304.0 x 191.2 um. The 301.0 x 189.0 um outline has no recorded run yet, so the run figures in these notes come from the
-earlier layouts. The table gives the main figures of the run "Second full pass at both levels", in which the project's
-scan shift simulation also flushed all 38 chains (18,120 flops) with scan_en lowered as the tester does.
+Release 1.0. Both levels give SIGNOFF PASS in the run "Release 1.0 sign-off", a clean ``make signoff`` of commit 4b49b5b
+in the func, shift and capture modes at SS, TT and FF, and ``signoff run --release`` passes at both levels with nothing
+open. Every script of the project passes on the same layouts, among them the scan shift simulation of all 38 chains
+(18,120 flops) through the routed netlists with scan_en lowered as the tester does. The hand-off views of these notes
+come from the same run.
 
 .. list-table::
    :header-rows: 1
@@ -498,32 +497,35 @@ scan shift simulation also flushed all 38 chains (18,120 flops) with scan_en low
      - hzf_part
      - hzf_top
      - Limit
-   * - sign-off setup slack, every mode and corner
-     - +78.7 ps
-     - +69.6 ps
+   * - die
+     - 124.3 x 81.0 um (10,069 um2)
+     - 301.0 x 189.0 um (56,888 um2)
+     - 10,100 and 57,600 um2
+   * - sign-off setup slack, worst mode and corner
+     - +65.9 ps (func, SS)
+     - +15.3 ps (func, SS)
      - at least 0
-   * - sign-off hold slack, every mode and corner
-     - +1.1 ps
-     - +18.4 ps
+   * - sign-off hold slack, worst mode and corner
+     - +8.0 ps (shift and capture, FF)
+     - +14.6 ps (FF)
      - at least 0
-   * - flat setup slack across the hierarchy, func SS / FF
+   * - flat timing across the hierarchy, worst setup / hold
      -
-     - +25.4 / +243.4 ps
+     - +11.9 ps (func, SS) / +10.3 ps (shift, FF)
      - at least 0
    * - stagger of the shift edges, SS / FF
      -
-     - 1005.8 / 1082.2 ps
+     - 1058.0 / 1157.6 ps
      - at least 1000 ps
 
 The paths through the register files are timed on their typical-only view with 10% OCV against the cells' 5%, so their
 slack is an estimate, as are the power and IR figures under Power.
 
-The following are open or unchecked:
+The following are unchecked or left to the chip:
 
-* The specification's outline limits (10,100 um2 for the partition and 57,600 um2 for the block) are listed as open
-  against those layouts, whose dies have 10,327 and 58,118 um2.
 * Sign-off checks DRC with the flow's KLayout deck, because the kit has no sign-off deck, and on a die of more than 36
-  windows of 10 um it checks only a sample of them (36 of 117 in the partition and 124 of 620 at the top). The chip's
+  windows of 10 um it checks only a sample of them (36 of 117 in the partition and 118 of 589 at the top). The chip's
   DRC must cover the whole block.
 * Sign-off runs no antenna check, because the kit has no antenna rules.
-* The netlists with supply pins were not run through LVS in the hand-off run.
+* Sign-off's LVS traces the GDS's metal and vias to the cells' pins and extracts no device. The netlists with supply
+  pins were not run through LVS.

@@ -149,3 +149,8 @@ Results
 What was left: the top's setup margin is +15.3 ps (func, SS), down from +69.6 ps, since the top's flow setup figure
 moves by 20 to 40 ps between rebuilds. The partition's hold margin in shift and capture at FF is +8.0 ps. These runs
 are not the sign-off of record: that is the clean whole run that follows.
+
+Whole sign-off runs on these layouts, before the clean run, failed only where expected. At the partition (08:40) the
+goals check asked for the pending row of the met outline goal to be removed, and the record check found the moved
+outline figures. At the top (09:00) the levels check read the partition's failed trial report, and the record check
+found the moved figures. Every other check passed at both levels.

@@ -518,6 +518,46 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - 0
      - 2,978 / 1,496 routed, 54.3%
      - Closure at the 54% outline
+   * - 2026-12-23 08:40
+     - hzf_part
+     - whole sign-off, trial on the layouts of 08:31
+     - +65.9
+     - 0
+     - +8.0
+     - -
+     - 0
+     - FAIL: goals (pending row to remove), record
+     - Closure at the 54% outline
+   * - 2026-12-23 09:00
+     - hzf_top
+     - whole sign-off, trial on the layouts of 08:31
+     - +15.3
+     - 0
+     - +14.6
+     - -
+     - 0
+     - FAIL: levels (the partition's trial), record
+     - Closure at the 54% outline
+   * - 2026-12-23 09:14
+     - both
+     - make signoff on a clean clone of 4b49b5b, SIGNOFF PASS at both levels
+     - +65.9 / +15.3
+     - 0
+     - +8.0 / +14.6
+     - -
+     - 0
+     - 2,978 / 1,496, 54.3%
+     - Release 1.0 sign-off
+   * - 2026-12-23 09:46
+     - both
+     - signoff run --release at f26d0dd, SIGNOFF PASS at both levels
+     - +65.9 / +15.3
+     - 0
+     - +8.0 / +14.6
+     - -
+     - 0
+     - -
+     - Release 1.0 sign-off
 
 Records
 -------
@@ -548,3 +588,4 @@ Records
 * Second full pass at both levels
 * First hand-off of both levels
 * Closure at the 54% outline
+* Release 1.0 sign-off

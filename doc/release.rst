@@ -1,0 +1,108 @@
+Windowren-HZF release 1.0
+=========================
+
+Release 1.0 hands over the hardened block ``hzf_top``, with its four ``hzf_part`` partitions, as signed off at commit
+4b49b5b. The whole sign-off of each level gives SIGNOFF PASS in the run "Release 1.0 sign-off", from a clean checkout
+with an empty build folder, in the func, shift and capture modes at SS, TT and FF. The release runs (``signoff run
+--release``) on commit f26d0dd, whose build inputs are those of 4b49b5b, give SIGNOFF PASS at both levels with nothing
+open (hzf_part 30 checks passed, hzf_top 31, every fault of the project caught), and every script of the project passes
+on the same layouts.
+
+What is signed off
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - hzf_part
+     - hzf_top
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup slack, func SS / FF
+     - +65.9 / +190.6 ps
+     - +15.3 / +221.9 ps
+   * - hold slack, every mode, SS / FF (worst mode)
+     - +25.4 / +8.0 ps
+     - +37.8 / +14.6 ps
+   * - flat hold across the hierarchy, func / shift at FF
+     - 
+     - +11.2 / +10.3 ps
+   * - stagger of the shift edges, SS / FF
+     - 
+     - 1058.0 ps / 1157.6 ps
+   * - static IR at 1.25 x peak, func, VDD / VSS (estimate)
+     - 0.245% / 0.305%
+     - 1.020% / 1.071%
+   * - static IR at 1.25 x peak, shift, VDD / VSS (estimate)
+     - 0.094% / 0.116%
+     - 0.463% / 0.411%
+   * - power, func at the workload / shift (estimates)
+     - 39.8 mW / 17.7 mW
+     - 172.2 / 75.4 mW
+   * - die, routed utilization
+     - 124.3 x 81.0 um, 10,069 um2, 54.3%
+     - 301.0 x 189.0 um, 56,888 um2
+   * - placed cells
+     - 19,030
+     - 11,895
+   * - mutants caught, all / control
+     - 30 of 30 / 19 of 20
+     - 27 of 30 / 19 of 20
+
+The targets table of the README gives every figure by mode and corner with the run and commit that made it.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both levels in ``build/handoff/hzf_part/`` and ``build/handoff/hzf_top/`` from
+the signed-off databases: GDS and DEF, a LEF abstract, Liberty at SS, TT and FF, the Verilog netlist and one with supply
+pins, SPEF, self-contained SDC for func, shift and capture, the tester's scan chain description, the IR maps of both
+rails in both modes, and a manifest with every file's checksum and the commit that built it. How each view is made is
+in the integration notes (Windowren-HZF integration notes, Hand-off views). None of the views is committed.
+
+Known limits and estimates
+--------------------------
+
+* The register-file macros have typical views only. Paths through them are timed with 10% OCV against the cells' 5%,
+  and their slack, the power figures and the IR figures are estimates. The IR analysis counts 3.5 mW for each macro
+  at full rate, a figure of the specification that is itself an estimate, and counts gated write clocks as running.
+* The macros have no layout of their own, so the GDS holds them as empty cells with their LEF pins.
+* Sign-off checks DRC with the flow's KLayout deck, since the kit has no sign-off deck, and on the larger dies only a
+  sample of the 10 um windows. It runs no antenna check, since the kit has no antenna rules. Its LVS traces the GDS's
+  metal and vias to the cells' pins and extracts no device. The netlists with supply pins have not been run through
+  LVS.
+* The functional IR figure rests on the workload's busiest 128-cycle window, ranked by transitions rather than by
+  power.
+* Flat timing across the hierarchy judges the paths between registers. The top's port paths are judged by sign-off,
+  whose port budgets count from the mean clock arrival over the top's own registers.
+* The message model leaves out what the specification lists under "What the models leave out". Its variant
+  messages_wrap has no bench test, because the interface rules out chunks 256 clears from the applied one.
+* The bench does not sweep the paths between the core and AXI clocks cycle by cycle.
+
+Mutants that survive
+--------------------
+
+Each level's mutants check passes its bars. These survive, with the reason that each stands:
+
+* partition, ``corner_usable[corner]`` stuck at 1 in the window's read enable, and top, ``valid & window`` stuck at 1
+  in partition 3's read enable: each adds macro reads whose data no port uses;
+* top, partition 3's macro 5 write clock gate held enabled: it adds write clock pulses while the write enable is low.
+
+  These three change only macro pins, which the sign-off bench may not reach. The project's bench builds bind a tile
+  store probe and a macro clock probe to the macro pins, and each was seen to fail on a copy of the RTL with the
+  matching fault (Windowren-HZF verification plan, Probes).
+* top, bit 22 of a kept counter stuck at 0: it shows only after 4,194,304 kept chunks, about 100 s of simulation
+  against the 20 s of a run.
+* top, the epoch's reset value inverted: held to be equivalent. The epoch is only compared for equality between values
+  counted from the same reset, and no test with its store-valid sample set reads a word that no sweep has written
+  since the core reset. The tile store probe asserts that rule at every macro read of every run of the project's
+  builds, and a copy of the RTL with the mutant passes every run with the probes on.
+
+Open
+----
+
+Nothing is open in sign-off: signoff/pending is empty and both release runs pass. Left as they are, with their
+figures: the top's setup margin of +15.3 ps (func, SS), the partition's hold margin of +8.0 ps (shift and capture, FF),
+and the top's 2,512 hold buffers at its input ports and scan hops (run record "Closure at the 54% outline").

@@ -10,81 +10,99 @@ queue macros), with full scan on two staggered shift groups.
 ![Routed top: four partitions around the spine, queue macros in the east strip](doc/images/hzf_top_routed.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in [doc/interface.rst](doc/interface.rst),
-the review of the plan in [doc/design_review.rst](doc/design_review.rst) and the notes for chip integration in
-[doc/integration.rst](doc/integration.rst). The tools and which of them runs each step are in
+the review of the plan in [doc/design_review.rst](doc/design_review.rst), the verification plan in
+[doc/verification.rst](doc/verification.rst), the notes for chip integration in [doc/integration.rst](doc/integration.rst)
+and the release notes in [doc/release.rst](doc/release.rst). The tools and which of them runs each step are in
 [tools/README.rst](tools/README.rst).
 
 ## Targets
 
-Figures come from the run "Second full pass at both levels" (records in [runs/](runs/index.rst)) on the tree of commit
-`cf701b3`, unless the row names another run. Later commits change documents, run records and pictures, and tidy the
-clock tree stage's script (commit `626f1d3`), after which both levels rebuilt to byte-identical DEFs. Sign-off figures
-are the `signoff` command's; the others come from the project's own scripts and the bench.
+Every figure comes from the run "Release 1.0 sign-off" (record in [runs/](runs/index.rst)): one `make signoff` from a clean checkout of
+commit `4b49b5b` with an empty build folder, unless the row names another run. Sign-off figures are the `signoff`
+command's, each mode and corner in a session of its own; the others come from the project's own scripts on the same
+routed layouts and from the bench.
 
-| Target | Limit | hzf_part | hzf_top | Run |
-|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | Second full pass at both levels |
-| setup slack, every mode and corner (888.8 ps core clock) | at least 0 | +78.7 ps | +69.6 ps | Second full pass at both levels |
-| hold slack, every mode and corner | at least 0 | +1.1 ps | +18.4 ps | Second full pass at both levels |
-| DRC, router markers, LVS | none | 0, 0, pass | 0, 0, pass | Second full pass at both levels |
-| flat timing across the hierarchy, func SS / FF | at least 0 | | setup +25.4 / +243.4 ps, hold +34.5 / +9.9 ps | Second full pass at both levels |
-| latency, chunk input register to output register | at most 11 cycles | | 9 cycles | bench test=workload |
-| chunk rate, update rate (lowest link) | 100%, 100% | | 100%, 100% | bench test=workload |
-| stagger of the shift edges at the chain flops, SS / FF | at least 1.0 ns | | 1005.8 ps / 1082.2 ps | Second full pass at both levels |
-| static IR at 1.25 x peak, func, VDD / VSS (estimate) | 0.6% partition, 2.4% top | 0.355% / 0.341% | 1.705% / 1.404% | Second full pass at both levels |
-| static IR at 1.25 x peak, shift, VDD / VSS (estimate) | 0.6% partition, 2.4% top | 0.103% / 0.103% | 0.486% / 0.389% | Second full pass at both levels |
-| static IR at workload power (sign-off) | 0.48% partition, 1.92% top | 0.156% | 0.951% | Second full pass at both levels |
-| utilization with hold buffers | 54% in the partition | 52.3% placed, 53.8% with the allowance | | Second full pass at both levels |
-| SLVT share of cells (routed) | at most 35% | 2.3% | 4.8% | Second full pass at both levels |
-| scan chains, lengths within 10%, shift simulation | 8 per partition, 6 at top | 8 x 507 to 508 | 3 x 324 to 325 (A), 3 x 302 to 303 (B); 38 chains flushed, scan_en lowered as the tester does | Second full pass at both levels |
-| cells, macros | about 101,000 placed, 34 | 16,617 synthesized, 18,489 placed, 8 | 5,446 synthesized, 15,205 placed, 2 | Second full pass at both levels |
+| Target | Limit | hzf_part | hzf_top |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| setup slack, func SS / FF (888.8 ps core clock) | at least 0 | +65.9 / +190.6 ps | +15.3 / +221.9 ps |
+| setup slack, shift SS / FF (2.5 ns scan clock) | at least 0 | +117.3 / +231.6 ps | +370.8 / +756.1 ps |
+| setup slack, capture SS / FF | at least 0 | +117.3 / +231.6 ps | +370.8 / +756.1 ps |
+| hold slack, func SS / FF | at least 0 | +33.5 / +10.4 ps | +37.8 / +14.6 ps |
+| hold slack, shift SS / FF | at least 0 | +25.4 / +8.0 ps | +37.8 / +14.6 ps |
+| hold slack, capture SS / FF | at least 0 | +25.4 / +8.0 ps | +37.8 / +14.6 ps |
+| flat setup across the hierarchy, func SS / FF | at least 0 | | +11.9 / +227.3 ps |
+| flat setup across the hierarchy, shift SS / FF | at least 0 | | +374.1 / +761.4 ps |
+| flat hold across the hierarchy, func SS / FF | at least 0 | | +28.1 / +11.2 ps |
+| flat hold across the hierarchy, shift SS / FF | at least 0 | | +38.2 / +10.3 ps |
+| DRC, router markers, LVS | none | 0 (sampled, 36 of 117 windows), 0, pass | 0 (sampled, 118 of 589 windows), 0, pass |
+| latency, chunk input register to output register | at most 11 cycles | | 9 cycles (bench test=workload) |
+| chunk rate, update rate (lowest link) | 100%, 100% | | 100%, 100% (bench test=workload) |
+| stagger of the shift edges at the chain flops, SS / FF | at least 1.0 ns | | 1058.0 ps / 1157.6 ps |
+| static IR at 1.25 x peak, func, VDD / VSS (estimate) | 0.6% partition, 2.4% top | 0.245% / 0.305% | 1.020% / 1.071% |
+| static IR at 1.25 x peak, shift, VDD / VSS (estimate) | 0.6% partition, 2.4% top | 0.094% / 0.116% | 0.463% / 0.411% |
+| static IR at workload power, VDD / VSS (sign-off, estimate) | 0.48% partition, 1.92% top | 0.121% / 0.154% | 0.470% / 0.921% |
+| power, func at the workload (sign-off, TT) | | 39.8 mW | 172.2 mW, partitions included |
+| power, shift, every flop toggling at 50% at 400 MHz (estimate) | | 17.7 mW | 75.4 mW, partitions included |
+| routed utilization, cells and macros over the core | 54% in the partition | 54.3% routed | |
+| die area | 10,100 um2 partition, 57,600 um2 top | 124.3 x 81.0 um, 10,069 um2 | 301.0 x 189.0 um, 56,888 um2 |
+| SLVT share of cells (routed) | at most 35% | 1.5% | 7.4% |
+| scan chains, lengths within 10%, shift simulation | 8 per partition, 6 at top | 8 x 507 to 508 | 3 x 324 to 325 (A), 3 x 302 to 303 (B); 38 chains flushed through the routed netlists |
+| cells, macros | about 101,000 placed, 34 | 16,617 synthesized, 19,030 placed, 8 | 5,462 synthesized, 11,895 placed, 2 |
 
-The IR figures of the project's script rest on a statistical activity that is above the testbench's (61.6 mW a
-partition against the workload's 39.7 mW) and on the typical-only macro views, so they are estimates. IR maps of both
-levels in both modes are in [doc/images/](doc/images/). The stagger passes by 5.8 ps at SS: the shift balance of the
-clock tree stage centres each clock mux's flops on one time, and what is left is the spread inside the trees.
+The IR figures rest on the typical-only macro views and on the specification's 3.5 mW for each macro at full rate, so
+they are estimates. The functional figure at 1.25 times peak is driven by the workload's own activity in its busiest
+128-cycle window. IR maps of both rails in both modes at both levels are in [doc/images/](doc/images/).
 
-The block as placed has about 89,000 cells (four partitions of 18,489 and a top of 15,205), against the
-requirement's estimate of about 101,000. The first synthesis came out below the plan's estimates with the window at its
-planned 16 tiles, and the corrected planned sizes are in the specification. The locked cell limits (44,000 and
-26,000) are unchanged.
+The block as placed has about 88,015 cells (four partitions and a top), against the requirement's estimate of
+about 101,000. The first synthesis came out below the plan's estimates with the window at its planned 16 tiles, and the
+corrected planned sizes are in the specification, with the routed cells of both levels by class. The locked cell limits
+(44,000 and 26,000) are unchanged.
 
 ## Status
 
-Both levels are signed off: the whole sign-off run of each gives SIGNOFF PASS, and every script of the project passes
-(record "Second full pass at both levels"). signoff/pending is empty. The partition's hold margin is 1.1 ps and the
-stagger's 5.8 ps at SS. CI (`.ci/run` on a clean clone with an empty HOME) passed at commit `8d6459e` in 9.1 minutes.
+Release 1.0. The figures above come from commit `4b49b5b`; later commits change only documents, run records, the
+recorded figures and the layout pictures. Both levels are signed off: the whole sign-off run of each gives SIGNOFF PASS,
+`signoff run --release` gives SIGNOFF PASS at both levels with nothing open (record "Release 1.0 sign-off"), and every
+script of the project passes on the same layouts. signoff/pending is empty. CI (`.ci/run` on a clean clone with an empty HOME) result: @@CI@@.
 
 Closed:
-- specification, interface, review table (R1 to R18) and integration notes;
+- specification, interface, review table (R1 to R18), verification plan, integration notes and release notes;
 - Murphi models of the tile store's versioning rules and clear numbers (`make model`), with seven fail variants, six
   of them covered by bench tests;
-- full RTL of both levels, with the changes after the first freeze recorded in the specification's RTL freeze section
-  (clear numbers, group B's scan enable, unknown ownership after an AXI reset, link port registers);
-- reference model and the self-checking bench (12 runs, all passing, mutants passing at both levels), with directed
-  tests for the three cases of the second review, each seen to fail on the design before the change;
+- full RTL of both levels, with the changes after the first freeze recorded in the specification's RTL freeze section;
+- reference model and the self-checking bench (12 sign-off runs, with each reset alone and together at its minimum
+  length, first accesses after each reset and random-start runs in the project's builds);
 - constraints in the func, shift and capture modes at both levels;
-- synthesis, floorplan, power grid, scan insertion, placement, clock trees with a balanced shift edge, routing, an ECO
-  stage on the routed layout, and GDS of both levels;
+- synthesis, floorplan at 54% of the routed cells, power grid, scan insertion, placement, clock trees with balanced
+  shift edges, routing, an ECO stage on the routed layout that trims the shift edges and repairs timing, and GDS of both
+  levels;
 - equivalence of the synthesized and placed netlists to the RTL;
-- the project's own scripts: scan shift simulation of every chain (with scan_en lowered as the tester does at the top),
-  four-state reset check, flat timing, stagger, IR at 1.25 times peak in both modes with IR maps, SLVT share, floorplan
-  and chain checks;
-- the hand-off views of both levels from the routed layouts (`make handoff`, record "First hand-off of both levels"),
-  with the SPEF extracted as sign-off extracts it and every mode's SDC folded into one file;
+- the project's own scripts, each seen to fail on a bad input through a fault of the sign-off configuration: scan shift
+  simulation of every chain, four-state reset check, flat timing in func and shift, stagger, IR at 1.25 times peak in
+  both modes with IR maps, SLVT share, floorplan, chain and cell class checks;
+- the hand-off views of both levels (`make handoff`, inside `make signoff`);
 - CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the four-state reset check, both levels'
-  flow through placement, equivalence of the partition's placed netlist, early sign-off at both levels, and the
-  floorplan, scan, shift-simulation and SLVT checks of both levels.
+  flow through placement, equivalence of the partition's placed netlist, early sign-off of both levels on their placed
+  DEFs, and the floorplan, scan, shift-simulation and SLVT checks of both levels.
 
 Open or left as they are:
-- the top's early sign-off runs on its synthesized netlist, because on its placed DEF with the partition's abstract
-  views the timer stopped (openroad exited with -11);
-- the check of both groups' scan enables against the port is part of the project's bench build only, not of the
-  sign-off bench, since it reads the partitions' scan_en pins;
-- mutant survivors that stand: a link-side reset synchronizer's test_mode inverted, a window read enable's corner term
-  stuck at 1 (an extra macro read), and at the top those listed in the run record;
-- the pipeline model leaves out the clear number, and neither model has the link port registers, for the reasons
-  given in the specification.
+- the top's setup margin is +15.3 ps (func, SS), the partition's hold margin +8.0 ps (shift and capture, FF);
+- of the top's 11,895 placed cells, 2,512 are hold buffers, mostly at the chunk, AXI and link data inputs (whose budgets
+  count from the mean clock arrival with 5% derates on 440 to 570 ps of insertion) and on the scan hops between the
+  top's own flops; the cause and the counts before and after are in the run record "Closure at the 54% outline";
+- mutants that survive within the bars: the window read enable's corner term and its 'valid & window' term stuck at 1
+  and a write clock gate held enabled, which change only macro pins that the sign-off bench may not reach (the
+  project's bench builds catch all three with their macro probes); bit 22 of a kept counter, which needs 4,194,304
+  kept chunks, past a run's time; and the epoch's reset value, held to be equivalent by an assertion of the project's
+  bench (see the release notes);
+- sign-off's DRC samples windows of the larger dies, the kit has no antenna rules and no LVS deck (sign-off traces the
+  metal to the cells' pins), and the netlists with supply pins have not been run through LVS;
+- the IR and power figures and the register-file paths rest on the typical-only macro views and are estimates;
+- the top's early sign-off runs on its placed DEF, since the timer can't read the layout tool's database (schema
+  revision 0.139 against 0.129);
+- the message model's variant messages_wrap has no bench test, because the interface rules out chunks 256 clears from
+  the applied one, and the bench does not sweep the core to AXI paths cycle by cycle.
 
 ## Use
 
@@ -94,14 +112,13 @@ The machine's `signoff` command is the project's sign-off and must be installed,
 | Command | What it does |
 |---|---|
 | `make check` | the test command of CI: function checks with mutants, both levels through placement, equivalence, early sign-off, floorplan and scan checks |
-| `make all` | both levels through placement, the partition's abstracts and the layout pictures |
-| `make layout-hzf_part layout-hzf_top` | clock trees, routing, GDS and the partition's hand-off views |
-| `make own` | the project's own reset, stagger, flat timing and IR scripts on the routed levels |
-| `make bench` | the 12 bench runs and two random-start runs of test=resets in Verilator, with the macro probes (`make sim` in the four-state simulator) |
-| `make signoff` | both levels to GDS, the whole sign-off of each, the project's own scripts and the hand-off views (outside CI) |
+| `make all` | both levels through placement, the partition's abstracts and the placed pictures |
+| `make layout-hzf_part layout-hzf_top` | clock trees, routing, ECO, GDS and the partition's timing views |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, from the routed layouts (see the integration notes) |
+| `make own` | the project's own reset, stagger, flat timing and IR scripts on the routed levels |
+| `make signoff` | both levels to GDS, the hand-off views, the whole sign-off of each (`SIGNOFF_RECORD=--record` renews the recorded figures) and every project script (outside CI) |
+| `make bench` | the 12 bench runs and two random-start runs of test=resets in Verilator, with the macro probes (`make sim` in the four-state simulator) |
 | `make model` | the Murphi models (needs Debian's rumur; not part of CI) |
+| `make doc-pictures`, `make ir-maps` | the layout pictures and IR maps in `doc/images/`, from the routed layouts and the IR script's voltage files |
 
-`build/` holds every result and is never committed. The layout pictures in `doc/images/` are generated from the
-routed DEFs by `flow/picture.tcl` and reduced in size, and the IR maps by `scripts/ir_map` from the voltage files of
-`scripts/ir_peak`.
+`build/` holds every result and is never committed.
