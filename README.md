@@ -64,7 +64,8 @@ corrected planned sizes are in the specification, with the routed cells of both 
 Release 1.0. The figures above come from commit `4b49b5b`; later commits change only documents, run records, the
 recorded figures and the layout pictures. Both levels are signed off: the whole sign-off run of each gives SIGNOFF PASS,
 `signoff run --release` gives SIGNOFF PASS at both levels with nothing open (record "Release 1.0 sign-off"), and every
-script of the project passes on the same layouts. signoff/pending is empty. CI (`.ci/run` on a clean clone with an empty HOME) result: @@CI@@.
+script of the project passes on the same layouts. signoff/pending is empty. CI (`.ci/run` on a clean clone of commit
+`f094661` with an empty HOME) passed in 7.2 minutes.
 
 Closed:
 - specification, interface, review table (R1 to R18), verification plan, integration notes and release notes;
