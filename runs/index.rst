@@ -558,6 +558,16 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - 0
      - -
      - Release 1.0 sign-off
+   * - 2026-12-23 10:12
+     - both
+     - CI on a clean clone of f094661 with an empty HOME, passed in 7.2 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.0 sign-off
 
 Records
 -------
