@@ -110,19 +110,15 @@ proc keep_scan_path {term depth} {
   }
 }
 
-# The scan clock runs from its port to muxes at every clock port, across the die. Its nets are clock nets, so
-# that they are estimated and routed as such: as signal nets their estimate at the clock tree stage lay up to 150 ps
-# above the routed delay, and the shift balance then set the other muxes too late.
-proc mark_scan_trunk {port} {
+# The nets from a port through buffers and inverters, and the cells of more than one input that they reach
+proc port_fanout {port} {
   set todo [list [[[ord::get_db_block] findBTerm $port] getNet]]
-  set marked 0
+  set nets {}
+  set gates {}
   while {[llength $todo]} {
     set net [lindex $todo 0]
     set todo [lrange $todo 1 end]
-    if {[$net getSigType] ne "CLOCK"} {
-      $net setSigType CLOCK
-      incr marked
-    }
+    lappend nets $net
     foreach load [$net getITerms] {
       set inst [$load getInst]
       set master [$inst getMaster]
@@ -131,9 +127,28 @@ proc mark_scan_trunk {port} {
       }
       set inputs [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
       set output [driver_of_inst $inst]
-      if {[llength $inputs] == 1 && $output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend todo [$output getNet]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
       }
+      if {[llength $inputs] == 1} {
+        lappend todo [$output getNet]
+      } else {
+        lappend gates [list $inst $inputs]
+      }
+    }
+  }
+  return [list $nets $gates]
+}
+
+# The scan clock runs from its port to muxes at every clock port, across the die. Its nets are clock nets, so
+# that they are estimated and routed as such: as signal nets their estimate at the clock tree stage lay up to 150 ps
+# above the routed delay, and the shift balance then set the other muxes too late.
+proc mark_scan_trunk {port} {
+  set marked 0
+  foreach net [lindex [port_fanout $port] 0] {
+    if {[$net getSigType] ne "CLOCK"} {
+      $net setSigType CLOCK
+      incr marked
     }
   }
   return $marked
@@ -143,29 +158,11 @@ proc mark_scan_trunk {port} {
 proc shift_muxes {ports} {
   set found {}
   foreach port $ports {
-    set todo [list [[[ord::get_db_block] findBTerm $port] getNet]]
-    while {[llength $todo]} {
-      set net [lindex $todo 0]
-      set todo [lrange $todo 1 end]
-      foreach load [$net getITerms] {
-        set inst [$load getInst]
-        set master [$inst getMaster]
-        if {![$load isInputSignal] || [$master isSequential] || [$master isBlock]} {
-          continue
-        }
-        set inputs [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
-        set output [driver_of_inst $inst]
-        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-          continue
-        }
-        if {[llength $inputs] == 1} {
-          lappend todo [$output getNet]
-          continue
-        }
-        set scan_inputs [lmap term $inputs {expr {[fed_by_port $term scan_clk 64] ? [pin_name $term] : [continue]}}]
-        if {[llength $scan_inputs]} {
-          dict set found [$inst getName] [list $inst $scan_inputs]
-        }
+    foreach gate [lindex [port_fanout $port] 1] {
+      lassign $gate inst inputs
+      set scan_inputs [lmap term $inputs {expr {[fed_by_port $term scan_clk 64] ? [pin_name $term] : [continue]}}]
+      if {[llength $scan_inputs]} {
+        dict set found [$inst getName] [list $inst $scan_inputs]
       }
     }
   }
