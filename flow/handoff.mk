@@ -136,7 +136,7 @@ build/handoff/hzf_part/hzf_part.lef: build/hzf_part/6_final.lef
 # the top's timing views, each corner in a session of its own, from constraints without driving cells
 build/handoff/work/hzf_top/views.hash: flow-hash-always build/hzf_top/6_final.odb build/hzf_top/6_final.spef \
     $(HANDOFF_CORNERS:%=build/hzf_part/6_final_%.lib) $(FLOW_CONSTRAINTS) $(HANDOFF_VIEW_SDC_hzf_top) \
-    flow/handoff_views.tcl flow/platform.tcl flow/hzf_top.settings.tcl flow/hzf_top.route.tcl
+    flow/views.tcl flow/platform.tcl flow/hzf_top.settings.tcl flow/hzf_top.route.tcl
 	$(call flow_hash,$(HANDOFF_VIEW_SDC_hzf_top))
 
 define handoff_top_view
@@ -145,7 +145,7 @@ HANDOFF_TOP_VIEWS_$(1) := build/handoff/hzf_top/hzf_top_$(1).lib \
 $$(HANDOFF_TOP_VIEWS_$(1)) &: build/handoff/work/hzf_top/views.hash
 	$$(call handoff_session,hzf_top,$$(HANDOFF_SESSION_ENV) FLOW_LEVEL=hzf_top FLOW_CORNER=$(1) \
 	  FLOW_VIEW_SDC=$$(HANDOFF_VIEW_SDC_hzf_top) HANDOFF_DIR=build/handoff/hzf_top \
-	  $$(call run_layout,flow/handoff_views.tcl),views_$(1),$$(HANDOFF_TOP_VIEWS_$(1)))
+	  $$(call run_layout,flow/views.tcl),views_$(1),$$(HANDOFF_TOP_VIEWS_$(1)))
 	@scripts/handoff_manifest stamp $$(HANDOFF_TOP_VIEWS_$(1))
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_view,$(corner))))
