@@ -1298,6 +1298,13 @@ module hzf_tb;
     axi_in_reset = 0;
   endtask
 
+  // the first axi edge at which a register reset that has begun is seen released
+  task automatic wait_axi_reset_end();
+    @(posedge axi_clk);
+    while (axi_rst_n !== 1'b0) @(posedge axi_clk);
+    while (axi_rst_n !== 1'b1) @(posedge axi_clk);
+  endtask
+
   // a read offered from the first cycle after the register reset ends
   task automatic axi_reset_then_read(int cycles, bit [11:0] address, output bit [31:0] data);
     bit [1:0] resp;
@@ -1305,9 +1312,7 @@ module hzf_tb;
     fork
       assert_axi_reset(cycles);
       begin
-        @(posedge axi_clk);
-        while (axi_rst_n !== 1'b0) @(posedge axi_clk);
-        while (axi_rst_n !== 1'b1) @(posedge axi_clk);
+        wait_axi_reset_end();
         s_axi_araddr <= #(DRIVE) address;
         s_axi_arvalid <= #(DRIVE) 1;
       end
@@ -2246,9 +2251,7 @@ module hzf_tb;
     fork
       assert_axi_reset(cycles);
       begin
-        @(posedge axi_clk);
-        while (axi_rst_n !== 1'b0) @(posedge axi_clk);
-        while (axi_rst_n !== 1'b1) @(posedge axi_clk);
+        wait_axi_reset_end();
         s_axi_awaddr <= #(DRIVE) ADDR_CTRL;
         s_axi_awvalid <= #(DRIVE) 1;
         s_axi_wdata <= #(DRIVE) 0;
