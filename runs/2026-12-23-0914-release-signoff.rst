@@ -209,3 +209,13 @@ are those of the release runs, whose slack, power and IR figures are the same on
 
 What was not checked: DRC ran on a sample of windows (36 of 117 at the partition, 118 of 589 at the top), the kit has
 no antenna rules, and LVS traced metal to the cells' pins without extracting devices.
+
+Tidy-up after the release runs
+------------------------------
+
+At 10:25 to 10:35 UTC three scripts were tidied: the clock tree helpers walk from a port once for both the trunk
+marking and the mux search, the views stage script also writes the top's hand-off views, and the bench waits for the
+end of a register reset in one task. In a scratch clone both levels rebuilt from the clock tree stage to DEFs
+byte-identical to this run's, the partition's views and latency files and the top's hand-off Liberty and LEF came out
+the same (their date lines aside), every run of ``make bench`` passed, and test=resets gave the counts of this run's
+sign-off bench (chunks in 9620, verdicts exact 9149).

@@ -568,6 +568,16 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - -
      - -
      - Release 1.0 sign-off
+   * - 2026-12-23 10:25
+     - both
+     - rebuilt from the clock tree after the tidy-up, DEFs and views byte-identical
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.0 sign-off
 
 Records
 -------

@@ -61,11 +61,14 @@ corrected planned sizes are in the specification, with the routed cells of both 
 
 ## Status
 
-Release 1.0. The figures above come from commit `4b49b5b`; later commits change only documents, run records, the
-recorded figures and the layout pictures. Both levels are signed off: the whole sign-off run of each gives SIGNOFF PASS,
-`signoff run --release` gives SIGNOFF PASS at both levels with nothing open (record "Release 1.0 sign-off"), and every
-script of the project passes on the same layouts. signoff/pending is empty. CI (`.ci/run` on a clean clone of commit
-`f094661` with an empty HOME) passed in 7.2 minutes.
+Release 1.0. The figures above come from commit `4b49b5b`. Later commits change documents, run records, the recorded
+figures and the layout pictures, and tidy three scripts (one port walk in the clock tree helpers, the views stage
+writing the top's hand-off views, one bench task for the end of a register reset, commits `3ca8518` to `cea2492`); both
+levels rebuilt from them to byte-identical DEFs and views, and the bench gives the same results (record "Release 1.0
+sign-off"). Both levels are signed off: the whole sign-off run of each gives SIGNOFF PASS, `signoff run --release` gives
+SIGNOFF PASS at both levels with nothing open, and every script of the project passes on the same layouts.
+signoff/pending is empty. CI (`.ci/run` on a clean clone with an empty HOME) passed at `f094661` in 7.2 minutes and at
+@@CIHEAD@@.
 
 Closed:
 - specification, interface, review table (R1 to R18), verification plan, integration notes and release notes;
