@@ -154,3 +154,7 @@ Whole sign-off runs on these layouts, before the clean run, failed only where ex
 goals check asked for the pending row of the met outline goal to be removed, and the record check found the moved
 outline figures. At the top (09:00) the levels check read the partition's failed trial report, and the record check
 found the moved figures. Every other check passed at both levels.
+
+The top's early sign-off was tried on its placed database. The timer refused it (``Error: incompatible database schema
+revision 0.139 > 0.129``), so CI gives it the placed DEF, on which lock, placement, sdc, constrained and exceptions
+pass in 53 s; the crash of the earlier session did not recur.

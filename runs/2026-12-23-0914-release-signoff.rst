@@ -219,3 +219,16 @@ end of a register reset in one task. In a scratch clone both levels rebuilt from
 byte-identical to this run's, the partition's views and latency files and the top's hand-off Liberty and LEF came out
 the same (their date lines aside), every run of ``make bench`` passed, and test=resets gave the counts of this run's
 sign-off bench (chunks in 9620, verdicts exact 9149).
+
+Runs of the same session behind the figures
+-------------------------------------------
+
+* The IR script was first driven by the workload's own activity at commit 37f2c75, on the layouts of 18c5a95 (func
+  VDD 0.246% in the partition and 1.016% at the top, against 0.355% and 1.705% from the statistical activity). The
+  method is in the specification (Power and IR drop); this run's figures replace those.
+* ``make model`` at two threads took 2 min 22 s (6,590,868 states in the message model), and each of its seven fail
+  variants failed with its named assertion.
+* The faults of the project's scripts were run on copies of both configurations with ``--only faults``, and all ten
+  were caught, before the release runs caught them again.
+* The mutants check after the bench's new tests gave 30 of 30 and 19 of 20 at the partition and 27 of 30 and 19 of 20
+  at the top, as in this run.

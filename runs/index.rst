@@ -118,16 +118,6 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - 0
      - -
      - Partition routed
-   * - 2026-12-23 00:31
-     - hzf_part
-     - sign-off
-     - +51.3
-     - 0
-     - +2.3 (shift, FF)
-     - 0
-     - 0
-     - 2,898
-     - Partition sign-off
    * - 2026-12-23 00:21
      - hzf_top
      - routed, GDS
@@ -138,6 +128,16 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - 227 router markers
      - -
      - Top routing markers, in a scratch copy
+   * - 2026-12-23 00:31
+     - hzf_part
+     - sign-off
+     - +51.3
+     - 0
+     - +2.3 (shift, FF)
+     - 0
+     - 0
+     - 2,898
+     - Partition sign-off
    * - 2026-12-23 01:35
      - hzf_top
      - routed, GDS
@@ -388,16 +388,6 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - -
      - -
      - Second full pass at both levels
-   * - 2026-12-23 07:59
-     - both
-     - hand-off views from the routed layouts, 63 s
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
-     - First hand-off of both levels
    * - 2026-12-23 07:38
      - hzf_part
      - GDS, outline at 54% (124.3 x 81.0 um), sign-off slack
@@ -438,6 +428,16 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - 0
      - 2,956 routed, 54.0%
      - Closure at the 54% outline
+   * - 2026-12-23 07:51
+     - both
+     - IR script with the workload's own activity, at 37f2c75 on the layouts of 18c5a95
+     - -
+     - -
+     - -
+     - -
+     - -
+     - func VDD 0.246% / 1.016%
+     - Release 1.0 sign-off (method in the specification)
    * - 2026-12-23 07:52
      - hzf_top
      - GDS on the refitted partition, sign-off slack
@@ -449,8 +449,28 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - 1,746 routed, 5,592 hold buffers
      - Closure at the 54% outline
    * - 2026-12-23 07:59
+     - both
+     - hand-off views from the routed layouts, 63 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - First hand-off of both levels
+   * - 2026-12-23 07:59
      - hzf_top
      - GDS, no skew on purpose (scratch copy), identical, dropped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Closure at the 54% outline
+   * - 2026-12-23 08:02
+     - hzf_top
+     - early sign-off on the placed .odb: the timer refused the database
      - -
      - -
      - -
@@ -468,6 +488,16 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - 0
      - 1,680 routed, 4,651 hold buffers
      - Closure at the 54% outline
+   * - 2026-12-23 08:03
+     - hzf_top
+     - early sign-off on the placed DEF, 53 s, SIGNOFF PARTIAL with every judged check passing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Closure at the 54% outline
    * - 2026-12-23 08:06
      - both
      - GDS, read pointer hold uncertainty 60 ps, sign-off slack
@@ -478,6 +508,16 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - 0
      - flat hold shift FF +2.6
      - Closure at the 54% outline
+   * - 2026-12-23 08:07
+     - both
+     - make model at 2 threads, 2 min 22 s, every model and fail variant as expected
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.0 sign-off
    * - 2026-12-23 08:12
      - hzf_top
      - GDS, hold margin just under zero (scratch copy), sign-off slack
@@ -488,6 +528,16 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - 0
      - 1,500 routed, 2,573 hold buffers
      - Closure at the 54% outline
+   * - 2026-12-23 08:15
+     - both
+     - faults of the project's scripts, signoff --only faults on copies of both configurations, 10 of 10 caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.0 sign-off
    * - 2026-12-23 08:26
      - hzf_top
      - GDS, inputs 10 ps beyond their budgets
@@ -528,6 +578,16 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - 0
      - FAIL: goals (pending row to remove), record
      - Closure at the 54% outline
+   * - 2026-12-23 08:50
+     - both
+     - mutants after the new bench tests: partition 30 of 30 and 19 of 20, top 27 of 30 and 19 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.0 sign-off
    * - 2026-12-23 09:00
      - hzf_top
      - whole sign-off, trial on the layouts of 08:31
@@ -571,6 +631,16 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
    * - 2026-12-23 10:25
      - both
      - rebuilt from the clock tree after the tidy-up, DEFs and views byte-identical
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.0 sign-off
+   * - 2026-12-23 10:39
+     - both
+     - CI on a clean clone of 5a2a775 with an empty HOME, passed in 7.2 minutes
      - -
      - -
      - -

@@ -68,7 +68,7 @@ levels rebuilt from them to byte-identical DEFs and views, and the bench gives t
 sign-off"). Both levels are signed off: the whole sign-off run of each gives SIGNOFF PASS, `signoff run --release` gives
 SIGNOFF PASS at both levels with nothing open, and every script of the project passes on the same layouts.
 signoff/pending is empty. CI (`.ci/run` on a clean clone with an empty HOME) passed at `f094661` in 7.2 minutes and at
-@@CIHEAD@@.
+`5a2a775` in 7.2 minutes.
 
 Closed:
 - specification, interface, review table (R1 to R18), verification plan, integration notes and release notes;
