@@ -73,4 +73,5 @@ signoff: layout-hzf_part layout-hzf_top
 	scripts/scan_shift_sim hzf_top --netlist build/hzf_top/6_final.v --part-netlist build/hzf_part/6_final.v
 	scripts/cell_mix build/hzf_part/6_final.v build/hzf_top/6_final.v
 	scripts/cell_classes hzf_part=build/hzf_part/6_final.def hzf_top=build/hzf_top/6_final.def --lef build/hzf_part/6_final.lef
+	scripts/hold_buffers hzf_part=build/hzf_part/6_final.def hzf_top=build/hzf_top/6_final.def --lef build/hzf_part/6_final.lef
 	$(MAKE) --no-print-directory own

@@ -1,8 +1,8 @@
 # the project's own checks beside sign-off, included after tools/tools.mk
 OWN_SESSION = SESSION_COMMAND='$(call run_layout,)'
 
-.PHONY: own own-reset_check own-stagger own-flat_timing own-ir_peak own-ir_peak-shift
-own: own-reset_check own-stagger own-flat_timing own-ir_peak
+.PHONY: own own-reset_check own-stagger own-flat_timing own-ir_peak own-ir_peak-shift own-clock_trees
+own: own-reset_check own-stagger own-flat_timing own-ir_peak own-clock_trees
 
 own-reset_check:
 	scripts/reset_check
@@ -12,6 +12,10 @@ own-stagger:
 
 own-flat_timing:
 	$(OWN_SESSION) scripts/flat_timing
+
+# insertion and skew of the top's trees at both levels' registers, in func and shift; a report with no limit
+own-clock_trees:
+	$(OWN_SESSION) scripts/clock_trees
 
 own-ir_peak:
 	$(MAKE) --no-print-directory bench-power-build
