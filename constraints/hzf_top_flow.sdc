@@ -29,19 +29,10 @@ set_input_delay {*}$scan -max 1000 [get_ports scan_en]
 set_input_delay {*}$scan -min 0 [get_ports scan_en]
 
 # the functional ports keep their test budgets beside the functional ones, so that their test-mode hold is repaired too
-set_input_delay {*}$scan -min -10 -add_delay [get_ports $test_inputs_a]
+set_input_delay {*}$scan -min 0 -add_delay [get_ports $test_inputs_a]
 set_output_delay {*}$scan -min 0 -add_delay [get_ports $test_outputs_a]
-set_input_delay {*}$scan -clock_fall -min -10 -add_delay [get_ports $test_inputs_b]
+set_input_delay {*}$scan -clock_fall -min 0 -add_delay [get_ports $test_inputs_b]
 set_output_delay {*}$scan -clock_fall -min 0 -add_delay [get_ports $test_outputs_b]
-
-# The top's hold repair aims at zero without padding, and the inputs' hold counts from a reference register that
-# each corner, and flat timing across the partitions, places apart; link 3's inputs read 0.2 ps in flat timing. The
-# flow therefore repairs every functional input 10 ps beyond its budget, in both kinds of mode.
-set_input_delay {*}$core -min -10 -add_delay [get_ports {chunk_in_valid chunk_in_data* route_out_credit}]
-set_input_delay {*}$axi -min -10 -add_delay $axi_inputs
-foreach die {0 1 2 3} {
-    set_input_delay {*}[at_mean_arrival link${die}_clk] -min -10 -add_delay [get_ports "link${die}_valid link${die}_data*"]
-}
 
 # the scan-enable registers sample scan_en, which is 0 whenever core_clk runs, so nothing they launch at core_clk
 # ever changes; their scan_clk paths stay timed for setup and hold

@@ -194,3 +194,161 @@ proc shift_buffer_delay {pattern} {
   }
   return [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
 }
+
+# The scan clock's way from its port to each clock mux, rebuilt as a trunk of clock buffers along the top's channels.
+# Placement repair buffers these long nets as signal nets, with small buffers that leave the scan clock 300 ps or more
+# late at the far muxes, and the shift balance then delays every other mux to meet the latest one.
+proc scan_corridors {block} {
+  set core [$block getCoreArea]
+  set parts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq $::block_master} {
+      lappend parts [$inst getBBox]
+    }
+  }
+  if {[llength $parts] != 4} {
+    error "scan trunk: [llength $parts] partitions found, 4 expected"
+  }
+  set x_min [tcl::mathfunc::min {*}[lmap box $parts {$box xMin}]]
+  set x_max [tcl::mathfunc::max {*}[lmap box $parts {$box xMax}]]
+  set y_min [tcl::mathfunc::min {*}[lmap box $parts {$box yMin}]]
+  set y_max [tcl::mathfunc::max {*}[lmap box $parts {$box yMax}]]
+  # the channel between the columns: the widest gap between partition edges across the middle
+  set west_edges [lsort -integer [lmap box $parts {$box xMax}]]
+  set east_edges [lsort -integer [lmap box $parts {$box xMin}]]
+  set channel [expr {([lindex $west_edges 0] + [lindex $east_edges end]) / 2}]
+  return [list \
+    [list [expr {([$core xMin] + $x_min) / 2}] $channel [expr {([$core xMax] + $x_max) / 2}]] \
+    [list [expr {([$core yMin] + $y_min) / 2}] [expr {([$core yMax] + $y_max) / 2}]]]
+}
+
+proc trunk_points {from to corridors} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set near [expr {round(15.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  if {abs($y0 - $y1) < $near} {
+    return [list $from [list $x1 $y0] $to]
+  }
+  if {abs($x0 - $x1) < $near} {
+    return [list $from [list $x0 $y1] $to]
+  }
+  set best ""
+  foreach x [lindex $corridors 0] {
+    set length [expr {abs($x0 - $x) + abs($x - $x1)}]
+    if {$best eq "" || $length < [lindex $best 1]} {
+      set best [list $x $length]
+    }
+  }
+  set x [lindex $best 0]
+  return [list $from [list $x $y0] [list $x $y1] $to]
+}
+
+proc build_scan_trunk {port step buffer inverter} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set step_dbu [expr {round($step * $dbu)}]
+
+  # the signal buffers on the way go, their loads joined to their inputs
+  set doomed {}
+  foreach net [lindex [port_fanout $port] 0] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![string match clkbuf_* [$inst getName]]} {
+      lappend doomed [$inst getName]
+    }
+  }
+  set removed 0
+  foreach name $doomed {
+    set inst [$block findInst $name]
+    set in_net [[$inst findITerm A] getNet]
+    set net [[$inst findITerm Y] getNet]
+    set loads [lmap load [$net getITerms] {expr {[$load getInst] ne $inst ? $load : [continue]}}]
+    foreach load $loads {
+      $load disconnect
+      $load connect $in_net
+    }
+    odb::dbInst_destroy $inst
+    if {![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+
+  # inverters on the way are clock inverters of the trunk's strength
+  set resized 0
+  foreach net [lindex [port_fanout $port] 0] {
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && [string match INV* [[[$driver getInst] getMaster] getName]]} {
+      [$driver getInst] swapMaster [$db findMaster $inverter]
+      incr resized
+    }
+  }
+
+  # one branch for each mux, from the port's buffer or the inverter, with a buffer at every step and every corner
+  set corridors [scan_corridors $block]
+  set branches 0
+  set buffers 0
+  set done {}
+  foreach gate [lindex [port_fanout $port] 1] {
+    lassign $gate mux inputs
+    # a mux that takes the scan clock on two pins is listed once for each
+    if {[$mux getName] in $done} {
+      continue
+    }
+    lappend done [$mux getName]
+    set by_net {}
+    foreach term $inputs {
+      if {[fed_by_port $term $port 8]} {
+        dict lappend by_net [[$term getNet] getName] $term
+      }
+    }
+    dict for {net_name terms} $by_net {
+      set root [[driver_of [$block findNet $net_name]] getInst]
+      set points [trunk_points [$root getLocation] [$mux getLocation] $corridors]
+      # positions along the path
+      set places {}
+      set walked 0
+      for {set index 1} {$index < [llength $points]} {incr index} {
+        lassign [lindex $points $index-1] xa ya
+        lassign [lindex $points $index] xb yb
+        set length [expr {abs($xb - $xa) + abs($yb - $ya)}]
+        set position [expr {$step_dbu - $walked}]
+        while {$position < $length} {
+          set fraction [expr {double($position) / $length}]
+          lappend places [list [expr {round($xa + ($xb - $xa) * $fraction)}] [expr {round($ya + ($yb - $ya) * $fraction)}]]
+          incr position $step_dbu
+        }
+        set walked [expr {$length - ($position - $step_dbu)}]
+        if {$index < [llength $points] - 1 && $length > 0} {
+          lappend places [list $xb $yb]
+          set walked 0
+        }
+      }
+      set net [$block findNet $net_name]
+      set count 0
+      set name [string map {/ _} [$mux getName]]
+      foreach place $places {
+        set inst [odb::dbInst_create $block [$db findMaster $buffer] clkbuf_trunk_${name}_$count]
+        set out [odb::dbNet_create $block clknet_trunk_${name}_$count]
+        $out setSigType CLOCK
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $out
+        $inst setLocation {*}$place
+        $inst setPlacementStatus PLACED
+        set net $out
+        incr count
+      }
+      foreach term $terms {
+        $term disconnect
+        $term connect $net
+      }
+      incr branches
+      incr buffers $count
+    }
+  }
+  return [list $removed $resized $branches $buffers]
+}

@@ -71,6 +71,10 @@ foreach port $clock_mux_ports {
   insert_buffer -net [[$term getNet] getName] -buffer_cell $clock_root_buffer -location [list $x $y] \
     -buffer_name clkbuf_port_$port -net_name clknet_port_$port
 }
+if {[info exists scan_trunk_step]} {
+  lassign [build_scan_trunk scan_clk $scan_trunk_step $scan_trunk_buffer $scan_trunk_inverter] removed resized branches buffers
+  puts "cts: scan clock trunk, $removed signal buffers removed, $resized inverters resized, $branches branches with $buffers buffers"
+}
 if {[llength $moved]} {
   detailed_placement
   puts "cts: [llength $moved] clock muxes and inverters moved beside their ports"
@@ -457,7 +461,11 @@ if {[info exists shift_balance_buffer]} {
 }
 
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+# A level whose hold is repaired on routed wires only skips it here, where the placement estimate of the clock wires
+# is furthest from the extracted one.
+if {![info exists cts_hold_repair] || $cts_hold_repair} {
+  repair_hold $hold_margin
+}
 detailed_placement
 check_placement -verbose
 global_connect

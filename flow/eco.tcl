@@ -77,7 +77,7 @@ for {set round 1} {$round <= $eco_rounds && ($setup < $eco_setup_margin || $hold
   global_route -start_incremental
   trim_shift_edges
   repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $hold_margin
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $build_dir/6_eco_drc.rpt -bottom_routing_layer $bottom_layer \

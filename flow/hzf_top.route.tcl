@@ -12,6 +12,8 @@ set macro_clock_gate ICGx2_ASAP7_75t_L
 # that sign-off does not count; that padding made up half of the top's hold buffers. The top aims just under 0,
 # which leaves it out, since sign-off reads the top's hold 13 ps above the flow's own figure.
 set hold_margin -0.01
+# hold is repaired on global routes and on the routed wires, not on the placement estimate
+set cts_hold_repair 0
 
 # clock muxes and the scan clock inverter go beside these ports, functional clocks first
 set clock_mux_ports {core_clk axi_clk link0_clk link1_clk link2_clk link3_clk scan_clk}
@@ -56,3 +58,11 @@ set shift_balance_tolerance 15.0
 set eco_rounds 2
 set eco_setup_margin 10.0
 set eco_hold_margin 0.0
+
+# the scan clock's way to each clock mux is a trunk of clock buffers along the channels, one buffer every step
+set scan_trunk_step 45.0
+set scan_trunk_buffer BUFx12_ASAP7_75t_L
+set scan_trunk_inverter INVx8_ASAP7_75t_L
+
+# the kit's delay cells, which the platform bars, serve the hold repair: one gives 30 to 60 ps at FF, a buffer 11
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

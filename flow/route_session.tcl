@@ -11,3 +11,16 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $lib
   }
 }
+
+# Hold repair. A level may name delay cells that the platform bars everywhere else; they are freed for this repair
+# alone, so that one cell stands where a chain of buffers would.
+proc repair_hold {margin} {
+  set freed [expr {[info exists ::hold_delay_cells] && [llength $::hold_delay_cells]}]
+  if {$freed} {
+    unset_dont_use [get_lib_cells $::hold_delay_cells]
+  }
+  repair_timing -hold -hold_margin $margin
+  if {$freed} {
+    set_dont_use [get_lib_cells $::hold_delay_cells]
+  }
+}
