@@ -7,7 +7,11 @@ table keeps each finding with the fix now in the specification and the test or r
 architecture is reviewed in the same way and added here.
 
 Findings R12 to R14 come from a second review of the plan, R15 from the first whole sign-off run of the top, and R16 to
-R18 from the review of the changes that these four brought. Bench runs are named by their ``test=`` argument.
+R18 from the review of the changes that these four brought. R19 to R29 come from the review of the top's clock
+distribution of release 1.1 (specification, section Clock distribution at the top), which worked a port register at
+each edge, a partition's clock pins, each stagger group in shift and capture, and the crossings through it, from the
+requirements and the specification's clock and floorplan sections alone. Bench runs are named by their ``test=``
+argument, and runs by their record's title.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +172,77 @@ R18 from the review of the changes that these four brought. Bench runs are named
        on the scan-enable registers' outputs. Each counterexample test gives its chunks the number of the clear that
        it expects to be applied. req_valid also needs known ownership.
      - The project's scan check and scan shift simulation. Sign-off timing in shift. test=counterexamples.
+   * - R19
+     - The section gave no insertion or skew figure, so the 1.0 ns separation and the hold claims at FF had nothing
+       behind them.
+     - minor
+     - The section's table gives every tree's insertion and skew in func and shift at SS and FF, from the project's
+       clock tree script.
+     - scripts/clock_trees and the stagger script in the run "Release 1.1 sign-off".
+   * - R20
+     - The allowed difference of the groups' mean insertion (250 ps) could pass means 200 ps apart while the trees'
+       spread and the tester's duty cycle use the same 250 ps.
+     - minor
+     - None needed: the separation is judged from the earliest and latest derated arrivals at every chain flop, not from
+       the means. The integration notes derive the allowed duty cycle of scan_clk from the two measured gaps.
+     - The stagger script at SS and FF. The integration notes, section Scan.
+   * - R21
+     - A group-B scan output launched at the falling edge seemed to leave 250 ps for the tester if the block's insertion
+       counts against the 1000 ps budget.
+     - minor
+     - None needed: the test budgets count from the scan clock's mean arrival at the top's registers, for each edge,
+       like the functional ones. The section now says so.
+     - Sign-off setup and hold in shift and capture at SS and FF. The scan shift simulation of every chain.
+   * - R22
+     - The hand-off must give the block's clock latency to the chip, since every budget counts from the mean arrival and
+       the chip's tree must be balanced to it.
+     - minor
+     - The hand-off Liberty of each corner gives each clock pin's insertion as its minimum and maximum clock tree paths.
+       The integration notes give the figures.
+     - make handoff. The integration notes, sections Ports and budgets and Hand-off views.
+   * - R23
+     - axi_clk and core_clk enter on different edges and share no path in the block, and their trees are balanced at SS
+       only, by cells on the short AXI tree.
+     - moderate
+     - None needed beyond the chip's alignment of the two edges at the pins (integration notes). The trees' means at FF
+       lie within a few ps of each other.
+     - Sign-off setup and hold between the two clocks at SS and FF. scripts/clock_trees at FF.
+   * - R24
+     - Paths from group A to group B registers in func share only the core_clk port buffer, so each carries the derates
+       of two whole trees, about 40 ps at SS.
+     - moderate
+     - Left as it is: both groups need their own mux, because their test clocks differ. The paths are timed as ordinary
+       same-clock paths, and the hold repair covers them.
+     - Sign-off setup at SS and hold at FF in func. Flat timing across the hierarchy. Listed in the release notes.
+   * - R25
+     - The partition's Liberty gives a range of clock tree paths that includes its macros' leading clock pins, and a
+       view written from an older layout would hide the skew.
+     - moderate
+     - The views are written from the partition's routed layout in the same build, one corner a session, and the top's
+       tree builder reads them. The link side uses the mean latency that the same stage writes.
+     - Flat timing across the hierarchy in func and shift at SS and FF, on both levels' routed netlists.
+   * - R26
+     - In the test modes a partition's core and link clock pins carry scan_clk over different branches, about 67 ps
+       apart at SS, so the FIFO crossings and the scan hops between the two domains are same-clock paths with that skew.
+     - serious
+     - Covered since release 1.0: the partition's flow gives these captures 120 ps (into the link domain) and 60 ps
+       (into the core domain) of extra hold uncertainty, and flat timing judges them with both trees.
+     - Flat timing in shift at SS and FF. The partition's sign-off in shift and capture.
+   * - R27
+     - It was not clear where the link resets are synchronized, since the link trees reach only the edge bands.
+     - minor
+     - None needed: each link reset passes its synchronizers inside its partition, on the partition's link and core
+       clocks.
+     - Sign-off crossings at both levels. test=resets.
+   * - R28
+     - The queue macros' 40 ps lead and 14 ps of hold mix corners, and rest on a typical-only view.
+     - minor
+     - None needed: the clock tree stage reports each macro clock pin's arrival against its registers at SS and FF, and
+       the macro paths are listed as estimates.
+     - Sign-off hold at FF in func and shift. The release notes, which list the macro paths as estimates.
+   * - R29
+     - The corner at which the shift balance is sized is not named, and its BUFx2 chains drift against the wire-heavy
+       trees between SS and FF.
+     - minor
+     - The balance is sized at SS and trimmed on the extracted wires by the ECO stage. The section now names the corner.
+     - The stagger script at SS and FF.

@@ -124,6 +124,40 @@ the clock ports:
 * scan_clk is held low while test_mode is 0. core_clk, axi_clk and the link clocks are held low while test_mode is 1.
 * All clocks run while any reset is held, because the flops behind a reset have a synchronous reset or none.
 
+The block's clock insertion, from each clock port to the mean of its registers, the partitions' flops included, is
+given below (run "Release 1.1 sign-off", ``scripts/clock_trees``). The hand-off Liberty of each corner gives the same
+latency at each clock pin as its minimum and maximum clock tree paths, and the chip's tree must be balanced to it. In
+the test modes scan_clk reaches every clock mux over a trunk of clock buffers of its own (specification, section Clock
+distribution at the top). Release 1.1 changed only the test-mode figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Mode
+     - Insertion, mean, SS / FF
+     - Skew, SS / FF
+   * - core_clk
+     - func
+     - 397.9 / 233.5 ps
+     - 67.7 / 44.2 ps
+   * - axi_clk
+     - func
+     - 402.5 / 230.2 ps
+     - 2.4 / 1.5 ps
+   * - link0_clk to link3_clk
+     - func
+     - 205.6 to 210.6 / 116.9 to 122.6 ps
+     - 10.5 to 16.2 / 9.7 to 12.7 ps
+   * - scan_clk, group A (rising edge)
+     - shift, capture
+     - 508.5 / 296.5 ps (597.4 / 340.4 in 1.0)
+     - 42.6 / 33.9 ps
+   * - scan_clk, group B (falling edge)
+     - shift, capture
+     - 538.9 / 314.4 ps (643.3 / 344.4 in 1.0)
+     - 86.7 / 64.0 ps
+
 Resets
 ------
 
@@ -305,10 +339,10 @@ test_mode also bypasses the reset synchronizers, so the tester drives the resets
 with all resets released and the functional clocks held low.
 
 The two groups' shift edges must stay at least 1.0 ns apart at the chain flops (specification, section Clocks and
-modes). With scan_clk at a 50% duty cycle, the run "Release 1.0 sign-off" found 1145.1 ps from a group A edge to the
-following group B edge and 1058.0 ps from group B to the next group A edge at SS, and 1173.3 and 1157.6 ps at FF. The
+modes). With scan_clk at a 50% duty cycle, the run "Release 1.1 sign-off" found 1141.2 ps from a group A edge to the
+following group B edge and 1082.0 ps from group B to the next group A edge at SS, and 1176.2 and 1139.4 ps at FF. The
 first gap follows the high phase of scan_clk at the block's pin and the second its low phase, so the high phase must lie
-between 1104.9 and 1308.0 ps (a duty cycle of 44.2% to 52.3%), distortion between the tester and the pin included.
+between 1108.8 and 1332.0 ps (a duty cycle of 44.4% to 53.3%), distortion between the tester and the pin included.
 
 The kit's scan flop has only an inverted output, so every scan hop inverts. Lockup latches sit where a top chain passes
 between the flops of two clock roots, and no chain ends on the first stage of a synchronizer. The hand-off's scan chain
@@ -321,7 +355,9 @@ Hand-off views
 ``make handoff`` writes the views of each level, ``hzf_part`` and ``hzf_top``, from its signed-off layout into
 ``build/handoff/<level>/``, and ``make signoff`` ends with it. Every file is named after its level, for example
 ``hzf_top.gds`` or ``hzf_top_SS.lib``. A view is made again only when the content of its inputs changes, and a missing or
-empty view stops the target with the view's name.
+empty view stops the target with the view's name. From release 1.1 the top's netlists hold the kit's delay cells
+HB1xp67 to HB4xp67 (RVT) as hold cells, which the platform's list of cells not to use bars, so a chip flow that reads the
+netlist must not remove or resize them.
 
 .. list-table::
    :header-rows: 1

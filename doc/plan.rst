@@ -558,6 +558,112 @@ each group counts as well as the difference of the means. Any duty-cycle error o
 and south edges. The scan clock's branch to each of these muxes, and to the core clock muxes, is delayed at the top so
 that every clock pin of both groups sees its shift edge at about the same time.
 
+Clock distribution at the top
+-----------------------------
+
+Every clock enters on the die edge and is muxed there. Each functional clock port (core_clk on the west edge, axi_clk
+and the scan port at the west end of the north edge, each link clock over its partition on the north or south edge)
+drives a BUFx12 port buffer and, beside it, the clock muxes that pass scan_clk in the test modes: two for core_clk (one
+for each stagger group), one for axi_clk and one for each link clock. The scan port's buffer drives the group-A muxes,
+and a clock inverter (INVx8) beside it drives the group-B muxes.
+
+The scan clock reaches the seven muxes over a trunk of its own: one branch to each mux, of BUFx12 clock buffers every
+45 um, along the north band, the west strip, the channel between the columns and the south band, with a buffer at each
+corner so that no wire crosses a partition. The branch into each mux then takes BUFx2 delay buffers until the middle of
+that mux's flops' shift arrivals at SS, the partitions' own trees included, meets the latest mux's, and the ECO stage
+trims them again on the extracted wires. The groups' shift edges then lie 1250 ps apart less the spread inside the trees.
+
+Behind each mux the tree builder builds one tree for that mux's registers:
+
+* the core trees (one for each group) take the top's core registers and the core_clk pins of the group's two
+  partitions. Each partition pin is a sink with the insertion delay that the partition's Liberty view gives (its
+  minimum and maximum clock tree paths, about 126 and 172 ps at SS), so that the builder balances the partition's flops,
+  not its pin, with the top's flops;
+* the three synchronous trees (both core trees and axi_clk's) are balanced on their registers' mean arrival at SS, by
+  buffers at the earlier roots, to within 15 ps;
+* each link tree takes that link's port registers. The partition's link_clk pin hangs on a buffer of its own from the
+  mux, and the pin or the port registers' tree is delayed until the port registers' mean arrival meets the pin's
+  arrival plus the partition's own mean latency behind the pin (from its routed layout, 90.6 ps at SS);
+* the queue macros' read clocks and gated write clocks hang on the core tree one level up, about 40 ps ahead of the
+  registers that drive them (Macro timing).
+
+Every port budget, in the test modes too, counts from its clock's mean arrival at the top's registers (for group B
+from the scan clock's fall), so the insertion lies outside it. The hand-off Liberty gives each clock pin's insertion at
+each corner as its minimum and maximum clock tree paths (integration notes).
+
+The top's registers run as late as the partitions' flops: the partition pins arrive about 240 ps after the
+core_clk port at SS, and the partitions' trees add about 158 ps. The budgets count from the mean arrival, so the
+insertion itself lies outside them, but hold at each input counts the 5% early and late derates on both sides of it:
+at 398 ps of insertion (func, SS) about 40 ps, and at about 300 ps (shift, FF) about 30 ps, on top of the hold time,
+the 8 ps of uncertainty and the capturing register's distance from the mean. The test modes at FF set the repair on
+every input. The hold repair runs on the global routes
+and again on the extracted wires, never on the placement estimate, and uses the kit's delay cells, so that one cell
+takes the place of a chain of buffers.
+
+The insertion delay and skew of every tree, at both levels' registers, in func and shift at SS and FF, come from
+``scripts/clock_trees`` (run "Release 1.1 sign-off"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Mode
+     - Insertion SS, mean (earliest to latest)
+     - Skew SS
+     - Insertion FF, mean (earliest to latest)
+     - Skew FF
+   * - core_clk
+     - func
+     - 397.9 (315.5 to 454.6) ps
+     - 67.7 ps
+     - 233.5 (183.1 to 270.8) ps
+     - 44.2 ps
+   * - axi_clk
+     - func
+     - 402.5 (372.6 to 432.0) ps
+     - 2.4 ps
+     - 230.2 (213.7 to 246.6) ps
+     - 1.5 ps
+   * - link0_clk
+     - func
+     - 205.6 (176.3 to 226.7) ps
+     - 13.9 ps
+     - 116.9 (99.4 to 129.4) ps
+     - 10.6 ps
+   * - link1_clk
+     - func
+     - 208.2 (166.7 to 239.1) ps
+     - 16.2 ps
+     - 120.5 (96.1 to 138.4) ps
+     - 12.0 ps
+   * - link2_clk
+     - func
+     - 210.0 (182.8 to 231.1) ps
+     - 10.5 ps
+     - 120.2 (103.3 to 132.8) ps
+     - 9.7 ps
+   * - link3_clk
+     - func
+     - 210.6 (169.6 to 241.7) ps
+     - 15.4 ps
+     - 122.6 (97.5 to 140.7) ps
+     - 12.7 ps
+   * - scan_clk group A
+     - shift
+     - 508.5 (441.8 to 561.5) ps
+     - 42.6 ps
+     - 296.5 (252.5 to 330.7) ps
+     - 33.9 ps
+   * - scan_clk group B
+     - shift
+     - 538.9 (447.4 to 615.7) ps
+     - 86.7 ps
+     - 314.4 (254.5 to 364.3) ps
+     - 64.0 ps
+
+Skew is the spread of the registers' mean arrivals, early and late averaged. The range of insertion includes the
+derates.
+
 Floorplan
 ---------
 
@@ -605,9 +711,10 @@ against 13,000, so the planned sizes are those of the table below.
      - 99.1 um
      - four facing pairs of 2 x 8.36 um with an 8.056 um channel
 
-The placed cells of the routed layouts fall into these classes (run "Release 1.0 sign-off", from the routed
-DEFs by ``scripts/cell_classes``). The top grows from 5,462 synthesized cells (sign-off's count) to 11,895 placed, mostly by hold buffers
-at its input ports and on its scan hops and by the repair of slew and setup on the nets into and over the partitions.
+The placed cells of the routed layouts fall into these classes (run "Release 1.1 sign-off", from the routed
+DEFs by ``scripts/cell_classes``). The top grows from 5,462 synthesized cells (sign-off's count) to 10,447 placed, mostly by the
+repair of slew and setup on the nets into and over the partitions and by hold delay cells at its input ports and on its
+scan hops. ``scripts/hold_buffers`` counts the hold cells by interface.
 
 .. list-table::
    :header-rows: 1
@@ -625,23 +732,23 @@ at its input ports and on its scan hops and by the repair of slew and setup on t
    * - clock tree
      - 205
      - 35.6
-     - 297
-     - 37.8
+     - 274
+     - 40.1
    * - port buffers
      - 135
      - 10.2
      - 538
-     - 41.0
+     - 40.7
    * - hold buffers
      - 1,109
      - 91.5
-     - 2,512
-     - 208.4
+     - 1,124
+     - 92.0
    * - setup and slew repair
      - 1,009
      - 91.5
-     - 2,940
-     - 242.1
+     - 2,903
+     - 238.0
    * - lockup latches
      - 6
      - 1.3
@@ -661,17 +768,17 @@ at its input ports and on its scan hops and by the repair of slew and setup on t
      - 12,506
      - 1,267.8
      - 3,717
-     - 278.2
+     - 278.1
    * - placed cells
      - 19,030
      - 2,977.9
-     - 11,895
-     - 1,495.5
+     - 10,447
+     - 1,376.9
    * - placed cells with taps
      - 21,536
      - 3,051.0
-     - 16,676
-     - 1,635.0
+     - 15,228
+     - 1,516.3
 
 Inside the partition the eight macros stand upright in one row across the middle, in four facing pairs. Each pair has its
 M4 pin edges toward an 8 um channel that holds the pair's address and read data registers. The outer pairs stand flush

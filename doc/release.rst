@@ -1,5 +1,79 @@
-Windowren-HZF release 1.0
-=========================
+Windowren-HZF releases
+======================
+
+Release 1.1
+-----------
+
+Release 1.1 hands over the same block as release 1.0, with the top's clock distribution and hold repair redesigned.
+The RTL, the testbench, the partition's layout, the port budgets, the uncertainty and the derates are those of 1.0.
+The whole sign-off of each level gives SIGNOFF PASS in the run "Release 1.1 sign-off", from a clean checkout of commit
+d70f6f7 with an empty build folder, and every script of the project passes on the same layouts.
+
+What changed at the top:
+
+* The scan clock reaches every clock mux over a trunk of BUFx12 clock buffers along the channels, from the scan port's
+  buffer or from a clock inverter (INVx8) for group B, in place of the signal buffers that the repairs had put on its
+  long nets. The shift insertion fell from 597 / 643 ps to 508 / 539 ps at SS (groups A / B).
+* Hold is repaired on the global routes and on the extracted wires, not on the placement estimate, and no input is
+  repaired beyond its budget. The kit's delay cells (HB1xp67 to HB4xp67) serve as hold cells.
+* The top's hold cells fell from 2,512 to 1,124 (chunk inputs 890 to 236), its placed cells from 11,895 to 10,447,
+  and its sign-off setup at func SS rose from +15.3 to +44.6 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (hzf_top)
+     - 1.0
+     - 1.1
+   * - setup slack, func SS / FF
+     - +15.3 / +221.9 ps
+     - +44.6 / +240.5 ps
+   * - setup slack, shift and capture SS / FF
+     - +370.8 / +756.1 ps
+     - +410.9 / +749.2 ps
+   * - hold slack, every mode, SS / FF
+     - +37.8 / +14.6 ps
+     - +38.5 / +13.9 ps
+   * - flat hold across the hierarchy, func / shift at FF
+     - +11.2 / +10.3 ps
+     - +11.2 / +3.0 ps
+   * - stagger of the shift edges, SS / FF
+     - 1058.0 / 1157.6 ps
+     - 1082.0 / 1139.4 ps
+   * - clock insertion, mean, func SS (core_clk) / shift SS (A, B)
+     - 398.2 / 597.4, 643.3 ps
+     - 397.9 / 508.5, 538.9 ps
+   * - hold cells, placed cells
+     - 2,512, 11,895
+     - 1,124, 10,447
+   * - power at the workload (TT), partitions included / the top's own cells / its clock trees
+     - 172.2 / 6.8 / 1.71 mW
+     - 171.8 / 6.4 / 1.72 mW
+   * - static IR at 1.25 x peak, func, VDD / VSS (estimate)
+     - 1.020% / 1.071%
+     - 1.018% / 1.068%
+   * - SLVT share
+     - 7.4%
+     - 9.0%
+
+The partition's figures are those of 1.0. What 1.1 leaves open:
+
+* The top's inputs keep hold surplus at their binding mode and corner (test modes at FF): one bit of each interface,
+  timed on the layout's own extraction, keeps 39 ps (chunk input), 4 ps (credit input) and 16 to 26 ps (link inputs). The repair works on the global routes, and the delay cells
+  come in steps of 10 to 40 ps at FF, and no stage takes surplus hold delay out again.
+* The flow's own setup figure at the end of the ECO stage is +26.9 ps against sign-off's +44.6 ps, on the same link 3
+  input path. The layout's extraction gives about 9% more wire capacitance than sign-off's.
+* Flat timing across the hierarchy reads hold in shift at FF at +3.0 ps (limit 0, 1.0: +10.3 ps), inside partition 3
+  from its verdict flop to a region store flop, a path between the partition's core and link clock pins, which the
+  test modes clock over different branches (design review, R26).
+* Paths between the two core trees (groups A and B) in func share only the core_clk port buffer, so they carry the
+  derates of both trees (design review, R24).
+
+Release 1.0 is commit 452965f. It is rebuilt and signed off from a clean checkout of that commit with
+``git checkout 452965f`` and ``make signoff``, with an empty build folder.
+
+Release 1.0
+-----------
 
 Release 1.0 hands over the hardened block ``hzf_top``, with its four ``hzf_part`` partitions, as signed off at commit
 4b49b5b. The whole sign-off of each level gives SIGNOFF PASS in the run "Release 1.0 sign-off", from a clean checkout
@@ -8,8 +82,8 @@ with an empty build folder, in the func, shift and capture modes at SS, TT and F
 open (hzf_part 30 checks passed, hzf_top 31, every fault of the project caught), and every script of the project passes
 on the same layouts.
 
-What is signed off
-------------------
+What 1.0 signed off
+~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +128,7 @@ What is signed off
 The targets table of the README gives every figure by mode and corner with the run and commit that made it.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` builds the views of both levels in ``build/handoff/hzf_part/`` and ``build/handoff/hzf_top/`` from
 the signed-off databases: GDS and DEF, a LEF abstract, Liberty at SS, TT and FF, the Verilog netlist and one with supply
@@ -63,7 +137,7 @@ rails in both modes, and a manifest with every file's checksum and the commit th
 in the integration notes (Windowren-HZF integration notes, Hand-off views). None of the views is committed.
 
 Known limits and estimates
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The register-file macros have typical views only. Paths through them are timed with 10% OCV against the cells' 5%,
   and their slack, the power figures and the IR figures are estimates. The IR analysis counts 3.5 mW for each macro
@@ -82,7 +156,7 @@ Known limits and estimates
 * The bench does not sweep the paths between the core and AXI clocks cycle by cycle.
 
 Mutants that survive
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 Each level's mutants check passes its bars. These survive, with the reason that each stands:
 
@@ -101,7 +175,7 @@ Each level's mutants check passes its bars. These survive, with the reason that 
   builds, and a copy of the RTL with the mutant passes every run with the probes on.
 
 Open
-----
+~~~~
 
 Nothing is open in sign-off: signoff/pending is empty and both release runs pass. Left as they are, with their
 figures: the top's setup margin of +15.3 ps (func, SS), the partition's hold margin of +8.0 ps (shift and capture, FF),

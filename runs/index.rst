@@ -648,6 +648,66 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - -
      - -
      - Release 1.0 sign-off
+   * - 2026-12-23 12:45
+     - hzf_top
+     - 1.0 layout read: clock trees, hold cells by interface, hold paths by mode and corner
+     - +15.3
+     - 0
+     - +14.6
+     - -
+     - -
+     - 1,496
+     - Top clock distribution and hold repair
+   * - 2026-12-23 14:55
+     - hzf_top
+     - scratch, GDS: no hold repair on the placement estimate
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - Top clock distribution and hold repair
+   * - 2026-12-23 15:05
+     - hzf_top
+     - scratch, clock tree stage: scan clock trunk, stopped twice (invalid command name NULL)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Top clock distribution and hold repair
+   * - 2026-12-23 15:10
+     - hzf_top
+     - scratch, GDS and sign-off slack, electrical, clocks: scan clock trunk, inputs at their budgets
+     - +16.7
+     - 0
+     - +13.9
+     - -
+     - 0
+     - -
+     - Top clock distribution and hold repair
+   * - 2026-12-23 15:19
+     - hzf_top
+     - scratch, GDS and sign-off slack, electrical, clocks: with delay cells
+     - +44.6
+     - 0
+     - +13.9
+     - -
+     - 0
+     - -
+     - Top clock distribution and hold repair
+   * - 2026-12-23 15:31
+     - both
+     - clean make signoff of d70f6f7, SIGNOFF PASS at both levels
+     - +44.6 (top)
+     - 0
+     - +8.0 (part), +13.9 (top)
+     - -
+     - 0
+     - 2,978 (part), 1,377 (top)
+     - Release 1.1 sign-off
 
 Records
 -------
@@ -679,3 +739,5 @@ Records
 * First hand-off of both levels
 * Closure at the 54% outline
 * Release 1.0 sign-off
+* Top clock distribution and hold repair
+* Release 1.1 sign-off

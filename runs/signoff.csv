@@ -18,16 +18,16 @@ hzf_part,wire_length_um,141256
 hzf_top,bench_chunk_rate_pct,100
 hzf_top,bench_latency_cycles,9
 hzf_top,bench_update_rate_pct,100
-hzf_top,cell_area_um2,1495.54
+hzf_top,cell_area_um2,1376.94
 hzf_top,core_area_um2,54790.1
 hzf_top,die_area_um2,56888.2
 hzf_top,excepted_endpoints,722
 hzf_top,exceptions,18
-hzf_top,hold_slack_ns,0.014644
+hzf_top,hold_slack_ns,0.013946
 hzf_top,max_delays_ns,0.8888
 hzf_top,period_ns,0.8888
-hzf_top,power_mw,172.171
-hzf_top,setup_slack_ns,0.01528
+hzf_top,power_mw,171.759
+hzf_top,setup_slack_ns,0.044593
 hzf_top,synth_cells,5462
 hzf_top,timed_endpoints,15575
-hzf_top,wire_length_um,99378.5
+hzf_top,wire_length_um,97907.8

@@ -17,61 +17,59 @@ and the release notes in [doc/release.rst](doc/release.rst). The tools and which
 
 ## Targets
 
-Every figure comes from the run "Release 1.0 sign-off" (record in [runs/](runs/index.rst)): one `make signoff` from a clean checkout of
-commit `4b49b5b` with an empty build folder, unless the row names another run. Sign-off figures are the `signoff`
+Every figure comes from the run "Release 1.1 sign-off" (record in [runs/](runs/index.rst)): one `make signoff` from a clean checkout of
+commit `d70f6f7` with an empty build folder, unless the row names another run. Sign-off figures are the `signoff`
 command's, each mode and corner in a session of its own; the others come from the project's own scripts on the same
 routed layouts and from the bench.
 
 | Target | Limit | hzf_part | hzf_top |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| setup slack, func SS / FF (888.8 ps core clock) | at least 0 | +65.9 / +190.6 ps | +15.3 / +221.9 ps |
-| setup slack, shift SS / FF (2.5 ns scan clock) | at least 0 | +117.3 / +231.6 ps | +370.8 / +756.1 ps |
-| setup slack, capture SS / FF | at least 0 | +117.3 / +231.6 ps | +370.8 / +756.1 ps |
-| hold slack, func SS / FF | at least 0 | +33.5 / +10.4 ps | +37.8 / +14.6 ps |
-| hold slack, shift SS / FF | at least 0 | +25.4 / +8.0 ps | +37.8 / +14.6 ps |
-| hold slack, capture SS / FF | at least 0 | +25.4 / +8.0 ps | +37.8 / +14.6 ps |
-| flat setup across the hierarchy, func SS / FF | at least 0 | | +11.9 / +227.3 ps |
-| flat setup across the hierarchy, shift SS / FF | at least 0 | | +374.1 / +761.4 ps |
-| flat hold across the hierarchy, func SS / FF | at least 0 | | +28.1 / +11.2 ps |
-| flat hold across the hierarchy, shift SS / FF | at least 0 | | +38.2 / +10.3 ps |
+| setup slack, func SS / FF (888.8 ps core clock) | at least 0 | +65.9 / +190.6 ps | +44.6 / +240.5 ps |
+| setup slack, shift SS / FF (2.5 ns scan clock) | at least 0 | +117.3 / +231.6 ps | +410.9 / +749.2 ps |
+| setup slack, capture SS / FF | at least 0 | +117.3 / +231.6 ps | +410.9 / +749.2 ps |
+| hold slack, func SS / FF | at least 0 | +33.5 / +10.4 ps | +38.5 / +13.9 ps |
+| hold slack, shift SS / FF | at least 0 | +25.4 / +8.0 ps | +38.5 / +13.9 ps |
+| hold slack, capture SS / FF | at least 0 | +25.4 / +8.0 ps | +38.5 / +13.9 ps |
+| flat setup across the hierarchy, func SS / FF | at least 0 | | +17.9 / +255.6 ps |
+| flat setup across the hierarchy, shift SS / FF | at least 0 | | +413.7 / +751.4 ps |
+| flat hold across the hierarchy, func SS / FF | at least 0 | | +27.1 / +11.2 ps |
+| flat hold across the hierarchy, shift SS / FF | at least 0 | | +37.8 / +3.0 ps |
 | DRC, router markers, LVS | none | 0 (sampled, 36 of 117 windows), 0, pass | 0 (sampled, 118 of 589 windows), 0, pass |
 | latency, chunk input register to output register | at most 11 cycles | | 9 cycles (bench test=workload) |
 | chunk rate, update rate (lowest link) | 100%, 100% | | 100%, 100% (bench test=workload) |
-| stagger of the shift edges at the chain flops, SS / FF | at least 1.0 ns | | 1058.0 ps / 1157.6 ps |
-| static IR at 1.25 x peak, func, VDD / VSS (estimate) | 0.6% partition, 2.4% top | 0.245% / 0.305% | 1.020% / 1.071% |
-| static IR at 1.25 x peak, shift, VDD / VSS (estimate) | 0.6% partition, 2.4% top | 0.094% / 0.116% | 0.463% / 0.411% |
+| stagger of the shift edges at the chain flops, SS / FF | at least 1.0 ns | | 1082.0 ps / 1139.4 ps |
+| clock insertion, mean, and skew at SS, func core_clk / shift groups A, B | | | 397.9 ps, 67.7 ps / 508.5 ps, 42.6 ps; 538.9 ps, 86.7 ps (`scripts/clock_trees`) |
+| static IR at 1.25 x peak, func, VDD / VSS (estimate) | 0.6% partition, 2.4% top | 0.245% / 0.305% | 1.018% / 1.068% |
+| static IR at 1.25 x peak, shift, VDD / VSS (estimate) | 0.6% partition, 2.4% top | 0.094% / 0.116% | 0.457% / 0.421% |
 | static IR at workload power, VDD / VSS (sign-off, estimate) | 0.48% partition, 1.92% top | 0.121% / 0.154% | 0.470% / 0.921% |
-| power, func at the workload (sign-off, TT) | | 39.8 mW | 172.2 mW, partitions included |
-| power, shift, every flop toggling at 50% at 400 MHz (estimate) | | 17.7 mW | 75.4 mW, partitions included |
+| power, func at the workload (sign-off, TT) | | 39.8 mW | 171.8 mW, partitions included (the top's own cells 6.4 mW, of which clock trees 1.7 mW) |
+| power, shift, every flop toggling at 50% at 400 MHz (estimate) | | 17.7 mW | 75.2 mW, partitions included |
 | routed utilization, cells and macros over the core | 54% in the partition | 54.3% routed | |
 | die area | 10,100 um2 partition, 57,600 um2 top | 124.3 x 81.0 um, 10,069 um2 | 301.0 x 189.0 um, 56,888 um2 |
-| SLVT share of cells (routed) | at most 35% | 1.5% | 7.4% |
+| SLVT share of cells (routed) | at most 35% | 1.5% | 9.0% |
 | scan chains, lengths within 10%, shift simulation | 8 per partition, 6 at top | 8 x 507 to 508 | 3 x 324 to 325 (A), 3 x 302 to 303 (B); 38 chains flushed through the routed netlists |
-| cells, macros | about 101,000 placed, 34 | 16,617 synthesized, 19,030 placed, 8 | 5,462 synthesized, 11,895 placed, 2 |
+| cells, macros | about 101,000 placed, 34 | 16,617 synthesized, 19,030 placed, 8 | 5,462 synthesized, 10,447 placed (1,124 hold cells), 2 |
 
 The IR figures rest on the typical-only macro views and on the specification's 3.5 mW for each macro at full rate, so
 they are estimates. The functional figure at 1.25 times peak is driven by the workload's own activity in its busiest
 128-cycle window. IR maps of both rails in both modes at both levels are in [doc/images/](doc/images/).
 
-The block as placed has about 88,015 cells (four partitions and a top), against the requirement's estimate of
+The block as placed has about 86,567 cells (four partitions and a top), against the requirement's estimate of
 about 101,000. The first synthesis came out below the plan's estimates with the window at its planned 16 tiles, and the
 corrected planned sizes are in the specification, with the routed cells of both levels by class. The locked cell limits
 (44,000 and 26,000) are unchanged.
 
 ## Status
 
-Release 1.0. The figures above come from commit `4b49b5b`. Later commits change documents, run records, the recorded
-figures and the layout pictures, and tidy three scripts (one port walk in the clock tree helpers, the views stage
-writing the top's hand-off views, one bench task for the end of a register reset, commits `3ca8518` to `cea2492`); both
-levels rebuilt from them to byte-identical DEFs and views, and the bench gives the same results (record "Release 1.0
-sign-off"). Both levels are signed off: the whole sign-off run of each gives SIGNOFF PASS, `signoff run --release` gives
-SIGNOFF PASS at both levels with nothing open, and every script of the project passes on the same layouts.
-signoff/pending is empty. CI (`.ci/run` on a clean clone with an empty HOME) passed at `f094661` in 7.2 minutes and at
-`5a2a775` in 7.2 minutes.
+Release 1.1. The figures above come from commit `d70f6f7` (run "Release 1.1 sign-off"), and later commits change only
+documents, run records, the recorded figures and the layout pictures. Both levels are signed off: the whole sign-off run
+of each gives SIGNOFF PASS, and every script of the project passes on the same layouts. signoff/pending is empty.
+Release 1.1 redesigned the top's clock distribution in the test modes and its hold repair (specification, section Clock
+distribution at the top; release notes). Release 1.0 is commit `452965f`.
 
 Closed:
-- specification, interface, review table (R1 to R18), verification plan, integration notes and release notes;
+- specification, interface, review tables (R1 to R29), verification plan, integration notes and release notes;
 - Murphi models of the tile store's versioning rules and clear numbers (`make model`), with seven fail variants, six
   of them covered by bench tests;
 - full RTL of both levels, with the changes after the first freeze recorded in the specification's RTL freeze section;
@@ -79,22 +77,25 @@ Closed:
   length, first accesses after each reset and random-start runs in the project's builds);
 - constraints in the func, shift and capture modes at both levels;
 - synthesis, floorplan at 54% of the routed cells, power grid, scan insertion, placement, clock trees with balanced
-  shift edges, routing, an ECO stage on the routed layout that trims the shift edges and repairs timing, and GDS of both
-  levels;
+  shift edges and a scan clock trunk at the top, routing, hold repair on the routes with the kit's delay cells, an ECO
+  stage on the routed layout that trims the shift edges and repairs timing, and GDS of both levels;
 - equivalence of the synthesized and placed netlists to the RTL;
-- the project's own scripts, each seen to fail on a bad input through a fault of the sign-off configuration: scan shift
-  simulation of every chain, four-state reset check, flat timing in func and shift, stagger, IR at 1.25 times peak in
-  both modes with IR maps, SLVT share, floorplan, chain and cell class checks;
+- the project's own scripts, each seen to fail on a bad input: scan shift simulation of every chain, four-state reset
+  check, flat timing in func and shift, stagger, IR at 1.25 times peak in both modes with IR maps, SLVT share,
+  floorplan, chain and cell class checks, and the reports of clock insertion and skew and of hold cells by interface;
 - the hand-off views of both levels (`make handoff`, inside `make signoff`);
 - CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels, the four-state reset check, both levels'
   flow through placement, equivalence of the partition's placed netlist, early sign-off of both levels on their placed
   DEFs, and the floorplan, scan, shift-simulation and SLVT checks of both levels.
 
 Open or left as they are:
-- the top's setup margin is +15.3 ps (func, SS), the partition's hold margin +8.0 ps (shift and capture, FF);
-- of the top's 11,895 placed cells, 2,512 are hold buffers, mostly at the chunk, AXI and link data inputs (whose budgets
-  count from the mean clock arrival with 5% derates on 440 to 570 ps of insertion) and on the scan hops between the
-  top's own flops; the cause and the counts before and after are in the run record "Closure at the 54% outline";
+- the flow's own setup figure for the top is +26.9 ps against sign-off's +44.6 ps on the same path, because the
+  layout's extraction gives more wire capacitance than sign-off's (aim: within 10 ps);
+- the top's inputs keep hold surplus at their binding mode and corner (test modes at FF), up to 39 ps on the chunk
+  inputs, since the repair works on the global routes and no stage takes surplus hold delay out again;
+- flat hold in shift at FF is +3.0 ps (1.0: +10.3 ps), inside partition 3 between its core and link clock pins, which
+  the test modes clock over different branches; the partition's hold margin is +8.0 ps (shift and capture, FF);
+- paths between the two core trees (groups A and B) share only the core_clk port buffer and carry both trees' derates;
 - mutants that survive within the bars: the window read enable's corner term and its 'valid & window' term stuck at 1
   and a write clock gate held enabled, which change only macro pins that the sign-off bench may not reach (the
   project's bench builds catch all three with their macro probes); bit 22 of a kept counter, which needs 4,194,304
@@ -119,7 +120,7 @@ The machine's `signoff` command is the project's sign-off and must be installed,
 | `make all` | both levels through placement, the partition's abstracts and the placed pictures |
 | `make layout-hzf_part layout-hzf_top` | clock trees, routing, ECO, GDS and the partition's timing views |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, from the routed layouts (see the integration notes) |
-| `make own` | the project's own reset, stagger, flat timing and IR scripts on the routed levels |
+| `make own` | the project's own reset, stagger, flat timing, IR and clock tree scripts on the routed levels |
 | `make signoff` | both levels to GDS, the hand-off views, the whole sign-off of each (`SIGNOFF_RECORD=--record` renews the recorded figures) and every project script (outside CI) |
 | `make bench` | the 12 bench runs and two random-start runs of test=resets in Verilator, with the macro probes (`make sim` in the four-state simulator) |
 | `make model` | the Murphi models (needs Debian's rumur; not part of CI) |
