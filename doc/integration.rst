@@ -493,24 +493,24 @@ in the chip's grid must be held within the chip's own budget.
      - Run
    * - power at the workload, sign-off
      - 39.8 mW
-     - 172.2 mW, partitions included
-     - Release 1.0 sign-off
+     - 171.8 mW, partitions included
+     - Release 1.1 sign-off
    * - static IR at workload power, sign-off, VDD / VSS
      - 0.121% / 0.154% (limit 0.48%)
      - 0.470% / 0.921% (limit 1.92%)
-     - Release 1.0 sign-off
+     - Release 1.1 sign-off
    * - power in the workload's busiest window, func / shift
      - 41.6 / 17.7 mW
-     - 181.0 / 75.4 mW, partitions included
-     - Release 1.0 sign-off
+     - 181.0 / 75.2 mW, partitions included
+     - Release 1.1 sign-off
    * - static IR at 1.25 x peak, func, VDD / VSS
      - 0.245% / 0.305%
-     - 1.020% / 1.071%
-     - Release 1.0 sign-off
+     - 1.018% / 1.068%
+     - Release 1.1 sign-off
    * - static IR at 1.25 x peak, shift, VDD / VSS
      - 0.094% / 0.116%
-     - 0.463% / 0.411%
-     - Release 1.0 sign-off
+     - 0.457% / 0.421%
+     - Release 1.1 sign-off
 
 Every figure in the table is an estimate, because the register file has typical views only. Power and IR are analysed at
 the typical corner alone, sign-off takes the macros' power from their typical Liberty view, and the project's IR script
@@ -520,7 +520,7 @@ script's method and run are given in the specification, section Power and IR dro
 Status
 ------
 
-Release 1.0. Both levels give SIGNOFF PASS in the run "Release 1.0 sign-off", a clean ``make signoff`` of commit 4b49b5b
+Release 1.1. Both levels give SIGNOFF PASS in the run "Release 1.1 sign-off", a clean ``make signoff`` of commit d70f6f7
 in the func, shift and capture modes at SS, TT and FF, and ``signoff run --release`` passes at both levels with nothing
 open. Every script of the project passes on the same layouts, among them the scan shift simulation of all 38 chains
 (18,120 flops) through the routed netlists with scan_en lowered as the tester does. The hand-off views of these notes
@@ -539,19 +539,19 @@ come from the same run.
      - 10,100 and 57,600 um2
    * - sign-off setup slack, worst mode and corner
      - +65.9 ps (func, SS)
-     - +15.3 ps (func, SS)
+     - +44.6 ps (func, SS)
      - at least 0
    * - sign-off hold slack, worst mode and corner
      - +8.0 ps (shift and capture, FF)
-     - +14.6 ps (FF)
+     - +13.9 ps (FF)
      - at least 0
    * - flat timing across the hierarchy, worst setup / hold
      -
-     - +11.9 ps (func, SS) / +10.3 ps (shift, FF)
+     - +17.9 ps (func, SS) / +3.0 ps (shift, FF)
      - at least 0
    * - stagger of the shift edges, SS / FF
      -
-     - 1058.0 / 1157.6 ps
+     - 1082.0 / 1139.4 ps
      - at least 1000 ps
 
 The paths through the register files are timed on their typical-only view with 10% OCV against the cells' 5%, so their

@@ -924,7 +924,7 @@ Two inputs make every figure of the script an estimate. Each register file macro
 rate (119 mW for the 34 macros), scaled to the mode's clock (1.244 mW in shift), in place of its Liberty power. The
 register file has typical views only, so the analysis runs at the typical corner alone.
 
-The script in the run "Release 1.0 sign-off", on the layouts of commit 4b49b5b, gave the figures below. Power is what
+The script in the run "Release 1.1 sign-off", on the layouts of commit d70f6f7, gave the figures below. Power is what
 the level's grid carries, which is its standard cells, its macros at the estimate and, at the top, the four partitions
 at the partition's figure of the mode. Both levels draw more in func than in shift.
 
@@ -955,22 +955,22 @@ at the partition's figure of the mode. Both levels draw more in func than in shi
    * - hzf_top
      - func
      - 181.0 mW
-     - 7.6 mW
-     - 1.020%
-     - 1.071%
+     - 7.1 mW
+     - 1.018%
+     - 1.068%
      - 2.4%
    * - hzf_top
      - shift
-     - 75.4 mW
-     - 2.1 mW
-     - 0.463%
-     - 0.411%
+     - 75.2 mW
+     - 1.9 mW
+     - 0.457%
+     - 0.421%
      - 2.4%
 
 In that run the partition's window was u_part2's, from cycle 838 of the full-rate phase, at 1.24 times the phase's mean
 transitions, and the top's began at cycle 9, at 1.02 times its mean. The dump annotated 4,698 of the partition's 4,706
 register, macro and input pins, and the layout tool propagated activity to 14,763 of its nets (207 clock nets take their
-clocks'). At the top the dump annotated 2,492 of 2,507 pins, and 9,892 nets were propagated. ``make ir-maps`` draws
+clocks'). At the top the dump annotated 2,492 of 2,507 pins, and 8,444 nets were propagated. ``make ir-maps`` draws
 both rails of both levels in both modes from the same run, full red at the level's share.
 
 Scan
