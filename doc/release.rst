@@ -7,7 +7,9 @@ Release 1.1
 Release 1.1 hands over the same block as release 1.0, with the top's clock distribution and hold repair redesigned.
 The RTL, the testbench, the partition's layout, the port budgets, the uncertainty and the derates are those of 1.0.
 The whole sign-off of each level gives SIGNOFF PASS in the run "Release 1.1 sign-off", from a clean checkout of commit
-d70f6f7 with an empty build folder, and every script of the project passes on the same layouts.
+d70f6f7 with an empty build folder, and every script of the project passes on the same layouts. The release runs
+(``signoff run --release``) on commit dd81476, whose build inputs are those of d70f6f7, give SIGNOFF PASS at both levels
+with nothing open (hzf_part 30 checks passed, hzf_top 31, every fault of the project caught).
 
 What changed at the top:
 

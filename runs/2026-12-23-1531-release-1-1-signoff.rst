@@ -219,3 +219,19 @@ clock group. The partition's figures are those of release 1.0.
 What was not met: the flow's own setup figure lies 17.7 ps below sign-off's (aim 10 ps), and flat hold in shift at FF
 fell from +10.3 to +3.0 ps, inside partition 3 between a core-domain flop and a link-domain flop, whose clock pins the
 test modes feed over different branches. The record "Top clock distribution and hold repair" gives the causes.
+
+Release runs
+------------
+
+``signoff run --release`` at commit dd81476 (documents and the recorded figures only, same build), one level after the
+other, from 17:02 to 17:27 UTC::
+
+    hzf_part: PASS  faults       6 of 6 items passed, 24 s
+    hzf_part: PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS hzf_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    hzf_top: PASS  faults       4 of 4 items passed, 46 s
+    hzf_top: PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS hzf_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+CI (``.ci/run`` on a clean clone of c5f1eb8 with an empty HOME) passed in 553 s, while the top's release run was
+going on.

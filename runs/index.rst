@@ -708,6 +708,26 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - 0
      - 2,978 (part), 1,377 (top)
      - Release 1.1 sign-off
+   * - 2026-12-23 17:02
+     - both
+     - signoff run --release at dd81476, SIGNOFF PASS at both levels (30 and 31 passed)
+     - +44.6 (top)
+     - 0
+     - +8.0 (part), +13.9 (top)
+     - -
+     - 0
+     - -
+     - Release 1.1 sign-off
+   * - 2026-12-23 17:05
+     - both
+     - CI on a clean clone of c5f1eb8 with an empty HOME, passed in 9.2 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.1 sign-off
 
 Records
 -------
