@@ -195,9 +195,7 @@ proc shift_buffer_delay {pattern} {
   return [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
 }
 
-# The scan clock's way from its port to each clock mux, rebuilt as a trunk of clock buffers along the top's channels.
-# Placement repair buffers these long nets as signal nets, with small buffers that leave the scan clock 300 ps or more
-# late at the far muxes, and the shift balance then delays every other mux to meet the latest one.
+# x of the three upright channels: the west strip, the channel between the columns and the east strip
 proc scan_corridors {block} {
   set core [$block getCoreArea]
   set parts {}
@@ -209,17 +207,11 @@ proc scan_corridors {block} {
   if {[llength $parts] != 4} {
     error "scan trunk: [llength $parts] partitions found, 4 expected"
   }
-  set x_min [tcl::mathfunc::min {*}[lmap box $parts {$box xMin}]]
-  set x_max [tcl::mathfunc::max {*}[lmap box $parts {$box xMax}]]
-  set y_min [tcl::mathfunc::min {*}[lmap box $parts {$box yMin}]]
-  set y_max [tcl::mathfunc::max {*}[lmap box $parts {$box yMax}]]
-  # the channel between the columns: the widest gap between partition edges across the middle
-  set west_edges [lsort -integer [lmap box $parts {$box xMax}]]
-  set east_edges [lsort -integer [lmap box $parts {$box xMin}]]
-  set channel [expr {([lindex $west_edges 0] + [lindex $east_edges end]) / 2}]
-  return [list \
-    [list [expr {([$core xMin] + $x_min) / 2}] $channel [expr {([$core xMax] + $x_max) / 2}]] \
-    [list [expr {([$core yMin] + $y_min) / 2}] [expr {([$core yMax] + $y_max) / 2}]]]
+  set west_edges [lmap box $parts {$box xMin}]
+  set east_edges [lmap box $parts {$box xMax}]
+  return [list [expr {([$core xMin] + [tcl::mathfunc::min {*}$west_edges]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$east_edges] + [tcl::mathfunc::max {*}$west_edges]) / 2}] \
+    [expr {([$core xMax] + [tcl::mathfunc::max {*}$east_edges]) / 2}]]
 }
 
 proc trunk_points {from to corridors} {
@@ -233,7 +225,7 @@ proc trunk_points {from to corridors} {
     return [list $from [list $x0 $y1] $to]
   }
   set best ""
-  foreach x [lindex $corridors 0] {
+  foreach x $corridors {
     set length [expr {abs($x0 - $x) + abs($x - $x1)}]
     if {$best eq "" || $length < [lindex $best 1]} {
       set best [list $x $length]
@@ -243,6 +235,9 @@ proc trunk_points {from to corridors} {
   return [list $from [list $x $y0] [list $x $y1] $to]
 }
 
+# The scan clock's way from its port to each clock mux, rebuilt as a trunk of clock buffers along the top's channels.
+# The repairs buffer these long nets as signal nets otherwise, with small buffers that leave the scan clock 300 ps or
+# more late at the far muxes, and the shift balance then delays every other mux to meet the latest one.
 proc build_scan_trunk {port step buffer inverter} {
   set block [ord::get_db_block]
   set db [ord::get_db]
