@@ -213,7 +213,7 @@ no antenna rules, and LVS traced metal to the cells' pins without extracting dev
 Tidy-up after the release runs
 ------------------------------
 
-At 10:25 to 10:35 UTC three scripts were tidied: the clock tree helpers walk from a port once for both the trunk
+At 10:25 to 10:35 UTC three scripts were tidied: the clock tree procedures walk from a port once for both the trunk
 marking and the mux search, the views stage script also writes the top's hand-off views, and the bench waits for the
 end of a register reset in one task. In a scratch clone both levels rebuilt from the clock tree stage to DEFs
 byte-identical to this run's, the partition's views and latency files and the top's hand-off Liberty and LEF came out
