@@ -58,7 +58,8 @@ What changed at the top:
      - 7.4%
      - 9.0%
 
-The partition's figures are those of 1.0. What 1.1 leaves open:
+The partition's figures are those of 1.0. What 1.1 leaves open (the first three stand in signoff/pending as the
+project's own rows):
 
 * The top's inputs keep hold surplus at their binding mode and corner (test modes at FF): one bit of each interface,
   timed on the layout's own extraction, keeps 39 ps (chunk input), 4 ps (credit input) and 16 to 26 ps (link inputs). The repair works on the global routes, and the delay cells

@@ -66,7 +66,9 @@ Release 1.1. The figures above come from commit `d70f6f7` (run "Release 1.1 sign
 documents, run records, the recorded figures and the layout pictures. Both levels are signed off: the whole sign-off run
 of each gives SIGNOFF PASS, `signoff run --release` gives SIGNOFF PASS at both levels with nothing open (hzf_part 30
 checks passed, hzf_top 31, at commit `dd81476`, whose build inputs are those of `d70f6f7`), and every script of the
-project passes on the same layouts. signoff/pending is empty. CI (`.ci/run` on a clean clone with an empty HOME) passed
+project passes on the same layouts. No sign-off check is open. signoff/pending lists the three aims of release 1.1
+that are not met (keys `aim:hzf_top:*`, the project's own, which sign-off does not judge), each with its figure and
+cause; the release runs ran before they were listed. CI (`.ci/run` on a clean clone with an empty HOME) passed
 at `c5f1eb8` in 9.2 minutes.
 Release 1.1 redesigned the top's clock distribution in the test modes and its hold repair (specification, section Clock
 distribution at the top; release notes). Release 1.0 is commit `452965f`.
