@@ -235,3 +235,8 @@ other, from 17:02 to 17:27 UTC::
 
 CI (``.ci/run`` on a clean clone of c5f1eb8 with an empty HOME) passed in 553 s, while the top's release run was
 going on.
+
+After the release runs, commit 9a79e6a tidied the scan trunk's corridor procedure and the hold cell count. Both levels
+were rebuilt from the clock tree stage at 17:42 UTC on a copy of this run's build: the clock tree and ECO stages ran
+again, and the routed DEFs and netlists of both levels came out identical to this run's, date lines aside. The hold
+cell count gives the same table on the 1.0 and 1.1 layouts.

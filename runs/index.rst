@@ -728,6 +728,16 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - -
      - -
      - Release 1.1 sign-off
+   * - 2026-12-23 17:42
+     - both
+     - rebuilt from the clock tree after the tidy-up at 9a79e6a, DEFs and netlists identical
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.1 sign-off
 
 Records
 -------

@@ -62,8 +62,9 @@ corrected planned sizes are in the specification, with the routed cells of both 
 
 ## Status
 
-Release 1.1. The figures above come from commit `d70f6f7` (run "Release 1.1 sign-off"), and later commits change only
-documents, run records, the recorded figures and the layout pictures. Both levels are signed off: the whole sign-off run
+Release 1.1. The figures above come from commit `d70f6f7` (run "Release 1.1 sign-off"). Later commits change
+documents, run records, the recorded figures, the pending list and the layout pictures, and tidy two scripts (commit
+`9a79e6a`), after which both levels rebuilt to identical DEFs and netlists. Both levels are signed off: the whole sign-off run
 of each gives SIGNOFF PASS, `signoff run --release` gives SIGNOFF PASS at both levels with nothing open (hzf_part 30
 checks passed, hzf_top 31, at commit `dd81476`, whose build inputs are those of `d70f6f7`), and every script of the
 project passes on the same layouts. No sign-off check is open. signoff/pending lists the three aims of release 1.1
