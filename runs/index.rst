@@ -738,6 +738,36 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - -
      - -
      - Release 1.1 sign-off
+   * - 2026-12-23 14:34
+     - hzf_top
+     - scratch, clock tree stage of the 1.0 build stopped ahead of its hold repair, input hold paths read
+     - -
+     - -
+     - -100 (shift SS), -66 (func FF) on chunk_in_data[5]
+     - -
+     - -
+     - -
+     - Top clock distribution and hold repair
+   * - 2026-12-23 17:04
+     - both
+     - CI on a clean clone of c5f1eb8 started with an emptied environment: the flow found no FLOW_HOME, stopped by hand after 35 s and run again with only HOME emptied
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.1 sign-off
+   * - 2026-12-23 17:44
+     - both
+     - signoff run --only lock with the pending list's project rows: accepted at both levels, after a first key form (NAME:own:...) was refused
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.1 sign-off
 
 Records
 -------
