@@ -8,6 +8,7 @@ include tb/tb.mk
 include formal/formal.mk
 include tools/sim.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8

@@ -368,7 +368,8 @@ Partition ports
      - chain outputs, tied low in RTL and driven once the chains are stitched
 
 The top raises ``req_valid`` for a die when the chunk is valid, the ownership is known, the die is in the route mask, the
-filter is enabled, the bounds are not reversed and one of the two tests fits. ``req_window`` is 1 when the window test fits. The request is
+filter is enabled, the die's bit of CTRL.die_bypass read at decode is clear (from release 1.2), the bounds are not
+reversed and one of the two tests fits. ``req_window`` is 1 when the window test fits. The request is
 launched by the top's edge-1 register at edge n and captured by the partition at edge n + 1. ``rsp_hidden`` is launched
 by the partition's edge-7 register at edge n + 6, exactly six core cycles later, and captured by the top's gather register
 at edge n + 7. It is 1 only when ``req_valid`` was 1, both store-valid samples were set, ``req_clear_number`` equalled the
@@ -428,9 +429,17 @@ Routed chunk format
      - bit d is set when the filter removed die d
 
 The route mask is the ownership mask with the removed dies cleared, and a chunk whose route mask would be empty is
-dropped and never leaves. A chunk with reversed bounds leaves with route mask 1111 and removed 0000. With the filter
-disabled the route mask is the ownership mask and removed is 0000. While the ownership is unknown (STATUS.checker_written
-as applied by the core is 0), every chunk leaves with route mask 1111 and removed 0000, whatever filter_enable holds. Chunks leave in the order in which they were taken.
+dropped and never leaves. The first of these rules that applies to a chunk decides its fields:
+
+1. A chunk with reversed bounds leaves with route mask 1111 and removed 0000.
+2. While the ownership is unknown (STATUS.checker_written as applied by the core is 0), every chunk leaves with route
+   mask 1111 and removed 0000, whatever filter_enable and die_bypass hold.
+3. With the filter disabled the route mask is the ownership mask and removed is 0000.
+4. For each die d whose bit of CTRL.die_bypass applies to the chunk, removed bit d is 0, and route mask bit d is set
+   exactly when die d owns a region under the chunk.
+5. For every other die, the tests decide as described in the specification (Depth tests).
+
+Chunks leave in the order in which they were taken.
 
 Link messages
 -------------
@@ -503,7 +512,7 @@ bits 1:0 are not zero is unmapped.
      - CTRL
      - RW
      - 0x00000000
-     - [0] filter_enable, [1] reverse_z
+     - [0] filter_enable, [1] reverse_z, [7:4] die_bypass of die 3 to 0 (from release 1.2)
    * - 0x004
      - CHECKER
      - RW
@@ -551,8 +560,18 @@ d is 0 to 3, so the counters lie at 0x020 to 0x03C. Unused bits read 0 and write
 * checker_written is 0 after an AXI reset and is set by a CHECKER write that answers OKAY with byte 0 or byte 1 strobed.
   Until the core has applied it, the ownership is unknown. The filter then routes every chunk to all four dies without a
   test and sets no link error bit, because the reset value of CHECKER need not match the dies' checkerboard.
-* filter_enable takes effect at once for the chunks that are decoded after the write. reverse_z, block_shift, die_map
-  and checker_written take effect through the apply sequence under Configuration changes.
+* filter_enable and die_bypass take effect at once for the chunks that are decoded after the write. reverse_z,
+  block_shift, die_map and checker_written take effect through the apply sequence under Configuration changes.
+* A CTRL write loads the register at the rising edge of axi_clk at which s_axi_bvalid rises (edge W). A chunk is decoded
+  in the core cycle that follows the edge at which it was taken. A chunk taken at W or later is therefore filtered
+  under the new filter_enable and die_bypass, and a chunk taken at any earlier edge under the old ones. That includes
+  the chunks decoded in the write's own axi_clk cycle, which ends at W, and the chunk taken at the core edge in its
+  middle.
+* For every chunk to which die_bypass[d] applies (taken at W or later, until a write that clears the bit), the top
+  sends partition d no test request, so die d is not removed from it. Die d's tile store, link and clears are handled
+  as before. KEPT_d and DROPPED_d follow the route mask and removed bits, so each such chunk that die d owns counts in
+  KEPT_d and is not dropped. A chunk taken before W is still filtered under the old bits and can be removed from die
+  d and dropped after CTRL already reads the new value.
 
 Handshakes
 ----------

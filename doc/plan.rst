@@ -74,7 +74,10 @@ hide. The region test is described under Region store.
 A die is removed when it is hidden, and the chunk is dropped when the final route mask (route mask with the removed dies
 cleared) is empty. A chunk whose bounds are reversed (x_min > x_max or y_min > y_max) is kept for all four dies without a
 test. With the filter disabled (``CTRL.filter_enable`` clear) the route mask comes from ownership alone and nothing is
-removed. Coordinates cannot leave the screen because the field widths match it.
+removed. From release 1.2 each die can be taken out of filtering alone. While its bit in ``CTRL.die_bypass`` is set, the
+decode stage sends that die no test request, so the die is never hidden and stays in the route mask exactly when it owns
+a region under the chunk. The bits are read at decode beside filter_enable. Coordinates cannot leave the screen because
+the field widths match it.
 
 Tile store
 ----------
@@ -418,7 +421,8 @@ Pipeline
      - chunk input register
      - top, west strip
    * - 1
-     - footprint decode, window and region fit, route mask from ownership, request register driving the spine
+     - footprint decode, window and region fit, route mask from ownership, test requests less the bypassed dies,
+       request register driving the spine
      - top, west strip
    * - 2
      - partition request register
@@ -978,7 +982,10 @@ Scan
 
 Scan uses muxed scan flops. Every chain stays within one stagger group, a level's chains are within 10% of each other in
 length, and no chain ends on the first stage of a synchronizer. The kit's scan flop has only an inverted output, so each
-hop inverts. The two scan-enable registers at the top are the only flops left out of scan.
+hop inverts. The two scan-enable registers at the top are the only flops left out of scan. The flops that release 1.2
+adds by its ECO (CTRL.die_bypass and the three write data bits behind it) are scan flops too. They are stitched into a
+top chain of group A, beside the register slave's flops, and the chain and group limits above hold on the ECO's
+netlist.
 
 .. list-table::
    :header-rows: 1
