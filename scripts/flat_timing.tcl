@@ -25,7 +25,7 @@ foreach delay {max min} {
   if {$worst eq ""} {
     error "flat timing: no path between registers among the 5000 worst $delay paths"
   }
-  puts "worst slack $delay $worst"
+  puts "registers worst slack $delay $worst"
 }
 report_worst_slack -max
 report_worst_slack -min
