@@ -30,3 +30,60 @@ build/hzf_top_eco/1_synth.v: build/hzf_top_eco/1_synth.hash
 .PHONY: eco-sources synth-hzf_top_eco
 eco-sources: $(ECO_SOURCES)/patched
 synth-hzf_top_eco: build/hzf_top_eco/1_synth.v
+
+# the patch: cones of the changed registers, from both synthesized netlists
+ECO_LIBS := $(shell echo 'source flow/platform.tcl; puts [join [corner_libs SS]]' | tclsh)
+ECO_LEFS := $(shell echo 'source flow/platform.tcl; puts $$macro_lef' | tclsh) build/hzf_part/6_final.lef
+
+build/hzf_top_eco/eco_patch.tcl: build/hzf_top/1_synth.v build/hzf_top_eco/1_synth.v flow/eco_cones.py $(ECO_LEFS)
+	$(call flow_run,hzf_top_eco,python3 flow/eco_cones.py --old build/hzf_top/1_synth.v --new build/hzf_top_eco/1_synth.v \
+	  --lef $(ECO_LEFS) --lib $(ECO_LIBS) --out $@,eco_patch)
+
+# the ECO on the released top's routed database, then fill and the final views as for every level
+FLOW_ENV_hzf_top_eco = FLOW_LEVEL=hzf_top_eco FLOW_SDC=$(FLOW_SDC_hzf_top) FLOW_BLOCK_LEFS='$(FLOW_BLOCK_LEFS_hzf_top)' \
+  FLOW_BLOCK_LIBS='$(FLOW_BLOCK_LIBS_hzf_top)'
+
+build/hzf_top_eco/6_eco.hash: flow-hash-always build/hzf_top/6_final.odb build/hzf_top/scan_chains.txt \
+    build/hzf_top_eco/eco_patch.tcl $(FLOW_CONSTRAINTS) $(ROUTE_BLOCK_LIBS_hzf_top) flow/eco_functional.tcl \
+    flow/route_markers.tcl flow/route_session.tcl flow/platform.tcl flow/rc.tcl flow/hzf_top.settings.tcl \
+    flow/hzf_top.route.tcl flow/hzf_top_eco.settings.tcl flow/hzf_top_eco.route.tcl
+	$(call flow_hash,$(FLOW_SDC_hzf_top))
+
+build/hzf_top_eco/6_eco.odb: build/hzf_top_eco/6_eco.hash
+	$(call flow_run,hzf_top_eco,$(FLOW_ENV_hzf_top_eco) $(call run_layout,flow/eco_functional.tcl),6_eco)
+
+build/hzf_top_eco/scan_chains.txt: build/hzf_top_eco/6_eco.odb
+
+build/hzf_top_eco/6_final.hash: flow-hash-always build/hzf_top_eco/6_eco.odb $(FLOW_CONSTRAINTS) $(ROUTE_BLOCK_LIBS_hzf_top) \
+    flow/finish.tcl flow/route_session.tcl flow/platform.tcl flow/rc.tcl flow/hzf_top_eco.settings.tcl \
+    flow/hzf_top_eco.route.tcl
+	$(call flow_hash,$(FLOW_SDC_hzf_top))
+
+build/hzf_top_eco/6_final.odb: build/hzf_top_eco/6_final.hash
+	$(call flow_run,hzf_top_eco,$(FLOW_ENV_hzf_top_eco) $(call run_layout,flow/finish.tcl),6_final)
+
+build/hzf_top_eco/6_final.def build/hzf_top_eco/6_final.v build/hzf_top_eco/6_final.spef: build/hzf_top_eco/6_final.odb
+
+build/hzf_top_eco/6_final.gds: build/hzf_top_eco/6_final.odb flow/gds.py $(ROUTE_BLOCK_LEFS_hzf_top) $(ROUTE_BLOCK_GDS_hzf_top)
+	$(call flow_run,hzf_top_eco,$(ROUTE_PYTHON) flow/gds.py --tech $(ROUTE_PLATFORM)/KLayout/asap7.lyt \
+	  --def build/hzf_top_eco/6_final.def --top hzf_top --lef $(ROUTE_LEFS) $(ROUTE_BLOCK_LEFS_hzf_top) \
+	  --gds $(ROUTE_CELL_GDS) $(ROUTE_BLOCK_GDS_hzf_top) --allow-empty '$(ROUTE_EMPTY_CELLS)' --out $@,6_final_gds)
+
+.PHONY: eco-patch eco-hzf_top layout-hzf_top_eco
+eco-patch: build/hzf_top_eco/eco_patch.tcl
+eco-hzf_top: build/hzf_top_eco/6_eco.odb
+layout-hzf_top_eco: build/hzf_top_eco/6_final.gds
+
+# The frozen check's exceptions name the cells that the ECO removed, so they are generated from its record and
+# committed. make signoff stops when the committed list differs from the one that the ECO's run gives.
+build/hzf_top_eco/frozen.toml: build/hzf_top_eco/6_eco.odb flow/eco_frozen.py
+	python3 flow/eco_frozen.py build/hzf_top_eco/eco_cells.txt --out $@
+
+.PHONY: eco-frozen-list eco-frozen-check
+eco-frozen-list: build/hzf_top_eco/frozen.toml
+	cp $< signoff/hzf_top_eco.frozen.toml
+
+eco-frozen-check: build/hzf_top_eco/frozen.toml
+	@cmp -s $< signoff/hzf_top_eco.frozen.toml || { diff $< signoff/hzf_top_eco.frozen.toml | head; \
+	  echo "eco: signoff/hzf_top_eco.frozen.toml differs from the ECO's record; make eco-frozen-list renews it"; exit 1; }
+	@echo "eco: the frozen exceptions match the ECO's record"

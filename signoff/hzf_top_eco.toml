@@ -1,5 +1,5 @@
 # release 1.2: the die bypass, made by the ECO stage on release 1.1's routed top (eco/eco.mk)
-include = "signoff/hzf_top.limits.toml"
+include = ["signoff/hzf_top.limits.toml", "signoff/hzf_top_eco.frozen.toml"]
 name = "hzf_top_eco"
 design = "designs/hzf_top_eco.json"
 
@@ -101,3 +101,66 @@ reason = "the register slave answers only OKAY (00) and SLVERR (10), so the low 
 what = "unread_input"
 names = ["s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
 reason = "no register holds write data in bytes 2 and 3, so those data bits and their strobes are ignored"
+
+# the ECO starts from release 1.1's routed and filled top, read from its DEF because sign-off can't read the layout tool's database
+[frozen]
+start = "build/hzf_top/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.2 changes the top by an ECO on release 1.1's routed database. The excepted cells are the patch's seven new scan flops, which hang on the clock leaves of the register slave's flops beside them, and the gates of release 1.1 that the rewired pins left without a load. No clock cell is added or changed."
+
+# The ECO's own bounds, set from the patch before its layout run. The patch brings 280 cells (7 scan flops, 270
+# gates of the cones of 8 rewired pins and 3 port buffers), so at most as many repair and hold cells again are
+# allowed. Those 8 pins' cones held 387 cells in release 1.1's routed netlist, which bounds the gates removed.
+# Every added cell's nets, the leaf nets that the cones read and the clock, scan enable and scan hop nets that gain
+# a pin are routed again, at most 900 nets.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 560
+
+[[goal]]
+figure = "cells_removed"
+max = 387
+
+[[goal]]
+figure = "nets_rerouted"
+max = 900
+
+# faults for the project's own scripts on the ECO'd top
+[[fault]]
+name = "credit_not_reset"
+patch = "tests/faults/output_credit_no_reset.patch"
+command = "make -s own-reset_check"
+says = "RESET CHECK FAIL"
+
+[[fault]]
+name = "lockup_latch_bypassed"
+build = "python3 tests/faults/bypass_lockup.py build/hzf_top_eco/6_final.v"
+command = "scripts/check_scan hzf_top --netlist build/hzf_top_eco/6_final.v --chains build/hzf_top_eco/scan_chains.txt"
+says = "has no lockup latch"
+needs = ["build/hzf_top_eco/6_final.v", "build/hzf_top_eco/scan_chains.txt"]
+
+[[fault]]
+name = "partition_spef_unit"
+build = "sed -i 's/^[*]C_UNIT 1 PF$/*C_UNIT 10 PF/' build/hzf_part/6_final.spef"
+command = "make -s own-flat_timing"
+says = "FAIL flat setup func SS"
+release = true
+needs = ["build/hzf_top_eco/6_final.v", "build/hzf_part/6_final.v", "build/hzf_top_eco/6_final.spef",
+         "build/hzf_part/6_final.spef"]
+
+[[fault]]
+name = "shift_balance_removed"
+build = "python3 tests/faults/drop_shift_balance.py build/hzf_top_eco/6_final.v"
+command = "make -s own-stagger"
+says = "FAIL stagger shift SS"
+release = true
+needs = ["build/hzf_top_eco/6_final.v", "build/hzf_part/6_final.v", "build/hzf_top_eco/6_final.spef",
+         "build/hzf_part/6_final.spef", "build/hzf_top_eco/scan_chains.txt", "build/hzf_part/scan_chains.txt"]
