@@ -22,11 +22,14 @@ all: place-hzf_part abstract-hzf_part place-hzf_top picture-hzf_part picture-hzf
 # the test command of the README and of CI
 check: check-function check-reset check-flow check-equiv check-early check-floorplan
 
-check-function:
+check-function: eco-sources
 	$(SIGNOFF) run signoff/hzf_part.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/check-hzf_part
 	$(SIGNOFF) run signoff/hzf_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/check-hzf_top
+	$(SIGNOFF) run signoff/hzf_top_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/check-hzf_top_eco
 
-check-reset: own-reset_check
+check-reset:
+	$(MAKE) --no-print-directory own-reset_check OWN_RTL=rtl
+	$(MAKE) --no-print-directory own-reset_check
 
 check-flow: place-hzf_part abstract-hzf_part place-hzf_top
 
@@ -51,28 +54,31 @@ pictures: picture-hzf_part picture-hzf_top
 
 # the routed layouts' pictures in doc/images, generated here and committed with this rule
 .PHONY: doc-pictures
-doc-pictures: build/hzf_part/6_final.def build/hzf_top/6_final.def
+doc-pictures: build/hzf_part/6_final.def build/hzf_top_eco/6_final.def
 	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=hzf_part FLOW_BLOCK_LEFS= FLOW_PICTURE_DEF=build/hzf_part/6_final.def \
 	  FLOW_PICTURE=doc/images/hzf_part_routed.png FLOW_PICTURE_WIDTH=480 openroad -exit -no_init flow/picture.tcl \
 	  > build/hzf_part/6_final_picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=hzf_top FLOW_BLOCK_LEFS=build/hzf_part/6_final.lef \
-	  FLOW_PICTURE_DEF=build/hzf_top/6_final.def FLOW_PICTURE=doc/images/hzf_top_routed.png FLOW_PICTURE_WIDTH=900 \
+	  FLOW_PICTURE_DEF=build/hzf_top_eco/6_final.def FLOW_PICTURE=doc/images/hzf_top_routed.png FLOW_PICTURE_WIDTH=900 \
 	  openroad -exit -no_init flow/picture.tcl > build/hzf_top/6_final_picture.log 2>&1
 
-# every level from a clean checkout to GDS, its hand-off views, the whole sign-off of each, then the project's own
-# scripts on the same routed layouts. The views come first, so that their manifest names a clean tree while
-# SIGNOFF_RECORD=--record renews runs/signoff.csv.
+# every level from a clean checkout to GDS, release 1.1's top and its ECO into release 1.2's, the hand-off views,
+# the whole sign-off of the partition and of the ECO'd top, then the project's own scripts on the same routed
+# layouts. The views come first, so that their manifest names a clean tree while SIGNOFF_RECORD=--record renews
+# runs/signoff.csv.
 SIGNOFF_RECORD ?=
-signoff: layout-hzf_part layout-hzf_top
+signoff: layout-hzf_part layout-hzf_top layout-hzf_top_eco
+	$(MAKE) --no-print-directory eco-frozen-check
 	$(MAKE) --no-print-directory handoff
 	$(SIGNOFF) run signoff/hzf_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
-	$(SIGNOFF) run signoff/hzf_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
+	$(SIGNOFF) run signoff/hzf_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 	scripts/check_floorplan hzf_part --def build/hzf_part/6_final.def
-	scripts/check_floorplan hzf_top --def build/hzf_top/6_final.def
+	scripts/check_floorplan hzf_top --def build/hzf_top_eco/6_final.def
 	scripts/check_scan hzf_part --netlist build/hzf_part/6_final.v
-	scripts/check_scan hzf_top --netlist build/hzf_top/6_final.v
-	scripts/scan_shift_sim hzf_top --netlist build/hzf_top/6_final.v --part-netlist build/hzf_part/6_final.v
-	scripts/cell_mix build/hzf_part/6_final.v build/hzf_top/6_final.v
-	scripts/cell_classes hzf_part=build/hzf_part/6_final.def hzf_top=build/hzf_top/6_final.def --lef build/hzf_part/6_final.lef
-	scripts/hold_buffers hzf_part=build/hzf_part/6_final.def hzf_top=build/hzf_top/6_final.def --lef build/hzf_part/6_final.lef
+	scripts/check_scan hzf_top --netlist build/hzf_top_eco/6_final.v --chains build/hzf_top_eco/scan_chains.txt
+	scripts/scan_shift_sim hzf_top --netlist build/hzf_top_eco/6_final.v --chains build/hzf_top_eco/scan_chains.txt \
+	  --part-netlist build/hzf_part/6_final.v
+	scripts/cell_mix build/hzf_part/6_final.v build/hzf_top_eco/6_final.v
+	scripts/cell_classes hzf_part=build/hzf_part/6_final.def hzf_top=build/hzf_top_eco/6_final.def --lef build/hzf_part/6_final.lef
+	scripts/hold_buffers hzf_part=build/hzf_part/6_final.def hzf_top=build/hzf_top_eco/6_final.def --lef build/hzf_part/6_final.lef
 	$(MAKE) --no-print-directory own

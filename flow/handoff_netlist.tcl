@@ -16,4 +16,4 @@ dict for {name master} $masters {
   }
 }
 puts "left out: [lsort $physical]"
-write_verilog -include_pwr_gnd -remove_cells $physical $::env(HANDOFF_DIR)/${level}_pg.v
+write_verilog -include_pwr_gnd -remove_cells $physical $::env(HANDOFF_DIR)/$::env(HANDOFF_NAME)_pg.v

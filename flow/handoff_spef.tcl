@@ -19,4 +19,4 @@ foreach layer [[ord::get_db_tech] getLayers] {
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(HANDOFF_DIR)/$level.spef
+write_spef $::env(HANDOFF_DIR)/$::env(HANDOFF_NAME).spef

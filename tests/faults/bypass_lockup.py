@@ -5,7 +5,7 @@ import os
 import re
 import sys
 
-path = "build/hzf_top/4_place.v"
+path = sys.argv[1] if len(sys.argv) > 1 else "build/hzf_top/4_place.v"
 with open(path) as handle:
     text = handle.read()
 

@@ -6,7 +6,7 @@ import os
 import re
 import sys
 
-path = "build/hzf_top/6_final.v"
+path = sys.argv[1] if len(sys.argv) > 1 else "build/hzf_top/6_final.v"
 with open(path) as handle:
     text = handle.read()
 
