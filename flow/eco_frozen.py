@@ -17,9 +17,9 @@ def main():
             if not words or words[0].startswith("#"):
                 continue
             if words[0] == "added" and words[2].startswith(("SDFH", "DFF")):
-                added_registers.append(words[1])
+                added_registers.append(words[1].replace("\\", ""))
             elif words[0] == "removed":
-                removed.append(words[1])
+                removed.append(words[1].replace("\\", ""))
     if not added_registers:
         sys.exit("eco frozen: the record adds no register")
 

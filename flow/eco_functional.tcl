@@ -96,7 +96,8 @@ proc eco_gate {name master pins} {
 set new_registers {}
 proc eco_register {name master sibling d qn} {
   regsub {^DFFHQN} $master SDFH master
-  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  # bus brackets in a register's name are escaped, as the netlist reader stores the start's registers
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] [string map {[ \\[ ] \\]} $name]]
   set beside [$::block findInst $sibling]
   attach [$inst findITerm D] [eco_net $d]
   attach [$inst findITerm QN] [eco_net $qn]
@@ -112,8 +113,8 @@ proc eco_register {name master sibling d qn} {
       odb::dbStringProperty_create $inst $property [$value getValue]
     }
   }
-  lappend ::added $name
-  lappend ::new_registers [list $name $sibling]
+  lappend ::added [$inst getName]
+  lappend ::new_registers [list [$inst getName] $sibling]
 }
 
 proc eco_endpoint {name pin reference} {
@@ -224,7 +225,7 @@ foreach line $chains {
   foreach member [concat $names [list $name]] {
     dict incr positions $chain
     set position [dict get $positions $chain]
-    puts $chain_file "$chain $position $member $group [expr {$position % 2}]"
+    puts $chain_file "$chain $position [string map {\\ {}} $member] $group [expr {$position % 2}]"
   }
 }
 close $chain_file
