@@ -11,7 +11,7 @@ $(ECO_DIR)/src.hash: flow-hash-always $(FLOW_RTL) $(sort $(wildcard tb/*.sv tb/c
 
 $(ECO_SOURCES)/patched: $(ECO_DIR)/src.hash
 	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb model $(ECO_SOURCES)/
+	cp -r rtl tb model macros $(ECO_SOURCES)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
 	touch $@
 
@@ -26,6 +26,11 @@ build/hzf_top_eco/1_synth.v: build/hzf_top_eco/1_synth.hash
 	@mkdir -p build/hzf_top_eco
 	rm -rf build/hzf_top_eco/1_synth_stages
 	$(call flow_run,hzf_top_eco,$(call run_synthesis,hzf_top_eco,hzf_top,$(FLOW_SDC_hzf_top),$(FLOW_BLACKBOX_hzf_top),$(FLOW_BLOCK_LIBS_hzf_top),$(ECO_RTL)),1_synth)
+
+# the project's own bench build of the patched sources, with its probes (outside CI, about ten minutes to build)
+.PHONY: bench-eco
+bench-eco: $(ECO_SOURCES)/patched
+	$(MAKE) --no-print-directory -C $(ECO_SOURCES) -f tb/tb.mk bench BENCH_DIR=$(abspath $(ECO_DIR)/bench)
 
 .PHONY: eco-sources synth-hzf_top_eco
 eco-sources: $(ECO_SOURCES)/patched
