@@ -10,8 +10,11 @@ Findings R12 to R14 come from a second review of the plan, R15 from the first wh
 R18 from the review of the changes that these four brought. R19 to R29 come from the review of the top's clock
 distribution of release 1.1 (specification, section Clock distribution at the top), which worked a port register at
 each edge, a partition's clock pins, each stagger group in shift and capture, and the crossings through it, from the
-requirements and the specification's clock and floorplan sections alone. Bench runs are named by their ``test=``
-argument, and runs by their record's title.
+requirements and the specification's clock and floorplan sections alone. R30 to R33 come from the review of the
+die bypass of release 1.2 (CTRL.die_bypass), made before its RTL patch was written, which worked writes around a
+chunk's decode cycle, byte strobes, resets, the routing rules and the counters from the requirements and the changed
+sections alone (ports and registers, Routed chunk format, Registers and the partition ports, and the specification's
+Depth tests and Pipeline). Bench runs are named by their ``test=`` argument, and runs by their record's title.
 
 .. list-table::
    :header-rows: 1
@@ -246,3 +249,31 @@ argument, and runs by their record's title.
      - minor
      - The balance is sized at SS and trimmed on the extracted wires by the ECO stage. The section now names the corner.
      - The stagger script at SS and FF.
+   * - R30
+     - The routing rules were said to decide in the order given, and that order put the disabled filter ahead of unknown
+       ownership. After an AXI reset and its apply (filter_enable 0, checker_written 0) a chunk in die 0's region (0, 0)
+       would leave with route mask 0001, where the Resets section gives 1111.
+     - moderate
+     - The rules stand once, as a numbered list: reversed bounds, unknown ownership, disabled filter, die_bypass, then
+       the tests.
+     - The ECO bench's bypass cases after an AXI reset, with filter_enable 0 and 1 and die_bypass 0000 and 1111.
+   * - R31
+     - The condition under which the top raises ``req_valid`` did not name die_bypass, so the partition ports section
+       still asked for a request that the Registers section says is never sent.
+     - moderate
+     - The condition now includes the die's bit of CTRL.die_bypass, read at decode.
+     - The ECO bench's assertion at each partition's req_valid that no request goes to a bypassed die.
+   * - R32
+     - "While die d is bypassed, die d is never removed" contradicted the exact cycle. A chunk taken one core cycle
+       before the write's load edge W is filtered under the old bits and can be dropped and counted in DROPPED_0 while
+       CTRL already reads the new value.
+     - minor
+     - The bullet is worded for the chunks taken at W or later, and says what happens to the earlier ones.
+     - The ECO bench's timing case, with chunks taken at W - 2, W - 1, W and W + 1.
+   * - R33
+     - The text did not say whether the four new flops are scanned, which chain and group they join, or that the scan
+       checks run on the ECO's netlist.
+     - moderate
+     - The specification's Scan section names them (with the three write data bits behind them) as scan flops of a
+       group A top chain, and make signoff runs the chain check and the scan shift simulation on the ECO'd netlist.
+     - scripts/check_scan and scripts/scan_shift_sim on the ECO'd top (run "Release 1.2 sign-off").
