@@ -31,3 +31,19 @@ hzf_top,setup_slack_ns,0.044593
 hzf_top,synth_cells,5462
 hzf_top,timed_endpoints,15575
 hzf_top,wire_length_um,97907.8
+hzf_top_eco,bench_chunk_rate_pct,100
+hzf_top_eco,bench_latency_cycles,9
+hzf_top_eco,bench_update_rate_pct,100
+hzf_top_eco,cell_area_um2,1402.03
+hzf_top_eco,core_area_um2,54790.1
+hzf_top_eco,die_area_um2,56888.2
+hzf_top_eco,excepted_endpoints,726
+hzf_top_eco,exceptions,18
+hzf_top_eco,hold_slack_ns,0.013942
+hzf_top_eco,max_delays_ns,0.8888
+hzf_top_eco,period_ns,0.8888
+hzf_top_eco,power_mw,171.825
+hzf_top_eco,setup_slack_ns,0.044593
+hzf_top_eco,synth_cells,5513
+hzf_top_eco,timed_endpoints,15626
+hzf_top_eco,wire_length_um,101212
