@@ -8,4 +8,4 @@ Windowren-HZF is a hierarchical-Z occlusion pre-filter for draw routing, built i
 * `Windowren-HZF design review <design_review.rst>`_ keeps the review findings with their fixes and covering runs.
 * `Windowren-HZF verification plan <verification.rst>`_ lists the bench's reset cases, its probes and the mutants left.
 * `Windowren-HZF integration notes <integration.rst>`_ is written for the chip integrator.
-* `Windowren-HZF release 1.0 <release.rst>`_ lists what is signed off, the hand-off views, the limits and the mutants left.
+* `Windowren-HZF releases <release.rst>`_ lists what each release signs off, the hand-off views, the limits and the mutants left.

@@ -7,6 +7,22 @@ and the draw router on its east side, with the four die links entering from the 
 and budgets are in the specification (Windowren-HZF specification), and every port, register and handshake is in the
 interface specification (Windowren-HZF ports and registers).
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 adds a per-die filter bypass, CTRL[7:4] (die_bypass), made as an ECO on release 1.1's routed top. The
+partitions, the ports, their pins and budgets, the outline, the clock trees and the power grid are those of 1.1, and no
+cell of 1.1 moved or changed size. What changes for the integrator:
+
+* CTRL bits 7 to 4 now read back what was written, where 1.1 read 0. Software that writes CTRL with those bits set
+  bypasses the filter for the matching dies (Windowren-HZF ports and registers, Registers).
+* s_axi_wdata[7:5] are read, each through a new port buffer (BUFx2), so their input capacitance is that of the other
+  AXI data inputs. The Liberty views give the pins' new capacitance.
+* Top scan chain 1 (scan_in[33] and scan_out[33]) holds seven more flops, 331 in all, and its scan_out inversion
+  changes, because each hop inverts. The hand-off's scan chain file gives the new order. The other 37 chains are
+  unchanged.
+* Every hand-off view of the top is written again from the ECO'd layout. The partition's views are those of 1.1.
+
 Ports and budgets
 -----------------
 
@@ -128,7 +144,8 @@ The block's clock insertion, from each clock port to the mean of its registers, 
 given below (run "Release 1.1 sign-off", ``scripts/clock_trees``). The hand-off Liberty of each corner gives the same
 latency at each clock pin as its minimum and maximum clock tree paths, and the chip's tree must be balanced to it. In
 the test modes scan_clk reaches every clock mux over a trunk of clock buffers of its own (specification, section Clock
-distribution at the top). Release 1.1 changed only the test-mode figures.
+distribution at the top). Release 1.1 changed only the test-mode figures, and the ECO of release 1.2 changed no clock
+cell, so the figures stand for the ECO'd top.
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +324,7 @@ sign-off".
      - 32 to 34
      - A
      - rising
-     - 324 to 325
+     - 324 to 331 (331 in top chain 1 from release 1.2)
    * - top 3 to 5
      - 35 to 37
      - B
@@ -339,10 +356,10 @@ test_mode also bypasses the reset synchronizers, so the tester drives the resets
 with all resets released and the functional clocks held low.
 
 The two groups' shift edges must stay at least 1.0 ns apart at the chain flops (specification, section Clocks and
-modes). With scan_clk at a 50% duty cycle, the run "Release 1.1 sign-off" found 1141.2 ps from a group A edge to the
-following group B edge and 1082.0 ps from group B to the next group A edge at SS, and 1176.2 and 1139.4 ps at FF. The
+modes). With scan_clk at a 50% duty cycle, the run "Release 1.2 sign-off" found 1139.4 ps from a group A edge to the
+following group B edge and 1082.2 ps from group B to the next group A edge at SS, and 1175.3 and 1138.9 ps at FF. The
 first gap follows the high phase of scan_clk at the block's pin and the second its low phase, so the high phase must lie
-between 1108.8 and 1332.0 ps (a duty cycle of 44.4% to 53.3%), distortion between the tester and the pin included.
+between 1110.6 and 1332.2 ps (a duty cycle of 44.4% to 53.3%), distortion between the tester and the pin included.
 
 The kit's scan flop has only an inverted output, so every scan hop inverts. Lockup latches sit where a top chain passes
 between the flops of two clock roots, and no chain ends on the first stage of a synchronizer. The hand-off's scan chain
@@ -494,23 +511,23 @@ in the chip's grid must be held within the chip's own budget.
    * - power at the workload, sign-off
      - 39.8 mW
      - 171.8 mW, partitions included
-     - Release 1.1 sign-off
+     - Release 1.2 sign-off
    * - static IR at workload power, sign-off, VDD / VSS
      - 0.121% / 0.154% (limit 0.48%)
      - 0.470% / 0.921% (limit 1.92%)
-     - Release 1.1 sign-off
+     - Release 1.2 sign-off
    * - power in the workload's busiest window, func / shift
      - 41.6 / 17.7 mW
-     - 181.0 / 75.2 mW, partitions included
-     - Release 1.1 sign-off
+     - 181.0 / 75.3 mW, partitions included
+     - Release 1.2 sign-off
    * - static IR at 1.25 x peak, func, VDD / VSS
      - 0.245% / 0.305%
-     - 1.018% / 1.068%
-     - Release 1.1 sign-off
+     - 1.020% / 1.068%
+     - Release 1.2 sign-off
    * - static IR at 1.25 x peak, shift, VDD / VSS
      - 0.094% / 0.116%
-     - 0.457% / 0.421%
-     - Release 1.1 sign-off
+     - 0.464% / 0.421%
+     - Release 1.2 sign-off
 
 Every figure in the table is an estimate, because the register file has typical views only. Power and IR are analysed at
 the typical corner alone, sign-off takes the macros' power from their typical Liberty view, and the project's IR script
@@ -520,11 +537,11 @@ script's method and run are given in the specification, section Power and IR dro
 Status
 ------
 
-Release 1.1. Both levels give SIGNOFF PASS in the run "Release 1.1 sign-off", a clean ``make signoff`` of commit d70f6f7
-in the func, shift and capture modes at SS, TT and FF, and ``signoff run --release`` passes at both levels with nothing
-open. Every script of the project passes on the same layouts, among them the scan shift simulation of all 38 chains
-(18,120 flops) through the routed netlists with scan_en lowered as the tester does. The hand-off views of these notes
-come from the same run.
+Release 1.2. The partition and the ECO'd top give SIGNOFF PASS in the run "Release 1.2 sign-off", a clean ``make
+signoff`` of commit 10c3a5d in the func, shift and capture modes at SS, TT and FF, and ``signoff run --release`` passes
+at both with nothing open. Every script of the project passes on the same layouts, among them the scan shift simulation
+of all 38 chains (18,127 flops) through the routed netlists with scan_en lowered as the tester does. The hand-off views
+of these notes come from the same run.
 
 .. list-table::
    :header-rows: 1
@@ -545,13 +562,13 @@ come from the same run.
      - +8.0 ps (shift and capture, FF)
      - +13.9 ps (FF)
      - at least 0
-   * - flat timing across the hierarchy, worst setup / hold
+   * - flat timing between registers across the hierarchy, worst setup / hold
      -
-     - +17.9 ps (func, SS) / +3.0 ps (shift, FF)
+     - +38.1 ps (func, SS) / +11.2 ps (func, FF)
      - at least 0
    * - stagger of the shift edges, SS / FF
      -
-     - 1082.0 / 1139.4 ps
+     - 1082.2 / 1138.9 ps
      - at least 1000 ps
 
 The paths through the register files are timed on their typical-only view with 10% OCV against the cells' 5%, so their

@@ -1,6 +1,75 @@
 Windowren-HZF releases
 ======================
 
+Release 1.2
+-----------
+
+Release 1.2 adds a per-die filter bypass, CTRL[7:4] (die_bypass), as a functional ECO on release 1.1's routed top. For
+each chunk to which die d's bit applies, the top sends partition d no test request, so die d is never removed from it
+(Windowren-HZF ports and registers, Routed chunk format and Registers). The partition, its RTL, layout, views and
+sign-off are those of 1.1, and so are the top's ports, pins, outline, clock trees and power grid.
+
+The top has no spare cells, so this is an all-layer ECO: new cells are placed in the free sites of the top's core and
+their nets are routed on every signal layer. No cell of 1.1 moved or changed size. The released RTL, bench and
+scripts are unchanged, so make still builds release 1.1's routed top, and the ECO starts from it. The RTL and bench
+changes are patches in eco/, applied to copies. How the ECO works, with its attempts and figures, is in the run record
+"Release 1.2 ECO of the top".
+
+The whole sign-off gives SIGNOFF PASS at hzf_part and at the ECO'd top (configuration hzf_top_eco, with the locked
+limits of hzf_top unchanged, a frozen table on 1.1's routed top and its own bounds) in the run "Release 1.2 sign-off",
+from a clean checkout of commit 10c3a5d with an empty build folder, and every script of the project passes on the same
+layouts. The frozen check passes with 331 cells added, 62 removed, none resized or moved and 631 nets routed again. The
+release runs (``signoff run --release``) are listed in the same record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (top)
+     - 1.1
+     - 1.2
+   * - sign-off setup slack, func SS / FF
+     - +44.6 / +240.5 ps
+     - +44.6 / +240.8 ps
+   * - sign-off setup slack, shift and capture SS / FF
+     - +410.9 / +749.2 ps
+     - +410.3 / +749.3 ps
+   * - sign-off hold slack, every mode, SS / FF
+     - +38.5 / +13.9 ps
+     - +44.2 / +13.9 ps
+   * - flat hold between registers, func / shift at FF
+     - +11.2 / +13.0 ps
+     - +11.2 / +13.0 ps
+   * - stagger of the shift edges, SS / FF
+     - 1082.0 / 1139.4 ps
+     - 1082.2 / 1138.9 ps
+   * - power at the workload (TT), partitions included
+     - 171.8 mW
+     - 171.8 mW
+   * - static IR at 1.25 x peak, func, VDD / VSS (estimate)
+     - 1.018% / 1.068%
+     - 1.020% / 1.068%
+   * - SLVT share, placed cells, hold cells
+     - 9.0%, 10,447, 1,124
+     - 8.9%, 10,716, 1,127
+   * - top scan chain 1 (scan_in[33])
+     - 324 flops
+     - 331 flops
+
+The release 1.1 notes gave flat hold in shift at FF as +3.0 ps, inside partition 3. That figure was the worst path with
+the top's ports (link3_valid into u_link_port3.part_valid, which sign-off times at +20.9 ps), printed by the flat timing
+script under the name of the worst path between registers. The worst path between registers is +13.0 ps in 1.0, 1.1
+and 1.2, so the margin was never given away and no clock change was made for it. The script now keeps the two apart.
+
+Release 1.1 is the layout of commit d70f6f7, and its last commit is eba3f3a. It is rebuilt and signed off from a clean
+checkout of eba3f3a with ``make signoff``. Release 1.2's tree builds it too, as ``make layout-hzf_top``, since the
+ECO starts from it.
+
+What 1.2 leaves open stands in signoff/pending as the project's own rows: the flow's setup figure for the top is 17.6 ps
+below sign-off's (aim: 10 ps), and the top's inputs keep hold surplus at their binding corner. The bench's probe at the
+partitions' test requests runs only in the project's own bench build (``make bench-eco``), because sign-off's bench may
+not reach inside the design. The mutants that survive are those of 1.1, listed below. None lies in the changed modules.
+
+
 Release 1.1
 -----------
 

@@ -35,6 +35,25 @@ Each check was seen to fail on a copy of the RTL with a matching fault: an extra
 without a request, a write clock gate held enabled, a sweep pointer that skips words, and a store-valid flag set at the
 clear instead of after the sweep.
 
+Die bypass (release 1.2)
+------------------------
+
+The die bypass is tested by the ECO's bench, which eco/bench.patch makes from the released bench, so the sign-off runs
+keep their twelve names. The scoreboard finds each CTRL write's load edge W as the edge at which s_axi_bvalid rises, and
+applies filter_enable and die_bypass to the chunks taken at W or later. test=registers reads back all sixteen bypass
+values with other bytes and bits 3:2 written, writes without byte 0's strobe, and reads and writes of CTRL in one cycle.
+test=config adds quiet phases in which every chunk's route mask, removed bits and counters must come out exactly: each
+die bypassed alone with chunks hidden for it and for a neighbour, all four bypassed, the filter disabled, reversed
+bounds, unknown ownership after an AXI reset (filter_enable 0 and 1, die_bypass 0000 and 1111), chunks taken at every
+core edge from W - 2 to W + 1 while a bit is set and cleared, and a read and a write offered in the first cycle after an
+AXI reset. Mid-traffic phases bypass each die alone, then all four, under random chunks and link traffic.
+
+The project's build of the patched sources (make bench-eco) adds a request probe at the partitions' req_valid pins. For
+every chunk it checks that no die gets a request that no configuration of the chunk's decode cycle allows, and that a
+die gets one where every such configuration sends it. The new tests and the probe fail on the released RTL (registers
+reads 0x01 where 0xf1 is written, config fails 573 checks), on an intake that samples die_bypass one cycle late, and on
+a model that ignores the bypass.
+
 Reset cases
 -----------
 

@@ -768,6 +768,86 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - -
      - -
      - Release 1.1 sign-off
+   * - 2026-12-23 19:08
+     - hzf_top_eco
+     - ECO stage stopped at the patch (ODB-0373, a held port net)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.2 ECO of the top
+   * - 2026-12-23 19:10
+     - hzf_top_eco
+     - ECO stage stopped in the dead-gate sweep (a destroyed net read again)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.2 ECO of the top
+   * - 2026-12-23 19:11
+     - hzf_top_eco
+     - ECO routed, repair on global-route estimates reached 1.1's nets (291 buffers on 267 start nets); rejected
+     - -20.7 (flow)
+     - -
+     - +4.2 (flow)
+     - -
+     - 0
+     - -
+     - Release 1.2 ECO of the top
+   * - 2026-12-23 19:13
+     - hzf_top_eco
+     - ECO routed, repair on extracted wires on the patch's nets alone; sign-off setup +39.4 ps, port_buffers failed on s_axi_wdata[7:5]
+     - +39.4 (sign-off)
+     - 0
+     - +14.0 (sign-off)
+     - -
+     - 0
+     - -
+     - Release 1.2 ECO of the top
+   * - 2026-12-23 19:23
+     - hzf_top_eco
+     - ECO with port buffers and a 30 ps repair aim; frozen, equiv, rtl, DRC, LVS pass, parasitics and power failed on unescaped register names
+     - +44.6 (sign-off)
+     - 0
+     - +13.9 (sign-off)
+     - -
+     - 0
+     - 1,402
+     - Release 1.2 ECO of the top
+   * - 2026-12-23 19:57
+     - hzf_top_eco
+     - ECO with escaped register names; frozen, parasitics, electrical, slack, equiv, power and IR pass
+     - +44.6 (sign-off)
+     - 0
+     - +13.9 (sign-off)
+     - -
+     - 0
+     - 1,402
+     - Release 1.2 ECO of the top
+   * - 2026-12-23 20:38
+     - both
+     - clean make signoff of 10c3a5d, SIGNOFF PASS at hzf_part (29 passed) and hzf_top_eco (31 passed)
+     - +44.6 (top)
+     - 0
+     - +8.0 (part), +13.9 (top)
+     - -
+     - 0
+     - 2,978 (part), 1,402 (top)
+     - Release 1.2 sign-off
+   * - 2026-12-23 21:14
+     - both
+     - signoff run --release at eeb656d, SIGNOFF PASS at hzf_part (30 passed) and hzf_top_eco (32 passed)
+     - +44.6 (top)
+     - 0
+     - +8.0 (part), +13.9 (top)
+     - -
+     - 0
+     - -
+     - Release 1.2 sign-off
 
 Records
 -------
@@ -801,3 +881,5 @@ Records
 * Release 1.0 sign-off
 * Top clock distribution and hold repair
 * Release 1.1 sign-off
+* Release 1.2 ECO of the top
+* Release 1.2 sign-off
