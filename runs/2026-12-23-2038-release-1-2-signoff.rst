@@ -136,3 +136,13 @@ patched RTL passed its bars, and its survivors are those listed in the release n
 
 The project's own bench build of the patched sources (``make bench-eco``, 4 threads) then passed all 14 runs, and its
 request probe checked the test requests of 5,180 chunks in test=config.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit c4398b6 (the documents of this record on top of eeb656d) with an empty HOME
+passed in 792 s (13.2 minutes). It ran the function checks of both levels and of the ECO configuration (lock, design,
+bench and mutants), the four-state reset check on the released and on the patched RTL, both levels' flow through
+placement, equivalence of the placed partition, early sign-off of both levels and the floorplan and scan checks. The
+ECO's layout stage is not part of CI, since it needs release 1.1's routed top.
+

@@ -848,6 +848,16 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - 0
      - -
      - Release 1.2 sign-off
+   * - 2026-12-23 21:52
+     - both
+     - CI on a clean clone of c4398b6 with an empty HOME, passed in 13.2 minutes (ECO configuration's lock, design, bench and mutants added)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.2 sign-off
 
 Records
 -------
