@@ -303,26 +303,22 @@ def main():
     leaves = set()
     for point in changed:
         new.cone(new_points[point], gates, leaves)
-    for name in new_registers:
-        qn = new.cells[name][1].get("QN")
-        if qn is None:
-            fail(f"new register {name} has no QN")
-
+    # a net of the patch as the stage script names it: a new net, a port, or a pin of a cell of 1.1
     def reference(net):
-        if net in leaves:
+        if net in leaves and new.driver[net][0] not in new_registers:
             name, pin = new.driver[net]
             if name == "port":
-                return {"port": pin}
-            if name in new_registers:
-                return {"new": eco_net(net)}
+                return f"{{port {{{pin}}}}}"
             if name not in old.cells:
                 fail(f"leaf {net} comes from {name}, which 1.1 lacks")
-            return {new.kind(name): name, "pin": pin}
-        return {"new": eco_net(net)}
+            return f"{{{new.kind(name)} {{{name}}} {{{pin}}}}}"
+        return f"{{new {{{eco_net(net)}}}}}"
 
-    patch = {"registers": [], "gates": [], "endpoints": []}
+    lines = [f"# written by flow/eco_cones.py from {arguments.old} and {arguments.new}"]
     for name in new_registers:
         master, pins = new.cells[name]
+        if "QN" not in pins:
+            fail(f"new register {name} has no QN")
         clock = pins["CLK"]
         siblings = [load for load, pin in new.loads.get(clock, []) if pin == "CLK" and load in old.cells]
         if not siblings:
@@ -330,50 +326,29 @@ def main():
         # the sibling whose next state reads most of what the new register's does, so that it sits beside it
         cone = new.support(pins["D"])
         siblings.sort(key=lambda sibling: (-len(cone & new.support(new.cells[sibling][1]["D"])), sibling))
-        patch["registers"].append({"name": name, "master": master, "sibling": siblings[0],
-                                   "D": reference(pins["D"]), "QN": {"new": eco_net(pins["QN"])}})
-        leaves.discard(pins["QN"])
+        lines.append(f"eco_register {{{name}}} {master} {{{siblings[0]}}} {reference(pins['D'])} "
+                     f"{{new {{{eco_net(pins['QN'])}}}}}")
     for name in sorted(gates):
         master, pins = new.cells[name]
-        connections = {}
-        for pin, net in pins.items():
-            if pin.split("[")[0] in CELL_OUTPUTS:
-                connections[pin] = {"new": eco_net(net)}
-            else:
-                connections[pin] = reference(net)
-        patch["gates"].append({"name": f"eco_{name.strip('_')}", "master": master, "pins": connections})
+        connections = " ".join(f"{{{pin}}} {reference(net)}" for pin, net in sorted(pins.items()))
+        lines.append(f"eco_gate {{eco_{name.strip('_')}}} {master} {{{connections}}}")
+    endpoints = []
     for name, pin in changed:
         if name == "port":
             fail(f"output port {pin} changes, which this stage does not handle")
-        if name in new_registers:
-            continue
-        patch["endpoints"].append({"inst": name, "pin": pin, "net": reference(new_points[(name, pin)])})
-
-    def tcl_reference(entry):
-        if "new" in entry:
-            return f"{{new {{{entry['new']}}}}}"
-        if "port" in entry:
-            return f"{{port {{{entry['port']}}}}}"
-        kind = "register" if "register" in entry else "block"
-        return f"{{{kind} {{{entry[kind]}}} {{{entry['pin']}}}}}"
+        if name not in new_registers:
+            endpoints.append(f"{name}/{pin}")
+            lines.append(f"eco_endpoint {{{name}}} {{{pin}}} {reference(new_points[(name, pin)])}")
 
     with open(arguments.out, "w") as handle:
-        handle.write(f"# written by flow/eco_cones.py from {arguments.old} and {arguments.new}\n")
-        for entry in patch["registers"]:
-            handle.write(f"eco_register {{{entry['name']}}} {entry['master']} {{{entry['sibling']}}} "
-                         f"{tcl_reference(entry['D'])} {tcl_reference(entry['QN'])}\n")
-        for entry in patch["gates"]:
-            pins = " ".join(f"{{{pin}}} {tcl_reference(reference)}" for pin, reference in sorted(entry["pins"].items()))
-            handle.write(f"eco_gate {{{entry['name']}}} {entry['master']} {{{pins}}}\n")
-        for entry in patch["endpoints"]:
-            handle.write(f"eco_endpoint {{{entry['inst']}}} {{{entry['pin']}}} {tcl_reference(entry['net'])}\n")
-    print(f"eco cones: {len(new_registers)} new registers, {len(patch['endpoints'])} changed pins of 1.1's cells, "
-          f"{len(gates)} gates in their cones, {len(leaves)} leaf nets")
+        handle.write("\n".join(lines) + "\n")
+    old_leaves = [net for net in leaves if new.driver[net][0] not in new_registers]
+    print(f"eco cones: {len(new_registers)} new registers, {len(endpoints)} changed pins of 1.1's cells, "
+          f"{len(gates)} gates in their cones, {len(old_leaves)} leaf nets")
     for name in new_registers:
         print(f"  new register {name}")
-    for entry in patch["endpoints"]:
-        print(f"  changed {entry['inst']}/{entry['pin']}")
-
+    for endpoint in endpoints:
+        print(f"  changed {endpoint}")
 
 if __name__ == "__main__":
     main()

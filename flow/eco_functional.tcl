@@ -10,7 +10,6 @@ set_dont_use $dont_use_cells
 lassign [split $route_signal_layers -] bottom_layer top_layer
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 
 # the start's cells as they stand, so that only the patch's cells move, and the removed ones can be listed
 set start_cells {}
