@@ -146,3 +146,7 @@ bench and mutants), the four-state reset check on the released and on the patche
 placement, equivalence of the placed partition, early sign-off of both levels and the floorplan and scan checks. The
 ECO's layout stage is not part of CI, since it needs release 1.1's routed top.
 
+
+After the tidy at b63a993 (the cone script writes its Tcl directly, and the ECO stage drops an unused variable), the
+ECO stage was rebuilt on the scratch build: the patch file, the DEF and the netlist came out identical, and the committed
+frozen exceptions still match the ECO's record.

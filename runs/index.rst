@@ -858,6 +858,106 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - -
      - -
      - Release 1.2 sign-off
+   * - 2026-12-23 18:30
+     - hzf_top
+     - scratch, flat design of 1.1 in shift at FF, worst hold paths in full: +3.0 ps is the port path link3_valid into u_link_port3.part_valid, +13.0 ps between registers
+     - -
+     - -
+     - +3.0 (ports), +13.0 (registers)
+     - -
+     - -
+     - -
+     - Flat timing figure with the ports
+   * - 2026-12-23 18:59
+     - hzf_top_eco
+     - signoff --only lock,design,bench on the patched RTL with the released bench: registers failed (CTRL reads 0xf1), the other runs passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.2 ECO of the top
+   * - 2026-12-23 19:17
+     - hzf_top_eco
+     - signoff --only frozen on the first complete ECO: placement (62 removed) and clock_tree (7 added flops) failed before the exceptions; start read from the DEF, the database's schema being newer than sign-off's reader
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.2 ECO of the top
+   * - 2026-12-23 19:36
+     - hzf_top_eco
+     - signoff --only structure,frozen,equiv,rtl: all passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.2 ECO of the top
+   * - 2026-12-23 19:38
+     - hzf_top_eco
+     - signoff --only the layout checks: DRC, LVS, routing, grid, macros passed; parasitics, power and IR failed on the unescaped register names; gatesim failed on the released bench
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 1,402
+     - Release 1.2 ECO of the top
+   * - 2026-12-23 19:40
+     - hzf_top_eco
+     - own scripts on the ECO'd top (floorplan, chains, shift simulation, reset check, flat timing, stagger, hold cells, cell classes): all passed
+     - -
+     - -
+     - +13.0 (flat, shift FF)
+     - -
+     - -
+     - -
+     - Release 1.2 ECO of the top
+   * - 2026-12-23 20:36
+     - hzf_top_eco
+     - signoff --only lock,design,bench with eco/bench.patch: 21 of 21 items, chunk and update rate 100%, latency 9
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.2 ECO of the top
+   * - 2026-12-23 20:40
+     - hzf_top_eco
+     - scratch hand-off and clock tree report from the ECO'd top: 17 top views, manifest written
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.2 ECO of the top
+   * - 2026-12-23 21:25
+     - hzf_top_eco
+     - make bench-eco on the patched sources: 14 runs passed, requests of 5,180 chunks checked by the probe
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.2 sign-off
+   * - 2026-12-23 22:11
+     - hzf_top_eco
+     - ECO stage rebuilt after the tidy at b63a993: patch file, DEF and netlist identical, frozen exceptions unchanged
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.2 sign-off
 
 Records
 -------
@@ -893,3 +993,4 @@ Records
 * Release 1.1 sign-off
 * Release 1.2 ECO of the top
 * Release 1.2 sign-off
+* Flat timing figure with the ports
