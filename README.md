@@ -69,7 +69,8 @@ Release 1.2. The figures above come from commit `10c3a5d` (run "Release 1.2 sign
 built both levels of release 1.1, ran the ECO into release 1.2's top, and gave SIGNOFF PASS at hzf_part (29 checks
 passed) and at the ECO'd top (hzf_top_eco, 31 passed, the frozen check among them), and every script of the project
 passed on the same layouts. `signoff run --release` then gave SIGNOFF PASS at both with nothing open (hzf_part 30 checks passed, hzf_top_eco 32, every fault of the project caught) at commit `eeb656d`, whose build inputs are those of `10c3a5d`. Later commits change documents, run records, the recorded figures and the
-pictures. signoff/pending lists two aims that are not met (keys `aim:hzf_top:*`, the project's own, which sign-off does
+pictures, and tidy the cone script and the ECO stage (commit `b63a993`), after which the ECO rebuilt to an identical
+patch, DEF and netlist. signoff/pending lists two aims that are not met (keys `aim:hzf_top:*`, the project's own, which sign-off does
 not judge), each with its figure and cause. CI (`.ci/run` on a clean clone with an empty HOME) passed at `c4398b6`
 in 13.2 minutes, with the ECO configuration's lock, design, bench and mutants added.
 Release 1.2 adds the per-die filter bypass CTRL[7:4] as an all-layer ECO on release 1.1's routed top (release notes,
