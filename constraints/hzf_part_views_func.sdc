@@ -1,4 +1,5 @@
-create_clock -name core_clk -period 888.8 [get_ports core_clk]
+source constraints/grade.sdc
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name link_clk -period 1000 [get_ports link_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

@@ -1,5 +1,6 @@
-create_clock -name core_clk -period 888.8 [get_ports core_clk]
-create_clock -name axi_clk -period 1777.6 [get_ports axi_clk]
+source constraints/grade.sdc
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name axi_clk -period $axi_period [get_ports axi_clk]
 foreach die {0 1 2 3} {
     create_clock -name link${die}_clk -period 1000 [get_ports link${die}_clk]
 }

@@ -1,4 +1,5 @@
 source /opt/signoff/sdc.tcl
+source constraints/grade.sdc
 
 # chunk intake
 set core [at_mean_arrival core_clk]
@@ -14,18 +15,18 @@ set_output_delay {*}$core -max 444 [get_ports {route_out_valid route_out_data* r
 set_output_delay {*}$core -min 0 [get_ports {route_out_valid route_out_data* route_out_up}]
 
 # scan ports carry nothing in this mode, but are timed with the test budget so that no endpoint is left open
-set_input_delay {*}$core -max 355.5 [get_ports scan_in*]
+set_input_delay {*}$core -max $scan_func_budget [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 355.5 [get_ports scan_out*]
+set_output_delay {*}$core -max $scan_func_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # register slave
 set axi [at_mean_arrival axi_clk]
 set axi_inputs [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
-set_input_delay {*}$axi -max 888.8 $axi_inputs
+set_input_delay {*}$axi -max $axi_budget $axi_inputs
 set_input_delay {*}$axi -min 0 $axi_inputs
-set_output_delay {*}$axi -max 888.8 $axi_outputs
+set_output_delay {*}$axi -max $axi_budget $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
 # die links
@@ -43,14 +44,14 @@ set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
 foreach die {0 1 2 3} {
     set_input_delay -clock link${die}_clk 0 [get_ports link${die}_rst_n]
 }
-set_max_delay 888.8 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n link*_rst_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n link*_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n link*_rst_n}]
 
 # synchronized core reset into each partition's link-domain synchronizer, bounded to one core period
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link*_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link*_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link*_clk]
 
 # The scan hops out of the chain pieces of the link port registers cross into core_clk and axi_clk, and carry nothing
 # while scan_en is 0. They are bounded alike.
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks link*_clk] -to [get_clocks {core_clk axi_clk}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks link*_clk] -to [get_clocks {core_clk axi_clk}]
 set_false_path -hold -from [get_clocks link*_clk] -to [get_clocks {core_clk axi_clk}]

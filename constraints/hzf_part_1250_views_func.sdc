@@ -1,0 +1,2 @@
+source constraints/grade_1250.sdc
+source constraints/hzf_part_views_func.sdc
