@@ -46,6 +46,10 @@ if {$core_from eq "cells"} {
     $cell_count $cell_area [expr {$cell_area * (1 + $routed_growth)}] $macro_area $core_area]
   set core_width [expr {sqrt($core_area * $core_aspect)}]
   set core_height [expr {$core_area / $core_width}]
+} elseif {$core_from eq "outline"} {
+  # the die of another release of the block; the grid rounding below keeps it
+  set core_width [expr {[lindex $die_outline 0] - 2 * $core_margin - 1e-6}]
+  set core_height [expr {[lindex $die_outline 1] - 2 * $core_margin - 1e-6}]
 } else {
   # core size from the partitions: two columns either side of the spine, between the west and east strips
   set block_width [expr {double([[$db findMaster $block_master] getWidth]) / $dbu}]
@@ -67,17 +71,28 @@ puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $di
 
 source $macro_script
 
-# pins by side
-set pin_count 0
-foreach {patterns region} $pin_sides {
-  set ports [get_ports $patterns]
-  set_io_pin_constraint -pin_names $ports -region [subst $region]
-  incr pin_count [llength $ports]
+# pins by side, or where another release of the block has them
+if {[info exists pin_script]} {
+  source $pin_script
+  if {$die_outline ne [format "%.3f %.3f" $die_width $die_height]} {
+    error "floorplan: the die is $die_width x $die_height um, the pin script's $die_outline"
+  }
+  set placed [llength [lsearch -all -not [lmap term [$block getBTerms] {$term getFirstPinPlacementStatus}] NONE]]
+  if {$placed != [llength [get_ports *]]} {
+    error "floorplan: the pin script placed $placed of [llength [get_ports *]] ports"
+  }
+} else {
+  set pin_count 0
+  foreach {patterns region} $pin_sides {
+    set ports [get_ports $patterns]
+    set_io_pin_constraint -pin_names $ports -region [subst $region]
+    incr pin_count [llength $ports]
+  }
+  if {$pin_count != [llength [get_ports *]]} {
+    error "floorplan: $pin_count of [llength [get_ports *]] ports have a side"
+  }
+  place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -min_distance 2 -min_distance_in_tracks
 }
-if {$pin_count != [llength [get_ports *]]} {
-  error "floorplan: $pin_count of [llength [get_ports *]] ports have a side"
-}
-place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -min_distance 2 -min_distance_in_tracks
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -2,7 +2,9 @@ include tools/tools.mk
 
 FLOW_RTL := rtl/hzf_pkg.sv $(filter-out rtl/hzf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 # The top's view constraints are read only for its hand-off views, so they stay out of every layout stage's hash.
-FLOW_CONSTRAINTS := $(filter-out constraints/hzf_top_views_func.sdc,$(sort $(wildcard constraints/*.sdc)))
+# A speed grade's own constraint files count only in its own levels' hashes.
+FLOW_GRADE_CONSTRAINTS := $(wildcard constraints/*_1250*.sdc)
+FLOW_CONSTRAINTS := $(filter-out constraints/hzf_top_views_func.sdc $(FLOW_GRADE_CONSTRAINTS),$(sort $(wildcard constraints/*.sdc)))
 
 FLOW_SDC_hzf_part ?= constraints/hzf_part_flow.sdc
 FLOW_ABSTRACT_SDC_hzf_part ?= constraints/hzf_part_views_func.sdc
@@ -41,16 +43,21 @@ endef
 
 define flow_level
 
-build/$(1)/1_synth.hash: flow-hash-always $$(FLOW_RTL) $$(FLOW_CONSTRAINTS) $$(FLOW_BLOCK_LIBS_$(1)) \
+# a level builds the module of its own name from rtl/ unless it names another
+FLOW_MODULE_$(1) ?= $(1)
+FLOW_RTL_$(1) ?= $$(FLOW_RTL)
+FLOW_SYNTH_SDC_$(1) ?= $$(FLOW_SDC_$(1))
+
+build/$(1)/1_synth.hash: flow-hash-always $$(FLOW_RTL_$(1)) $$(FLOW_CONSTRAINTS) $$(FLOW_GRADE_INPUTS_$(1)) $$(FLOW_BLOCK_LIBS_$(1)) \
     tools/synth.tcl tools/tools.mk flow/platform.tcl
-	$$(call flow_hash,$(1) $$(FLOW_SDC_$(1)) $$(FLOW_BLACKBOX_$(1)))
+	$$(call flow_hash,$(1) $$(FLOW_SYNTH_SDC_$(1)) $$(FLOW_BLACKBOX_$(1)))
 
 build/$(1)/1_synth.v: build/$(1)/1_synth.hash
 	@mkdir -p build/$(1)
 	rm -rf build/$(1)/1_synth_stages
-	$$(call flow_run,$(1),$$(call run_synthesis,$(1),$(1),$$(FLOW_SDC_$(1)),$$(FLOW_BLACKBOX_$(1)),$$(FLOW_BLOCK_LIBS_$(1)),$$(FLOW_RTL)),1_synth)
+	$$(call flow_run,$(1),$$(call run_synthesis,$(1),$$(FLOW_MODULE_$(1)),$$(FLOW_SYNTH_SDC_$(1)),$$(FLOW_BLACKBOX_$(1)),$$(FLOW_BLOCK_LIBS_$(1)),$$(FLOW_RTL_$(1))),1_synth)
 
-build/$(1)/2_floorplan.hash: flow-hash-always build/$(1)/1_synth.v $$(FLOW_CONSTRAINTS) $$(FLOW_BLOCK_LEFS_$(1)) \
+build/$(1)/2_floorplan.hash: flow-hash-always build/$(1)/1_synth.v $$(FLOW_CONSTRAINTS) $$(FLOW_GRADE_INPUTS_$(1)) $$(FLOW_BLOCK_LEFS_$(1)) \
     $$(FLOW_BLOCK_LIBS_$(1)) flow/floorplan.tcl flow/platform.tcl flow/rc.tcl flow/$(1).settings.tcl $$(FLOW_SCRIPTS_$(1))
 	$$(call flow_hash,$$(FLOW_SDC_$(1)))
 
@@ -64,7 +71,7 @@ build/$(1)/3_pdn.hash: flow-hash-always build/$(1)/2_floorplan.odb flow/pdn.tcl 
 build/$(1)/3_pdn.odb: build/$(1)/3_pdn.hash
 	$$(call flow_run,$(1),$$(FLOW_ENV_$(1)) $$(call run_layout,flow/pdn.tcl),3_pdn)
 
-build/$(1)/4_place.hash: flow-hash-always build/$(1)/3_pdn.odb $$(FLOW_CONSTRAINTS) $$(FLOW_BLOCK_LIBS_$(1)) \
+build/$(1)/4_place.hash: flow-hash-always build/$(1)/3_pdn.odb $$(FLOW_CONSTRAINTS) $$(FLOW_GRADE_INPUTS_$(1)) $$(FLOW_BLOCK_LIBS_$(1)) \
     flow/place.tcl flow/platform.tcl flow/rc.tcl flow/$(1).settings.tcl $$(FLOW_SCRIPTS_$(1)) flow/scan_swap.tcl flow/scan_stitch.tcl
 	$$(call flow_hash,$$(FLOW_SDC_$(1)))
 
@@ -75,7 +82,7 @@ build/$(1)/4_place.png: build/$(1)/4_place.odb flow/picture.tcl
 	$$(call flow_run,$(1),QT_QPA_PLATFORM=offscreen $$(FLOW_ENV_$(1)) FLOW_PICTURE_DEF=build/$(1)/4_place.def \
 	  FLOW_PICTURE=$$@ openroad -exit -no_init flow/picture.tcl,4_place_picture)
 
-build/$(1)/5_abstract.hash: flow-hash-always build/$(1)/4_place.odb $$(FLOW_CONSTRAINTS) flow/abstract.tcl flow/rc.tcl \
+build/$(1)/5_abstract.hash: flow-hash-always build/$(1)/4_place.odb $$(FLOW_CONSTRAINTS) $$(FLOW_GRADE_INPUTS_$(1)) flow/abstract.tcl flow/rc.tcl \
     flow/platform.tcl
 	$$(call flow_hash,$$(FLOW_ABSTRACT_SDC_$(1)))
 

@@ -12,7 +12,8 @@ read_sdc $::env(FLOW_SDC)
 source $rc_script
 set_dont_use $dont_use_cells
 
-set ::scan_level $level
+set ::scan_level $design_top
+set ::scan_chain_file $build_dir/scan_chains.txt
 source flow/scan_swap.tcl
 if {$channel_script ne ""} {
   source $channel_script

@@ -20,7 +20,7 @@ ROUTE_VIEW_SDC_hzf_part := constraints/hzf_part_views_func.sdc
 
 define route_level
 
-build/$(1)/5_cts.hash: flow-hash-always build/$(1)/4_place.odb $$(FLOW_CONSTRAINTS) $$(ROUTE_BLOCK_LIBS_$(1)) \
+build/$(1)/5_cts.hash: flow-hash-always build/$(1)/4_place.odb $$(FLOW_CONSTRAINTS) $$(FLOW_GRADE_INPUTS_$(1)) $$(ROUTE_BLOCK_LIBS_$(1)) \
     $$(ROUTE_BLOCK_LATENCY_$(1)) \
     flow/cts.tcl flow/clock_nets.tcl flow/route_session.tcl flow/platform.tcl flow/rc.tcl flow/$(1).settings.tcl flow/$(1).route.tcl
 	$$(call flow_hash,$$(FLOW_SDC_$(1)))
@@ -28,7 +28,7 @@ build/$(1)/5_cts.hash: flow-hash-always build/$(1)/4_place.odb $$(FLOW_CONSTRAIN
 build/$(1)/5_cts.odb: build/$(1)/5_cts.hash
 	$$(call flow_run,$(1),$$(FLOW_ENV_$(1)) $$(call run_layout,flow/cts.tcl),5_cts)
 
-build/$(1)/6_route.hash: flow-hash-always build/$(1)/5_cts.odb $$(FLOW_CONSTRAINTS) $$(ROUTE_BLOCK_LIBS_$(1)) \
+build/$(1)/6_route.hash: flow-hash-always build/$(1)/5_cts.odb $$(FLOW_CONSTRAINTS) $$(FLOW_GRADE_INPUTS_$(1)) $$(ROUTE_BLOCK_LIBS_$(1)) \
     flow/route.tcl flow/route_markers.tcl flow/route_session.tcl flow/platform.tcl flow/rc.tcl flow/$(1).settings.tcl \
     flow/$(1).route.tcl
 	$$(call flow_hash,$$(FLOW_SDC_$(1)))
@@ -36,7 +36,7 @@ build/$(1)/6_route.hash: flow-hash-always build/$(1)/5_cts.odb $$(FLOW_CONSTRAIN
 build/$(1)/6_route.odb: build/$(1)/6_route.hash
 	$$(call flow_run,$(1),$$(FLOW_ENV_$(1)) $$(call run_layout,flow/route.tcl),6_route)
 
-build/$(1)/6_eco.hash: flow-hash-always build/$(1)/6_route.odb $$(FLOW_CONSTRAINTS) $$(ROUTE_BLOCK_LIBS_$(1)) \
+build/$(1)/6_eco.hash: flow-hash-always build/$(1)/6_route.odb $$(FLOW_CONSTRAINTS) $$(FLOW_GRADE_INPUTS_$(1)) $$(ROUTE_BLOCK_LIBS_$(1)) \
     flow/eco.tcl flow/clock_nets.tcl flow/route_markers.tcl flow/route_session.tcl flow/platform.tcl flow/rc.tcl flow/$(1).settings.tcl \
     flow/$(1).route.tcl
 	$$(call flow_hash,$$(FLOW_SDC_$(1)))
@@ -44,7 +44,7 @@ build/$(1)/6_eco.hash: flow-hash-always build/$(1)/6_route.odb $$(FLOW_CONSTRAIN
 build/$(1)/6_eco.odb: build/$(1)/6_eco.hash
 	$$(call flow_run,$(1),$$(FLOW_ENV_$(1)) $$(call run_layout,flow/eco.tcl),6_eco)
 
-build/$(1)/6_final.hash: flow-hash-always build/$(1)/6_eco.odb $$(FLOW_CONSTRAINTS) $$(ROUTE_BLOCK_LIBS_$(1)) \
+build/$(1)/6_final.hash: flow-hash-always build/$(1)/6_eco.odb $$(FLOW_CONSTRAINTS) $$(FLOW_GRADE_INPUTS_$(1)) $$(ROUTE_BLOCK_LIBS_$(1)) \
     flow/finish.tcl flow/route_session.tcl flow/platform.tcl flow/rc.tcl flow/$(1).settings.tcl flow/$(1).route.tcl
 	$$(call flow_hash,$$(FLOW_SDC_$(1)))
 
@@ -55,7 +55,7 @@ build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef: build/$(1)/
 
 build/$(1)/6_final.gds: build/$(1)/6_final.odb flow/gds.py $$(ROUTE_BLOCK_LEFS_$(1)) $$(ROUTE_BLOCK_GDS_$(1))
 	$$(call flow_run,$(1),$$(ROUTE_PYTHON) flow/gds.py --tech $$(ROUTE_PLATFORM)/KLayout/asap7.lyt \
-	  --def build/$(1)/6_final.def --top $(1) --lef $$(ROUTE_LEFS) $$(ROUTE_BLOCK_LEFS_$(1)) \
+	  --def build/$(1)/6_final.def --top $$(FLOW_MODULE_$(1)) --lef $$(ROUTE_LEFS) $$(ROUTE_BLOCK_LEFS_$(1)) \
 	  --gds $$(ROUTE_CELL_GDS) $$(ROUTE_BLOCK_GDS_$(1)) --allow-empty '$$(ROUTE_EMPTY_CELLS)' --out $$@,6_final_gds)
 
 .PHONY: cts-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
@@ -70,23 +70,26 @@ endef
 $(eval $(call route_level,hzf_part))
 $(eval $(call route_level,hzf_top))
 
-build/hzf_part/6_final_views.hash: flow-hash-always build/hzf_part/6_final.odb $(FLOW_CONSTRAINTS) flow/views.tcl \
-    flow/platform.tcl flow/hzf_part.settings.tcl flow/hzf_part.route.tcl
-	$(call flow_hash,$(ROUTE_VIEW_SDC_hzf_part))
+# a partition's views for the top, from its routed layout, each corner in a session of its own
+define route_views
+build/$(1)/6_final_views.hash: flow-hash-always build/$(1)/6_final.odb $$(FLOW_CONSTRAINTS) $$(FLOW_GRADE_INPUTS_$(1)) \
+    flow/views.tcl flow/platform.tcl flow/$(1).settings.tcl flow/$(1).route.tcl
+	$$(call flow_hash,$$(ROUTE_VIEW_SDC_$(1)))
 
-define route_view
-build/hzf_part/6_final_$(1).lib: build/hzf_part/6_final_views.hash
-	$$(call flow_run,hzf_part,$$(FLOW_ENV_hzf_part) FLOW_CORNER=$(1) FLOW_VIEW_SDC=$$(ROUTE_VIEW_SDC_hzf_part) \
-	  $$(call run_layout,flow/views.tcl),6_final_$(1))
+$$(foreach corner,SS TT FF,build/$(1)/6_final_$$(corner).lib): build/$(1)/6_final_%.lib: build/$(1)/6_final_views.hash
+	$$(call flow_run,$(1),$$(FLOW_ENV_$(1)) FLOW_CORNER=$$* FLOW_VIEW_SDC=$$(ROUTE_VIEW_SDC_$(1)) \
+	  $$(call run_layout,flow/views.tcl),6_final_$$*)
+
+build/$(1)/6_final_SS.latency build/$(1)/6_final_FF.latency: build/$(1)/6_final_%.latency: build/$(1)/6_final_%.lib
+
+build/$(1)/6_final.lef: build/$(1)/6_final_SS.lib
+
+.PHONY: views-$(1) layout-$(1)
+views-$(1): build/$(1)/6_final_SS.lib build/$(1)/6_final_TT.lib build/$(1)/6_final_FF.lib
+layout-$(1): gds-$(1) views-$(1)
 endef
 
-$(foreach corner,SS TT FF,$(eval $(call route_view,$(corner))))
+$(eval $(call route_views,hzf_part))
 
-build/hzf_part/6_final_SS.latency build/hzf_part/6_final_FF.latency: build/hzf_part/6_final_%.latency: build/hzf_part/6_final_%.lib
-
-build/hzf_part/6_final.lef: build/hzf_part/6_final_SS.lib
-
-.PHONY: views-hzf_part layout-hzf_part layout-hzf_top
-views-hzf_part: build/hzf_part/6_final_SS.lib build/hzf_part/6_final_TT.lib build/hzf_part/6_final_FF.lib
-layout-hzf_part: gds-hzf_part views-hzf_part
+.PHONY: layout-hzf_top
 layout-hzf_top: gds-hzf_top
