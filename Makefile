@@ -9,6 +9,7 @@ include formal/formal.mk
 include tools/sim.mk
 include flow/handoff.mk
 include eco/eco.mk
+include flow/grade_1250.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
@@ -62,23 +63,37 @@ doc-pictures: build/hzf_part/6_final.def build/hzf_top_eco/6_final.def
 	  FLOW_PICTURE_DEF=build/hzf_top_eco/6_final.def FLOW_PICTURE=doc/images/hzf_top_routed.png FLOW_PICTURE_WIDTH=900 \
 	  openroad -exit -no_init flow/picture.tcl > build/hzf_top/6_final_picture.log 2>&1
 
-# every level from a clean checkout to GDS, release 1.1's top and its ECO into release 1.2's, the hand-off views,
-# the whole sign-off of the partition and of the ECO'd top, then the project's own scripts on the same routed
-# layouts. The views come first, so that their manifest names a clean tree while SIGNOFF_RECORD=--record renews
-# runs/signoff.csv.
+# every level from a clean checkout to GDS: release 1.1's top and its ECO into release 1.2's, and the 1.25 GHz grade's
+# partition and top; then the hand-off views, the whole sign-off of the four signed-off levels, and the project's own
+# scripts on the same routed layouts. The views come first, so that their manifest names a clean tree while
+# SIGNOFF_RECORD=--record renews runs/signoff.csv.
 SIGNOFF_RECORD ?=
-signoff: layout-hzf_part layout-hzf_top layout-hzf_top_eco
+signoff: layout-hzf_part layout-hzf_top layout-hzf_top_eco layout-hzf_part_1250 layout-hzf_top_1250
 	$(MAKE) --no-print-directory eco-frozen-check
+	$(MAKE) --no-print-directory grade-pins-check
 	$(MAKE) --no-print-directory handoff
 	$(SIGNOFF) run signoff/hzf_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 	$(SIGNOFF) run signoff/hzf_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
-	scripts/check_floorplan hzf_part --def build/hzf_part/6_final.def
-	scripts/check_floorplan hzf_top --def build/hzf_top_eco/6_final.def
-	scripts/check_scan hzf_part --netlist build/hzf_part/6_final.v
-	scripts/check_scan hzf_top --netlist build/hzf_top_eco/6_final.v --chains build/hzf_top_eco/scan_chains.txt
-	scripts/scan_shift_sim hzf_top --netlist build/hzf_top_eco/6_final.v --chains build/hzf_top_eco/scan_chains.txt \
-	  --part-netlist build/hzf_part/6_final.v
-	scripts/cell_mix build/hzf_part/6_final.v build/hzf_top_eco/6_final.v
-	scripts/cell_classes hzf_part=build/hzf_part/6_final.def hzf_top=build/hzf_top_eco/6_final.def --lef build/hzf_part/6_final.lef
-	scripts/hold_buffers hzf_part=build/hzf_part/6_final.def hzf_top=build/hzf_top_eco/6_final.def --lef build/hzf_part/6_final.lef
+	$(SIGNOFF) run signoff/hzf_part_1250.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
+	$(SIGNOFF) run signoff/hzf_top_1250.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
+	$(MAKE) --no-print-directory own-layouts SIGNOFF_PART=hzf_part SIGNOFF_TOP=hzf_top SIGNOFF_TOP_BUILD=build/hzf_top_eco
+	$(MAKE) --no-print-directory own-layouts SIGNOFF_PART=hzf_part_1250 SIGNOFF_TOP=hzf_top_1250 \
+	  SIGNOFF_TOP_BUILD=build/hzf_top_1250
+	scripts/vt_recovery hzf_part_1250 hzf_top_1250
 	$(MAKE) --no-print-directory own
+	$(MAKE) --no-print-directory own-1250
+
+# the floorplan, scan, cell and hold-cell scripts on one grade's routed partition and top
+.PHONY: own-layouts
+own-layouts:
+	scripts/check_floorplan $(SIGNOFF_PART) --def build/$(SIGNOFF_PART)/6_final.def
+	scripts/check_floorplan $(SIGNOFF_TOP) --def $(SIGNOFF_TOP_BUILD)/6_final.def
+	scripts/check_scan $(SIGNOFF_PART) --netlist build/$(SIGNOFF_PART)/6_final.v
+	scripts/check_scan $(SIGNOFF_TOP) --netlist $(SIGNOFF_TOP_BUILD)/6_final.v --chains $(SIGNOFF_TOP_BUILD)/scan_chains.txt
+	scripts/scan_shift_sim $(SIGNOFF_TOP) --netlist $(SIGNOFF_TOP_BUILD)/6_final.v --chains $(SIGNOFF_TOP_BUILD)/scan_chains.txt \
+	  --part-netlist build/$(SIGNOFF_PART)/6_final.v
+	scripts/cell_mix build/$(SIGNOFF_PART)/6_final.v $(SIGNOFF_TOP_BUILD)/6_final.v
+	scripts/cell_classes $(SIGNOFF_PART)=build/$(SIGNOFF_PART)/6_final.def $(SIGNOFF_TOP)=$(SIGNOFF_TOP_BUILD)/6_final.def \
+	  --lef build/$(SIGNOFF_PART)/6_final.lef
+	scripts/hold_buffers $(SIGNOFF_PART)=build/$(SIGNOFF_PART)/6_final.def $(SIGNOFF_TOP)=$(SIGNOFF_TOP_BUILD)/6_final.def \
+	  --lef build/$(SIGNOFF_PART)/6_final.lef

@@ -1,0 +1,102 @@
+{
+  "top": "hzf_part",
+  "files": [
+    "rtl/hzf_pkg.sv",
+    "rtl/hzf_sync.sv",
+    "rtl/hzf_reset_sync.sv",
+    "rtl/hzf_clock_gate.sv",
+    "rtl/hzf_sram_128x64.sv",
+    "rtl/hzf_part.sv",
+    "rtl/hzf_part_crossbar.sv",
+    "rtl/hzf_part_config.sv",
+    "rtl/hzf_part_link_fifo.sv",
+    "rtl/hzf_part_region_slot.sv",
+    "rtl/hzf_part_region_store.sv",
+    "rtl/hzf_part_region_test.sv",
+    "rtl/hzf_part_request.sv",
+    "rtl/hzf_part_tile_store.sv",
+    "rtl/hzf_part_update.sv",
+    "rtl/hzf_part_verdict.sv",
+    "rtl/hzf_part_window_address.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    },
+    {
+      "port": "link_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "link_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "hzf_tb",
+    "files": [
+      "rtl/hzf_clock_mux.sv",
+      "rtl/hzf_clock_inverter.sv",
+      "build/eco/src/rtl/hzf_top.sv",
+      "build/eco/src/rtl/hzf_top_axi.sv",
+      "build/eco/src/rtl/hzf_top_counters.sv",
+      "build/eco/src/rtl/hzf_top_delay_line.sv",
+      "build/eco/src/rtl/hzf_top_event_stretch.sv",
+      "build/eco/src/rtl/hzf_top_intake.sv",
+      "build/eco/src/rtl/hzf_top_link_port.sv",
+      "build/eco/src/rtl/hzf_top_output.sv",
+      "build/eco/src/rtl/hzf_top_scan_enable.sv",
+      "build/eco/src/model/hzf_model.sv",
+      "build/eco/src/tb/hzf_bench_pkg.sv",
+      "build/eco/src/tb/hzf_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload +period_ns=0.8",
+      "+test=registers +period_ns=0.8",
+      "+test=footprints +period_ns=0.8",
+      "+test=clears +period_ns=0.8",
+      "+test=resets +period_ns=0.8",
+      "+test=config +period_ns=0.8",
+      "+test=link_errors +period_ns=0.8",
+      "+test=credits +period_ns=0.8",
+      "+test=counterexamples +period_ns=0.8",
+      "+test=scan +period_ns=0.8",
+      "+test=clears +seed=2 +period_ns=0.8",
+      "+test=footprints +seed=4 +period_ns=0.8"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/eco/src/model/hzf_model.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/hzf_part_1250.settings.tcl",
+    "sdc": [
+      "constraints/hzf_part_1250_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
