@@ -13,6 +13,9 @@ lassign [split $route_signal_layers -] bottom_layer top_layer
 proc read_wires {file} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $file
+  if {[llength [info procs adjust_spef]]} {
+    adjust_spef $file
+  }
   read_spef $file
 }
 

@@ -1,5 +1,6 @@
 source flow/route_session.tcl
-read_db $build_dir/6_eco.odb
+# a level may end its repair with a stage of its own ahead of this one
+read_db $build_dir/[expr {[info exists finish_start] ? $finish_start : "6_eco"}].odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -22,6 +23,10 @@ write_verilog $build_dir/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
+# a level whose wire model is scaled to sign-off's scales its extraction the same way
+if {[llength [info procs adjust_spef]]} {
+  adjust_spef $build_dir/6_final.spef
+}
 read_spef $build_dir/6_final.spef
 
 report_design_area
