@@ -19,6 +19,9 @@ link_design -hier hzf_top
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+foreach clock [all_clocks] {
+  puts "clock period [get_property $clock name] [get_property $clock period]"
+}
 
 # parasitics, one partition copy at a time
 foreach part {u_part0 u_part1 u_part2 u_part3} {

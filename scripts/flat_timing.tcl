@@ -4,7 +4,7 @@ source scripts/flat_design.tcl
 # bounded here as in the partition's own constraints, to one core period without clock latency. In the test modes
 # one scan clock runs both sides, and the paths are timed as they stand.
 if {$::env(FLAT_MODE) eq "func"} {
-  set_max_delay 888.8 -ignore_clock_latency -from [get_clocks link*_clk] -to [get_clocks core_clk]
+  set_max_delay $::env(FLAT_BOUND_PS) -ignore_clock_latency -from [get_clocks link*_clk] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks link*_clk] -to [get_clocks core_clk]
 }
 

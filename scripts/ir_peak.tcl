@@ -21,6 +21,9 @@ source $rc_script
 set ::clock_tree_built 1
 read_sdc $::env(IR_SDC)
 set_propagated_clock [all_clocks]
+foreach clock [all_clocks] {
+  puts "clock period [get_property $clock name] [get_property $clock period]"
+}
 read_spef $::env(IR_SPEF)
 
 # activity of the mode
@@ -35,8 +38,8 @@ if {$mode eq "func"} {
   set_power_activity -pins $flop_outputs -activity 0.5 -duty 0.5
 }
 
-# The register files are counted at 3.5 mW each at the full core rate, an estimate that replaces their Liberty
-# power, and scaled to the mode's clock.
+# The register files are counted at 3.111 pJ each per cycle, an estimate that replaces their Liberty power, at the
+# mode's clock. It is written as 3.5 mW scaled from 1125 MHz, so that the 1.125 GHz figure is exactly 3.5 mW.
 set macro_watts [expr {3.5e-3 * $::env(IR_CLOCK_MHZ) / 1125.0}]
 set macros [get_cells -hierarchical -filter "ref_name == $macro_master"]
 foreach macro $macros {
@@ -79,9 +82,9 @@ puts "partitions [llength $partitions]"
 
 foreach net {VDD VSS} {
   if {$level eq "hzf_top"} {
-    analyze_power_grid -net $net -vsrc $::env(IR_VSRC_$net) -voltage_file build/own/ir_peak/${level}_${mode}_$net.csv
+    analyze_power_grid -net $net -vsrc $::env(IR_VSRC_$net) -voltage_file $::env(IR_VOLTAGE_STEM)_$net.csv
   } else {
-    analyze_power_grid -net $net -source_type FULL -voltage_file build/own/ir_peak/${level}_${mode}_$net.csv
+    analyze_power_grid -net $net -source_type FULL -voltage_file $::env(IR_VOLTAGE_STEM)_$net.csv
   }
 }
 puts "ir peak done"
