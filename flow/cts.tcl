@@ -296,12 +296,15 @@ foreach item $hung_blocks {
 set hung {}
 foreach entry $macro_clock_pins {
   lassign $entry macro term side patterns
+  # three cells back, or further where repair buffers stand between the registers and the pins
   set registers {}
-  foreach pin [$macro getITerms] {
-    set name [[$pin getMTerm] getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend registers {*}[registers_behind $pin 3]
+  for {set depth 3} {![llength $registers] && $depth <= 8} {incr depth} {
+    foreach pin [$macro getITerms] {
+      set name [[$pin getMTerm] getName]
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          lappend registers {*}[registers_behind $pin $depth]
+        }
       }
     }
   }
@@ -396,6 +399,71 @@ foreach item $hung {
   lassign $item sink_pin means net
   puts [format "cts: %s from %s, arrival %s ps, registers %s ps (SS/FF)" $sink_pin [$net getName] \
     [join [lmap time [clock_arrival $sink_pin] {format %.1f $time}] /] [join [lmap time $means {format %.1f $time}] /]]
+}
+
+# Registers that a level names (without escapes) are clocked from further up their tree, each level about one
+# buffer's delay earlier.
+# An input whose hold in shift at FF costs more setup at SS than its register's earlier clock does gains by it.
+if {[info exists early_registers]} {
+  foreach {pattern levels} $early_registers {
+    set count 0
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [string map {\\ {}} [$inst getName]]]} {
+        continue
+      }
+      set clock_pin [$inst findITerm CLK]
+      for {set level 0} {$level < $levels} {incr level} {
+        set driver [driver_of [$clock_pin getNet]]
+        if {$driver eq "NULL" || ![string match $clock_buffer_pattern [[[$driver getInst] getMaster] getName]]} {
+          error "cts: [$inst getName] has no clock buffer [expr {$level + 1}] levels up its tree"
+        }
+        set up [[[$driver getInst] findITerm A] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $up
+      }
+      incr count
+    }
+    if {!$count} {
+      error "cts: no register matches $pattern"
+    }
+    estimate_parasitics -placement
+    puts [format "cts: %d registers of %s clocked %d levels up their tree" $count $pattern $levels]
+  }
+}
+
+# Registers that a level names the other way are clocked later, through clock buffers of their own ahead of their
+# clock pins, where a late input lands on them and the paths that they launch keep the margin.
+if {[info exists late_registers]} {
+  foreach {name pattern count} $late_registers {
+    set terms {}
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+        lappend terms [$inst findITerm CLK]
+      }
+    }
+    if {![llength $terms]} {
+      error "cts: no register matches $pattern"
+    }
+    set pins [lmap term $terms {pin_name $term}]
+
+    # one chain of buffers for each leaf net that the registers hang on
+    for {set index 0} {$index < $count} {incr index} {
+      set leaves {}
+      foreach term $terms pin $pins {
+        dict lappend leaves [[$term getNet] getName] $pin
+      }
+      set leaf 0
+      dict for {net loads} $leaves {
+        insert_buffer -load_pins [lmap pin $loads {get_pins $pin}] -buffer_cell $tree_balance_buffer \
+          -buffer_name clkbuf_skew_${name}_${index}_$leaf -net_name clknet_skew_${name}_${index}_$leaf
+        incr leaf
+      }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "cts: %d registers of %s clocked through %d more buffers, arrival %s ps (SS/FF)" [llength $pins] \
+      $pattern $count [join [lmap time [clock_arrival [lindex $pins 0]] {format %.1f $time}] /]]
+  }
 }
 
 # port budgets follow the tree

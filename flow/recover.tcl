@@ -28,17 +28,24 @@ proc cell_slack {inst} {
 }
 
 # Low and super-low threshold cells of the data paths go back to the regular threshold, which has the same footprint,
-# so the routed wires stay as they are. Cells on a clock net are left out, registers too, since their clock pin's load
-# is part of the tree's balance. Rounds take the cells with the most slack first; a round's swaps that leave a
-# path under the margin are taken back.
+# so the routed wires stay as they are. Cells on a clock net are left out (by type or by the tree's names, since a
+# buffer added into a tree by name carries a signal net), registers too, since their clock pin's load is part of the
+# tree's balance. Rounds take the cells with the most slack first, and a round's swaps that leave a path under the
+# margin are taken back.
 set candidates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem flavour] || [$inst isDoNotTouch]} {
     continue
   }
-  if {[lsearch [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getSigType]}}] \
-      CLOCK] >= 0} {
+  set clock_net 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]])} {
+      set clock_net 1
+    }
+  }
+  if {$clock_net || [string match clkbuf* [$inst getName]]} {
     continue
   }
   if {[[ord::get_db] findMaster ${stem}R] ne "NULL"} {
