@@ -7,8 +7,8 @@ set axi_budget 800
 set scan_func_budget 320
 
 # partition interface, from and to the top's registers
-set part_request_budget 520
-set part_config_budget 575
-set part_reset_budget 375
-set part_verdict_budget 585
-set part_scan_func_budget 540
+set part_request_budget 450
+set part_config_budget 270
+set part_reset_budget 360
+set part_verdict_budget 495
+set part_scan_func_budget 504
