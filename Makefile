@@ -27,12 +27,14 @@ check-function: eco-sources
 	$(SIGNOFF) run signoff/hzf_part.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/check-hzf_part
 	$(SIGNOFF) run signoff/hzf_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/check-hzf_top
 	$(SIGNOFF) run signoff/hzf_top_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/check-hzf_top_eco
+	$(SIGNOFF) run signoff/hzf_part_1250.toml -j $(SIGNOFF_CORES) --only lock,design --out build/signoff/check-hzf_part_1250
+	$(SIGNOFF) run signoff/hzf_top_1250.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/check-hzf_top_1250
 
 check-reset:
 	$(MAKE) --no-print-directory own-reset_check OWN_RTL=rtl
 	$(MAKE) --no-print-directory own-reset_check
 
-check-flow: place-hzf_part abstract-hzf_part place-hzf_top
+check-flow: place-hzf_part abstract-hzf_part place-hzf_top place-hzf_part_1250 abstract-hzf_part_1250 place-hzf_top_1250
 
 check-equiv: equiv-place-hzf_part
 
@@ -41,6 +43,10 @@ check-early: check-flow
 	$(SIGNOFF) run signoff/hzf_top.toml -j $(SIGNOFF_CORES) --early build/hzf_top/4_place.def \
 	  -D part_view=build/hzf_part/5_abstract -D part_view_slow=build/hzf_part/5_abstract_SS.lib \
 	  -D part_view_typical=build/hzf_part/5_abstract_TT.lib -D part_view_fast=build/hzf_part/5_abstract_FF.lib
+	$(SIGNOFF) run signoff/hzf_part_1250.toml -j $(SIGNOFF_CORES) --early build/hzf_part_1250/4_place.def
+	$(SIGNOFF) run signoff/hzf_top_1250.toml -j $(SIGNOFF_CORES) --early build/hzf_top_1250/4_place.def \
+	  -D part_view=build/hzf_part_1250/5_abstract -D part_view_slow=build/hzf_part_1250/5_abstract_SS.lib \
+	  -D part_view_typical=build/hzf_part_1250/5_abstract_TT.lib -D part_view_fast=build/hzf_part_1250/5_abstract_FF.lib
 
 check-floorplan: check-flow
 	scripts/check_floorplan hzf_part
@@ -50,6 +56,13 @@ check-floorplan: check-flow
 	scripts/check_floorplan hzf_top
 	scripts/check_scan hzf_top
 	scripts/scan_shift_sim hzf_top
+	scripts/check_floorplan hzf_part_1250
+	scripts/check_scan hzf_part_1250
+	scripts/scan_shift_sim hzf_part_1250
+	scripts/cell_mix build/hzf_part_1250/4_place.v
+	scripts/check_floorplan hzf_top_1250
+	scripts/check_scan hzf_top_1250
+	scripts/scan_shift_sim hzf_top_1250
 
 pictures: picture-hzf_part picture-hzf_top
 

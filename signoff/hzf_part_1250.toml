@@ -28,28 +28,28 @@ sdc = ["constraints/hzf_part_capture.sdc"]
 [[timing.port]]
 name = ["req_*"]
 modes = ["func"]
-input_ns = [0.0, 0.520]
+input_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["func"]
-input_ns = [0.0, 0.575]
+input_ns = [0.0, 0.270]
 
 [[timing.port]]
 name = ["core_rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.375]
+input_ns = [0.0, 0.360]
 
 [[timing.port]]
 name = ["rsp_hidden", "sts_*"]
 modes = ["func"]
-output_ns = [0.0, 0.585]
+output_ns = [0.0, 0.495]
 
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]
-input_ns = [0.0, 0.540]
-output_ns = [0.0, 0.540]
+input_ns = [0.0, 0.504]
+output_ns = [0.0, 0.504]
 
 [[timing.port]]
 name = ["link_valid", "link_data", "link_ready"]
@@ -131,3 +131,19 @@ reason = "lockup latches where a scan chain passes from the core clock's flops t
 what = "unread_input"
 names = ["link_data[30]", "link_data[31]", "link_data[32]"]
 reason = "bits 32 to 30 of a link message are zero in every message kind and are ignored, so the FIFO does not store them"
+
+# faults for the project's own scripts on the grade's partition
+[[fault]]
+name = "recovery_changed_footprint"
+build = "python3 tests/faults/recovery_footprint.py build/hzf_part_1250/6_final.v"
+command = "scripts/vt_recovery hzf_part_1250"
+says = "another function or footprint"
+release = true
+needs = ["build/hzf_part_1250/6_final.v", "build/hzf_part_1250/6_recover_before.v"]
+
+[[fault]]
+name = "cells_swapped_to_slvt"
+build = '''sed -i -E 's/^( *\w+_ASAP7_75t_)R /\1SL /' build/hzf_part_1250/4_place.v'''
+command = "scripts/cell_mix build/hzf_part_1250/4_place.v"
+says = "FAIL build/hzf_part_1250/4_place.v"
+needs = ["build/hzf_part_1250/4_place.v"]

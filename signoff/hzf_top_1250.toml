@@ -107,3 +107,29 @@ reason = "no register holds write data in bytes 2 and 3, so those data bits and 
 start = "build/hzf_top_eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 1.25 GHz grade must be a drop-in for release 1.2's top, so ports, pin positions, pin order and outline stay as routed there; placement and clock trees are new, since both levels are laid out again for the faster clock"
+
+# faults for the project's own scripts on the grade's top
+[[fault]]
+name = "grade_at_released_period"
+build = "python3 tests/faults/grade_released_period.py"
+command = "make -s own-1250-flat_timing"
+says = "FAIL flat timing: func SS"
+release = true
+needs = ["build/hzf_top_1250/6_final.v", "build/hzf_part_1250/6_final.v", "build/hzf_top_1250/6_final.spef",
+         "build/hzf_part_1250/6_final.spef"]
+
+[[fault]]
+name = "lockup_latch_bypassed"
+build = "python3 tests/faults/bypass_lockup.py build/hzf_top_1250/6_final.v"
+command = "scripts/check_scan hzf_top_1250 --netlist build/hzf_top_1250/6_final.v --chains build/hzf_top_1250/scan_chains.txt"
+says = "has no lockup latch"
+needs = ["build/hzf_top_1250/6_final.v", "build/hzf_top_1250/scan_chains.txt"]
+
+[[fault]]
+name = "shift_balance_removed"
+build = "python3 tests/faults/drop_shift_balance.py build/hzf_top_1250/6_final.v"
+command = "make -s own-1250-stagger"
+says = "FAIL stagger shift SS"
+release = true
+needs = ["build/hzf_top_1250/6_final.v", "build/hzf_part_1250/6_final.v", "build/hzf_top_1250/6_final.spef",
+         "build/hzf_part_1250/6_final.spef", "build/hzf_top_1250/scan_chains.txt", "build/hzf_part_1250/scan_chains.txt"]
