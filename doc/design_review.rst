@@ -14,7 +14,10 @@ requirements and the specification's clock and floorplan sections alone. R30 to 
 die bypass of release 1.2 (CTRL.die_bypass), made before its RTL patch was written, which worked writes around a
 chunk's decode cycle, byte strobes, resets, the routing rules and the counters from the requirements and the changed
 sections alone (ports and registers, Routed chunk format, Registers and the partition ports, and the specification's
-Depth tests and Pipeline). Bench runs are named by their ``test=`` argument, and runs by their record's title.
+Depth tests and Pipeline). R34 to R40 come from the review of the 1.25 GHz speed grade's budgets, made from the
+requirements and the specification's section Speed grade at 1.25 GHz alone, before the grade's first layout was
+judged, and G1 to g7 are the cases of the grade's plan, each with the run that covers it. Bench runs are named by their
+``test=`` argument, and runs by their record's title.
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +280,144 @@ Depth tests and Pipeline). Bench runs are named by their ``test=`` argument, and
      - The specification's Scan section names them (with the three write data bits behind them) as scan flops of a
        group A top chain, and make signoff runs the chain check and the scan shift simulation on the ECO'd netlist.
      - scripts/check_scan and scripts/scan_shift_sim on the ECO'd top (run "Release 1.2 sign-off").
+   * - R34
+     - route_out_credit has 356 ps at 800 ps and used 398.3 ps in release 1.2 (-42.3 ps), 231.4 ps of it in five hold
+       cells (91.6 ps at FF) that left 17.9 ps of hold slack in shift at FF. The section repairs hold to need but leaves
+       up to 12 ps of that slack. With 6 ps left, 11.9 ps of hold delay goes, worth 11.9 x 2.53 = 30 ps at SS, and setup
+       ends at -12 ps. With 11.9 ps left it ends at -27 ps, and even the whole surplus gives only +2.9 ps. A Vt swap of
+       the input buffer and gate (68 ps at SS) cannot make up the rest, because each picosecond that it saves at FF must
+       be put back as hold delay at 2.5 ps of SS.
+     - serious
+     - Not taken as proposed, because the grade keeps release 1.2's test interface, in which route_out_credit is a
+       group B input that the tester changes on the scan clock's fall. The layout takes the credit register's clock
+       three levels up its tree instead (``early_registers`` of the grade's top), about 85 ps earlier at SS and 47 ps at
+       FF. Each picosecond of hold gained at FF saves about 2.5 ps of hold delay at SS, so the path needs fewer delay
+       cells than the earlier capture costs, and its hold is repaired to need on the routed wires.
+     - Sign-off's setup at func SS and hold in func, shift and capture at FF on hzf_top_1250 at
+       u_output.credit_pulse, and scripts/hold_buffers on the grade's top (run "Release 2.0 sign-off").
+   * - R35
+     - For a partition output the section counts the 25 ps of setup uncertainty in neither use. The inside use runs from
+       the mean to the pin, and the outside use of scan_out is the top's 320 ps budget plus 223.6 ps of wire. Timed
+       alone, hzf_part_1250 takes the outside budget as output delay and subtracts the clock's 25 ps, so sts_sweep_busy
+       of u_part2 needs 211.8 + 585 + 25 = 821.8 ps (-21.8 ps where the table gives +3.2 ps) and scan_out
+       262.7 + 540 + 25 = 827.7 ps (-27.7 ps). In the flat timing scan_out takes 262.7 + 223.6 + 320 + 25 = 831.3 ps, a
+       path that the cycle budget table leaves out.
+     - serious
+     - The partition's sign-off times its outputs against its budgets with the clock's 25 ps of uncertainty, and the
+       grade's budgets leave the partition the share that it closes against (Partition interface budgets: release
+       1.2's scaled with the period, rsp_hidden and sts_* 495 ps outside and scan_out 504 ps). The top is timed against
+       the partition's views, so the top's side of each interface, scan_out included, is judged by the top's sign-off
+       and by the project's flat timing, not by the budget. The top's scan ports keep 40% of the core period.
+     - Sign-off's setup at func SS on hzf_part_1250 at rsp_hidden, sts_* and scan_out, the sdc check of the partition's
+       output delays, and the project's flat timing at 800 ps (run "Release 2.0 sign-off").
+   * - R36
+     - The cycle budget table gives the interface budget as the means that closes the core reset (-5.3 ps) and cfg_*
+       (+0.4 ps). A budget only divides the 800 ps between the levels. The core reset uses 378.5 + 426.8 = 805.3 ps
+       however it is divided, and cfg_*, at 799.8 ps, fails as soon as sign-off gives the 13 ps less that the section
+       allows for.
+     - minor
+     - Both rows name the layout's means: sizing and placement of the reset's fan-out at both levels, and sizing of the
+       top's cfg wire to the east partitions. The summary below the table names the applied configuration's path.
+     - The project's flat timing at 800 ps and sign-off's setup slack on both grade levels at the core_rst_n and cfg_*
+       pins.
+   * - R37
+     - The grade runs the RTL of release 1.2 yet lets a pipeline register be added where a cone does not close. A
+       register in the partition's edge-3 cone (-15.9 ps) makes rsp_hidden one cycle later, while the descriptor delay
+       line at the top still brings the route mask to edge 8. Edge 9 then joins chunk n's route mask with chunk n-1's
+       verdicts. The netlist would also differ from the RTL, and the tile store's pipeline model, which follows edges
+       2 to 7 cycle by cycle, would no longer describe the design.
+     - moderate
+     - The section says that the grade adds no pipeline register, and that a stage could only come with a new RTL
+       release that lengthens the descriptor delay line too, with its own review. No cone needed one.
+     - Sign-off's rtl and equiv checks on both grade levels against release 1.2's RTL, and the bench's workload run at
+       800 ps with a latency of 9 core cycles (run "Release 2.0 sign-off").
+   * - R38
+     - The reason given for the 800 ps bound does not hold as written. The link clock samples the read pointer every
+       1000 ps while the pointer can change every 800 ps, so two samples in a row can lie two updates apart whatever the
+       bound. What must hold is that one sample never mixes bits of two updates, and a bound equal to the update
+       interval does not keep it. With the partition's core tree at 126 to 172 ps, a bit of update k launched late
+       reaches the link side at 172 + 800 = 972 ps and a bit of update k+1 on a 40 ps path at 800 + 126 + 40 = 966 ps,
+       so a link edge between them reads a code that the pointer never held.
+     - minor
+     - The reason is reworded: a sample must not mix bits of two updates. The bound stays at one core period, as the
+       grade's locked limits give it, because the pointers' paths take at most 589 ps at SS in release 1.2's layout,
+       which with the tree's spread stays inside the period by over 60 ps. A tighter bound of the read pointer alone was
+       not written, and its slack in the grade is read instead.
+     - Sign-off's sdc, constrained and slack checks on hzf_part_1250 for the bounded paths (run "Release 2.0
+       sign-off").
+   * - R39
+     - The grade's bench states a length only for core reset, and only as at least 20 core cycles, while every reset is
+       to be tested at its minimum length. A bench that keeps release 1.2's AXI reset of 9 axi cycles holds it for
+       14.4 ns at 1600 ps, under the grade's 16.0 ns, and a core reset held longer than 20 cycles never tests the
+       minimum.
+     - minor
+     - Not taken. The testbench is release 1.2's and is locked, so its reset lengths in cycles stay (18 core, 9 AXI and
+       16 link cycles, 14.4, 14.4 and 16 ns at the grade's periods), above every reset's need. The lengths for the grade
+       (20 core, 10 AXI and 16 link cycles) are given in the integration notes. The bench does not test them at exactly
+       that length, which stays a listed weakness.
+     - Bench run test=resets at +period_ns=0.8 (sign-off's bench on hzf_part_1250 and hzf_top_1250).
+   * - R40
+     - The section puts release 1.2's gather registers 89 to 145 um from the west edge and its counters in the west
+       strip, while Pipeline and Floorplan place both in the east strip, which begins about 270 um from the west edge
+       (12 + 2 x 124.3 + 10 um). The gather pair's split between edges 8 and 9 cannot be checked against the floorplan.
+     - minor
+     - The grade places the gather registers, the counters with the counter clear's register, and the credit counter in
+       the east strip, as Floorplan and Pipeline give them, by placement regions of the grade's top. Release 1.2's
+       layout keeps its counters in the west strip, which the grade's section states.
+     - The grade's routed DEF (placement regions reported by the placement stage) and sign-off's setup at both ends
+       of the gather registers (run "Release 2.0 sign-off").
+   * - G1
+     - The AXI to core paths get one core period, since the rising edges of axi_clk and core_clk are aligned. The
+       counter clear drives every counter flop from one register, and had +17.9 ps at 888.8 ps in release 1.1, so
+       about -70 ps at 800 ps.
+     - serious
+     - The counter clear's register stands beside the counters in the grade's east strip, so that the long wire lies
+       on the AXI to AXI path ahead of it (1600 ps). The counters' and status read paths into s_axi_rdata are budgeted
+       at 800 ps.
+     - Sign-off's setup at func SS on hzf_top_1250 and the project's flat timing, with the worst AXI to core path in
+       the record (run "Release 2.0 sign-off").
+   * - G2
+     - Useful skew at the gather registers moves slack between edges 7 to 8 and 8 to 9. Gather into the dropped
+       counters had about +4 ps at 800 ps, the output register can't give way, and the gather flops belong to stagger
+       group B.
+     - serious
+     - Edges 7 to 8 and 8 to 9 have one budget, divided by where the gather registers stand, and no skew is taken on
+       either edge or from the stagger's margin. The grade's gather registers stand in the east strip beside the
+       counters and the output register.
+     - Sign-off's setup at both ends of the gather registers and the project's stagger script at SS and FF (run
+       "Release 2.0 sign-off").
+   * - G3
+     - The fixed partition outline leaves about 71 um2 of cells for closure (3,049 against 2,978 um2), and faster cells
+       at FF cost hold cells (u_verdict.hidden was +8.0 ps in shift at FF).
+     - serious
+     - Same-footprint Vt swaps first, upsizing paid for by downsizing off the critical cones, hold cells counted after
+       each swap round. The leakage recovery stage swaps back to the regular threshold only, which slows paths and
+       adds no hold need.
+     - scripts/check_floorplan on the grade's routed partition and scripts/hold_buffers on both grade levels (run
+       "Release 2.0 sign-off").
+   * - G4
+     - Crossing and reset bounds of 888.8 ps would let a Gray pointer that changes every 800 ps be sampled two updates
+       apart, while sign-off sees only that a bound exists.
+     - serious
+     - Both grade limits set ``max_delay_ns = 0.8``, and every bound in the SDCs and in the flat timing script is the
+       core period.
+     - Sign-off's sdc and constrained checks on hzf_part_1250 and hzf_top_1250 (run "Release 2.0 sign-off").
+   * - g5
+     - route_out_credit's minimum input delay is set by hold in shift at FF, and at 800 ps its setup has little room,
+       less than one delay cell at SS.
+     - minor
+     - The input has its own budget in the specification (route_out_credit), and its hold is repaired to need with
+       the register's clock taken earlier (R34).
+     - Sign-off's setup and hold on route_out_credit in every mode (run "Release 2.0 sign-off").
+   * - g6
+     - The minimum reset lengths, given in cycles, fall under twice the need at 800 ps (18 core cycles are 14.4 ns).
+     - minor
+     - The lengths are derived again for the grade (Minimum reset lengths) and given in the integration notes: 20 core,
+       10 AXI and 16 link cycles.
+     - The bench's reset runs at +period_ns=0.8 (test=resets), with the bench's own lengths (R39).
+   * - g7
+     - The macros' IR estimate of 3.5 mW at full rate was set at 1.125 GHz; at 1.25 GHz each macro draws about 3.89 mW
+       in func, while shift keeps its 400 MHz figure.
+     - minor
+     - The estimate is held as 3.111 pJ a cycle and scaled by each mode's clock in the project's IR script.
+     - The project's IR at 1.25 times peak in func and shift on both grade levels (run "Release 2.0 sign-off").

@@ -1057,6 +1057,419 @@ Targets
      - at least 1.0 ns at SS and FF
      - project stagger check
 
+Speed grade at 1.25 GHz
+-----------------------
+
+The speed grade runs the RTL of release 1.2 at 1.25 GHz. Both levels are laid out again, as the levels ``hzf_part_1250``
+and ``hzf_top_1250`` of the modules ``hzf_part`` and ``hzf_top``, on the same die (top 301.0 x 189.0 um, partition 124.3
+x 81.0 um) with the same ports, pins, bumps and power grid. The latency stays at 9 core cycles, and no pipeline register
+is added. A register in a partition's cone would move its verdict a cycle away from the descriptor that the top's delay
+line brings to edge 8, so a stage could only come with a new RTL release that lengthens the delay line as well, with
+its own review.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Modes
+   * - core_clk
+     - 800 ps (1.25 GHz)
+     - port
+     - func
+   * - axi_clk
+     - 1600 ps
+     - port, core_clk divided by two with rising edges aligned
+     - func
+   * - link0_clk to link3_clk
+     - 1000 ps
+     - ports, asynchronous to core_clk and to each other
+     - func
+   * - scan_clk
+     - 2500 ps (400 MHz)
+     - port, from the tester, with the stagger groups A and B of release 1.2
+     - shift, capture
+
+The corners, the uncertainty (25 ps setup, 8 ps hold), the OCV (5%, and 10% on the macros), the modes, the clock
+distribution and the stagger of the shift edges stay as in release 1.2. The port budgets are physical and keep their
+values: 356 ps for the chunk intake, 444 ps for the routed chunks, 450 ps for the links and 1000 ps in the test modes.
+The register slave keeps 50% of its own period (800 ps). The top's scan ports are timed in func at 40% of the core
+period, 320 ps.
+
+Cycle budget at SS
+~~~~~~~~~~~~~~~~~~
+
+The figures come from the flat timing of release 1.2's routed layouts in func at SS, with the top, its four partition
+copies and the layout tool's extraction. For each edge the table gives the worst path into that edge's registers. Its
+arrival runs from the launching register's clock pin, or from the port, to the data pin with the late derate. Every path
+is a single-cycle path whose capture edge comes 88.8 ps earlier at the grade, so its slack at 800 ps is the slack at
+888.8 ps less 88.8 ps. The same layouts timed again with the grade's periods and budgets gave exactly these figures.
+Sign-off, with its own extraction and each level timed alone, gives between 13 ps less and 27 ps more on the same paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 10 10 24
+
+   * - Edge
+     - Worst path
+     - Arrival
+     - Slack at 888.8 ps
+     - Slack at 800 ps
+     - Means that close it
+   * - 0
+     - chunk_in_data to the chunk input register
+     - 271.7 ps
+     - +156.6 ps
+     - +67.8 ps
+     - none needed
+   * - 0
+     - chunk_in_valid to the occupancy counter
+     - 347.8 ps
+     - +75.0 ps
+     - -13.8 ps
+     - placement of the counter at the intake ports
+   * - 1
+     - chunk input register through decode to the request register (request_valid)
+     - 769.9 ps
+     - +43.4 ps
+     - -45.4 ps
+     - new synthesis and placement of the cone that the ECO of release 1.2 patched, Vt swap, sizing
+   * - 2
+     - request register over the spine to u_part3's request register
+     - 621.7 ps
+     - +134.5 ps
+     - +45.7 ps
+     - none needed
+   * - 3
+     - request register to the lane map (lane_counted_carry)
+     - 731.7 ps
+     - +72.9 ps
+     - -15.9 ps
+     - Vt swap, sizing of the tile_y_min fan-out
+   * - 4
+     - read enable register to the macro
+     - 366.0 ps
+     - +415.1 ps
+     - +326.3 ps
+     - none needed
+   * - 4
+     - configuration to the region port's owner flag (port_counted)
+     - 664.3 ps
+     - +161.3 ps
+     - +72.5 ps
+     - none needed
+   * - 5
+     - macro read access to the read data register
+     - 240.6 ps
+     - +597.6 ps
+     - +508.8 ps
+     - none needed
+   * - 5
+     - region slot register through the region store read to the entry register
+     - 750.0 ps
+     - +86.8 ps
+     - -2.0 ps
+     - Vt swap, sizing of the slot's fan-out
+   * - 6
+     - bank crossbar into the lane registers
+     - 668.2 ps
+     - +141.0 ps
+     - +52.2 ps
+     - none needed
+   * - 6
+     - region compare into the region verdict
+     - 641.4 ps
+     - +150.7 ps
+     - +61.9 ps
+     - none needed
+   * - 7
+     - lane compare and reduction into the verdict register
+     - 728.6 ps
+     - +79.5 ps
+     - -9.3 ps
+     - Vt swap of the compare chain, sizing of the z_key fan-out
+   * - 8
+     - verdict register over the spine to the gather register
+     - 285.5 ps
+     - +476.2 ps
+     - +387.4 ps
+     - placement of the gather registers (gather pair)
+   * - 9
+     - gather register to the counters
+     - 684.3 ps
+     - +118.3 ps
+     - +29.5 ps
+     - placement of the gather registers (gather pair)
+   * - 9
+     - gather register to the queue macros' write data
+     - 578.2 ps
+     - +146.9 ps
+     - +58.1 ps
+     - none needed
+   * - 9
+     - gather register to the output register
+     - 634.1 ps
+     - +182.0 ps
+     - +93.2 ps
+     - none needed
+   * - 9
+     - route_out_credit to the credit register
+     - 302.3 ps
+     - +45.2 ps
+     - -43.6 ps
+     - hold cells to their need, Vt swap (see route_out_credit)
+   * -
+     - link FIFO read pointer through the read mux into the update register (partition)
+     - 761.2 ps
+     - +56.7 ps
+     - -32.1 ps
+     - sizing of the read pointer's fan-out, hold cells to their need
+   * -
+     - core reset synchronizer to u_part1's update logic
+     - 672.1 ps
+     - +83.5 ps
+     - -5.3 ps
+     - sizing and placement of the reset's fan-out at both levels
+   * -
+     - applied configuration to u_part1's configuration register
+     - 680.8 ps
+     - +89.2 ps
+     - +0.4 ps
+     - sizing of the top's cfg wire to the east partitions (nine repair buffers and an inverter)
+
+At 800 ps as laid out, edge 1, the counter clear (AXI and core clocks), route_out_credit and the partition's read of its
+link FIFO lack 32 to 51 ps each, and edges 3 and 7, the occupancy counter, the region store read and the core reset lack
+2 to 16 ps each, and the applied configuration into the partitions keeps under 1 ps. Edges 2, 4, 6 and 8 and the
+macro read keep at least 45 ps. SLVT cells are 1.5% of the partition's
+cells and 8.9% of the top's in release 1.2, against the limit of 35%, so same-footprint Vt swaps are the first means on
+every cone.
+
+AXI and core clocks
+~~~~~~~~~~~~~~~~~~~
+
+Every rising edge of axi_clk coincides with a rising edge of core_clk. A path from the AXI domain into the core domain
+therefore has one core period from its launch to the next core edge, and a path from the core domain into the AXI domain
+has one core period from the core edge between two AXI edges to the next AXI edge. Both are ordinary paths of 800 ps,
+the counters' and status read paths into s_axi_rdata included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Worst path
+     - Arrival
+     - Slack at 888.8 ps
+     - Slack at 800 ps
+   * - AXI to core
+     - counter clear to the counter flops
+     - 714.8 ps
+     - +38.1 ps
+     - -50.7 ps
+   * - AXI to core
+     - register slave's configuration to the applied configuration
+     - 661.2 ps
+     - +116.0 ps
+     - +27.2 ps
+   * - core to AXI
+     - u_part3's sts_sweep_busy into s_axi_rdata
+     - 591.5 ps
+     - +174.0 ps
+     - +85.2 ps
+   * - core to AXI
+     - counters into s_axi_rdata
+     - 420.9 ps
+     - +351.4 ps
+     - +262.6 ps
+
+In release 1.2 the counters were placed in the west strip beside the register slave, about 25 um from the counter clear
+register, and the clear's delay lies in its fan-out. It passes two buffers, a hold cell (61 ps) and the counters' reset
+gate, and then a chain of seven buffers (346 ps) that drives the 256 counter flops. In the grade the clear register
+stands beside the counters wherever they are placed, so that any long wire lies on the AXI to AXI path ahead of it,
+which has +1,122 ps at 1600 ps. It drives the counter flops through a balanced tree, and its hold is repaired to its
+need.
+
+Gather pair
+~~~~~~~~~~~
+
+Edges 7 to 8 and 8 to 9 have one budget, the two core periods from the verdict register's launch to the capture at edge
+9, and the position of the gather registers along the spine divides it. In release 1.2 they stand 89 to 145 um from the
+west edge, which leaves +387.4 ps at 800 ps for edge 8 and +29.5 ps for edge 9 (into the counters). The gather registers
+are placed so that both edges keep at least 15 ps at SS. No clock skew is taken on either edge, because the output
+register is a port register timed from the mean arrival, and the gather flops are in stagger group B, whose latest edge
+sets the stagger.
+
+route_out_credit
+~~~~~~~~~~~~~~~~
+
+route_out_credit keeps its port budget, 444 ps at most and 0 ps at least from the mean arrival, and the path to the
+credit register gets the remaining 356 ps of the core period at SS, setup and uncertainty included. Its minimum delay is
+fixed by hold in shift at FF, where the port may change at the scan clock's fall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, release 1.2
+     - Value
+   * - setup slack in func at SS, sign-off
+     - +46.5 ps (-42.3 ps at 800 ps)
+   * - share of the core period after the port budget, used / available, sign-off
+     - 398.3 / 444.8 ps (356.0 ps available at 800 ps)
+   * - five hold cells on the path, delay at SS / FF
+     - 231.4 / 91.6 ps
+   * - hold slack in shift at FF, sign-off
+     - +17.9 ps
+
+Each picosecond of hold delay at FF costs about 2.5 ps of setup at SS on this path. Its hold is therefore repaired to
+sign-off's need in shift at FF with no surplus, which leaves hold slack under the delay of the smallest hold cell (about
+12 ps at FF). The whole surplus of release 1.2 would give back about 45 ps at SS, and the input buffer and the gate
+behind it (68 ps at SS) gain the remaining margin by Vt swap.
+
+Partition interface budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every budget counts from the mean arrival of core_clk at the top's registers, 394.8 ps at SS in release 1.2. For an
+input the outside use runs from that mean to the partition pin, through the driving register's clock-to-output and the
+top's wire, and the inside use from the pin to the capturing register, setup and uncertainty included. For an output the
+inside use runs from the mean to the pin and the outside use from the pin to the top's capturing register. Each use is
+the worst of the four partition copies in the flat timing of release 1.2.
+
+A budget binds only the partition's own layout, which gets the rest of the period inside. The top is timed against the
+partition's timing views, and flat timing checks every whole path across the pins. Each budget is therefore release
+1.2's scaled with the period (800/888.8, rounded to 5 ps), so that the partition keeps the share of the cycle that its
+layout was built for and loses the same 10% as every cone. The inside share then exceeds the measured inside use by 13
+to 306 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Budget outside
+     - Share inside
+     - Measured use in release 1.2, outside / inside
+     - Release 1.2 budget
+   * - req_*
+     - 450 ps
+     - 350 ps
+     - 498.9 / 255.6 ps
+     - 500 ps
+   * - cfg_*
+     - 270 ps
+     - 530 ps
+     - 575.8 / 224.0 ps
+     - 300 ps
+   * - core_rst_n
+     - 360 ps
+     - 440 ps
+     - 378.5 / 426.8 ps
+     - 400 ps
+   * - rsp_hidden, sts_*
+     - 495 ps
+     - 305 ps
+     - 584.2 / 211.8 ps (rsp_hidden alone 242.6 / 171.2 ps)
+     - 550 ps
+   * - scan_in, scan_out in func
+     - 504 ps
+     - 296 ps
+     - 530.7 / 258.9 ps in, 543.6 / 262.7 ps out
+     - 560 ps
+
+The link ports keep their 300 ps on link_clk. The top's use exceeds the budget on the request, configuration, status
+and scan ports, as it did in release 1.2 on the configuration and status ports, because the top closes against the
+views. Its cfg wire to the east partitions passes a chain of nine repair buffers and an inverter. The worst outside use of
+the status group is sts_link_error of u_part1 into the event stretch, and the worst inside use sts_sweep_busy of u_part2.
+
+Budgets split at the middle of the margin that the two uses leave in 800 ps, (800 ps + outside use - inside use) / 2,
+were tried first: 520, 575, 375, 585 and 540 ps. They left the partition 1 to 3 ps of room inside on the configuration
+and verdict ports, and hold on cfg_reverse_z in shift at FF against a share of 225 ps. The partition's layout then read
++13.7 ps of setup and +1.7 ps of hold at sign-off, under the grade's margins of 15 and 5 ps (run "Layout of the 1.25 GHz
+grade"), so the scaled budgets were kept.
+
+Scan ports in func
+~~~~~~~~~~~~~~~~~~
+
+The scan ports carry nothing in func but are timed so that no endpoint is left open. At the top they keep 40% of the
+core period, 320 ps. At the partition the budget is release 1.2's scaled with the period, 504 ps in both directions,
+which covers the top's 320 ps and its wire between the scan port and the partition pin, up to 210.7 ps in and 223.6 ps
+out in release 1.2.
+
+Crossings and raw resets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every maximum delay on a crossing or a raw reset is one core period, 800 ps, at both levels. A Gray pointer changes at
+most once in 800 ps. With its bits' delays bounded to that period, and their registers' clocks within the partition
+tree's spread (126 to 172 ps at SS), a sample mixes only two neighbouring values, which differ in one bit, as long as
+the bits' paths and that spread stay inside the period. The pointers' paths take at most 589 ps at SS in release 1.2's
+layout (the bound's slack below), so they do by over 60 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bounded paths
+     - Slack at 888.8 ps
+     - Slack at 800 ps
+   * - FIFO words and write pointer into the core domain
+     - +300.5 ps
+     - +211.7 ps
+   * - read pointer and core reset into the link domain
+     - +388.0 ps
+     - +299.2 ps
+   * - raw resets
+     - +171.5 ps
+     - +82.7 ps
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+The rule of the interface specification (Windowren-HZF ports and registers, section Resets) stays. The core and link
+resets are held for at least twice their need in whole cycles, and the AXI reset as long in time as the core reset. At
+800 ps the core reset needs 4 link cycles to reach the link side, 1 link cycle to apply it and 3 core cycles to bring
+the zero pointer back, 7.4 ns in all, and 18 core cycles (14.4 ns) fall short of twice that. A link reset needs 3 core
+cycles to reach the core side, 1 core cycle to apply it and 3 link cycles to bring the zero pointer back, 6.2 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Need
+     - Minimum length
+     - Release 1.2
+   * - core_rst_n
+     - 7.4 ns, 10 core cycles
+     - 20 core cycles (16.0 ns)
+     - 18 core cycles (16.0 ns)
+   * - axi_rst_n
+     - 2 axi cycles (3.2 ns)
+     - 10 axi cycles (16.0 ns)
+     - 9 axi cycles (16.0 ns)
+   * - linkN_rst_n
+     - 6.2 ns, 7 link cycles
+     - 16 link cycles (16 ns)
+     - 16 link cycles (16 ns)
+
+The testbench keeps release 1.2's reset lengths in cycles at the grade's period: 18 core cycles and 9 AXI cycles (14.4 ns
+each) and 16 link cycles, which still hold every reset for more than its need. The lengths above are those that the
+integration notes give.
+
+Power, area and hold
+~~~~~~~~~~~~~~~~~~~~
+
+The IR script counts each register file macro at 3.11 pJ per core cycle, the 3.5 mW of release 1.2 at 1.125 GHz. In func
+at 1.25 GHz that is 3.89 mW a macro (132.2 mW for the 34), and shift keeps 1.244 mW at 400 MHz. Power at the workload
+must stay at or under 210 mW. Release 1.2's 171.8 mW scales to about 191 mW.
+
+The partition keeps its outline, so its placed cells stay under 3,049 um2, which gives (3,049 + 2,247.2) / 9,630.2 =
+55.0%, the upper end of the floorplan check's band of 54% within one point. Release 1.2 placed 2,977.9 um2.
+Same-footprint Vt swaps come first. Upsizing on a critical cone is paid for by downsizing off the critical cones, and
+the hold cells are counted after every swap round, because faster cells raise the hold need.
+
+Hold is repaired at the mode and corner that bind each path. The hold delay on a path may exceed what its input budget
+and the spread of the clock trees need by at most 15 ps, so a path that carries hold cells keeps at most 15 ps of hold
+slack there. Any more is paid for in setup at SS.
+
 RTL freeze
 ----------
 
