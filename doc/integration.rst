@@ -23,6 +23,62 @@ cell of 1.1 moved or changed size. What changes for the integrator:
   unchanged.
 * Every hand-off view of the top is written again from the ECO'd layout. The partition's views are those of 1.1.
 
+The 1.25 GHz grade
+------------------
+
+Release 2.0 adds a speed grade at 1.25 GHz for I/O dies binned at the faster rate. It carries release 1.2's function,
+die bypass included, and drops into the same place as the 1.125 GHz block: the same outline (301.0 x 189.0 um), ports,
+pin positions and pin order, bumps and power grid, and the same partition outline. Both levels are laid out anew, so
+placement, clock trees and netlists differ from release 1.2's. What changes for the integrator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.125 GHz (release 1.2)
+     - 1.25 GHz (release 2.0)
+   * - core_clk
+     - 888.8 ps
+     - 800 ps
+   * - axi_clk, core_clk divided by two
+     - 1777.6 ps (562.5 MHz)
+     - 1600 ps (625 MHz)
+   * - register slave budget, inputs and outputs
+     - 888.8 ps
+     - 800 ps (50% of the period)
+   * - scan ports in func
+     - 355.5 ps
+     - 320 ps
+   * - chunk intake, routed chunks, links, test modes
+     - 356, 444, 450, 1000 ps
+     - the same
+   * - minimum reset lengths, core / AXI / link
+     - 18 core, 9 AXI, 16 link cycles
+     - 20 core, 10 AXI, 16 link cycles (16.0, 16.0 and 16 ns)
+   * - power at the workload (TT), partitions included
+     - @POWER12@
+     - @POWER20@
+   * - hand-off views
+     - ``build/handoff/hzf_part``, ``build/handoff/hzf_top``
+     - ``build/handoff/hzf_part_1250``, ``build/handoff/hzf_top_1250``
+
+The views of both grades carry the module names (``hzf_top.gds``, ``hzf_top_SS.lib`` and so on), so a chip flow takes
+one grade's folder in place of the other's. The scan chains hold the same flops in each chain, in another order, and
+each grade's chain file gives its own. The grade's clock insertion at each clock pin is in its Liberty views and below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Mode
+     - Insertion, mean, SS / FF
+     - Skew, SS / FF
+@CLOCKS20@
+
+The minimum reset lengths of the grade keep twice the need in time, rounded up to whole cycles (specification, Speed
+grade at 1.25 GHz, Minimum reset lengths). A chip that runs both grades from one reset sequencer can use the grade's
+lengths for both.
+
 Ports and budgets
 -----------------
 

@@ -79,6 +79,17 @@ proc trim_shift_edges {} {
 for {set round 1} {$round <= $eco_rounds && ($setup < $eco_setup_margin || $hold < $eco_hold_margin || [dict size $shift_trim])} {incr round} {
   global_route -start_incremental
   trim_shift_edges
+
+  # Hold cells that a level names for ends where sign-off reads hold short and the flow, whose port reference register
+  # lies elsewhere, does not. They go in ahead of the first repair and are held against it.
+  if {$round == 1 && [info exists eco_hold_cells]} {
+    foreach {pin cell} $eco_hold_cells {
+      set name hold_eco_[string map {/ _ . _ \\ {} [ _ ] _ $ _} $pin]
+      insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -buffer_name $name -net_name ${name}_net
+      set_dont_touch [get_cells ${name}*]
+      puts "eco: $cell ahead of $pin"
+    }
+  }
   repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
   repair_hold $hold_margin
   detailed_placement
