@@ -361,9 +361,11 @@ judged, and G1 to g7 are the cases of the grade's plan, each with the run that c
        strip, while Pipeline and Floorplan place both in the east strip, which begins about 270 um from the west edge
        (12 + 2 x 124.3 + 10 um). The gather pair's split between edges 8 and 9 cannot be checked against the floorplan.
      - minor
-     - The grade places the gather registers, the counters with the counter clear's register, and the credit counter in
-       the east strip, as Floorplan and Pipeline give them, by placement regions of the grade's top. Release 1.2's
-       layout keeps its counters in the west strip, which the grade's section states.
+     - The grade's section states where the layouts put them: the counters stand in the west strip beside the register
+       slave in release 1.2 and in the grade, and the gather registers along the spine. Placing the gather registers
+       and the counters in the east strip, as Floorplan gives them, overflowed the grade's global routing at the
+       spine's east end (run "Layout of the 1.25 GHz grade"), so the grade places only the credit counter and the
+       queue's pointers there.
      - The grade's routed DEF (placement regions reported by the placement stage) and sign-off's setup at both ends
        of the gather registers (run "Release 2.0 sign-off").
    * - G1
@@ -371,9 +373,10 @@ judged, and G1 to g7 are the cases of the grade's plan, each with the run that c
        counter clear drives every counter flop from one register, and had +17.9 ps at 888.8 ps in release 1.1, so
        about -70 ps at 800 ps.
      - serious
-     - The counter clear's register stands beside the counters in the grade's east strip, so that the long wire lies
-       on the AXI to AXI path ahead of it (1600 ps). The counters' and status read paths into s_axi_rdata are budgeted
-       at 800 ps.
+     - The counter clear's register stands beside the counters, which the grade keeps in the west strip next to the
+       register slave, so the clear's delay lies in its fan-out and not in a long wire. The counters are clocked one
+       buffer later than the mean, which gives the clear and edge 9 into the counters that much more time, while their
+       read paths into s_axi_rdata, budgeted at 800 ps, keep over 200 ps.
      - Sign-off's setup at func SS on hzf_top_1250 and the project's flat timing, with the worst AXI to core path in
        the record (run "Release 2.0 sign-off").
    * - G2
@@ -381,9 +384,9 @@ judged, and G1 to g7 are the cases of the grade's plan, each with the run that c
        counters had about +4 ps at 800 ps, the output register can't give way, and the gather flops belong to stagger
        group B.
      - serious
-     - Edges 7 to 8 and 8 to 9 have one budget, divided by where the gather registers stand, and no skew is taken on
-       either edge or from the stagger's margin. The grade's gather registers stand in the east strip beside the
-       counters and the output register.
+     - Edges 7 to 8 and 8 to 9 have one budget, divided by where the gather registers stand along the spine, and no
+       skew is taken at the gather registers or from the stagger's margin. The counters behind them are clocked one
+       buffer later, since their only other paths, the reads into s_axi_rdata, keep over 200 ps.
      - Sign-off's setup at both ends of the gather registers and the project's stagger script at SS and FF (run
        "Release 2.0 sign-off").
    * - G3

@@ -1287,20 +1287,22 @@ the counters' and status read paths into s_axi_rdata included.
 
 In release 1.2 the counters were placed in the west strip beside the register slave, about 25 um from the counter clear
 register, and the clear's delay lies in its fan-out. It passes two buffers, a hold cell (61 ps) and the counters' reset
-gate, and then a chain of seven buffers (346 ps) that drives the 256 counter flops. In the grade the clear register
-stands beside the counters wherever they are placed, so that any long wire lies on the AXI to AXI path ahead of it,
-which has +1,122 ps at 1600 ps. It drives the counter flops through a balanced tree, and its hold is repaired to its
-need.
+gate, and then a chain of seven buffers (346 ps) that drives the 256 counter flops. The grade keeps the counters and the
+clear register there, beside each other, so that any long wire lies on the AXI to AXI path ahead of the clear register,
+which has +1,122 ps at 1600 ps. The counters are clocked one buffer later than the core clock's mean arrival (about 25
+ps at SS), which the clear and the gather registers' paths into them gain, while the counters' reads into s_axi_rdata
+keep over 200 ps.
 
 Gather pair
 ~~~~~~~~~~~
 
 Edges 7 to 8 and 8 to 9 have one budget, the two core periods from the verdict register's launch to the capture at edge
 9, and the position of the gather registers along the spine divides it. In release 1.2 they stand 89 to 145 um from the
-west edge, which leaves +387.4 ps at 800 ps for edge 8 and +29.5 ps for edge 9 (into the counters). The gather registers
-are placed so that both edges keep at least 15 ps at SS. No clock skew is taken on either edge, because the output
-register is a port register timed from the mean arrival, and the gather flops are in stagger group B, whose latest edge
-sets the stagger.
+west edge, which leaves +387.4 ps at 800 ps for edge 8 and +29.5 ps for edge 9 (into the counters). No clock skew is
+taken at the gather registers, because the output register is a port register timed from the mean arrival, and the
+gather flops are in stagger group B, whose latest edge sets the stagger. Edge 9 into the counters gains instead from the
+counters' later clock. Placing the gather registers and the counters in the east strip overflowed the global routing
+at the spine's east end, so the grade leaves them where placement puts them along the spine and in the west strip.
 
 route_out_credit
 ~~~~~~~~~~~~~~~~
@@ -1323,10 +1325,11 @@ fixed by hold in shift at FF, where the port may change at the scan clock's fall
    * - hold slack in shift at FF, sign-off
      - +17.9 ps
 
-Each picosecond of hold delay at FF costs about 2.5 ps of setup at SS on this path. Its hold is therefore repaired to
-sign-off's need in shift at FF with no surplus, which leaves hold slack under the delay of the smallest hold cell (about
-12 ps at FF). The whole surplus of release 1.2 would give back about 45 ps at SS, and the input buffer and the gate
-behind it (68 ps at SS) gain the remaining margin by Vt swap.
+Each picosecond of hold delay at FF costs about 2.5 ps of setup at SS on this path, while a clock that reaches the credit
+register earlier costs setup and hold only in the ratio of the tree's delays at the two corners, about 1.8. The grade
+clocks the register one tree level earlier, the most that sign-off's port skew of 40 ps allows, and the routed repair
+then adds one named super-low threshold buffer ahead of it (about 10 ps at FF, 18 ps at SS), since the flow, whose
+port reference register differs from sign-off's, reads this hold about 15 ps short and would not repair it.
 
 Partition interface budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1469,6 +1472,28 @@ the hold cells are counted after every swap round, because faster cells raise th
 Hold is repaired at the mode and corner that bind each path. The hold delay on a path may exceed what its input budget
 and the spread of the clock trees need by at most 15 ps, so a path that carries hold cells keeps at most 15 ps of hold
 slack there. Any more is paid for in setup at SS.
+
+Implementation of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's layout takes the means in the order given above, with these settings of its own (``flow/*_1250.*``):
+
+* wire estimates and extraction scaled to sign-off's, layer by layer, from a net-by-net comparison of release 1.2's
+  layouts (run "RC correlation on release 1.2");
+* the partition's routed repair aimed at +18 ps, which its correlated extraction reads within a few picoseconds of
+  sign-off;
+* a leakage recovery stage after the routed repair, which takes low and super-low threshold cells with slack to spare
+  back to the regular threshold in rounds from 150 down to 35 ps of slack, same footprint only, and leaves clock cells
+  and registers alone;
+* at the top, the occupancy counter in the west strip at the intake ports, and the credit counter with the queue's
+  pointers and count in the east strip beside the queue;
+* useful skew within the 40 ps that sign-off allows a port register: the credit register one tree level earlier, the
+  occupancy counter one clock buffer later, and the counters, which are no port registers, one buffer later;
+* one named hold buffer ahead of the credit register (route_out_credit).
+
+The die, the pins and the partition outline come from release 1.2's routed layouts through generated pin scripts, and
+the top's frozen check compares ports, pins, pin order and outline with the ECO'd top. The attempts, failed ones too,
+are in the run "Layout of the 1.25 GHz grade".
 
 RTL freeze
 ----------

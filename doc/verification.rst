@@ -54,6 +54,21 @@ die gets one where every such configuration sends it. The new tests and the prob
 reads 0x01 where 0xf1 is written, config fails 573 checks), on an intake that samples die_bypass one cycle late, and on
 a model that ignores the bypass.
 
+Speed grade at 1.25 GHz (release 2.0)
+-------------------------------------
+
+The grade runs release 1.2's RTL, so its bench is release 1.2's (tb/ with eco/bench.patch), unchanged. Every sign-off
+run of the grade passes +period_ns=0.8, so the bench drives core_clk at 800 ps, axi_clk at 1600 ps and the links at
+1000 ps, and the workload run measures chunk rate, update rate and latency at the 1.25 to 1.0 ratio of core to link
+clock. The partition's configuration runs the same twelve runs through the top, as in release 1.2. The reset runs
+keep the bench's lengths in cycles (18 core, 9 AXI and 16 link cycles), which at 800 ps are 14.4, 14.4 and 16 ns, above
+every reset's need but under the grade's minimum lengths of 20 and 10 cycles for core and AXI (specification, Speed
+grade at 1.25 GHz). The bench does not test the grade's lengths themselves.
+
+Mutants and coverage run on both grade configurations in make signoff, on the same RTL as release 1.2's. CI runs the
+grade's lock and design checks, the top's bench at 800 ps and both levels through placement with their early sign-off,
+and leaves the grade's mutants to make signoff.
+
 Reset cases
 -----------
 

@@ -958,6 +958,116 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - -
      - -
      - Release 1.2 sign-off
+   * - 2026-12-23 23:00
+     - hzf_part_1250
+     - sign-off slack
+     - +12.9 (sign-off)
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 3,045.1
+     - Layout of the 1.25 GHz grade
+   * - 2026-12-23 23:05
+     - hzf_top_1250
+     - routed
+     - +9.7 (flow)
+     - 0
+     - -33.5 (flow)
+     - 0
+     - 0
+     - -
+     - Layout of the 1.25 GHz grade
+   * - 2026-12-23 23:25
+     - hzf_part_1250
+     - sign-off slack
+     - +17.9 (sign-off)
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 3,008.5
+     - Layout of the 1.25 GHz grade
+   * - 2026-12-23 23:26
+     - hzf_top_1250
+     - sign-off slack
+     - -10.1 (sign-off)
+     - -0.02
+     - +3.7
+     - 0
+     - 0
+     - -
+     - Layout of the 1.25 GHz grade
+   * - 2026-12-23 23:30
+     - hzf_part, hzf_top_eco
+     - RC comparison of release 1.2
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - RC correlation on release 1.2
+   * - 2026-12-23 23:33
+     - hzf_part_1250
+     - sign-off slack, budgets at the middle of the margin
+     - +13.7 (sign-off)
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 3,026.4
+     - Layout of the 1.25 GHz grade
+   * - 2026-12-23 23:50
+     - hzf_top_1250
+     - sign-off slack
+     - +2.9 (sign-off)
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - -
+     - Layout of the 1.25 GHz grade
+   * - 2026-12-24 00:05
+     - hzf_top_1250
+     - global route, gather and counters in the east strip
+     - -
+     - -
+     - -
+     - 1,098 nets over the edge
+     - -
+     - -
+     - Layout of the 1.25 GHz grade
+   * - 2026-12-24 00:25
+     - hzf_top_1250
+     - whole sign-off (clocks fail: port skew)
+     - +7.1 (sign-off)
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 1,442.2
+     - Layout of the 1.25 GHz grade
+   * - 2026-12-24 01:22
+     - hzf_top_1250
+     - sign-off slack and clocks
+     - +9.7 (sign-off)
+     - 0
+     - -0.7
+     - 0
+     - 0
+     - -
+     - Layout of the 1.25 GHz grade
+   * - 2026-12-24 01:30
+     - hzf_top_1250
+     - sign-off slack and clocks, named hold buffer
+     - +9.7 (sign-off)
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - -
+     - Layout of the 1.25 GHz grade
 
 Records
 -------
@@ -994,3 +1104,5 @@ Records
 * Release 1.2 ECO of the top
 * Release 1.2 sign-off
 * Flat timing figure with the ports
+* RC correlation on release 1.2
+* Layout of the 1.25 GHz grade
