@@ -71,12 +71,20 @@ build/$(1)/3_pdn.hash: flow-hash-always build/$(1)/2_floorplan.odb flow/pdn.tcl 
 build/$(1)/3_pdn.odb: build/$(1)/3_pdn.hash
 	$$(call flow_run,$(1),$$(FLOW_ENV_$(1)) $$(call run_layout,flow/pdn.tcl),3_pdn)
 
+# the power grid stage writes the top's bump feed points beside its database
+build/$(1)/3_bump_sources.toml: build/$(1)/3_pdn.odb
+	@test -f $$@ || { echo "$$@ was not written by the power grid stage"; exit 1; }
+
 build/$(1)/4_place.hash: flow-hash-always build/$(1)/3_pdn.odb $$(FLOW_CONSTRAINTS) $$(FLOW_GRADE_INPUTS_$(1)) $$(FLOW_BLOCK_LIBS_$(1)) \
     flow/place.tcl flow/platform.tcl flow/rc.tcl flow/$(1).settings.tcl $$(FLOW_SCRIPTS_$(1)) flow/scan_swap.tcl flow/scan_stitch.tcl
 	$$(call flow_hash,$$(FLOW_SDC_$(1)))
 
 build/$(1)/4_place.odb: build/$(1)/4_place.hash
 	$$(call flow_run,$(1),$$(FLOW_ENV_$(1)) $$(call run_layout,flow/place.tcl),4_place)
+
+# placement writes the scan chain order beside its database
+build/$(1)/scan_chains.txt: build/$(1)/4_place.odb
+	@test -f $$@ || { echo "$$@ was not written by placement"; exit 1; }
 
 build/$(1)/4_place.png: build/$(1)/4_place.odb flow/picture.tcl
 	$$(call flow_run,$(1),QT_QPA_PLATFORM=offscreen $$(FLOW_ENV_$(1)) FLOW_PICTURE_DEF=build/$(1)/4_place.def \
