@@ -76,6 +76,16 @@ doc-pictures: build/hzf_part/6_final.def build/hzf_top_eco/6_final.def
 	  FLOW_PICTURE_DEF=build/hzf_top_eco/6_final.def FLOW_PICTURE=doc/images/hzf_top_routed.png FLOW_PICTURE_WIDTH=900 \
 	  openroad -exit -no_init flow/picture.tcl > build/hzf_top/6_final_picture.log 2>&1
 
+# the 1.25 GHz grade's routed layouts, drawn the same way
+.PHONY: doc-pictures-1250
+doc-pictures-1250: build/hzf_part_1250/6_final.def build/hzf_top_1250/6_final.def
+	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=hzf_part_1250 FLOW_BLOCK_LEFS= FLOW_PICTURE_DEF=build/hzf_part_1250/6_final.def \
+	  FLOW_PICTURE=doc/images/hzf_part_1250_routed.png FLOW_PICTURE_WIDTH=480 openroad -exit -no_init flow/picture.tcl \
+	  > build/hzf_part_1250/6_final_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=hzf_top_1250 FLOW_BLOCK_LEFS=build/hzf_part_1250/6_final.lef \
+	  FLOW_PICTURE_DEF=build/hzf_top_1250/6_final.def FLOW_PICTURE=doc/images/hzf_top_1250_routed.png FLOW_PICTURE_WIDTH=900 \
+	  openroad -exit -no_init flow/picture.tcl > build/hzf_top_1250/6_final_picture.log 2>&1
+
 # every level from a clean checkout to GDS: release 1.1's top and its ECO into release 1.2's, and the 1.25 GHz grade's
 # partition and top; then the hand-off views, the whole sign-off of the four signed-off levels, and the project's own
 # scripts on the same routed layouts. The views come first, so that their manifest names a clean tree while
