@@ -56,8 +56,8 @@ placement, clock trees and netlists differ from release 1.2's. What changes for 
      - 18 core, 9 AXI, 16 link cycles
      - 20 core, 10 AXI, 16 link cycles (16.0, 16.0 and 16 ns)
    * - power at the workload (TT), partitions included
-     - @POWER12@
-     - @POWER20@
+     - 171.8 mW, of which the four partitions 39.8 mW each
+     - 188.6 mW, of which the four partitions 43.6 mW each
    * - hand-off views
      - ``build/handoff/hzf_part``, ``build/handoff/hzf_top``
      - ``build/handoff/hzf_part_1250``, ``build/handoff/hzf_top_1250``
@@ -73,7 +73,30 @@ each grade's chain file gives its own. The grade's clock insertion at each clock
      - Mode
      - Insertion, mean, SS / FF
      - Skew, SS / FF
-@CLOCKS20@
+   * - core_clk
+     - func
+     - 396.1 / 234.2 ps
+     - 108.2 / 71.5 ps
+   * - axi_clk
+     - func
+     - 422.3 / 241.8 ps
+     - 6.1 / 3.6 ps
+   * - link0_clk to link3_clk
+     - func
+     - 209.4 to 211.9 / 119.1 to 121.9 ps
+     - 12.4 to 18.8 / 9.2 to 13.0 ps
+   * - scan_clk, group A (rising edge)
+     - shift, capture
+     - 544.1 / 317.6 ps
+     - 42.5 / 38.0 ps
+   * - scan_clk, group B (falling edge)
+     - shift, capture
+     - 575.7 / 335.9 ps
+     - 95.8 / 71.8 ps
+
+The figures are those of ``scripts/clock_trees`` on the grade's routed layouts (run "Release 2.0 sign-off"). The core
+skew includes the useful skew that the grade's top gives its credit register (earlier), its occupancy counter and
+counters (later), each within sign-off's 40 ps of port skew (specification, Speed grade at 1.25 GHz).
 
 The minimum reset lengths of the grade keep twice the need in time, rounded up to whole cycles (specification, Speed
 grade at 1.25 GHz, Minimum reset lengths). A chip that runs both grades from one reset sequencer can use the grade's
@@ -197,11 +220,12 @@ the clock ports:
 * All clocks run while any reset is held, because the flops behind a reset have a synchronous reset or none.
 
 The block's clock insertion, from each clock port to the mean of its registers, the partitions' flops included, is
-given below (run "Release 1.1 sign-off", ``scripts/clock_trees``). The hand-off Liberty of each corner gives the same
+given below for release 1.2's ECO'd top (run "Release 2.0 sign-off", ``scripts/clock_trees``). The hand-off Liberty of each corner gives the same
 latency at each clock pin as its minimum and maximum clock tree paths, and the chip's tree must be balanced to it. In
 the test modes scan_clk reaches every clock mux over a trunk of clock buffers of its own (specification, section Clock
-distribution at the top). Release 1.1 changed only the test-mode figures, and the ECO of release 1.2 changed no clock
-cell, so the figures stand for the ECO'd top.
+distribution at the top). Release 1.1 changed only the test-mode figures. The ECO of release 1.2 changed no clock
+cell, but its seven new registers and the chain that they join moved the means by up to 1.9 ps and the AXI skew by
+2 ps from release 1.1's figures (axi_clk 402.5 / 230.2 ps and 2.4 / 1.5 ps, group A 508.5 / 296.5 ps in 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -212,24 +236,24 @@ cell, so the figures stand for the ECO'd top.
      - Skew, SS / FF
    * - core_clk
      - func
-     - 397.9 / 233.5 ps
-     - 67.7 / 44.2 ps
+     - 398.0 / 233.5 ps
+     - 67.5 / 44.2 ps
    * - axi_clk
      - func
-     - 402.5 / 230.2 ps
-     - 2.4 / 1.5 ps
+     - 403.3 / 230.7 ps
+     - 4.4 / 2.9 ps
    * - link0_clk to link3_clk
      - func
      - 205.6 to 210.6 / 116.9 to 122.6 ps
      - 10.5 to 16.2 / 9.7 to 12.7 ps
    * - scan_clk, group A (rising edge)
      - shift, capture
-     - 508.5 / 296.5 ps (597.4 / 340.4 in 1.0)
-     - 42.6 / 33.9 ps
+     - 510.4 / 297.6 ps (597.4 / 340.4 in 1.0)
+     - 42.2 / 34.8 ps
    * - scan_clk, group B (falling edge)
      - shift, capture
-     - 538.9 / 314.4 ps (643.3 / 344.4 in 1.0)
-     - 86.7 / 64.0 ps
+     - 540.1 / 315.2 ps (643.3 / 344.4 in 1.0)
+     - 87.3 / 64.4 ps
 
 Resets
 ------
@@ -425,12 +449,17 @@ flop's position, instance and inversion, for pattern generation.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each level, ``hzf_part`` and ``hzf_top``, from its signed-off layout into
-``build/handoff/<level>/``, and ``make signoff`` ends with it. Every file is named after its level, for example
-``hzf_top.gds`` or ``hzf_top_SS.lib``. A view is made again only when the content of its inputs changes, and a missing or
+``make handoff`` writes the views of both grades from their signed-off layouts, each into a folder of its own under
+``build/handoff/``, and ``make signoff`` runs it. The folders ``hzf_part`` and ``hzf_top`` hold release 1.2 (the top's
+views from the ECO'd layout, configuration hzf_top_eco), and ``hzf_part_1250`` and ``hzf_top_1250`` hold the 1.25 GHz
+grade (``make handoff-1250`` writes these two alone). Every file is named after its module, not its folder, for example
+``build/handoff/hzf_top_1250/hzf_top.gds`` or ``hzf_top_SS.lib``, and each top's folder goes with the partition folder of
+its own grade.
+A view is made again only when the content of its inputs changes, and a missing or
 empty view stops the target with the view's name. From release 1.1 the top's netlists hold the kit's delay cells
 HB1xp67 to HB4xp67 (RVT) as hold cells, which the platform's list of cells not to use bars, so a chip flow that reads the
-netlist must not remove or resize them.
+netlist must not remove or resize them. The grade's top also holds one named hold buffer, the BUFx2 (SLVT) ``hold_eco_u_output_credit_pulse__DFF_P__D7275`` ahead of
+u_output.credit_pulse, which must stay as well.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,106 @@
 Windowren-HZF releases
 ======================
 
+Release 2.0
+-----------
+
+Release 2.0 adds a speed grade at 1.25 GHz (core_clk 800 ps, axi_clk 625 MHz) for I/O dies binned at the faster rate,
+and keeps release 1.2 at 1.125 GHz. The grade runs release 1.2's RTL, die bypass included, and drops into the same place:
+the same die (301.0 x 189.0 um), ports, pin positions and pin order, bumps and power grid, and the same partition
+outline (124.3 x 81.0 um). Both levels are laid out anew as the levels hzf_part_1250 and hzf_top_1250, from
+constraints whose periods and budgets are variables of one file, with the layout's extraction scaled to sign-off's
+(run "RC correlation on release 1.2"), scaled partition budgets, named placement regions for the top's occupancy
+counter and queue control, useful skew within sign-off's port skew, one named hold buffer on the credit register, and
+a leakage recovery stage that takes low and super-low threshold cells with setup to spare back to the regular
+threshold. The grade's derivation, clocks and budgets are in the specification (section Speed grade at 1.25 GHz), its
+review in R34 to R40 with the cases G1 to g7, its layout attempts in the run "Layout of the 1.25 GHz grade", and what
+changes for the integrator in the integration notes (section The 1.25 GHz grade).
+
+One ``make -j 2 signoff`` from a clean checkout of commit f4d00c5 with an empty build folder (run "Release 2.0
+sign-off") built release 1.1's levels, the ECO into release 1.2's top and the grade's two levels, and gave SIGNOFF PASS
+at hzf_part, hzf_top_eco, hzf_part_1250 and hzf_top_1250. The frozen check passed at hzf_top_eco (against release 1.1's
+routed top) and at hzf_top_1250 (against release 1.2's top: ports, pins, pin order and outline), and every script of
+the project passed on both grades' layouts. ``signoff run --release`` then gave SIGNOFF PASS at all four with nothing
+open, with the grade's faults planted (a recovery swap that changes a footprint, the grade's constraints at the
+released period, and the stagger's shift balance removed) and caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - hzf_part, 1.2
+     - hzf_part, 2.0
+     - hzf_top, 1.2
+     - hzf_top, 2.0
+   * - core_clk period
+     - 888.8 ps
+     - 800 ps
+     - 888.8 ps
+     - 800 ps
+   * - sign-off setup slack, func SS / FF
+     - +65.9 / +190.6 ps
+     - +17.9 / +139.5 ps
+     - +44.6 / +240.8 ps
+     - +9.7 / +178.7 ps
+   * - sign-off setup slack, shift / capture at SS
+     - +117.3 / +117.3 ps
+     - +70.5 / +70.5 ps
+     - +410.3 / +410.3 ps
+     - +361.4 / +81.5 ps
+   * - sign-off hold slack, worst mode, SS / FF
+     - +25.4 / +8.0 ps
+     - +32.8 / +11.4 ps
+     - +44.2 / +13.9 ps
+     - +39.0 / +2.6 ps
+   * - flat setup between registers, func SS
+     - 
+     - 
+     - +38.1 ps
+     - +17.6 ps
+   * - stagger of the shift edges, SS / FF
+     - 
+     - 
+     - 1082.2 / 1138.9 ps
+     - 1052.0 / 1123.6 ps
+   * - power at the workload (TT)
+     - 39.8 mW
+     - 43.6 mW
+     - 171.8 mW
+     - 188.6 mW
+   * - static IR at 1.25 x peak, func, VDD / VSS (estimate)
+     - 0.245% / 0.305%
+     - 0.277% / 0.213%
+     - 1.020% / 1.068%
+     - 1.086% / 1.154%
+   * - placed cells, cell area
+     - 19,030, 2,977.9 um2
+     - 19,351, 3,008.5 um2
+     - 10,716, 1,402.0 um2
+     - 11,255, 1,448.6 um2
+   * - hold cells, SLVT share
+     - 1,109, 1.5%
+     - 1,515, 0.4%
+     - 1,127, 8.9%
+     - 1,090, 4.1%
+
+The grade's capture setup at the top (+81.5 ps at SS) is the scan enable's hand-over from group A to group B, half a
+scan clock period from u_scan_enable_a.scan_en_registered to u_scan_enable_b.scan_en_registered. The grade's slew and
+timing repairs rebuilt group A's scan enable net as a chain of 18 buffers and a hold cell, 1.04 ns long, and left group
+B's register at its far end, so the path kept +81.5 ps where release 1.2 keeps +746.6 ps. It meets sign-off's limit and is listed as a
+weakness. Release 1.2's figures are those of its own release record, and they came out the same in this run.
+
+What 2.0 leaves open stands in signoff/pending as the project's own rows, which sign-off does not judge. The grade's
+top keeps +9.7 ps of setup (credit[6] into write_pointer[6]) against the grade's aim of +15 ps and +2.6 ps of hold in
+shift and capture at FF (route_out_credit into credit_pulse) against the aim of +5 ps. The grade's partition meets both
+aims (+17.9 and +11.4 ps). The flow reads the grade top's worst endpoint 11.8 ps above sign-off, from the clock network,
+and the grade's inputs keep hold surplus (median +43.8 ps at FF), because the flow's port reference register is not
+sign-off's. The mutants that survive are those of 1.2 and 1.1, listed below, since the RTL is the same.
+
+Release 2.0's tree builds release 1.2 as well (``make layout-hzf_part layout-hzf_top_eco``), and its layouts came out
+identical to a clean build of release 1.2's commit. Release 1.2 is the layout of commit 10c3a5d, and its last commit is
+906636b. It is rebuilt and signed off from a clean checkout of 906636b with ``make signoff``, with an empty build
+folder. Release 2.0 is rebuilt from a clean checkout of its release commit with ``make -j 2 signoff``.
+
 Release 1.2
 -----------
 

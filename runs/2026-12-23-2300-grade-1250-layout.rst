@@ -144,6 +144,6 @@ inserted ahead of the routed repair and held against it, closed it.
 
 The layout of 01:30 is kept: setup +9.7 ps at sign-off on credit[6] into write_pointer[6], hold +2.6 ps on the credit
 register's input. Both are under the grade's margins of 15 and 5 ps and are listed in signoff/pending. Sign-off gives the
-setup path 63.7 ps of clock reconvergence credit, and the flow reads it at +11 ps or more, so a routed repair aimed at
+setup path 63.2 ps of clock reconvergence credit, and the flow reads it at +11 ps or more, so a routed repair aimed at
 +20 ps left it as it was. The synthesis-only input delays of 23:32 stay in the grade's synthesis constraints, because
 every later layout was built with them. They did not change the adder.

@@ -179,10 +179,39 @@ common nets and more than 1% of the routed nets missing from either side. On cop
 The second is the unit of the fault partition_spef_unit (``*C_UNIT 10 PF``). ``tests/cases/rc_compare/run`` repeats the
 first on a layout of four nets and passes only if the matching pair passes and the changed unit line fails.
 
+After, on the grade's layouts
+-----------------------------
+
+The grade's stages source ``flow/rc_1250.tcl`` and apply ``adjust_spef`` to every SPEF that they read back (commit
+4771e6b). On the grade's routed layouts of the run "Release 2.0 sign-off" the finish stage read the worst setup at
+func SS at +18.1 ps (partition) and +11.2 ps (top), against sign-off's +17.9 and +9.7 ps. Sign-off's 20 worst func SS
+endpoints, taken from its slack table, were compared with the finish stage's endpoint report, which lists only the
+worst endpoints of each path group, so 14 (partition) and 9 (top) of them could be compared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - hzf_part_1250
+     - hzf_top_1250
+   * - worst path, flow / sign-off
+     - +18.1 / +17.9 ps
+     - +11.2 / +9.7 ps
+   * - sign-off's worst endpoint in the flow
+     - u_update.message[38] (SI): +24.3 / +17.9 ps
+     - u_output.write_pointer[6]: +21.5 / +9.7 ps
+   * - 20 worst endpoints, flow minus sign-off
+     - +0.1 ps mean (-7.9 to +6.4), 14 compared
+     - +1.2 ps mean (-9.2 to +11.8), 9 compared
+
+The partition is within 10 ps on every endpoint compared. On the top the clock network still divides the two timers by
+up to 11.8 ps, on the east strip's queue control, which sign-off gives 63.2 ps of clock reconvergence credit. That item
+stays open (signoff/pending, aim:hzf_top_1250:flow_setup_figure).
+
 Not done
 --------
 
-The stage scripts don't yet source flow/rc_1250.tcl or call adjust_spef, and no layout of the 1.25 GHz grade has been
-run with them. Hold and the FF and TT corners were not compared, and only the func mode was timed. An extraction by
-OpenROAD inside the stages, as the hand-off SPEF is made, would read as the row "flow on sign-off's SPEF" does, but it
-was not tried in a stage.
+Hold and the FF and TT corners were not compared net by net, and only the func mode was timed. Hold at the top's ports
+does not correlate (the finish stage read -16.6 ps on a port path that sign-off times at +2.6 ps or more), because the
+two timers count port budgets from different reference registers. An extraction by OpenROAD inside the stages, as the
+hand-off SPEF is made, would read as the row "flow on sign-off's SPEF" does, but it was not tried in a stage.

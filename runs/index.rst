@@ -1068,6 +1068,36 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - 0
      - -
      - Layout of the 1.25 GHz grade
+   * - 2026-12-24 01:39
+     - all four
+     - whole make signoff at 9ff1ac7; four SIGNOFF PASS, cut by a machine restart during the project's scripts
+     - +9.7 (hzf_top_1250, sign-off)
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 1,448.6 (hzf_top_1250)
+     - Release 2.0 sign-off
+   * - 2026-12-24 03:27
+     - hzf_part_1250
+     - whole make -j 2 signoff at f4d00c5, SIGNOFF PASS
+     - +17.9 (sign-off)
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 3,008.5
+     - Release 2.0 sign-off
+   * - 2026-12-24 03:27
+     - hzf_top_1250
+     - whole make -j 2 signoff at f4d00c5, SIGNOFF PASS
+     - +9.7 (sign-off)
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 1,448.6
+     - Release 2.0 sign-off
 
 Records
 -------
@@ -1106,3 +1136,4 @@ Records
 * Flat timing figure with the ports
 * RC correlation on release 1.2
 * Layout of the 1.25 GHz grade
+* Release 2.0 sign-off
