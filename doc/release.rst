@@ -97,7 +97,8 @@ and the grade's inputs keep hold surplus (median +43.8 ps at FF), because the fl
 sign-off's. The mutants that survive are those of 1.2 and 1.1, listed below, since the RTL is the same.
 
 Release 2.0's tree builds release 1.2 as well (``make layout-hzf_part layout-hzf_top_eco``), and its layouts came out
-identical to a clean build of release 1.2's commit. Release 1.2 is the layout of commit 10c3a5d, and its last commit is
+identical to a clean build of release 1.2's commit (DEF, netlist and GDS of hzf_part, hzf_top and hzf_top_eco, run
+"Release 2.0 sign-off"). Release 1.2 is the layout of commit 10c3a5d, and its last commit is
 906636b. It is rebuilt and signed off from a clean checkout of 906636b with ``make signoff``, with an empty build
 folder. Release 2.0 is rebuilt from a clean checkout of its release commit with ``make -j 2 signoff``.
 

@@ -156,6 +156,12 @@ cycle, 3.889 mW at 1.25 GHz. Its functional power of the grade's top (200.0 mW) 
 hold cell report) are 1,515 in the grade's partition (1,109 in 1.2), most of them between registers (896) and on the
 link data inputs (175), and 1,090 at the grade's top (1,127 in 1.2), with one on the credit input.
 
+The SLVT cells that the leakage recovery left were counted on the routed netlists by the registers that each cell's
+fan-out reaches first. At the grade's top (464 SLVT cells, 4.1%) 199 are flops of the counters and 64 lie in their
+increment logic, 35 feed the output queue's control, 37 the intake's registers, and 85 reach only ports, the queue
+macros or the partitions' pins. In the grade's partition (72 cells, 0.4%) 22 are flops of the region test and its
+inputs, 23 feed the window address, and 10 reach only ports or the register files.
+
 Worst paths at func SS
 ----------------------
 
@@ -323,7 +329,10 @@ at +21.5 ps against sign-off's +9.7 ps, from the clock network (signoff/pending,
 Hold does not correlate at the ports: the finish stage read -16.6 ps at the top on a port path that sign-off times at
 +2.6 ps or more, since the two timers count port budgets from different reference registers.
 
-The routed DEFs of the run, for a later rebuild to compare (SHA-256)::
+Release 1.2's layouts were then built again from a clean checkout of its own commit 10c3a5d with an empty build folder
+(``make layout-hzf_part layout-hzf_top layout-hzf_top_eco``, 05:52 to 05:55 UTC). The DEFs, netlists and GDS of
+hzf_part, hzf_top and hzf_top_eco came out byte for byte those of this run, so the tree of release 2.0 rebuilds release
+1.2 as released. The routed DEFs of the run (SHA-256)::
 
     05a8a1ce7554c56947aa8dc5a246ebdcaf6a9fcb3f9e766adc7c148101092860  hzf_part/6_final.def
     d37fd6327ddf4f67afe5a44287cb7627b646dc325f71d64fba93d07a69a25cf2  hzf_top/6_final.def
@@ -362,8 +371,9 @@ stagger script must fail. The record check compared the build's figures with run
 CI
 --
 
-``.ci/run`` on a clean clone of commit a76788b with an empty HOME passed in 22.2 minutes, beside the first whole run and
-at the lowest priority. It ran the function checks of release 1.2's three configurations (lock, design, bench, coverage
-and mutants), the grade's lock and design checks and the top's bench at 800 ps, the four-state reset check on the
+``.ci/run`` on a clean clone of commit 8378ad5 (the documents of this record on top of f4d00c5 and the grade's
+pictures) with an empty HOME passed in 740 s (12.3 minutes), alone on the machine; at a76788b, beside the first whole
+run and at the lowest priority, it had taken 22.2 minutes. It ran the function checks of release 1.2's three configurations (lock, design, bench and
+mutants, and coverage at hzf_part and hzf_top), the grade's lock and design checks and the top's bench at 800 ps, the four-state reset check on the
 released and the patched RTL, all four levels' flow through placement, equivalence of the placed partition, early
 sign-off of all four levels on their placed DEFs, and the floorplan, scan, shift-simulation and SLVT checks.

@@ -88,11 +88,10 @@ open at the same commit on the same build (hzf_part 30 checks passed, hzf_top_ec
 hzf_top_1250 32, every fault of the project caught and every recorded figure matched). Later commits change documents, run records and pictures, and
 add the make target of the grade's pictures. signoff/pending lists six aims that are not met (keys `aim:*`, the
 project's own, which sign-off does not judge), each with its figure and cause. CI (`.ci/run` on a clean clone with an
-empty HOME) passed at `a76788b` in 22.2 minutes, with the grade's lock, design and bench checks and both grade levels
+empty HOME) passed at `8378ad5` in 12.3 minutes, with the grade's lock, design and bench checks and both grade levels
 through placement with their early sign-off.
-Release 1.2's DEFs, netlists and GDS from this tree were compared with a clean build of commit `10c3a5d` at commit
-`9ff1ac7`, whose layout inputs are those of `f4d00c5`, and came out identical, and the run's sign-off figures of
-release 1.2 equal those of its own record. Release 1.2 is rebuilt from commit
+Release 1.2's DEFs, netlists and GDS from this run came out byte for byte those of a clean build of its own commit
+`10c3a5d`, and the run's sign-off figures of release 1.2 equal those of its own record. Release 1.2 is rebuilt from commit
 `10c3a5d` (last commit `906636b`), release 1.1 from `eba3f3a`, and release 1.0 is commit `452965f` (release notes).
 
 Closed:
