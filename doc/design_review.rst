@@ -376,7 +376,8 @@ judged, and G1 to g7 are the cases of the grade's plan, each with the run that c
      - The counter clear's register stands beside the counters, which the grade keeps in the west strip next to the
        register slave, so the clear's delay lies in its fan-out and not in a long wire. The counters are clocked one
        buffer later than the mean, which gives the clear and edge 9 into the counters that much more time, while their
-       read paths into s_axi_rdata, budgeted at 800 ps, keep over 200 ps.
+       read paths into s_axi_rdata, budgeted at 800 ps, keep +114.6 ps at sign-off (u_counters.kept_count[73] into
+       u_axi.s_axi_rdata[9], run "Release 2.0 sign-off").
      - Sign-off's setup at func SS on hzf_top_1250 and the project's flat timing, with the worst AXI to core path in
        the record (run "Release 2.0 sign-off").
    * - G2
@@ -386,7 +387,8 @@ judged, and G1 to g7 are the cases of the grade's plan, each with the run that c
      - serious
      - Edges 7 to 8 and 8 to 9 have one budget, divided by where the gather registers stand along the spine, and no
        skew is taken at the gather registers or from the stagger's margin. The counters behind them are clocked one
-       buffer later, since their only other paths, the reads into s_axi_rdata, keep over 200 ps.
+       buffer later, since their only other paths, the reads into s_axi_rdata, keep over 110 ps (+114.6 ps at
+       sign-off).
      - Sign-off's setup at both ends of the gather registers and the project's stagger script at SS and FF (run
        "Release 2.0 sign-off").
    * - G3

@@ -190,6 +190,35 @@ Worst paths at func SS
 Each sign-off figure is its configuration's slack session; the flat figure is the project's flat timing script on the
 grade's routed top with its four routed partitions.
 
+The AXI to core paths (review case G1) were read once more in the flat timing script's session on the grade's layouts
+(func SS, with a report of the worst paths from axi_clk to core_clk and back added to a scratch copy of the script).
+Between registers the worst AXI to core path is the counter clear, u_axi.counter_clear into
+u_counters.dropped_count[63], at +44.8 ps; sign-off's slack table gives that endpoint's worst path from core_rst_n at
++125.1 ps, so sign-off reads the clear at +125.1 ps or more. The worst core to AXI path is the counter read,
+u_counters.kept_count[73] into u_axi.s_axi_rdata[9], at +111.2 ps in the flat session and +114.6 ps in sign-off. The
+flat session's worst AXI path overall runs from u_axi.die_map[5] to the port chunk_in_ready (+12.0 ps against the
+flow's port reference), a port budget that sign-off judges: it reads chunk_in_ready's worst path at +145.1 ps. The
+80 ps between the two readings of the counter clear were not traced further.
+
+Review cases of the grade
+-------------------------
+
+The covers that the review table names for this run, with their figures (sign-off's slack tables unless named):
+
+* G1: counter clear into the counters +44.8 ps in the flat session and +125.1 ps or more in sign-off; counter reads
+  into s_axi_rdata +114.6 ps (above).
+* G2: into the gather registers at least +336.3 ps (u_output.gather_valid) and +379.8 ps (rsp_hidden of u_part2 into
+  gather_hidden[2]); out of them +12.6 ps (gather_mask[0] into u_counters.kept_count[26]); stagger 1052.0 and 1123.6 ps.
+* G3: the floorplan check passes on the grade's routed partition at 54.6% (3,008.5 um2 of cells, under 3,049); the
+  hold cell report gives 1,515 hold cells in the partition and 1,090 at the top after the last round.
+* G4: sdc passed 33 of 33 (partition) and 38 of 38 (top), constrained 26 of 26 at both, with every bound at 0.8 ns
+  (max_delays_ns=0.8 in both figure lines).
+* g5: route_out_credit into u_output.credit_pulse, setup / hold: func +37.0 / +99.4 ps at SS and +178.7 / +41.9 ps at
+  FF; shift and capture +1172.5 / +70.8 ps at SS and +1343.8 / +2.6 ps at FF.
+* g6: the bench's reset runs at 800 ps passed within sign-off's bench check (21 of 21 items at the top, 16 of 16 at
+  the partition).
+* g7: the project's IR at 1.25 x peak with each macro at 3.889 mW in func and 1.244 mW in shift (above).
+
 The cone that would bind next
 -----------------------------
 
