@@ -1291,7 +1291,8 @@ gate, and then a chain of seven buffers (346 ps) that drives the 256 counter flo
 clear register there, beside each other, so that any long wire lies on the AXI to AXI path ahead of the clear register,
 which has +1,122 ps at 1600 ps. The counters are clocked one buffer later than the core clock's mean arrival (about 25
 ps at SS), which the clear and the gather registers' paths into them gain, while the counters' reads into s_axi_rdata
-keep over 200 ps.
+keep over 200 ps in this estimate. As laid out they keep +114.6 ps at sign-off (u_counters.kept_count[73] into
+u_axi.s_axi_rdata[9], run "Release 2.0 sign-off"), and the counter clear into the counters +44.8 ps in flat timing.
 
 Gather pair
 ~~~~~~~~~~~
