@@ -66,25 +66,22 @@ check-floorplan: check-flow
 
 pictures: picture-hzf_part picture-hzf_top
 
-# the routed layouts' pictures in doc/images, generated here and committed with this rule
-.PHONY: doc-pictures
-doc-pictures: build/hzf_part/6_final.def build/hzf_top_eco/6_final.def
-	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=hzf_part FLOW_BLOCK_LEFS= FLOW_PICTURE_DEF=build/hzf_part/6_final.def \
-	  FLOW_PICTURE=doc/images/hzf_part_routed.png FLOW_PICTURE_WIDTH=480 openroad -exit -no_init flow/picture.tcl \
-	  > build/hzf_part/6_final_picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=hzf_top FLOW_BLOCK_LEFS=build/hzf_part/6_final.lef \
-	  FLOW_PICTURE_DEF=build/hzf_top_eco/6_final.def FLOW_PICTURE=doc/images/hzf_top_routed.png FLOW_PICTURE_WIDTH=900 \
-	  openroad -exit -no_init flow/picture.tcl > build/hzf_top/6_final_picture.log 2>&1
+# the routed layouts' pictures in doc/images, generated here and committed with these rules
+# doc_picture: level, the partition LEF it holds (or nothing), routed DEF, picture, width in pixels
+define doc_picture
+	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$(1) FLOW_BLOCK_LEFS=$(2) FLOW_PICTURE_DEF=$(3) FLOW_PICTURE=doc/images/$(4) \
+	  FLOW_PICTURE_WIDTH=$(5) openroad -exit -no_init flow/picture.tcl > build/$(1)/6_final_picture.log 2>&1
+endef
 
-# the 1.25 GHz grade's routed layouts, drawn the same way
-.PHONY: doc-pictures-1250
+.PHONY: doc-pictures doc-pictures-1250
+doc-pictures: build/hzf_part/6_final.def build/hzf_top_eco/6_final.def
+	$(call doc_picture,hzf_part,,build/hzf_part/6_final.def,hzf_part_routed.png,480)
+	$(call doc_picture,hzf_top,build/hzf_part/6_final.lef,build/hzf_top_eco/6_final.def,hzf_top_routed.png,900)
+
+# the 1.25 GHz grade's routed layouts
 doc-pictures-1250: build/hzf_part_1250/6_final.def build/hzf_top_1250/6_final.def
-	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=hzf_part_1250 FLOW_BLOCK_LEFS= FLOW_PICTURE_DEF=build/hzf_part_1250/6_final.def \
-	  FLOW_PICTURE=doc/images/hzf_part_1250_routed.png FLOW_PICTURE_WIDTH=480 openroad -exit -no_init flow/picture.tcl \
-	  > build/hzf_part_1250/6_final_picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=hzf_top_1250 FLOW_BLOCK_LEFS=build/hzf_part_1250/6_final.lef \
-	  FLOW_PICTURE_DEF=build/hzf_top_1250/6_final.def FLOW_PICTURE=doc/images/hzf_top_1250_routed.png FLOW_PICTURE_WIDTH=900 \
-	  openroad -exit -no_init flow/picture.tcl > build/hzf_top_1250/6_final_picture.log 2>&1
+	$(call doc_picture,hzf_part_1250,,build/hzf_part_1250/6_final.def,hzf_part_1250_routed.png,480)
+	$(call doc_picture,hzf_top_1250,build/hzf_part_1250/6_final.lef,build/hzf_top_1250/6_final.def,hzf_top_1250_routed.png,900)
 
 # every level from a clean checkout to GDS: release 1.1's top and its ECO into release 1.2's, and the 1.25 GHz grade's
 # partition and top; then the hand-off views, the whole sign-off of the four signed-off levels, and the project's own
