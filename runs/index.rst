@@ -1078,6 +1078,16 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - 0
      - 1,448.6 (hzf_top_1250)
      - Release 2.0 sign-off
+   * - 2026-12-24 03:26
+     - all five layouts
+     - make -j 2 signoff at 6741d45 stopped at once: no rule for build/hzf_top/scan_chains.txt
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 2.0 sign-off
    * - 2026-12-24 03:27
      - hzf_part_1250
      - whole make -j 2 signoff at f4d00c5, SIGNOFF PASS
@@ -1097,6 +1107,46 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - 0
      - 0
      - 1,448.6
+     - Release 2.0 sign-off
+   * - 2026-12-24 04:34
+     - all four
+     - signoff run --release at f4d00c5, SIGNOFF PASS at all four, nothing open
+     - +9.7 (hzf_top_1250)
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - -
+     - Release 2.0 sign-off
+   * - 2026-12-24 05:33
+     - all four
+     - CI (.ci/run, clean clone of 8378ad5, empty HOME), passed in 740 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 2.0 sign-off
+   * - 2026-12-24 05:52
+     - hzf_part, hzf_top, hzf_top_eco
+     - release 1.2 rebuilt from 10c3a5d to GDS: DEF, netlist and GDS identical to the run's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 2.0 sign-off
+   * - 2026-12-24 06:00
+     - hzf_top_1250
+     - flat timing session with the AXI to core paths added (scratch copy of the script)
+     - +44.8 (counter clear, flat)
+     - 0
+     - -
+     - -
+     - -
+     - -
      - Release 2.0 sign-off
 
 Records

@@ -85,8 +85,9 @@ release 1.1's routed top among them), hzf_part_1250 (29) and hzf_top_1250 (31, t
 top among them), and every script of the project passed on the layouts of both grades. The recorded figures came out
 equal to those already in runs/signoff.csv. `signoff run --release` then gave SIGNOFF PASS at all four with nothing
 open at the same commit on the same build (hzf_part 30 checks passed, hzf_top_eco 32, hzf_part_1250 30,
-hzf_top_1250 32, every fault of the project caught and every recorded figure matched). Later commits change documents, run records and pictures, and
-add the make target of the grade's pictures. signoff/pending lists six aims that are not met (keys `aim:*`, the
+hzf_top_1250 32, every fault of the project caught and every recorded figure matched). Later commits change documents, run records and pictures, add the
+make target of the grade's pictures (one picture function for both grades), and restate one pending row's flat
+figure from this run (lock check passing). signoff/pending lists six aims that are not met (keys `aim:*`, the
 project's own, which sign-off does not judge), each with its figure and cause. CI (`.ci/run` on a clean clone with an
 empty HOME) passed at `8378ad5` in 12.3 minutes, with the grade's lock, design and bench checks and both grade levels
 through placement with their early sign-off.
