@@ -23,7 +23,7 @@ all: place-hzf_part abstract-hzf_part place-hzf_top picture-hzf_part picture-hzf
 # the test command of the README and of CI
 check: check-function check-reset check-flow check-equiv check-early check-floorplan
 
-check-function: eco-sources
+check-function: eco-sources grade-sources
 	$(SIGNOFF) run signoff/hzf_part.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/check-hzf_part
 	$(SIGNOFF) run signoff/hzf_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/check-hzf_top
 	$(SIGNOFF) run signoff/hzf_top_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/check-hzf_top_eco

@@ -49,18 +49,18 @@
     "files": [
       "rtl/hzf_clock_mux.sv",
       "rtl/hzf_clock_inverter.sv",
-      "build/eco/src/rtl/hzf_top.sv",
-      "build/eco/src/rtl/hzf_top_axi.sv",
-      "build/eco/src/rtl/hzf_top_counters.sv",
-      "build/eco/src/rtl/hzf_top_delay_line.sv",
-      "build/eco/src/rtl/hzf_top_event_stretch.sv",
-      "build/eco/src/rtl/hzf_top_intake.sv",
-      "build/eco/src/rtl/hzf_top_link_port.sv",
-      "build/eco/src/rtl/hzf_top_output.sv",
-      "build/eco/src/rtl/hzf_top_scan_enable.sv",
-      "build/eco/src/model/hzf_model.sv",
-      "build/eco/src/tb/hzf_bench_pkg.sv",
-      "build/eco/src/tb/hzf_tb.sv"
+      "build/grade_1250/src/rtl/hzf_top.sv",
+      "build/grade_1250/src/rtl/hzf_top_axi.sv",
+      "build/grade_1250/src/rtl/hzf_top_counters.sv",
+      "build/grade_1250/src/rtl/hzf_top_delay_line.sv",
+      "build/grade_1250/src/rtl/hzf_top_event_stretch.sv",
+      "build/grade_1250/src/rtl/hzf_top_intake.sv",
+      "build/grade_1250/src/rtl/hzf_top_link_port.sv",
+      "build/grade_1250/src/rtl/hzf_top_output.sv",
+      "build/grade_1250/src/rtl/hzf_top_scan_enable.sv",
+      "build/grade_1250/src/model/hzf_model.sv",
+      "build/grade_1250/src/tb/hzf_bench_pkg.sv",
+      "build/grade_1250/src/tb/hzf_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -83,7 +83,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
-  "model": "build/eco/src/model/hzf_model.sv",
+  "model": "build/grade_1250/src/model/hzf_model.sv",
   "macros": [
     "fakeregfile_128x64"
   ],

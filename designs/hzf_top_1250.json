@@ -1,34 +1,34 @@
 {
   "top": "hzf_top",
   "files": [
-    "build/eco/src/rtl/hzf_pkg.sv",
-    "build/eco/src/rtl/hzf_sync.sv",
-    "build/eco/src/rtl/hzf_reset_sync.sv",
-    "build/eco/src/rtl/hzf_clock_gate.sv",
-    "build/eco/src/rtl/hzf_sram_128x64.sv",
-    "build/eco/src/rtl/hzf_clock_mux.sv",
-    "build/eco/src/rtl/hzf_clock_inverter.sv",
-    "build/eco/src/rtl/hzf_part.sv",
-    "build/eco/src/rtl/hzf_part_crossbar.sv",
-    "build/eco/src/rtl/hzf_part_config.sv",
-    "build/eco/src/rtl/hzf_part_link_fifo.sv",
-    "build/eco/src/rtl/hzf_part_region_slot.sv",
-    "build/eco/src/rtl/hzf_part_region_store.sv",
-    "build/eco/src/rtl/hzf_part_region_test.sv",
-    "build/eco/src/rtl/hzf_part_request.sv",
-    "build/eco/src/rtl/hzf_part_tile_store.sv",
-    "build/eco/src/rtl/hzf_part_update.sv",
-    "build/eco/src/rtl/hzf_part_verdict.sv",
-    "build/eco/src/rtl/hzf_part_window_address.sv",
-    "build/eco/src/rtl/hzf_top.sv",
-    "build/eco/src/rtl/hzf_top_axi.sv",
-    "build/eco/src/rtl/hzf_top_counters.sv",
-    "build/eco/src/rtl/hzf_top_delay_line.sv",
-    "build/eco/src/rtl/hzf_top_event_stretch.sv",
-    "build/eco/src/rtl/hzf_top_intake.sv",
-    "build/eco/src/rtl/hzf_top_link_port.sv",
-    "build/eco/src/rtl/hzf_top_output.sv",
-    "build/eco/src/rtl/hzf_top_scan_enable.sv"
+    "build/grade_1250/src/rtl/hzf_pkg.sv",
+    "build/grade_1250/src/rtl/hzf_sync.sv",
+    "build/grade_1250/src/rtl/hzf_reset_sync.sv",
+    "build/grade_1250/src/rtl/hzf_clock_gate.sv",
+    "build/grade_1250/src/rtl/hzf_sram_128x64.sv",
+    "build/grade_1250/src/rtl/hzf_clock_mux.sv",
+    "build/grade_1250/src/rtl/hzf_clock_inverter.sv",
+    "build/grade_1250/src/rtl/hzf_part.sv",
+    "build/grade_1250/src/rtl/hzf_part_crossbar.sv",
+    "build/grade_1250/src/rtl/hzf_part_config.sv",
+    "build/grade_1250/src/rtl/hzf_part_link_fifo.sv",
+    "build/grade_1250/src/rtl/hzf_part_region_slot.sv",
+    "build/grade_1250/src/rtl/hzf_part_region_store.sv",
+    "build/grade_1250/src/rtl/hzf_part_region_test.sv",
+    "build/grade_1250/src/rtl/hzf_part_request.sv",
+    "build/grade_1250/src/rtl/hzf_part_tile_store.sv",
+    "build/grade_1250/src/rtl/hzf_part_update.sv",
+    "build/grade_1250/src/rtl/hzf_part_verdict.sv",
+    "build/grade_1250/src/rtl/hzf_part_window_address.sv",
+    "build/grade_1250/src/rtl/hzf_top.sv",
+    "build/grade_1250/src/rtl/hzf_top_axi.sv",
+    "build/grade_1250/src/rtl/hzf_top_counters.sv",
+    "build/grade_1250/src/rtl/hzf_top_delay_line.sv",
+    "build/grade_1250/src/rtl/hzf_top_event_stretch.sv",
+    "build/grade_1250/src/rtl/hzf_top_intake.sv",
+    "build/grade_1250/src/rtl/hzf_top_link_port.sv",
+    "build/grade_1250/src/rtl/hzf_top_output.sv",
+    "build/grade_1250/src/rtl/hzf_top_scan_enable.sv"
   ],
   "inc": [],
   "clocks": [
@@ -103,9 +103,9 @@
   "bench": {
     "top": "hzf_tb",
     "files": [
-      "build/eco/src/model/hzf_model.sv",
-      "build/eco/src/tb/hzf_bench_pkg.sv",
-      "build/eco/src/tb/hzf_tb.sv"
+      "build/grade_1250/src/model/hzf_model.sv",
+      "build/grade_1250/src/tb/hzf_bench_pkg.sv",
+      "build/grade_1250/src/tb/hzf_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -127,7 +127,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
-  "model": "build/eco/src/model/hzf_model.sv",
+  "model": "build/grade_1250/src/model/hzf_model.sv",
   "macros": [
     "fakeregfile_128x64",
     "hzf_part"

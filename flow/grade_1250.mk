@@ -2,6 +2,25 @@
 
 GRADE_INPUTS_1250 := constraints/grade_1250.sdc flow/rc_1250.tcl
 
+# the grade's sources: release 1.2's patched sources with the grade's restructure of the top's critical cones
+GRADE_SOURCES := build/grade_1250/src
+GRADE_PATCH := eco/grade_1250.patch
+GRADE_RTL := $(addprefix $(GRADE_SOURCES)/,$(FLOW_RTL))
+
+build/grade_1250/src.hash: flow-hash-always $(ECO_DIR)/src.hash $(GRADE_PATCH)
+	$(call flow_hash)
+
+$(GRADE_SOURCES)/patched: build/grade_1250/src.hash $(ECO_SOURCES)/patched
+	rm -rf $(GRADE_SOURCES) && mkdir -p $(GRADE_SOURCES)
+	cp -r $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(ECO_SOURCES)/model $(ECO_SOURCES)/macros $(GRADE_SOURCES)/
+	patch -s -p1 -d $(GRADE_SOURCES) < $(GRADE_PATCH)
+	touch $@
+
+$(GRADE_RTL): $(GRADE_SOURCES)/patched ;
+
+.PHONY: grade-sources
+grade-sources: $(GRADE_SOURCES)/patched
+
 FLOW_MODULE_hzf_part_1250 := hzf_part
 FLOW_SDC_hzf_part_1250 := constraints/hzf_part_1250_flow.sdc
 FLOW_ABSTRACT_SDC_hzf_part_1250 := constraints/hzf_part_1250_views_func.sdc
@@ -15,7 +34,7 @@ FLOW_ENV_hzf_part_1250 = FLOW_LEVEL=hzf_part_1250 FLOW_SDC=$(FLOW_SDC_hzf_part_1
 ROUTE_VIEW_SDC_hzf_part_1250 := constraints/hzf_part_1250_views_func.sdc
 
 FLOW_MODULE_hzf_top_1250 := hzf_top
-FLOW_RTL_hzf_top_1250 := $(ECO_RTL)
+FLOW_RTL_hzf_top_1250 := $(GRADE_RTL)
 FLOW_SDC_hzf_top_1250 := constraints/hzf_top_1250_flow.sdc
 FLOW_SYNTH_SDC_hzf_top_1250 := constraints/hzf_top_1250_synth.sdc
 FLOW_BLACKBOX_hzf_top_1250 := hzf_part
