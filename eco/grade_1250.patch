@@ -1,5 +1,5 @@
 diff --git a/rtl/hzf_top_intake.sv b/rtl/hzf_top_intake.sv
-index 1e5fb90..19a31b2 100644
+index 1e5fb90..db61f21 100644
 --- a/rtl/hzf_top_intake.sv
 +++ b/rtl/hzf_top_intake.sv
 @@ -40,6 +40,8 @@ module hzf_top_intake
@@ -11,7 +11,7 @@ index 1e5fb90..19a31b2 100644
    logic                     input_valid;
    logic [CHUNK_BITS-1:0]    input_chunk;
  
-@@ -82,11 +84,33 @@ module hzf_top_intake
+@@ -82,11 +84,29 @@ module hzf_top_intake
    assign chunk_in_ready = reset_n & ~apply_pending & (occupancy < 8'(QUEUE_DEPTH));
  
    // chunks accepted and not yet sent, dropped or read from the queue
@@ -26,13 +26,9 @@ index 1e5fb90..19a31b2 100644
 +        occupancy_kept = occupancy - 8'd1;
 +        occupancy_grown = occupancy;
 +      end
-+      2'd2: begin
++      default: begin
 +        occupancy_kept = occupancy - 8'd2;
 +        occupancy_grown = occupancy - 8'd1;
-+      end
-+      default: begin
-+        occupancy_kept = occupancy - 8'd3;
-+        occupancy_grown = occupancy - 8'd2;
 +      end
 +    endcase
 +  end
