@@ -1,3 +1,40 @@
+diff --git a/rtl/hzf_top_counters.sv b/rtl/hzf_top_counters.sv
+index d370e15..4c93de9 100644
+--- a/rtl/hzf_top_counters.sv
++++ b/rtl/hzf_top_counters.sv
+@@ -10,15 +10,29 @@ module hzf_top_counters
+   output logic [DIES-1:0][31:0] dropped_count
+ );
+ 
+-  // a clear wins over an increment in the same cycle
++  logic [DIES-1:0] kept_low_full;
++  logic [DIES-1:0] dropped_low_full;
++
++  // Each low half's all-ones flag is registered, so that the high half adds its carry at the same edge as the low
++  // half wraps and a read never sees a half-carried count. A clear wins over an increment in the same cycle.
+   always_ff @(posedge clk) begin
+     if (!reset_n || clear) begin
+       kept_count <= '0;
+       dropped_count <= '0;
++      kept_low_full <= '0;
++      dropped_low_full <= '0;
+     end else begin
+       for (int die = 0; die < DIES; die++) begin
+-        kept_count[die] <= kept_count[die] + 32'(kept_increment[die]);
+-        dropped_count[die] <= dropped_count[die] + 32'(dropped_increment[die]);
++        kept_count[die][15:0] <= kept_count[die][15:0] + 16'(kept_increment[die]);
++        kept_count[die][31:16] <= kept_count[die][31:16] + 16'(kept_increment[die] & kept_low_full[die]);
++        dropped_count[die][15:0] <= dropped_count[die][15:0] + 16'(dropped_increment[die]);
++        dropped_count[die][31:16] <= dropped_count[die][31:16] + 16'(dropped_increment[die] & dropped_low_full[die]);
++        if (kept_increment[die]) begin
++          kept_low_full[die] <= kept_count[die][15:0] == 16'hfffe;
++        end
++        if (dropped_increment[die]) begin
++          dropped_low_full[die] <= dropped_count[die][15:0] == 16'hfffe;
++        end
+       end
+     end
+   end
 diff --git a/rtl/hzf_top_intake.sv b/rtl/hzf_top_intake.sv
 index 1e5fb90..db61f21 100644
 --- a/rtl/hzf_top_intake.sv
