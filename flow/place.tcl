@@ -14,6 +14,9 @@ set_dont_use $dont_use_cells
 
 set ::scan_level $design_top
 set ::scan_chain_file $build_dir/scan_chains.txt
+if {[info exists spare_regions]} {
+  source flow/spare_cells.tcl
+}
 source flow/scan_swap.tcl
 if {$channel_script ne ""} {
   source $channel_script
@@ -21,6 +24,14 @@ if {$channel_script ne ""} {
 
 global_placement -timing_driven -virtual_cts -density $place_density
 source flow/scan_stitch.tcl
+if {[info exists spare_kept_nets]} {
+  foreach net $spare_kept_nets {
+    $net setDoNotTouch 1
+  }
+}
+if {[info exists scan_enable_fanout]} {
+  source flow/scan_enable_tree.tcl
+}
 buffer_ports
 
 # Repair split a port's fanout and hung loads straight on core_rst_n again, beside its port buffer, so every signal
