@@ -529,6 +529,20 @@ if {[info exists shift_balance_buffer]} {
 }
 
 repair_timing -setup -skip_pin_swap
+
+# fixed delay cells that a level budgets ahead of named pins, kept by every later repair
+if {[info exists fixed_hold_cells]} {
+  foreach {pin cell} $fixed_hold_cells {
+    set name hold_fixed_[string map {/ _ . _ \\ {} [ _ ] _ $ _} $pin]
+    unset_dont_use [get_lib_cells $cell]
+    insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -buffer_name $name -net_name ${name}_net
+    set_dont_use $dont_use_cells
+    set_dont_touch [get_cells ${name}*]
+    puts "cts: fixed $cell ahead of $pin"
+  }
+  estimate_parasitics -placement
+}
+
 # A level whose hold is repaired on routed wires only skips it here, where the placement estimate of the clock wires
 # is furthest from the extracted one.
 if {![info exists cts_hold_repair] || $cts_hold_repair} {
