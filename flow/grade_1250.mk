@@ -51,6 +51,9 @@ ROUTE_BLOCK_LATENCY_hzf_top_1250 := build/hzf_part_1250/6_final_SS.latency
 ROUTE_BLOCK_LEFS_hzf_top_1250 := build/hzf_part_1250/6_final.lef
 ROUTE_BLOCK_GDS_hzf_top_1250 := build/hzf_part_1250/6_final.gds
 
+# flat timing of the register slave's crossings, both ways
+OWN_FLAT_CROSSINGS_1250 := axi_clk core_clk core_clk axi_clk
+
 $(eval $(call flow_level,hzf_part_1250))
 $(eval $(call flow_level,hzf_top_1250))
 $(eval $(call route_level,hzf_part_1250))

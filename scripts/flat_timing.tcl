@@ -39,4 +39,28 @@ foreach check {setup hold} delay {max min} {
     puts "path $check [get_property $path slack] $start $end"
   }
 }
+
+# worst paths between registers from one clock to another, for each pair that the grade names
+if {$::env(FLAT_MODE) eq "func" && [info exists ::env(FLAT_CROSSINGS)]} {
+  foreach {launch capture} $::env(FLAT_CROSSINGS) {
+    foreach check {setup hold} delay {max min} {
+      set worst ""
+      foreach path [find_timing_paths -path_delay $delay -from [get_clocks $launch] -to [get_clocks $capture] \
+                      -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property $path endpoint]]
+        if {[string first / $start] >= 0 && [string first / $end] >= 0} {
+          set worst [get_property $path slack]
+          puts "crossing $check $launch $capture $worst $start $end"
+          report_checks -path_delay $delay -from [get_property $path startpoint] -to [get_property $path endpoint] \
+            -format full_clock_expanded
+          break
+        }
+      }
+      if {$worst eq ""} {
+        error "flat timing: no $check path between registers from $launch to $capture"
+      }
+    }
+  }
+}
 puts "flat timing done"
