@@ -54,6 +54,9 @@ ROUTE_BLOCK_GDS_hzf_top_1250 := build/hzf_part_1250/6_final.gds
 # flat timing of the register slave's crossings, both ways
 OWN_FLAT_CROSSINGS_1250 := axi_clk core_clk core_clk axi_clk
 
+# flat timing takes each input of a gate on its own, as sign-off's timer does
+OWN_FLAT_HOOKS_1250 := tools/single_input_arcs.tcl
+
 $(eval $(call flow_level,hzf_part_1250))
 $(eval $(call flow_level,hzf_top_1250))
 $(eval $(call route_level,hzf_part_1250))

@@ -16,6 +16,13 @@ read_verilog $::env(FLAT_PART_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design -hier hzf_top
 
+# a grade's timer settings, ahead of the constraints, whose port references read arrivals
+if {[info exists ::env(FLAT_HOOKS)]} {
+  foreach hook $::env(FLAT_HOOKS) {
+    source $hook
+  }
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]

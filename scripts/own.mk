@@ -20,7 +20,8 @@ own-stagger:
 	$(OWN_SESSION) scripts/stagger $(OWN_TOP_VIEWS) --top-chains $(OWN_TOP)/scan_chains.txt
 
 own-flat_timing:
-	$(OWN_SESSION) FLAT_CROSSINGS='$(OWN_FLAT_CROSSINGS_$(OWN_GRADE))' scripts/flat_timing $(OWN_TOP_VIEWS)
+	$(OWN_SESSION) FLAT_HOOKS='$(OWN_FLAT_HOOKS_$(OWN_GRADE))' FLAT_CROSSINGS='$(OWN_FLAT_CROSSINGS_$(OWN_GRADE))' \
+	  scripts/flat_timing $(OWN_TOP_VIEWS)
 
 # insertion and skew of the top's trees at both levels' registers, in func and shift; a report with no limit
 own-clock_trees:
