@@ -10,7 +10,7 @@ OWN_TOP ?= $(if $(OWN_SUFFIX),build/hzf_top$(OWN_SUFFIX),build/hzf_top_eco)
 OWN_RTL ?= build/eco/src/rtl
 OWN_TOP_VIEWS = --top-netlist $(OWN_TOP)/6_final.v --top-spef $(OWN_TOP)/6_final.spef$(OWN_GRADE_OPTION)
 
-.PHONY: own own-reset_check own-stagger own-flat_timing own-ir_peak own-ir_peak-shift own-clock_trees
+.PHONY: own own-reset_check own-stagger own-flat_timing own-ir_peak own-ir_peak-shift own-clock_trees own-port_reference
 own: own-reset_check own-stagger own-flat_timing own-ir_peak own-clock_trees
 
 own-reset_check: $(if $(filter build/eco/%,$(OWN_RTL)),eco-sources)
@@ -26,6 +26,11 @@ own-flat_timing:
 # insertion and skew of the top's trees at both levels' registers, in func and shift; a report with no limit
 own-clock_trees:
 	$(OWN_SESSION) scripts/clock_trees $(OWN_TOP_VIEWS) --top-chains $(OWN_TOP)/scan_chains.txt
+
+# every input port's hold at FF as the flow's session reads it, within 5 ps of sign-off's reports of the same layout
+own-port_reference:
+	$(OWN_SESSION) scripts/port_reference --level $(notdir $(OWN_TOP)) --sdc $(or $(FLOW_SDC_$(notdir $(OWN_TOP))),$(FLOW_SDC_hzf_top)) \
+	  --signoff build/signoff/$(notdir $(OWN_TOP)) --work build/own/port_reference$(OWN_SUFFIX)
 
 own-ir_peak:
 	$(MAKE) --no-print-directory bench-power-build
