@@ -51,3 +51,54 @@ model:
 	$(call model_fail,messages_wrap,FRAMES_WITHIN_WRAP,hides a chunk of another frame)
 	$(call model_fail,pipeline_valid,SAMPLE_VALID_AT_READ,hides a chunk that the true depth leaves visible)
 	$(call model_fail,pipeline_frame,FRAME_CHECK,hides a chunk that the true depth leaves visible)
+
+# the 1.25 GHz grade's top against release 1.2's patched top, and the invariants of the grade's own registers
+FORMAL_DIR := build/formal
+FORMAL_TIMEOUT := 600
+
+# basecase and induction side by side, one solver thread each
+FORMAL_JOBS := 2
+
+# $(1) proof, $(2) sby file; only sby's PASS passes, so a failure, an unknown, an error or a time-out stops make
+define formal_prove
+	@mkdir -p $(FORMAL_DIR)
+	@start=$$(date +%s); timeout $(FORMAL_TIMEOUT) sby -f -j $(FORMAL_JOBS) -d $(FORMAL_DIR)/$(1) $(2) \
+	  > $(FORMAL_DIR)/$(1).log 2>&1; status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	  if [ $$status -eq 0 ] && grep -q "DONE (PASS, rc=0)" $(FORMAL_DIR)/$(1).log; then \
+	    echo "formal $(1): PASS, $$(grep -o 'successful proof by [a-z-]*' $(FORMAL_DIR)/$(1).log) in $$seconds s"; \
+	  else \
+	    grep -E "failed assertion|DONE|ERROR" $(FORMAL_DIR)/$(1).log | tail -6; \
+	    echo "formal $(1): FAIL (exit $$status after $$seconds s), see $(FORMAL_DIR)/$(1).log"; exit 1; \
+	  fi
+endef
+
+.PHONY: formal-grade formal-credit formal-counters formal-equiv
+formal-grade: formal-credit formal-counters formal-equiv
+
+formal-credit: grade-sources
+	$(call formal_prove,credit,formal/grade_credit.sby)
+
+# The flag registers come with a later version of the grade's patch. Without them there is nothing to prove.
+formal-counters: grade-sources
+	@if grep -q low_full $(GRADE_SOURCES)/rtl/hzf_top_counters.sv; then \
+	  $(MAKE) --no-print-directory formal-counters-flags; \
+	else \
+	  echo "formal counters: not run, the grade's counters have no flag registers"; \
+	fi
+
+.PHONY: formal-counters-flags
+formal-counters-flags:
+	$(call formal_prove,counters,formal/grade_counters.sby)
+
+# test_mode is held at 0, so both core clock groups run on core_clk
+FORMAL_EQUIV := $(FORMAL_DIR)/top
+
+formal-equiv: eco-sources grade-sources
+	@mkdir -p $(FORMAL_EQUIV)
+	FORMAL_SOURCES=$(ECO_SOURCES) FORMAL_SIDE=gold FORMAL_OUT=$(FORMAL_EQUIV)/hzf_top_gold \
+	  yosys -q -l $(FORMAL_EQUIV)/gold.log -c formal/top_side.tcl > /dev/null
+	FORMAL_SOURCES=$(GRADE_SOURCES) FORMAL_SIDE=gate FORMAL_OUT=$(FORMAL_EQUIV)/hzf_top_gate \
+	  yosys -q -l $(FORMAL_EQUIV)/gate.log -c formal/top_side.tcl > /dev/null
+	python3 formal/equiv_miter.py --gold $(FORMAL_EQUIV)/hzf_top_gold.json --gate $(FORMAL_EQUIV)/hzf_top_gate.json \
+	  --hold "test_mode=1'b0" --out $(FORMAL_EQUIV)/hzf_top_equiv.v --list $(FORMAL_EQUIV)/claims.txt
+	$(call formal_prove,equiv,formal/grade_equiv.sby)
