@@ -133,3 +133,16 @@ says = "FAIL stagger shift SS"
 release = true
 needs = ["build/hzf_top_1250/6_final.v", "build/hzf_part_1250/6_final.v", "build/hzf_top_1250/6_final.spef",
          "build/hzf_part_1250/6_final.spef", "build/hzf_top_1250/scan_chains.txt", "build/hzf_part_1250/scan_chains.txt"]
+
+# faults for the proofs of the grade's top against release 1.2's
+[[fault]]
+name = "grade_credit_held_next"
+patch = "tests/faults/grade_credit_held_next.patch"
+command = "make -s formal-credit"
+says = "formal credit: FAIL"
+
+[[fault]]
+name = "grade_read_pointer_ahead"
+patch = "tests/faults/grade_read_pointer_ahead.patch"
+command = "make -s formal-equiv"
+says = "formal equiv: FAIL"
