@@ -15,13 +15,13 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 LEVELS := hzf_part hzf_top
 
-.PHONY: all check check-reset check-function check-flow check-equiv check-early check-floorplan signoff pictures
+.PHONY: all check check-reset check-function check-formal check-flow check-equiv check-early check-floorplan signoff pictures
 
 # every result from committed files, through placement at both levels
 all: place-hzf_part abstract-hzf_part place-hzf_top picture-hzf_part picture-hzf_top
 
 # the test command of the README and of CI
-check: check-function check-reset check-flow check-equiv check-early check-floorplan
+check: check-function check-reset check-formal check-flow check-equiv check-early check-floorplan
 
 check-function: eco-sources grade-sources
 	$(SIGNOFF) run signoff/hzf_part.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/check-hzf_part
@@ -33,6 +33,8 @@ check-function: eco-sources grade-sources
 check-reset:
 	$(MAKE) --no-print-directory own-reset_check OWN_RTL=rtl
 	$(MAKE) --no-print-directory own-reset_check
+
+check-formal: formal-grade
 
 check-flow: place-hzf_part abstract-hzf_part place-hzf_top place-hzf_part_1250 abstract-hzf_part_1250 place-hzf_top_1250
 
@@ -91,6 +93,7 @@ SIGNOFF_RECORD ?=
 signoff: layout-hzf_part layout-hzf_top layout-hzf_top_eco layout-hzf_part_1250 layout-hzf_top_1250
 	$(MAKE) --no-print-directory eco-frozen-check
 	$(MAKE) --no-print-directory grade-pins-check
+	$(MAKE) --no-print-directory formal-grade
 	$(MAKE) --no-print-directory handoff
 	$(SIGNOFF) run signoff/hzf_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 	$(SIGNOFF) run signoff/hzf_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)

@@ -72,8 +72,12 @@ define formal_prove
 	  fi
 endef
 
+# one proof at a time, so that make -j keeps to FORMAL_JOBS solvers
 .PHONY: formal-grade formal-credit formal-counters formal-equiv
-formal-grade: formal-credit formal-counters formal-equiv
+formal-grade: eco-sources grade-sources
+	@$(MAKE) --no-print-directory formal-credit
+	@$(MAKE) --no-print-directory formal-counters
+	@$(MAKE) --no-print-directory formal-equiv
 
 formal-credit: grade-sources
 	$(call formal_prove,credit,formal/grade_credit.sby)

@@ -109,6 +109,9 @@ Closed:
   patched RTL;
 - Murphi models of the tile store's versioning rules and clear numbers (`make model`), with seven fail variants, six
   of them covered by bench tests;
+- proofs of release 2.1's restructure of the grade's top (`make formal-grade`, in CI): credit_held's invariant by
+  induction, and the grade's top equal to release 1.2's by induction over every register pair, each seen to fail on a
+  planted fault;
 - full RTL of both levels, with the changes after the first freeze recorded in the specification's RTL freeze section;
 - reference model and the self-checking bench (12 sign-off runs, with each reset alone and together at its minimum
   length, first accesses after each reset and random-start runs in the project's builds), at both periods;
@@ -125,9 +128,10 @@ Closed:
 - CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels of release 1.2, `--only
   lock,design,bench,mutants` on the ECO configuration, `--only lock,design` on hzf_part_1250 and `--only
   lock,design,bench` on hzf_top_1250 (the bench at 800 ps), the four-state reset check on the released and on the
-  patched RTL, all four levels' flow through placement, equivalence of the partition's placed netlist, early sign-off
-  of all four on their placed DEFs, and the floorplan, scan, shift-simulation and SLVT checks. CI does not run the
-  mutants of the grade's configurations, whose RTL is release 1.2's (make signoff runs them at every level).
+  patched RTL, the grade's proofs, all four levels' flow through placement, equivalence of the partition's placed
+  netlist, early sign-off of all four on their placed DEFs, and the floorplan, scan, shift-simulation and SLVT checks.
+  CI does not run the mutants of the grade's configurations, whose RTL is release 1.2's (make signoff runs them at every
+  level).
 
 Open or left as they are:
 - the grade's top keeps +9.7 ps of setup at func SS (credit[6] into write_pointer[6], the queue's write control in the
@@ -166,7 +170,7 @@ The machine's `signoff` command is the project's sign-off and must be installed,
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command of CI: function checks (mutants on release 1.2's configurations), all four levels through placement, equivalence, early sign-off, floorplan and scan checks |
+| `make check` | the test command of CI: function checks (mutants on release 1.2's configurations), the grade's proofs, all four levels through placement, equivalence, early sign-off, floorplan and scan checks |
 | `make all` | both levels through placement, the partition's abstracts and the placed pictures |
 | `make layout-hzf_part layout-hzf_top` | clock trees, routing, ECO, GDS and the partition's timing views (release 1.1's top) |
 | `make layout-hzf_part_1250 layout-hzf_top_1250`, `make grade-1250` | the 1.25 GHz grade's levels from synthesis to GDS and views, in the released die and pins |
@@ -179,6 +183,7 @@ The machine's `signoff` command is the project's sign-off and must be installed,
 | `make signoff` | release 1.2's levels and the ECO, the grade's levels, each to GDS, the hand-off views, the whole sign-off of hzf_part, hzf_top_eco, hzf_part_1250 and hzf_top_1250 (`SIGNOFF_RECORD=--record` renews the recorded figures) and every project script on those layouts (outside CI; `-j 2` runs two layouts side by side) |
 | `make bench` | the 12 bench runs and two random-start runs of test=resets in Verilator, with the macro probes (`make sim` in the four-state simulator) |
 | `make model` | the Murphi models (needs Debian's rumur; not part of CI) |
+| `make formal-grade` | the proofs of the grade's added registers and of the grade's top against release 1.2's, in `build/formal/` (seconds) |
 | `make doc-pictures`, `make ir-maps` (`-1250` for the grade) | the layout pictures and IR maps in `doc/images/`, from the routed layouts and the IR script's voltage files |
 
 `build/` holds every result and is never committed.
