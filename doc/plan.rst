@@ -1496,6 +1496,87 @@ The die, the pins and the partition outline come from release 1.2's routed layou
 the top's frozen check compares ports, pins, pin order and outline with the ECO'd top. The attempts, failed ones too,
 are in the run "Layout of the 1.25 GHz grade".
 
+Registers of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 restructures the grade's critical cones at the top. The queue count, the queue's write and read pointers and
+the intake's occupancy count are formed ahead (one up and one down, or one for each release count) and chosen by
+queue_write, queue_read and accept, with no new register. credit_held, which release 1.2 forms from credit, becomes a
+register of its own. If the layout needs the counters' restructure as well, the high half of each 32-bit count adds
+its carry from a registered flag of the low half, one flag for each count and die. Each added register holds a function
+of other registers in every functional cycle after a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Invariant
+     - Reset
+     - Next value
+   * - u_output.credit_held
+     - credit != 0
+     - 0, with credit, by the core reset
+     - credit_added | (credit_held & ~(credit_taken & (credit == 1)))
+   * - u_counters.kept_low_full[d]
+     - kept_count[d][15:0] == 16'hffff
+     - 0, with the counts, by the core reset and by counter_clear
+     - kept_count[d][15:0] == 16'hfffe at an increment of die d, else unchanged
+   * - u_counters.dropped_low_full[d]
+     - dropped_count[d][15:0] == 16'hffff
+     - 0, with the counts, by the core reset and by counter_clear
+     - dropped_count[d][15:0] == 16'hfffe at an increment of die d, else unchanged
+
+The credit count moves by at most one each way in a cycle, so credit_held's next value follows from the flag of a count
+of one. A take needs credit_held (bypass and queue_read both include it), so a take never finds the count at 0.
+
+The added registers are scan flops on the top's chains of group B, like the counts whose function they hold. After
+shift each holds whatever the chain brought, which need not meet its invariant. Capture forms its next value from that
+state, so it can differ from the value that release 1.2's logic would capture, and the grade's test patterns must come
+from the grade's own netlist. Functional operation resumes only after a core reset, which clears each register together
+with its count and must meet the section Minimum reset lengths. A counter clear also restores the flags' invariant.
+
+``make formal-grade`` proves the invariants and the restructure with the open formal tools, on the patched sources
+that the flow builds, and fails on anything but a proof (a counterexample, an undecided induction, an error or the
+10-minute time-out). It runs in ``make check`` and ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Design
+     - Claim
+     - Method
+   * - credit
+     - the grade's output block alone
+     - credit_held == (credit != 0) in every cycle after the first cycle with reset_n low
+     - k-induction, 8 steps
+   * - counters
+     - the grade's counters alone, where they have the flags
+     - each flag's invariant in every cycle after the first reset or counter clear
+     - k-induction, 8 steps
+   * - equivalence
+     - release 1.2's patched top against the grade's top
+     - every output equal in every cycle from a common reset
+     - induction over 141 register pairs (2,597 bits) and the added registers, with 50 outputs and partition and
+       memory inputs (310 bits) compared
+
+The equivalence claims that each register of release 1.2's top equals the grade's register of the same name, and that
+each added register meets its invariant. These claims hold at a common reset, and the proof shows that they hold again
+after any cycle that starts from a state that meets them, and that in every such state the top's outputs and the
+inputs of the partitions and queue memories are equal in both tops. The proofs assume the following.
+
+* The four partitions and the two queue memories are the same modules in both tops and are left out as black boxes.
+  Both tops take the same box outputs in every cycle, which holds for boxes whose inputs have been equal since they
+  started in the same state.
+* At the common reset every register pair is equal. The reset gives this to registers with a reset, and registers
+  without one (data registers and the two scan-enable registers) power up alike in both tops. Each added register meets
+  its invariant, which its own proof shows for every cycle after a reset.
+* test_mode is held at 0, so both stagger groups run on core_clk, and scan_en is free. The top's chains are stitched by
+  placement and are not in the RTL, so shift and capture are outside the proofs.
+* The solver steps every clock at once. Each register claim reads registers of a single clock (credit, credit_held and
+  the counters with their flags are all on core_clk), so a cycle in which only some clocks tick also keeps the claims,
+  and the proof holds whatever the phase of axi_clk and the link clocks.
+
 RTL freeze
 ----------
 

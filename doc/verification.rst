@@ -69,6 +69,28 @@ Mutants and coverage run on both grade configurations in make signoff, on the sa
 grade's lock and design checks, the top's bench at 800 ps and both levels through placement with their early sign-off,
 and leaves the grade's mutants to make signoff.
 
+Release 2.1's restructure of the top is proven rather than simulated: its added registers by induction on their own
+blocks, and the grade's top against release 1.2's by induction over every register pair (specification, Speed grade at
+1.25 GHz, section Registers of release 2.1). Each proof was seen to fail on a planted fault, and the first two below
+are faults of the grade's top in sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Proof that fails
+     - How
+   * - credit_held cleared by a take at a full count instead of a count of one
+     - credit, equivalence
+     - counterexamples from reset (step 4) and from matching registers (step 1)
+   * - read pointer formed ahead from the write pointer
+     - equivalence
+     - the read pointer pair and both memories' read addresses differ at step 1
+   * - a flag of the counters' restructure set one count early
+     - counters, equivalence
+     - the induction step fails (undecided, since 8 steps from reset cannot reach the wrap), and the equivalence fails
+       at step 1
+
 Reset cases
 -----------
 
