@@ -1537,7 +1537,8 @@ with its count and must meet the section Minimum reset lengths. A counter clear 
 
 ``make formal-grade`` proves the invariants and the restructure with the open formal tools, on the patched sources
 that the flow builds, and fails on anything but a proof (a counterexample, an undecided induction, an error or the
-10-minute time-out). It runs in ``make check`` and ``make signoff``.
+10-minute time-out). It runs in ``make check`` and ``make signoff``, one proof at a time with two solver processes, and
+takes about 20 s from an empty build, most of it for the equivalence.
 
 .. list-table::
    :header-rows: 1
@@ -1557,8 +1558,8 @@ that the flow builds, and fails on anything but a proof (a counterexample, an un
    * - equivalence
      - release 1.2's patched top against the grade's top
      - every output equal in every cycle from a common reset
-     - induction over 141 register pairs (2,597 bits) and the added registers, with 50 outputs and partition and
-       memory inputs (310 bits) compared
+     - k-induction, 2 steps, over 141 register pairs (2,597 bits) and the added registers, with 50 outputs and
+       partition and memory inputs (310 bits) compared
 
 The equivalence claims that each register of release 1.2's top equals the grade's register of the same name, and that
 each added register meets its invariant. These claims hold at a common reset, and the proof shows that they hold again
@@ -1571,11 +1572,10 @@ inputs of the partitions and queue memories are equal in both tops. The proofs a
 * At the common reset every register pair is equal. The reset gives this to registers with a reset, and registers
   without one (data registers and the two scan-enable registers) power up alike in both tops. Each added register meets
   its invariant, which its own proof shows for every cycle after a reset.
-* test_mode is held at 0, so both stagger groups run on core_clk, and scan_en is free. The top's chains are stitched by
-  placement and are not in the RTL, so shift and capture are outside the proofs.
-* The solver steps every clock at once. Each register claim reads registers of a single clock (credit, credit_held and
-  the counters with their flags are all on core_clk), so a cycle in which only some clocks tick also keeps the claims,
-  and the proof holds whatever the phase of axi_clk and the link clocks.
+* Every input is free, the clocks, test_mode and scan_en among them. The solver lets each clock rise or fall at any
+  step on its own, through the top's clock muxes and the scan clock's inverter, so the claims hold whatever the clocks'
+  phases. The top's chains are stitched by placement and are not in the RTL, so shift and capture are outside the
+  proofs.
 
 RTL freeze
 ----------

@@ -55,7 +55,6 @@ def main():
     parser.add_argument("--gate", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--list", required=True)
-    parser.add_argument("--hold", action="append", default=[], metavar="INPUT=VALUE")
     arguments = parser.parse_args()
 
     gold = ports(arguments.gold, "hzf_top_gold")
@@ -76,11 +75,6 @@ def main():
     for name in common:
         if gold["output"][name] != gate["output"][name]:
             sys.exit(f"equiv_miter: {name} is {gold['output'][name]} bits in the gold, {gate['output'][name]} in the gate")
-
-    held = dict(item.split("=") for item in arguments.hold)
-    for name in held:
-        if name not in gold["input"]:
-            sys.exit(f"equiv_miter: no input {name} to hold")
 
     names = {}
     for prefix, side in (("in", gold["input"]), ("gold", gold["output"]), ("gate", gate["output"])):
@@ -107,13 +101,11 @@ def main():
     # state in which the registers match.
     claims = starting + [(local("equal", name), f"{local('gold', name)} == {local('gate', name)}") for name in others]
 
-    inputs = sorted(name for name in gold["input"] if name not in held)
+    inputs = sorted(gold["input"])
     lines = ["module hzf_top_equiv ("]
     lines.append(",\n".join(f"  input wire [{gold['input'][name] - 1}:0] {local('in', name)}" for name in inputs))
     lines.append(");")
     lines.append("")
-    for name, value in sorted(held.items()):
-        lines.append(f"  wire [{gold['input'][name] - 1}:0] {local('in', name)} = {value};")
     for prefix, side in (("gold", gold), ("gate", gate)):
         for name, width in sorted(side["output"].items()):
             lines.append(f"  wire [{width - 1}:0] {local(prefix, name)};")
@@ -141,8 +133,6 @@ def main():
 
     with open(arguments.list, "w") as handle:
         handle.write(f"inputs shared: {len(inputs)} ({sum(gold['input'][name] for name in inputs)} bits)\n")
-        for name, value in sorted(held.items()):
-            handle.write(f"held: {name} = {value}\n")
         for name in gate_only:
             handle.write(f"register invariant: {name} == {INVARIANTS[name](lambda wire: wire)}\n")
         for name in registers:

@@ -94,7 +94,6 @@ formal-counters: grade-sources
 formal-counters-flags:
 	$(call formal_prove,counters,formal/grade_counters.sby)
 
-# test_mode is held at 0, so both core clock groups run on core_clk
 FORMAL_EQUIV := $(FORMAL_DIR)/top
 
 formal-equiv: eco-sources grade-sources
@@ -104,5 +103,5 @@ formal-equiv: eco-sources grade-sources
 	FORMAL_SOURCES=$(GRADE_SOURCES) FORMAL_SIDE=gate FORMAL_OUT=$(FORMAL_EQUIV)/hzf_top_gate \
 	  yosys -q -l $(FORMAL_EQUIV)/gate.log -c formal/top_side.tcl > /dev/null
 	python3 formal/equiv_miter.py --gold $(FORMAL_EQUIV)/hzf_top_gold.json --gate $(FORMAL_EQUIV)/hzf_top_gate.json \
-	  --hold "test_mode=1'b0" --out $(FORMAL_EQUIV)/hzf_top_equiv.v --list $(FORMAL_EQUIV)/claims.txt
+	  --out $(FORMAL_EQUIV)/hzf_top_equiv.v --list $(FORMAL_EQUIV)/claims.txt
 	$(call formal_prove,equiv,formal/grade_equiv.sby)
