@@ -140,8 +140,8 @@ def main():
         for name in others:
             handle.write(f"output: {name} ({gold['output'][name]} bits)\n")
     print(f"equiv_miter: {len(registers)} register pairs ({sum(gold['output'][name] for name in registers)} bits), "
-          f"{len(gate_only)} registers held to their invariant ({', '.join(gate_only)}), {len(others)} outputs and "
-          f"box inputs ({sum(gold['output'][name] for name in others)} bits)")
+          f"invariants of {', '.join(gate_only) or 'none'}, {len(others)} outputs and box inputs "
+          f"({sum(gold['output'][name] for name in others)} bits)")
 
 
 if __name__ == "__main__":
