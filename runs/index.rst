@@ -1148,6 +1148,17 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - -
      - -
      - Release 2.0 sign-off
+   * - 2026-12-24 06:45
+     - hzf_top_1250
+     - RTL proofs of the grade's restructure (make formal-grade), with and without the counters' restructure: pass,
+       and each planted fault fails
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Proofs of the grade's restructure
 
 Records
 -------
@@ -1187,3 +1198,4 @@ Records
 * RC correlation on release 1.2
 * Layout of the 1.25 GHz grade
 * Release 2.0 sign-off
+* Proofs of the grade's restructure
