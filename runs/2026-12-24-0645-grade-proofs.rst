@@ -12,7 +12,7 @@ Registers of release 2.1).
 The first equivalence runs held test_mode at 0, because the solver refuses the clocks that the top's clock muxes
 derive unless every clock is modelled as free. With every clock free the equivalence also passed, in 19 s in place of
 5 s, so test_mode and scan_en are free in the committed proof. The netlist equivalence tool refused the grade's RTL as
-its candidate (tools/README.rst), so the open formal tools run these proofs.
+its candidate (Tools, section Equivalence), so the open formal tools run these proofs.
 
 .. list-table::
    :header-rows: 1
