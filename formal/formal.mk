@@ -59,7 +59,7 @@ FORMAL_TIMEOUT := 600
 # basecase and induction side by side, one solver thread each
 FORMAL_JOBS := 2
 
-# $(1) proof, $(2) sby file; only sby's PASS passes, so a failure, an unknown, an error or a time-out stops make
+# $(1) proof, $(2) sby file. Anything but sby's PASS (a failure, an unknown, an error or a time-out) stops make.
 define formal_prove
 	@mkdir -p $(FORMAL_DIR)
 	@start=$$(date +%s); timeout $(FORMAL_TIMEOUT) sby -f -j $(FORMAL_JOBS) -d $(FORMAL_DIR)/$(1) $(2) \
