@@ -42,9 +42,10 @@ FLOW_BLOCK_LEFS_hzf_top_1250 := build/hzf_part_1250/5_abstract.lef
 FLOW_BLOCK_LIBS_hzf_top_1250 := build/hzf_part_1250/5_abstract_SS.lib
 FLOW_SCRIPTS_hzf_top_1250 := $(FLOW_SCRIPTS_hzf_top) flow/hzf_top_1250.pins.tcl flow/top_port_registers.tcl \
   flow/spare_cells.tcl flow/scan_enable_tree.tcl
-FLOW_GRADE_INPUTS_hzf_top_1250 := $(GRADE_INPUTS_1250) $(wildcard constraints/hzf_top_1250_*.sdc) \
+FLOW_HOOKS_hzf_top_1250 := tools/single_input_arcs.tcl
+FLOW_GRADE_INPUTS_hzf_top_1250 := $(GRADE_INPUTS_1250) $(wildcard constraints/hzf_top_1250_*.sdc) $(FLOW_HOOKS_hzf_top_1250) \
   flow/hzf_top.settings.tcl flow/hzf_top.route.tcl
-FLOW_ENV_hzf_top_1250 = FLOW_LEVEL=hzf_top_1250 FLOW_SDC=$(FLOW_SDC_hzf_top_1250) \
+FLOW_ENV_hzf_top_1250 = FLOW_LEVEL=hzf_top_1250 FLOW_SDC=$(FLOW_SDC_hzf_top_1250) FLOW_HOOKS='$(FLOW_HOOKS_hzf_top_1250)' \
   FLOW_BLOCK_LEFS='$(FLOW_BLOCK_LEFS_hzf_top_1250)' FLOW_BLOCK_LIBS='$(FLOW_BLOCK_LIBS_hzf_top_1250)'
 ROUTE_BLOCK_LIBS_hzf_top_1250 := build/hzf_part_1250/6_final_SS.lib build/hzf_part_1250/6_final_FF.lib
 ROUTE_BLOCK_LATENCY_hzf_top_1250 := build/hzf_part_1250/6_final_SS.latency

@@ -30,3 +30,10 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tie_high_cell {TIEHIx1_ASAP7_75t_R H}
 set tie_low_cell {TIELOx1_ASAP7_75t_R L}
 set rc_script flow/rc.tcl
+
+# a level's timer settings, ahead of its constraints
+if {[info exists ::env(FLOW_HOOKS)]} {
+  foreach hook $::env(FLOW_HOOKS) {
+    source $hook
+  }
+}
