@@ -80,10 +80,10 @@ index 1e5fb90..db61f21 100644
    end
  
 diff --git a/rtl/hzf_top_output.sv b/rtl/hzf_top_output.sv
-index 5fad8f1..406302d 100644
+index 5fad8f1..79c7600 100644
 --- a/rtl/hzf_top_output.sv
 +++ b/rtl/hzf_top_output.sv
-@@ -45,8 +45,16 @@ module hzf_top_output
+@@ -45,8 +45,19 @@ module hzf_top_output
    logic                   credit_pulse;
    logic [CREDIT_BITS-1:0] credit;
    logic                   credit_held;
@@ -93,6 +93,9 @@ index 5fad8f1..406302d 100644
    logic                   credit_added;
 +  logic [CREDIT_BITS-1:0] credit_up;
 +  logic [CREDIT_BITS-1:0] credit_down;
++  logic                   queue_nonempty;
++  logic                   queue_one;
++  logic                   queue_max;
 +  logic [7:0]             queue_count_up;
 +  logic [7:0]             queue_count_down;
 +  logic [6:0]             write_pointer_up;
@@ -100,19 +103,24 @@ index 5fad8f1..406302d 100644
  
    // edge 8 gather register
    always_ff @(posedge clk) begin
-@@ -75,7 +83,6 @@ module hzf_top_output
+@@ -75,25 +86,46 @@ module hzf_top_output
    assign dropped_increment = removed_mask & {DIES{gather_valid}};
  
    // queue or bypass, oldest first
 -  assign credit_held = credit != '0;
-   assign queue_empty = (queue_count == 8'd0) & ~read_pending;
+-  assign queue_empty = (queue_count == 8'd0) & ~read_pending;
++  assign queue_empty = ~queue_nonempty & ~read_pending;
    assign bypass = keep & queue_empty & credit_held;
    assign queue_write = keep & ~bypass;
-@@ -84,6 +91,12 @@ module hzf_top_output
+-  assign queue_read = (queue_count != 8'd0) & credit_held;
++  assign queue_read = queue_nonempty & credit_held;
+ 
    assign gather_release = gather_valid & ~queue_write;
    assign release_count = 2'(gather_release) + 2'(queue_read);
  
 +  // next counts formed ahead, chosen by the late write and read
++  assign queue_one = queue_count == 8'd1;
++  assign queue_max = &queue_count;
 +  assign queue_count_up = queue_count + 8'd1;
 +  assign queue_count_down = queue_count - 8'd1;
 +  assign write_pointer_up = write_pointer + 7'd1;
@@ -121,24 +129,34 @@ index 5fad8f1..406302d 100644
    always_ff @(posedge clk) begin
      if (!reset_n) begin
        queue_count <= '0;
-@@ -91,9 +104,13 @@ module hzf_top_output
+       write_pointer <= '0;
        read_pointer <= '0;
        read_pending <= 1'b0;
++      queue_nonempty <= 1'b0;
      end else begin
 -      queue_count <= queue_count + 8'(queue_write) - 8'(queue_read);
 -      write_pointer <= write_pointer + 7'(queue_write);
 -      read_pointer <= read_pointer + 7'(queue_read);
 +      case ({queue_write, queue_read})
-+        2'b10: queue_count <= queue_count_up;
-+        2'b01: queue_count <= queue_count_down;
-+        default: queue_count <= queue_count;
++        2'b10: begin
++          queue_count <= queue_count_up;
++          queue_nonempty <= ~queue_max;
++        end
++        2'b01: begin
++          queue_count <= queue_count_down;
++          queue_nonempty <= ~queue_one;
++        end
++        default: begin
++          queue_count <= queue_count;
++          queue_nonempty <= queue_nonempty;
++        end
 +      endcase
 +      write_pointer <= queue_write ? write_pointer_up : write_pointer;
 +      read_pointer <= queue_read ? read_pointer_up : read_pointer;
        read_pending <= queue_read;
      end
    end
-@@ -124,16 +141,28 @@ module hzf_top_output
+@@ -124,16 +156,28 @@ module hzf_top_output
  
    // credits, taken when a chunk is committed to the output register
    assign credit_taken = bypass | queue_read;
@@ -150,8 +168,8 @@ index 5fad8f1..406302d 100644
 +  assign credit_up = credit + CREDIT_BITS'(1);
 +  assign credit_down = credit - CREDIT_BITS'(1);
  
-+  // credit_held is registered as credit != 0. The count moves by at most one each way, so its next value
-+  // follows from the flags of the present count, and a take always finds it set.
++  // credit_held is registered as credit != 0, as queue_nonempty is as queue_count != 0. Each count moves by at most
++  // one each way, so the flag's next value follows from the present count's flags, and a take always finds it set.
    always_ff @(posedge clk) begin
      if (!reset_n) begin
        credit_pulse <= 1'b0;

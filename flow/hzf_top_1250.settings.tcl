@@ -16,7 +16,7 @@ set rc_script flow/rc_1250.tcl
 set channel_script flow/top_port_registers.tcl
 set placed_registers {
   intake_occupancy u_intake.occupancy* {2.16 95.0 14.16 117.0}
-  queue_control {u_output.credit?[0-9]* u_output.credit_held* u_output.write_pointer* u_output.read_pointer* u_output.read_pending*
+  queue_control {u_output.credit?[0-9]* u_output.credit_held* u_output.queue_nonempty* u_output.write_pointer* u_output.read_pointer* u_output.read_pending*
     u_output.queue_count*} {272.76 40.0 298.76 128.0}
 }
 

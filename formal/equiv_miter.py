@@ -12,6 +12,7 @@ def slices(wire, width, count, step):
 # registers of the grade alone, each as a function of registers that both copies have
 INVARIANTS = {
     "u_output.credit_held": lambda gate: f"{gate('u_output.credit')} != 8'd0",
+    "u_output.queue_nonempty": lambda gate: f"{gate('u_output.queue_count')} != 8'd0",
     "u_counters.kept_low_full": lambda gate: slices(gate("u_counters.kept_count"), 16, 4, 32),
     "u_counters.dropped_low_full": lambda gate: slices(gate("u_counters.dropped_count"), 16, 4, 32),
 }

@@ -4,7 +4,9 @@ module hzf_top_output_credit_check
   input logic                   clk,
   input logic                   reset_n,
   input logic [CREDIT_BITS-1:0] credit,
-  input logic                   credit_held
+  input logic                   credit_held,
+  input logic [7:0]             queue_count,
+  input logic                   queue_nonempty
 );
 
   // nothing is claimed before the first reset, since every register powers up unknown
@@ -19,6 +21,7 @@ module hzf_top_output_credit_check
   always_comb begin
     if (reset_seen) begin
       credit_held_is_count_not_zero: assert (credit_held == (credit != '0));
+      queue_nonempty_is_count_not_zero: assert (queue_nonempty == (queue_count != '0));
     end
   end
 
