@@ -50,7 +50,7 @@ FLOW_ENV_hzf_top_eco = FLOW_LEVEL=hzf_top_eco FLOW_SDC=$(FLOW_SDC_hzf_top) FLOW_
 
 build/hzf_top_eco/6_eco.hash: flow-hash-always build/hzf_top/6_final.odb build/hzf_top/scan_chains.txt \
     build/hzf_top_eco/eco_patch.tcl $(FLOW_CONSTRAINTS) $(ROUTE_BLOCK_LIBS_hzf_top) flow/eco_functional.tcl \
-    flow/route_markers.tcl flow/route_session.tcl flow/platform.tcl flow/rc.tcl flow/hzf_top.settings.tcl \
+    flow/route_markers.tcl flow/route_session.tcl $(ROUTE_HOOKS) flow/platform.tcl flow/rc.tcl flow/hzf_top.settings.tcl \
     flow/hzf_top.route.tcl flow/hzf_top_eco.settings.tcl flow/hzf_top_eco.route.tcl
 	$(call flow_hash,$(FLOW_SDC_hzf_top))
 
@@ -60,7 +60,7 @@ build/hzf_top_eco/6_eco.odb: build/hzf_top_eco/6_eco.hash
 build/hzf_top_eco/scan_chains.txt: build/hzf_top_eco/6_eco.odb
 
 build/hzf_top_eco/6_final.hash: flow-hash-always build/hzf_top_eco/6_eco.odb $(FLOW_CONSTRAINTS) $(ROUTE_BLOCK_LIBS_hzf_top) \
-    flow/finish.tcl flow/route_session.tcl flow/platform.tcl flow/rc.tcl flow/hzf_top_eco.settings.tcl \
+    flow/finish.tcl flow/route_session.tcl $(ROUTE_HOOKS) flow/platform.tcl flow/rc.tcl flow/hzf_top_eco.settings.tcl \
     flow/hzf_top_eco.route.tcl
 	$(call flow_hash,$(FLOW_SDC_hzf_top))
 

@@ -89,7 +89,7 @@ grade-pins-check: build/grade_1250/hzf_part_1250.pins.tcl build/grade_1250/hzf_t
 # leakage recovery after closure, between the routed repair and the finish stage
 define grade_recover
 build/$(1)/6_recover.hash: flow-hash-always build/$(1)/6_eco.odb $$(FLOW_CONSTRAINTS) $$(FLOW_GRADE_INPUTS_$(1)) \
-    $$(ROUTE_BLOCK_LIBS_$(1)) flow/recover.tcl flow/route_session.tcl flow/platform.tcl flow/$(1).settings.tcl \
+    $$(ROUTE_BLOCK_LIBS_$(1)) flow/recover.tcl flow/route_session.tcl $$(ROUTE_HOOKS) flow/platform.tcl flow/$(1).settings.tcl \
     flow/$(1).route.tcl
 	$$(call flow_hash,$$(FLOW_SDC_$(1)))
 

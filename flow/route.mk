@@ -3,6 +3,8 @@ ROUTE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 ROUTE_PLATFORM := $(FLOW_HOME)/platforms/asap7
 ROUTE_LEFS := $(shell echo 'source flow/platform.tcl; puts [join [concat [list $$tech_lef] $$cell_lefs [list $$macro_lef]]]' | tclsh)
 ROUTE_CELL_GDS := $(foreach vt,R L SL,$(ROUTE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# tool options that every stage sourcing flow/route_session.tcl reads
+ROUTE_HOOKS := tools/hold_repair.tcl
 # the register file has no layout of its own
 ROUTE_EMPTY_CELLS := fakeregfile_.*
 
@@ -22,14 +24,14 @@ define route_level
 
 build/$(1)/5_cts.hash: flow-hash-always build/$(1)/4_place.odb $$(FLOW_CONSTRAINTS) $$(FLOW_GRADE_INPUTS_$(1)) $$(ROUTE_BLOCK_LIBS_$(1)) \
     $$(ROUTE_BLOCK_LATENCY_$(1)) \
-    flow/cts.tcl flow/clock_nets.tcl flow/route_session.tcl flow/platform.tcl flow/rc.tcl flow/$(1).settings.tcl flow/$(1).route.tcl
+    flow/cts.tcl flow/clock_nets.tcl flow/route_session.tcl $$(ROUTE_HOOKS) flow/platform.tcl flow/rc.tcl flow/$(1).settings.tcl flow/$(1).route.tcl
 	$$(call flow_hash,$$(FLOW_SDC_$(1)))
 
 build/$(1)/5_cts.odb: build/$(1)/5_cts.hash
 	$$(call flow_run,$(1),$$(FLOW_ENV_$(1)) $$(call run_layout,flow/cts.tcl),5_cts)
 
 build/$(1)/6_route.hash: flow-hash-always build/$(1)/5_cts.odb $$(FLOW_CONSTRAINTS) $$(FLOW_GRADE_INPUTS_$(1)) $$(ROUTE_BLOCK_LIBS_$(1)) \
-    flow/route.tcl flow/route_markers.tcl flow/route_session.tcl flow/platform.tcl flow/rc.tcl flow/$(1).settings.tcl \
+    flow/route.tcl flow/route_markers.tcl flow/route_session.tcl $$(ROUTE_HOOKS) flow/platform.tcl flow/rc.tcl flow/$(1).settings.tcl \
     flow/$(1).route.tcl
 	$$(call flow_hash,$$(FLOW_SDC_$(1)))
 
@@ -37,7 +39,7 @@ build/$(1)/6_route.odb: build/$(1)/6_route.hash
 	$$(call flow_run,$(1),$$(FLOW_ENV_$(1)) $$(call run_layout,flow/route.tcl),6_route)
 
 build/$(1)/6_eco.hash: flow-hash-always build/$(1)/6_route.odb $$(FLOW_CONSTRAINTS) $$(FLOW_GRADE_INPUTS_$(1)) $$(ROUTE_BLOCK_LIBS_$(1)) \
-    flow/eco.tcl flow/clock_nets.tcl flow/route_markers.tcl flow/route_session.tcl flow/platform.tcl flow/rc.tcl flow/$(1).settings.tcl \
+    flow/eco.tcl flow/clock_nets.tcl flow/route_markers.tcl flow/route_session.tcl $$(ROUTE_HOOKS) flow/platform.tcl flow/rc.tcl flow/$(1).settings.tcl \
     flow/$(1).route.tcl
 	$$(call flow_hash,$$(FLOW_SDC_$(1)))
 
@@ -45,7 +47,7 @@ build/$(1)/6_eco.odb: build/$(1)/6_eco.hash
 	$$(call flow_run,$(1),$$(FLOW_ENV_$(1)) $$(call run_layout,flow/eco.tcl),6_eco)
 
 build/$(1)/6_final.hash: flow-hash-always build/$(1)/6_eco.odb $$(FLOW_CONSTRAINTS) $$(FLOW_GRADE_INPUTS_$(1)) $$(ROUTE_BLOCK_LIBS_$(1)) \
-    flow/finish.tcl flow/route_session.tcl flow/platform.tcl flow/rc.tcl flow/$(1).settings.tcl flow/$(1).route.tcl
+    flow/finish.tcl flow/route_session.tcl $$(ROUTE_HOOKS) flow/platform.tcl flow/rc.tcl flow/$(1).settings.tcl flow/$(1).route.tcl
 	$$(call flow_hash,$$(FLOW_SDC_$(1)))
 
 build/$(1)/6_final.odb: build/$(1)/6_final.hash

@@ -12,6 +12,12 @@ foreach corner {SS FF} {
   }
 }
 
+# a level that sets hold_pad_met_ends to 0 has hold repair leave the ends that meet the margin alone
+source tools/hold_repair.tcl
+if {![info exists hold_pad_met_ends]} {
+  set hold_pad_met_ends 1
+}
+
 # Hold repair. A level may name delay cells that the platform bars everywhere else; they are freed for this repair
 # alone, so that one cell stands where a chain of buffers would.
 proc repair_hold {margin} {
@@ -19,7 +25,7 @@ proc repair_hold {margin} {
   if {$freed} {
     unset_dont_use [get_lib_cells $::hold_delay_cells]
   }
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}[hold_repair_options $::hold_pad_met_ends]
   if {$freed} {
     set_dont_use [get_lib_cells $::hold_delay_cells]
   }
