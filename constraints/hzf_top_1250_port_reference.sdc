@@ -205,7 +205,13 @@ proc ::port_reference::delay {command args} {
       incr index
     } elseif {[string is double -strict $word]} {
       set shift [dict get $reference [expr {"-clock_fall" in $args ? "fall" : "rise"}],$arrival]
-      lset args $index [expr {$word + ($command eq "set_input_delay" ? $shift : -$shift)}]
+      set value [expr {$word + ($command eq "set_input_delay" ? $shift : -$shift)}]
+
+      # the hold repair's margin on inputs, where a level sets one
+      if {$command eq "set_input_delay" && $corner eq "FF" && [info exists ::input_hold_margin]} {
+        set value [expr {$value - $::input_hold_margin}]
+      }
+      lset args $index $value
       return [::port_reference::$command {*}$args]
     }
   }

@@ -3,8 +3,10 @@ source flow/route_markers.tcl
 source flow/clock_nets.tcl
 read_db $build_dir/6_route.odb
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+if {![info exists constraints_after_wires]} {
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
 source $rc_script
 set_dont_use $dont_use_cells
 lassign [split $route_signal_layers -] bottom_layer top_layer
@@ -22,6 +24,7 @@ proc read_wires {file} {
 # timing on the extracted wires of the routed layout
 define_process_corner -ext_model_index 0 X
 read_wires $build_dir/6_eco_wires.spef
+read_constraints_after_wires
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts [format "eco: routed, setup %.1f ps, hold %.1f ps" $setup $hold]

@@ -2,8 +2,10 @@ source flow/route_session.tcl
 # a level may end its repair with a stage of its own ahead of this one
 read_db $build_dir/[expr {[info exists finish_start] ? $finish_start : "6_eco"}].odb
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+if {![info exists constraints_after_wires]} {
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
 source $rc_script
 
 # fill
@@ -28,6 +30,7 @@ if {[llength [info procs adjust_spef]]} {
   adjust_spef $build_dir/6_final.spef
 }
 read_spef $build_dir/6_final.spef
+read_constraints_after_wires
 
 report_design_area
 report_worst_slack -max

@@ -55,6 +55,9 @@ ROUTE_BLOCK_GDS_hzf_top_1250 := build/hzf_part_1250/6_final.gds
 # flat timing of the register slave's crossings, both ways
 OWN_FLAT_CROSSINGS_1250 := axi_clk core_clk core_clk axi_clk
 
+# the grade's stages read their constraints once the wires are known, and so does the port reference check
+OWN_PORT_REFERENCE_1250 := --wires-first
+
 # flat timing takes each input of a gate on its own, as sign-off's timer does
 OWN_FLAT_HOOKS_1250 := tools/single_input_arcs.tcl
 

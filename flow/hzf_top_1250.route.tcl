@@ -6,6 +6,15 @@ proc block_libs {corner} {
 }
 set block_latency_file build/hzf_part_1250/6_final_SS.latency
 
+# The flow reads the port references and the test clock muxes as sign-off does, so the repairs aim at the grade's own
+# margins: setup at 15 ps with three for the extraction, and input hold at 5 ps with one. Between registers the hold
+# repair keeps the release's aim just under 0, since sign-off reads those ends well above the flow; a margin of 6 ps
+# there took the top from 954 to 4,191 hold buffers.
+set constraints_after_wires 1
+set input_hold_margin 6.0
+set route_setup_margin 18.0
+set eco_setup_margin 18.0
+
 # leakage recovery after closure
 set recover_setup_margin 10.0
 set recover_thresholds {150 100 70 50 35}

@@ -1,11 +1,14 @@
 source flow/route_session.tcl
 read_db $build_dir/6_eco.odb
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+if {![info exists constraints_after_wires]} {
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
 source $rc_script
 define_process_corner -ext_model_index 0 X
 read_spef $build_dir/6_eco_wires.spef
+read_constraints_after_wires
 write_verilog $build_dir/6_recover_before.v
 
 set block [ord::get_db_block]

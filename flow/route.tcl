@@ -2,8 +2,10 @@ source flow/route_session.tcl
 source flow/route_markers.tcl
 read_db $build_dir/5_cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+if {![info exists constraints_after_wires]} {
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
 source $rc_script
 set_dont_use $dont_use_cells
 
@@ -12,6 +14,7 @@ set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 set_global_routing_layer_adjustment $route_signal_layers $route_layer_adjustment
 global_route -congestion_report_file $build_dir/6_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_constraints_after_wires
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 20 -format end > $build_dir/6_groute_ends.rpt

@@ -30,3 +30,12 @@ proc repair_hold {margin} {
     set_dont_use [get_lib_cells $::hold_delay_cells]
   }
 }
+
+# A level whose port budgets count from a reference register reads its constraints once the wires are known, so that
+# the register is chosen on them.
+proc read_constraints_after_wires {} {
+  if {[info exists ::constraints_after_wires]} {
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+  }
+}

@@ -30,7 +30,7 @@ own-clock_trees:
 # every input port's hold at FF as the flow's session reads it, within 5 ps of sign-off's reports of the same layout
 own-port_reference:
 	$(OWN_SESSION) FLOW_HOOKS='$(FLOW_HOOKS_$(notdir $(OWN_TOP)))' scripts/port_reference --level $(notdir $(OWN_TOP)) --sdc $(or $(FLOW_SDC_$(notdir $(OWN_TOP))),$(FLOW_SDC_hzf_top)) \
-	  --signoff build/signoff/$(notdir $(OWN_TOP)) --work build/own/port_reference$(OWN_SUFFIX)
+	  --signoff build/signoff/$(notdir $(OWN_TOP)) --work build/own/port_reference$(OWN_SUFFIX) $(OWN_PORT_REFERENCE_$(OWN_GRADE))
 
 own-ir_peak:
 	$(MAKE) --no-print-directory bench-power-build
