@@ -37,7 +37,8 @@ set spare_tie_fanout 12
 
 # scan enable trees, built after stitching and kept by every repair
 set scan_enable_fanout 24
-set scan_enable_wire 60.0
-set scan_enable_trunk_fanout 4
+set scan_enable_wire 100.0
+set scan_enable_trunk_fanout 6
+set scan_enable_trunk_wire 150.0
 set scan_enable_leaf_cell BUFx4_ASAP7_75t_R
 set scan_enable_trunk_cell BUFx12f_ASAP7_75t_R

@@ -62,7 +62,7 @@ proc tree_level {group level sinks master fanout wire} {
     set buffer [odb::dbInst_create $::block $master $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block ${name}_net]
     [$buffer findITerm Y] connect $net
     foreach sink $cluster {
       set iterm [lindex $sink 0]
@@ -107,10 +107,16 @@ foreach group {A B} {
   set loads [tree_level $group $level $sinks $leaf_master $scan_enable_fanout $scan_enable_wire]
   while {[llength $loads] > $scan_enable_trunk_fanout} {
     incr level
-    set loads [tree_level $group $level $loads $trunk_master $scan_enable_trunk_fanout 1e6]
+    set count [llength $loads]
+    set loads [tree_level $group $level $loads $trunk_master $scan_enable_trunk_fanout $scan_enable_trunk_wire]
+    if {[llength $loads] >= $count} {
+      error "scan enable tree: group $group level $level does not gather its $count loads"
+    }
   }
 
-  # the root buffer stands at the enable gate
+  # one buffer at the middle of the last level's loads, and the root buffer at the enable gate ahead of it
+  incr level
+  set loads [tree_level $group $level $loads $trunk_master 1000 1e6]
   incr level
   set driver [[$gate_net getFirstOutput] getInst]
   set box [$driver getBBox]

@@ -65,7 +65,7 @@ foreach {region box clock_pattern} $spare_regions {
           $tie setPlacementStatus PLACED
           $group addInst $tie
           lappend spare_kept $tie
-          set tie_net [odb::dbNet_create $block spare_${region}_tie_$tie_index]
+          set tie_net [odb::dbNet_create $block spare_${region}_tie_${tie_index}_net]
           foreach tie_term [$tie getITerms] {
             if {[[$tie_term getMTerm] getSigType] eq "SIGNAL" && [[$tie_term getMTerm] getIoType] eq "OUTPUT"} {
               $tie_term connect $tie_net
