@@ -207,9 +207,12 @@ proc ::port_reference::delay {command args} {
       set shift [dict get $reference [expr {"-clock_fall" in $args ? "fall" : "rise"}],$arrival]
       set value [expr {$word + ($command eq "set_input_delay" ? $shift : -$shift)}]
 
-      # the hold repair's margin on inputs, where a level sets one
+      # the repairs' margins on the ports, where a level sets them
       if {$command eq "set_input_delay" && $corner eq "FF" && [info exists ::input_hold_margin]} {
         set value [expr {$value - $::input_hold_margin}]
+      }
+      if {$corner eq "SS" && [info exists ::port_setup_margin]} {
+        set value [expr {$value + $::port_setup_margin}]
       }
       lset args $index $value
       return [::port_reference::$command {*}$args]

@@ -7,16 +7,30 @@ proc block_libs {corner} {
 set block_latency_file build/hzf_part_1250/6_final_SS.latency
 
 # The flow reads the port references and the test clock muxes as sign-off does, so the repairs aim at the grade's own
-# margins: setup at 15 ps with three for the extraction, and input hold at 5 ps with one. Between registers the hold
-# repair keeps the release's aim just under 0, since sign-off reads those ends well above the flow; a margin of 6 ps
-# there took the top from 954 to 4,191 hold buffers.
+# margins: setup at 15 ps with three for the extraction, and input hold at 5 ps with one. Sign-off reads the ends
+# between registers well above the flow, and a margin of 6 ps on every end took the top from 954 to 4,191 hold buffers.
 set constraints_after_wires 1
 set input_hold_margin 6.0
+
+# Between registers the repair mends only the ends under 1 ps and pads none that meet it, so that the leakage
+# recovery's small changes of load, which moved an end at 0.2 ps to -0.01 ps, stay clear of 0.
+set hold_pad_met_ends 0
+set hold_margin 1.0
+
+# Sign-off's clock buffers on long nets read up to 4 ps slower than the flow's, which puts the core clock's mean
+# arrival at SS 15 ps later there, although both extractions agree on the clock nets within 1%. Port paths, which count
+# from that mean, are held to 10 ps more setup.
+set port_setup_margin 10.0
 set route_setup_margin 18.0
 set eco_setup_margin 18.0
 
+# Sign-off's extraction of the top gives small nets less capacitance than the scaled routed extraction and long nets
+# more: 0.90 of it under 0.5 fF, 1.04 from 8 to 16 fF and 1.08 above, on the routed top of this release's layout
+# with the restructured RTL. The flow then read a long scan input into an east partition 30 ps above sign-off.
+set rc_net_size_factors {{0.00035 0.90} {0.0007 0.94} {0.0014 0.965} {0.0028 1.0} {0.0056 1.03} {0.011 1.04} {0.022 1.08}}
+
 # leakage recovery after closure
-set recover_setup_margin 10.0
+set recover_setup_margin 18.0
 set recover_thresholds {150 100 70 50 35}
 set finish_start 6_recover
 

@@ -20,6 +20,24 @@ set rc_extraction_adjust {-res_factor 1.018 -cc_factor 0.919 -gndc_factor 0.919}
 # The layout tool has no adjust_rc, so a stage applies the factors to its SPEF file between write_spef and
 # read_spef. Coupling is scaled like ground capacitance, because the two extractors split a net's capacitance
 # between them differently and only the total correlates.
+# A level may also scale each net's capacitance by its size, from a table of {total_pf factor} pairs over the already
+# scaled total, interpolated on a log scale and held at the ends.
+proc net_size_factor {total} {
+  set table $::rc_net_size_factors
+  if {$total <= [lindex $table 0 0]} {
+    return [lindex $table 0 1]
+  }
+  foreach {low} [lrange $table 0 end-1] {high} [lrange $table 1 end] {
+    lassign $low low_total low_factor
+    lassign $high high_total high_factor
+    if {$total <= $high_total} {
+      set share [expr {log($total / $low_total) / log($high_total / $low_total)}]
+      return [expr {$low_factor + $share * ($high_factor - $low_factor)}]
+    }
+  }
+  return [lindex $table end 1]
+}
+
 proc adjust_spef {file} {
   array set factor $::rc_extraction_adjust
   set input [open $file]
@@ -27,6 +45,7 @@ proc adjust_spef {file} {
   close $input
   set output [open $file.adjusted w]
   set section ""
+  set size 1.0
   foreach line $lines {
     set scale ""
     if {[string index $line 0] eq "*"} {
@@ -37,10 +56,13 @@ proc adjust_spef {file} {
         set section ""
       }
       if {$key eq "*D_NET"} {
-        set scale $factor(-gndc_factor)
+        if {[info exists ::rc_net_size_factors]} {
+          set size [net_size_factor [expr {[lindex $line 2] * $factor(-gndc_factor)}]]
+        }
+        set scale [expr {$factor(-gndc_factor) * $size}]
       }
     } elseif {$section eq "*CAP"} {
-      set scale [expr {[regexp -all {\S+} $line] == 4 ? $factor(-cc_factor) : $factor(-gndc_factor)}]
+      set scale [expr {([regexp -all {\S+} $line] == 4 ? $factor(-cc_factor) : $factor(-gndc_factor)) * $size}]
     } elseif {$section eq "*RES"} {
       set scale $factor(-res_factor)
     }

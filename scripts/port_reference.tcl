@@ -1,7 +1,7 @@
 source flow/route_session.tcl
 
 # the budgets as sign-off reads them, without the repair's margin
-unset -nocomplain input_hold_margin
+unset -nocomplain input_hold_margin port_setup_margin
 set_thread_count $::env(PORT_THREADS)
 
 # the routed top as the routed repair reads it: constraints after the tree, then the extracted wires
