@@ -10,6 +10,7 @@ include tools/sim.mk
 include flow/handoff.mk
 include eco/eco.mk
 include flow/grade_1250.mk
+include tests/tests.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
@@ -94,6 +95,7 @@ signoff: layout-hzf_part layout-hzf_top layout-hzf_top_eco layout-hzf_part_1250 
 	$(MAKE) --no-print-directory eco-frozen-check
 	$(MAKE) --no-print-directory grade-pins-check
 	$(MAKE) --no-print-directory formal-grade
+	$(MAKE) --no-print-directory counter-wrap
 	$(MAKE) --no-print-directory handoff
 	$(SIGNOFF) run signoff/hzf_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 	$(SIGNOFF) run signoff/hzf_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)

@@ -110,6 +110,12 @@ reason = "the 1.25 GHz grade must be a drop-in for release 1.2's top, so ports, 
 
 # faults for the project's own scripts on the grade's top
 [[fault]]
+name = "counter_carry_registered"
+build = "make -s grade-sources && patch -s -p1 -d build/grade_1250/src < tests/faults/counters_late_carry.patch"
+command = "make -s counter-wrap"
+says = "COUNTER WRAP FAIL"
+
+[[fault]]
 name = "grade_at_released_period"
 build = "python3 tests/faults/grade_released_period.py"
 command = "make -s own-1250-flat_timing"

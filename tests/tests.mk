@@ -1,0 +1,40 @@
+# the project's own bench runs of the 1.25 GHz grade, and the counter wrap test
+
+# The grade's bench runs at the grade's period and at release 1.2's. The bench is the grade's patched copy of the
+# locked one, built by its own make file. Each workload run must give these figures.
+GRADE_BENCH_DIR := build/grade_1250/bench
+GRADE_BENCH_PERIODS := 0.8 0.8888
+GRADE_BENCH_FIGURES := latency_cycles=9 chunk_rate_pct=100 update_rate_pct=100
+
+.PHONY: bench-grade bench-grade-runs
+bench-grade:
+	@status=0; $(MAKE) --no-print-directory bench-grade-runs || status=1; \
+	$(MAKE) --no-print-directory sim-grade || status=1; exit $$status
+
+bench-grade-runs: $(GRADE_SOURCES)/patched
+	$(MAKE) --no-print-directory -C $(GRADE_SOURCES) -f tb/tb.mk -f $(abspath tests/bench_periods.mk) bench-periods \
+	  BENCH_DIR=$(abspath $(GRADE_BENCH_DIR)) BENCH_PERIODS='$(GRADE_BENCH_PERIODS)' \
+	  BENCH_FIGURES='$(GRADE_BENCH_FIGURES)' BENCH_FIGURE_SCRIPT=$(abspath scripts/bench_figures)
+
+# the counters under test, renamed so that they elaborate side by side
+COUNTER_WRAP_DIR := build/counter_wrap
+COUNTER_LOOKAHEAD_PATCH ?= tests/cases/counter_wrap/counters_lookahead.patch
+
+.PHONY: counter-wrap-sources
+counter-wrap-sources: $(ECO_SOURCES)/patched $(GRADE_SOURCES)/patched
+	rm -rf $(COUNTER_WRAP_DIR) && mkdir -p $(COUNTER_WRAP_DIR)/lookahead
+	sed 's/^module hzf_top_counters\b/module counters_release/' $(ECO_SOURCES)/rtl/hzf_top_counters.sv \
+	  > $(COUNTER_WRAP_DIR)/counters_release.sv
+	sed 's/^module hzf_top_counters\b/module counters_grade/' $(GRADE_SOURCES)/rtl/hzf_top_counters.sv \
+	  > $(COUNTER_WRAP_DIR)/counters_grade.sv
+	cp -r $(ECO_SOURCES)/rtl $(COUNTER_WRAP_DIR)/lookahead/
+	patch -s -p1 -d $(COUNTER_WRAP_DIR)/lookahead < $(COUNTER_LOOKAHEAD_PATCH)
+	sed 's/^module hzf_top_counters\b/module counters_lookahead/' $(COUNTER_WRAP_DIR)/lookahead/rtl/hzf_top_counters.sv \
+	  > $(COUNTER_WRAP_DIR)/counters_lookahead.sv
+	for version in release grade lookahead; do \
+	  grep -q "^module counters_$$version\b" $(COUNTER_WRAP_DIR)/counters_$$version.sv \
+	    || { echo "counter wrap: no module counters_$$version"; exit 1; }; \
+	done
+	printf '%s\n' $(ECO_SOURCES)/rtl/hzf_pkg.sv $(COUNTER_WRAP_DIR)/counters_release.sv \
+	  $(COUNTER_WRAP_DIR)/counters_grade.sv $(COUNTER_WRAP_DIR)/counters_lookahead.sv tests/counter_wrap_tb.sv \
+	  > $(COUNTER_WRAP_DIR)/files.f
