@@ -193,9 +193,13 @@ module counter_wrap_tb;
     step('0, 1'b1);
     count_until_wrapped(25);
 
+    // every counter through bit 22 of the high half and one count beyond
+    step('0, 1'b1);
+    for (int i = 0; i < 32'h0040_0001; i++) step('1, 1'b0);
+
     // the cases above must have happened
     for (int index = 0; index < COUNTERS; index++) begin
-      if (wraps[index] < 5) begin
+      if (wraps[index] < 69) begin
         $display("FAIL %s wrapped %0d times", counter_name(index), wraps[index]);
         errors++;
       end
@@ -219,7 +223,7 @@ module counter_wrap_tb;
 
   // watchdog
   initial begin
-    #1ms;
+    #5ms;
     $error("watchdog");
     $display("COUNTER WRAP FAIL");
     $finish;
