@@ -96,6 +96,7 @@ signoff: layout-hzf_part layout-hzf_top layout-hzf_top_eco layout-hzf_part_1250 
 	$(MAKE) --no-print-directory grade-pins-check
 	$(MAKE) --no-print-directory formal-grade
 	$(MAKE) --no-print-directory counter-wrap
+	$(MAKE) --no-print-directory grade-lockstep
 	$(MAKE) --no-print-directory handoff
 	$(SIGNOFF) run signoff/hzf_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 	$(SIGNOFF) run signoff/hzf_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)

@@ -116,6 +116,12 @@ command = "make -s counter-wrap"
 says = "COUNTER WRAP FAIL"
 
 [[fault]]
+name = "occupancy_release_two"
+build = "make -s grade-sources && patch -s -p1 -d build/grade_1250/src < tests/faults/occupancy_release_two.patch"
+command = "make -s grade-lockstep"
+says = "GRADE LOCKSTEP FAIL"
+
+[[fault]]
 name = "grade_at_released_period"
 build = "python3 tests/faults/grade_released_period.py"
 command = "make -s own-1250-flat_timing"

@@ -38,3 +38,23 @@ counter-wrap-sources: $(ECO_SOURCES)/patched $(GRADE_SOURCES)/patched
 	printf '%s\n' $(ECO_SOURCES)/rtl/hzf_pkg.sv $(COUNTER_WRAP_DIR)/counters_release.sv \
 	  $(COUNTER_WRAP_DIR)/counters_grade.sv $(COUNTER_WRAP_DIR)/counters_lookahead.sv tests/counter_wrap_tb.sv \
 	  > $(COUNTER_WRAP_DIR)/files.f
+
+# release 1.2's intake and output modules and the grade's, renamed so that they elaborate side by side
+GRADE_LOCKSTEP_DIR := build/grade_lockstep
+GRADE_LOCKSTEP_SOURCES ?= $(GRADE_SOURCES)
+
+.PHONY: grade-lockstep-sources
+grade-lockstep-sources: $(ECO_SOURCES)/patched $(GRADE_SOURCES)/patched
+	rm -rf $(GRADE_LOCKSTEP_DIR) && mkdir -p $(GRADE_LOCKSTEP_DIR)
+	for module in intake output; do \
+	  sed "s/^module hzf_top_$$module\b/module $${module}_release/" $(ECO_SOURCES)/rtl/hzf_top_$$module.sv \
+	    > $(GRADE_LOCKSTEP_DIR)/$${module}_release.sv; \
+	  sed "s/^module hzf_top_$$module\b/module $${module}_grade/" $(GRADE_LOCKSTEP_SOURCES)/rtl/hzf_top_$$module.sv \
+	    > $(GRADE_LOCKSTEP_DIR)/$${module}_grade.sv; \
+	  for version in release grade; do grep -q "^module $${module}_$$version\b" $(GRADE_LOCKSTEP_DIR)/$${module}_$$version.sv \
+	    || { echo "grade lockstep: no module $${module}_$$version"; exit 1; }; done; \
+	done
+	printf '%s\n' $(addprefix $(ECO_SOURCES)/,rtl/hzf_pkg.sv tb/cells/ICGx1_ASAP7_75t_R.sv macros/fakeregfile_128x64.v \
+	  rtl/hzf_clock_gate.sv rtl/hzf_sram_128x64.sv) \
+	  $(addprefix $(GRADE_LOCKSTEP_DIR)/,intake_release.sv intake_grade.sv output_release.sv output_grade.sv) \
+	  tests/grade_lockstep_tb.sv > $(GRADE_LOCKSTEP_DIR)/files.f
