@@ -62,6 +62,14 @@ counter-wrap: counter-wrap-sources
 	  if [ $$code -eq 0 ] && tail -1 $(COUNTER_WRAP_DIR)/run.log | grep -qx 'COUNTER WRAP PASS'; then \
 	    echo "COUNTER WRAP PASS"; else echo "COUNTER WRAP FAIL (exit $$code, $(COUNTER_WRAP_DIR)/run.log)"; exit 1; fi
 
+# the grade's intake and output in lockstep with release 1.2's, on the sources that tests/tests.mk gathers
+.PHONY: grade-lockstep
+grade-lockstep: grade-lockstep-sources
+	@poppy sim -f $(GRADE_LOCKSTEP_DIR)/files.f --top grade_lockstep_tb --seed 1 > $(GRADE_LOCKSTEP_DIR)/run.log 2>&1; \
+	  code=$$?; grep -e '^cycle' -e '^FAIL' $(GRADE_LOCKSTEP_DIR)/run.log | head -24; \
+	  if [ $$code -eq 0 ] && tail -1 $(GRADE_LOCKSTEP_DIR)/run.log | grep -qx 'GRADE LOCKSTEP PASS'; then \
+	    echo "GRADE LOCKSTEP PASS"; else echo "GRADE LOCKSTEP FAIL (exit $$code, $(GRADE_LOCKSTEP_DIR)/run.log)"; exit 1; fi
+
 # scan shift simulation of a level's netlist, from the list that scripts/scan_shift_sim writes
 .PHONY: scan-shift-sim
 scan-shift-sim:
