@@ -1,4 +1,4 @@
-# the project's own bench runs of the 1.25 GHz grade, and the counter wrap test
+# the grade's bench at both core periods, and the tests of the modules that the grade restructures
 
 # The grade's bench runs at the grade's period and at release 1.2's. The bench is the grade's patched copy of the
 # locked one, built by its own make file. Each workload run must give these figures.
