@@ -29,7 +29,9 @@ check-function: eco-sources grade-sources
 	$(SIGNOFF) run signoff/hzf_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/check-hzf_top
 	$(SIGNOFF) run signoff/hzf_top_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/check-hzf_top_eco
 	$(SIGNOFF) run signoff/hzf_part_1250.toml -j $(SIGNOFF_CORES) --only lock,design --out build/signoff/check-hzf_part_1250
-	$(SIGNOFF) run signoff/hzf_top_1250.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/check-hzf_top_1250
+	$(SIGNOFF) run signoff/hzf_top_1250.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/check-hzf_top_1250
+	$(MAKE) --no-print-directory counter-wrap
+	$(MAKE) --no-print-directory grade-lockstep
 
 check-reset:
 	$(MAKE) --no-print-directory own-reset_check OWN_RTL=rtl

@@ -57,17 +57,109 @@ a model that ignores the bypass.
 Speed grade at 1.25 GHz (release 2.0)
 -------------------------------------
 
-The grade runs release 1.2's RTL, so its bench is release 1.2's (tb/ with eco/bench.patch), unchanged. Every sign-off
-run of the grade passes +period_ns=0.8, so the bench drives core_clk at 800 ps, axi_clk at 1600 ps and the links at
-1000 ps, and the workload run measures chunk rate, update rate and latency at the 1.25 to 1.0 ratio of core to link
-clock. The partition's configuration runs the same twelve runs through the top, as in release 1.2. The reset runs
-keep the bench's lengths in cycles (18 core, 9 AXI and 16 link cycles), which at 800 ps are 14.4, 14.4 and 16 ns, above
-every reset's need but under the grade's minimum lengths of 20 and 10 cycles for core and AXI (specification, Speed
-grade at 1.25 GHz). The bench does not test the grade's lengths themselves.
+The grade runs release 1.2's RTL with the grade's restructure of two top-level control cones, and release 1.2's bench
+(tb/ with eco/bench.patch), unchanged. In the output queue, credit_held is a register, set by an added credit and
+cleared when the last credit is taken, and the next queue count, pointers and credit count are formed ahead and chosen
+by the late write, read, add and take. The intake's occupancy count is formed for both values of accept before accept
+settles. ``make grade-sources`` writes the grade's copy of the sources.
 
-Mutants and coverage run on both grade configurations in make signoff, on the same RTL as release 1.2's. CI runs the
-grade's lock and design checks, the top's bench at 800 ps and both levels through placement with their early sign-off,
-and leaves the grade's mutants to make signoff.
+Every sign-off run of the grade passes +period_ns=0.8, so the bench drives core_clk at 800 ps, axi_clk at 1600 ps and
+the links at 1000 ps, and the workload run measures chunk rate, update rate and latency at the 1.25 to 1.0 ratio of core
+to link clock. The partition's configuration runs the same twelve runs through the top, as in release 1.2. The reset
+runs keep the bench's lengths in cycles (18 core, 9 AXI and 16 link cycles), which at 800 ps are 14.4, 14.4 and 16 ns,
+above every reset's need but under the grade's minimum lengths of 20 and 10 cycles for core and AXI (specification,
+Speed grade at 1.25 GHz). The bench does not test the grade's lengths themselves.
+
+``make bench-grade`` builds the grade's copy of the bench with its probes and runs it at 800 ps and at release 1.2's
+888.8 ps. It runs the twelve runs and the two random-start runs of ``make bench`` in Verilator, then the runs of
+``make sim`` and ``make sim-random`` in the four-state simulator, 72 runs in all. A run passes when its log states the
+period asked for, its last line is BENCH PASS and, in Verilator, the binary exits 0 with no BENCH FAIL. The workload
+run must report the figures below at both periods in both simulators, and the target fails on any other value or on a
+missing FIGURE line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (FIGURE line)
+     - Required
+     - 800 ps
+     - 888.8 ps
+   * - latency with the queue empty (latency_cycles)
+     - 9 cycles
+     - 9
+     - 9
+   * - chunk rate (chunk_rate_pct)
+     - 100%
+     - 100
+     - 100
+   * - lowest update rate of the four links (update_rate_pct)
+     - 100%
+     - 100
+     - 100
+
+The Verilator build takes about 11 minutes on four threads and its 28 runs 10 s, and the four-state runs take 50 s.
+The target is not part of CI, which runs the grade's lock and design checks, the top's bench and mutants at 800 ps and
+the two tests below. CI leaves the partition grade's mutants to make signoff, because the partition's RTL is release
+1.2's and their draw and verdicts are those of hzf_part, which CI runs.
+
+Counter wrap
+~~~~~~~~~~~~
+
+The 32-bit kept and dropped counters must show a whole count in the cycle after the edge at which a low half wraps
+(0x0000FFFF and an increment give 0x00010000, never 0x00000000), and a clear in the next cycle must leave 0 with no
+carry pending. A registered carry between the halves would break both, and a look-ahead version of the counters
+registers an all-ones flag per low half instead, which reset and the clear also clear. The bench can't reach a wrap, so
+``tests/counter_wrap_tb.sv`` runs three versions of hzf_top_counters side by side from reset with the same inputs:
+release 1.2's, the grade's, and release 1.2's with the look-ahead patch in ``tests/cases/counter_wrap``. Every count of
+every version is compared with the testbench's own count in every cycle. ``make counter-wrap`` runs it in the four-state
+simulator in under 2 s, and ``make signoff`` calls it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Stimulus
+   * - reset
+     - four cycles of reset with random increments, which the reset must override
+   * - wraps at different edges
+     - each counter increments on a random 88% and then 60% of cycles until it has wrapped, with idle cycles at
+       0x0000FFFF
+   * - clear after a wrap, with increments
+     - all eight counters wrap at one edge after three idle cycles at 0x0000FFFF, and the next cycle clears with every
+       increment set; eight counting cycles follow
+   * - clear at the wrap
+     - all eight counters at 0x0000FFFF take an increment and a clear at the same edge
+   * - clear after a wrap, without increments
+     - all eight wrap at one edge and the next cycle clears; they then count on until each has wrapped again
+   * - high half through bit 22
+     - every counter counts from 0 to 0x00400001, 64 wraps of its low half
+
+The test fails when a case was not reached (every counter must wrap 69 times). It was seen to fail with a registered
+carry as the third version (reads 0x00000000 where 0x00010000 is due), with the same change in the grade's copy (fault
+counter_carry_registered of the top's configuration), with a look-ahead flag that only reset clears (0x00010001 after
+the clear at the wrap), and with bit 22 of a kept count's adder input stuck at 0 (0x00000001 where 0x00400001 is due).
+The whole candidate patch of the grade with the look-ahead counters also passes it.
+
+Lockstep of the restructured modules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/grade_lockstep_tb.sv`` runs release 1.2's hzf_top_intake and hzf_top_output beside the grade's for 200,000
+cycles of random traffic, whose chunk, credit and release rates change every 400 cycles, with a single-cycle reset about
+every 20,000 cycles. Every port, the occupancy, the queue count, both pointers and the credit count must agree in every
+cycle, and the grade's credit_held must equal credit != 0. The test fails unless each branch of the occupancy count
+(accept 0 and 1 against 0, 1 and 2 releases), each add and take pair of the queue count and the credit count, the take
+of the last credit and the credit overflow are each reached at least 50 times. ``make grade-lockstep`` runs it in under
+a second, and ``make signoff`` calls it.
+
+Nine faults were placed by hand in the restructured logic and run through the sign-off bench's twelve runs in the
+four-state simulator at 800 ps. The bench caught eight. The one it missed lowers the occupancy by one where two chunks
+are released with none accepted, so the count drifts upward and the intake closes early, which only a full queue after
+many such cycles would show. The lockstep test catches it at cycle 233 (fault occupancy_release_two of the top's
+configuration), and also five of the others it was given: an occupancy grown by one too many on one release, a
+credit_held that ignores credit_one, a credit count and a queue count that move on a simultaneous add and take, and an
+overflow flag from the low seven credit bits.
 
 Release 2.1's restructure of the top is proven rather than simulated: its added registers by induction on their own
 blocks, and the grade's top against release 1.2's by induction over every register pair (specification, Speed grade at
@@ -165,6 +257,13 @@ The sign-off's mutants check runs the sign-off bench, without the probes. In its
 (``--only mutants``), the partition caught 30 of 30 mutants over all modules and 19 of 20 in control logic, and the
 top 27 of 30 and 19 of 20. The mutants left are listed with their reason.
 
+On the grade's sources (``--only design,mutants`` at both grade levels) the counts are the same: the partition caught
+30 of 30 and 19 of 20, and the top 27 of 30 and 19 of 20, against bars of 26 of 30 and 14 of 20. The survivors are the
+five below, at the same places. The draw placed four mutants in the restructured output queue control (credit_one
+stuck at 0, a write pointer bit stuck at 1 and both terms of queue_empty stuck at 1), and every bench caught them. It
+placed none in the intake's occupancy count, which the lockstep test covers (section Speed grade at 1.25 GHz). The
+counter wrap test catches the top's bit 22 survivor, but sign-off does not count it, since it does not run the top.
+
 .. list-table::
    :header-rows: 1
    :widths: 36 64
@@ -179,7 +278,8 @@ top 27 of 30 and 19 of 20. The mutants left are listed with their reason.
      - The macro writes only while its write enable is high, so only power changes. The macro clock check fails on it.
    * - bit 22 of KEPT_0 stuck at 0
      - The bit first rises after 4,194,304 kept chunks. The sign-off bench run of the top simulated 31 to 45 us a second,
-       so a run that reaches the bit would take about 100 s against the 20 s that each run is given.
+       so a run that reaches the bit would take about 100 s against the 20 s that each run is given. The counter wrap
+       test reaches it in the counters alone.
    * - the epoch's reset value inverted in bit 0, in u_part3
      - Equivalent. The epoch is only compared for equality between values counted from the same reset, and the tile
        store check asserts in every run that no test with its store-valid sample set reads a word that no sweep has

@@ -126,12 +126,14 @@ Closed:
   insertion and skew and of hold cells by interface;
 - the hand-off views of both grades (`make handoff`, inside `make signoff`);
 - CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels of release 1.2, `--only
-  lock,design,bench,mutants` on the ECO configuration, `--only lock,design` on hzf_part_1250 and `--only
-  lock,design,bench` on hzf_top_1250 (the bench at 800 ps), the four-state reset check on the released and on the
-  patched RTL, the grade's proofs, all four levels' flow through placement, equivalence of the partition's placed
-  netlist, early sign-off of all four on their placed DEFs, and the floorplan, scan, shift-simulation and SLVT checks.
-  CI does not run the mutants of the grade's configurations, whose RTL is release 1.2's (make signoff runs them at every
-  level).
+  lock,design,bench,mutants` on the ECO configuration and on hzf_top_1250 (the bench at 800 ps), `--only lock,design`
+  on hzf_part_1250, the grade's counter wrap and lockstep tests, the grade's proofs, the four-state reset check on the released and on the
+  patched RTL, all four levels' flow through placement, equivalence of the partition's placed netlist, early sign-off
+  of all four on their placed DEFs, and the floorplan, scan, shift-simulation and SLVT checks. CI leaves the mutants of
+  hzf_part_1250 to make signoff, because the partition's RTL is release 1.2's and its draw gives the same 50 mutants
+  with the same verdicts as hzf_part's, which CI runs. With four threads the grade top's mutants add 253 s to its
+  function checks (334 s against 81 s), and the partition's would add about 145 s more. A whole CI run has not yet
+  been timed with the grade top's mutants in it.
 
 Open or left as they are:
 - the grade's top keeps +9.7 ps of setup at func SS (credit[6] into write_pointer[6], the queue's write control in the
@@ -155,6 +157,9 @@ Open or left as they are:
   project's bench builds catch all three with their macro probes); bit 22 of a kept counter, which needs 4,194,304
   kept chunks, past a run's time; and the epoch's reset value, held to be equivalent by an assertion of the project's
   bench (see the release notes);
+- the sign-off bench misses a fault placed by hand in the grade's occupancy count (one too few released where two
+  chunks leave with none accepted), which the grade lockstep test catches; the mutants' draw puts no mutant in that
+  count;
 - sign-off's DRC samples windows of the larger dies, the kit has no antenna rules and no LVS deck (sign-off traces the
   metal to the cells' pins), and the netlists with supply pins have not been run through LVS;
 - the IR and power figures and the register-file paths rest on the typical-only macro views and are estimates;
@@ -170,7 +175,7 @@ The machine's `signoff` command is the project's sign-off and must be installed,
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command of CI: function checks (mutants on release 1.2's configurations), the grade's proofs, all four levels through placement, equivalence, early sign-off, floorplan and scan checks |
+| `make check` | the test command of CI: function checks (mutants on release 1.2's configurations and the grade's top), the grade's proofs, all four levels through placement, equivalence, early sign-off, floorplan and scan checks |
 | `make all` | both levels through placement, the partition's abstracts and the placed pictures |
 | `make layout-hzf_part layout-hzf_top` | clock trees, routing, ECO, GDS and the partition's timing views (release 1.1's top) |
 | `make layout-hzf_part_1250 layout-hzf_top_1250`, `make grade-1250` | the 1.25 GHz grade's levels from synthesis to GDS and views, in the released die and pins |
@@ -178,6 +183,8 @@ The machine's `signoff` command is the project's sign-off and must be installed,
 | `make layout-hzf_top_eco` | release 1.2's top: the patched RTL's synthesis, the functional ECO on release 1.1's routed top, fill and GDS in `build/hzf_top_eco/` |
 | `make eco-sources`, `make eco-frozen-list` | the patched copies of the RTL, bench and model in `build/eco/src/`; the frozen check's exceptions renewed from the ECO's record |
 | `make bench-eco` | the project's own bench build of the patched sources, with its probes (about ten minutes to build, outside CI) |
+| `make bench-grade` | the same build of the grade's sources, every run at 800 and 888.8 ps in Verilator and in the four-state simulator, with the workload held to 9 cycles' latency and 100% chunk and update rates (about 12 minutes, outside CI) |
+| `make counter-wrap`, `make grade-lockstep` | the counters of release 1.2, of the grade and with a look-ahead carry through low-half wraps and clears; the grade's intake and output in lockstep with release 1.2's (2 s together) |
 | `make handoff`, `make handoff-1250` | the hand-off views of both grades (or of the grade alone) in `build/handoff/`, from the routed layouts (see the integration notes) |
 | `make own`, `make own-1250` | the project's own reset, stagger, flat timing, IR and clock tree scripts on the routed levels of release 1.2, or of the grade |
 | `make signoff` | release 1.2's levels and the ECO, the grade's levels, each to GDS, the hand-off views, the whole sign-off of hzf_part, hzf_top_eco, hzf_part_1250 and hzf_top_1250 (`SIGNOFF_RECORD=--record` renews the recorded figures) and every project script on those layouts (outside CI; `-j 2` runs two layouts side by side) |
