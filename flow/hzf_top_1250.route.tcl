@@ -12,17 +12,26 @@ set block_latency_file build/hzf_part_1250/6_final_SS.latency
 set constraints_after_wires 1
 set input_hold_margin 6.0
 
-# Between registers the repair mends only the ends under 1 ps and pads none that meet it, so that the leakage
-# recovery's small changes of load, which moved an end at 0.2 ps to -0.01 ps, stay clear of 0.
+# Between registers the repair mends only the ends under the grade's 5 ps with 1.5 ps more, and pads none that meet
+# it. The flow and sign-off read the scan hops within about a picosecond of each other, and the leakage recovery's
+# small changes of load had moved an end at 0.2 ps to -0.01 ps.
 set hold_pad_met_ends 0
-set hold_margin 1.0
+set hold_margin 6.5
+
+# Hold is repaired on the routed wires alone. On global routes the flow read the credit register's input 60 ps
+# shorter than on the extracted wires, and its repair there took that path's setup to -142 ps.
+set route_hold_repair 0
 
 # Sign-off's clock buffers on long nets read up to 4 ps slower than the flow's, which puts the core clock's mean
 # arrival at SS 15 ps later there, although both extractions agree on the clock nets within 1%. Port paths, which count
 # from that mean, are held to 10 ps more setup.
 set port_setup_margin 10.0
-set route_setup_margin 18.0
-set eco_setup_margin 18.0
+
+# Sign-off's clock buffers read about 6% slower than the flow's, early and late, so paths between branches of unlike
+# depth read up to 11 ps worse there (sign-off's 20 worst endpoints of a layout with the flow's margin at 18 ps). The
+# repairs and the recovery aim at the grade's 15 ps with that much more.
+set route_setup_margin 26.0
+set eco_setup_margin 26.0
 
 # Sign-off's extraction of the top gives small nets less capacitance than the scaled routed extraction and long nets
 # more: 0.90 of it under 0.5 fF, 1.04 from 8 to 16 fF and 1.08 above, on the routed top of this release's layout
@@ -30,7 +39,7 @@ set eco_setup_margin 18.0
 set rc_net_size_factors {{0.00035 0.90} {0.0007 0.94} {0.0014 0.965} {0.0028 1.0} {0.0056 1.03} {0.011 1.04} {0.022 1.08}}
 
 # leakage recovery after closure
-set recover_setup_margin 18.0
+set recover_setup_margin 26.0
 set recover_thresholds {150 100 70 50 35}
 set finish_start 6_recover
 

@@ -23,7 +23,9 @@ report_checks -path_delay max -group_path_count 20 -format end > $build_dir/6_gr
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $route_setup_margin
-repair_hold $hold_margin
+if {![info exists route_hold_repair] || $route_hold_repair} {
+  repair_hold $hold_margin
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/6_route_congestion_repair.rpt
 check_placement -verbose

@@ -8,10 +8,14 @@ OWN_SUFFIX = $(if $(filter-out 1125,$(OWN_GRADE)),_$(OWN_GRADE))
 OWN_GRADE_OPTION = $(if $(OWN_SUFFIX), --grade $(OWN_GRADE))
 OWN_TOP ?= $(if $(OWN_SUFFIX),build/hzf_top$(OWN_SUFFIX),build/hzf_top_eco)
 OWN_RTL ?= build/eco/src/rtl
+# the grade's checks of the flow's port reference and setup against sign-off
+OWN_GRADE_CHECKS_1250 := own-port_reference own-setup_correlation
+
 OWN_TOP_VIEWS = --top-netlist $(OWN_TOP)/6_final.v --top-spef $(OWN_TOP)/6_final.spef$(OWN_GRADE_OPTION)
 
-.PHONY: own own-reset_check own-stagger own-flat_timing own-ir_peak own-ir_peak-shift own-clock_trees own-port_reference
-own: own-reset_check own-stagger own-flat_timing own-ir_peak own-clock_trees
+.PHONY: own own-reset_check own-stagger own-flat_timing own-ir_peak own-ir_peak-shift own-clock_trees own-port_reference \
+  own-setup_correlation
+own: own-reset_check own-stagger own-flat_timing own-ir_peak own-clock_trees $(OWN_GRADE_CHECKS_$(OWN_GRADE))
 
 own-reset_check: $(if $(filter build/eco/%,$(OWN_RTL)),eco-sources)
 	RESET_CHECK_RTL=$(OWN_RTL) scripts/reset_check
@@ -31,6 +35,12 @@ own-clock_trees:
 own-port_reference:
 	$(OWN_SESSION) FLOW_HOOKS='$(FLOW_HOOKS_$(notdir $(OWN_TOP)))' scripts/port_reference --level $(notdir $(OWN_TOP)) --sdc $(or $(FLOW_SDC_$(notdir $(OWN_TOP))),$(FLOW_SDC_hzf_top)) \
 	  --signoff build/signoff/$(notdir $(OWN_TOP)) --work build/own/port_reference$(OWN_SUFFIX) $(OWN_PORT_REFERENCE_$(OWN_GRADE))
+
+# the flow's setup at func SS on sign-off's 20 worst endpoints of the same layout; a report against the aim of 10 ps
+own-setup_correlation:
+	$(OWN_SESSION) FLOW_HOOKS='$(FLOW_HOOKS_$(notdir $(OWN_TOP)))' scripts/setup_correlation --level $(notdir $(OWN_TOP)) \
+	  --sdc $(or $(FLOW_SDC_$(notdir $(OWN_TOP))),$(FLOW_SDC_hzf_top)) --signoff build/signoff/$(notdir $(OWN_TOP)) \
+	  --work build/own/setup_correlation$(OWN_SUFFIX)
 
 own-ir_peak:
 	$(MAKE) --no-print-directory bench-power-build
