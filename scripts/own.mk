@@ -7,17 +7,17 @@ OWN_GRADE ?= 1125
 OWN_SUFFIX = $(if $(filter-out 1125,$(OWN_GRADE)),_$(OWN_GRADE))
 OWN_GRADE_OPTION = $(if $(OWN_SUFFIX), --grade $(OWN_GRADE))
 OWN_TOP ?= $(if $(OWN_SUFFIX),build/hzf_top$(OWN_SUFFIX),build/hzf_top_eco)
-OWN_RTL ?= build/eco/src/rtl
+OWN_RTL ?= $(if $(OWN_SUFFIX),build/grade_1250/src/rtl,build/eco/src/rtl)
 # the grade's checks of the flow's port reference and setup against sign-off
-OWN_GRADE_CHECKS_1250 := own-port_reference own-setup_correlation
+OWN_GRADE_CHECKS_1250 := own-port_reference own-setup_correlation own-scan_enable_tree
 
 OWN_TOP_VIEWS = --top-netlist $(OWN_TOP)/6_final.v --top-spef $(OWN_TOP)/6_final.spef$(OWN_GRADE_OPTION)
 
 .PHONY: own own-reset_check own-stagger own-flat_timing own-ir_peak own-ir_peak-shift own-clock_trees own-port_reference \
-  own-setup_correlation
+  own-setup_correlation own-scan_enable_tree
 own: own-reset_check own-stagger own-flat_timing own-ir_peak own-clock_trees $(OWN_GRADE_CHECKS_$(OWN_GRADE))
 
-own-reset_check: $(if $(filter build/eco/%,$(OWN_RTL)),eco-sources)
+own-reset_check: $(if $(filter build/eco/%,$(OWN_RTL)),eco-sources) $(if $(filter build/grade_1250/%,$(OWN_RTL)),grade-sources)
 	RESET_CHECK_RTL=$(OWN_RTL) scripts/reset_check
 
 own-stagger:
@@ -41,6 +41,17 @@ own-setup_correlation:
 	$(OWN_SESSION) FLOW_HOOKS='$(FLOW_HOOKS_$(notdir $(OWN_TOP)))' scripts/setup_correlation --level $(notdir $(OWN_TOP)) \
 	  --sdc $(or $(FLOW_SDC_$(notdir $(OWN_TOP))),$(FLOW_SDC_hzf_top)) --signoff build/signoff/$(notdir $(OWN_TOP)) \
 	  --work build/own/setup_correlation$(OWN_SUFFIX)
+
+# insertion and spread of each stagger group's scan-enable tree in capture, at SS and FF; a report with no limit
+own-scan_enable_tree:
+	@mkdir -p build/own
+	FLOW_LEVEL=$(notdir $(OWN_TOP)) FLOW_HOOKS='$(FLOW_HOOKS_$(notdir $(OWN_TOP)))' TREE_ODB=$(OWN_TOP)/6_final.odb \
+	  TREE_SPEF=$(OWN_TOP)/6_final.spef TREE_SDC=constraints/hzf_top_capture.sdc \
+	  $(call run_layout,scripts/scan_enable_tree.tcl) > build/own/scan_enable_tree$(OWN_SUFFIX).log 2>&1 || \
+	  { tail -5 build/own/scan_enable_tree$(OWN_SUFFIX).log; exit 1; }
+	@grep -q '^scan enable tree done' build/own/scan_enable_tree$(OWN_SUFFIX).log || \
+	  { echo "FAIL scan enable tree: the report did not finish"; exit 1; }
+	@grep '^tree ' build/own/scan_enable_tree$(OWN_SUFFIX).log
 
 own-ir_peak:
 	$(MAKE) --no-print-directory bench-power-build
