@@ -6,37 +6,37 @@ proc block_libs {corner} {
 }
 set block_latency_file build/hzf_part_1250/6_final_SS.latency
 
-# The flow reads the port references and the test clock muxes as sign-off does, so the repairs aim at the grade's own
-# margins: setup at 15 ps with three for the extraction, and input hold at 5 ps with one. Sign-off reads the ends
-# between registers well above the flow, and a margin of 6 ps on every end took the top from 954 to 4,191 hold buffers.
+# routed extraction
+# Sign-off's extraction of the top gives small nets less capacitance than the scaled routed extraction and long nets
+# more: 0.90 of it under 0.5 fF, 1.04 from 8 to 16 fF and 1.08 above, on the routed top of this release's layout
+# with the restructured RTL. The flow had read a long scan input into an east partition 30 ps above sign-off.
+set rc_net_size_factors {{0.00035 0.90} {0.0007 0.94} {0.0014 0.965} {0.0028 1.0} {0.0056 1.03} {0.011 1.04} {0.022 1.08}}
+
+# port budgets
+# The routed stages read their constraints once the wires are known, so that the port reference register is chosen on
+# them. Inputs are repaired to the grade's 5 ps of hold with a picosecond more, as 6 ps less minimum input delay.
+# Sign-off's clock buffers read about 6% slower than the flow's, which puts the core clock's mean arrival at SS 15 ps
+# later there, although both extractions agree on the clock nets within 1%, so port paths keep 10 ps more setup.
 set constraints_after_wires 1
 set input_hold_margin 6.0
+set port_setup_margin 10.0
 
-# Between registers the repair mends only the ends under the grade's 5 ps with 1.5 ps more, and pads none that meet
-# it. The flow and sign-off read the scan hops within about a picosecond of each other, and the leakage recovery's
-# small changes of load had moved an end at 0.2 ps to -0.01 ps.
+# hold repair
+# Hold is repaired on the routed wires alone. On global routes the flow read the credit register's input 60 ps
+# shorter than on the extracted wires, and its repair there took that path's setup to -142 ps. The repair mends only
+# the ends under the grade's 5 ps with 1.5 ps more and pads none that meet it, because a margin of 6 ps with padding
+# took the top from 954 to 4,191 hold buffers. The flow and sign-off read the scan hops within about a picosecond of
+# each other.
+set route_hold_repair 0
 set hold_pad_met_ends 0
 set hold_margin 6.5
 
-# Hold is repaired on the routed wires alone. On global routes the flow read the credit register's input 60 ps
-# shorter than on the extracted wires, and its repair there took that path's setup to -142 ps.
-set route_hold_repair 0
-
-# Sign-off's clock buffers on long nets read up to 4 ps slower than the flow's, which puts the core clock's mean
-# arrival at SS 15 ps later there, although both extractions agree on the clock nets within 1%. Port paths, which count
-# from that mean, are held to 10 ps more setup.
-set port_setup_margin 10.0
-
-# Sign-off's clock buffers read about 6% slower than the flow's, early and late, so paths between branches of unlike
-# depth read up to 11 ps worse there (sign-off's 20 worst endpoints of a layout with the flow's margin at 18 ps). The
-# repairs and the recovery aim at the grade's 15 ps with that much more.
+# setup repair
+# The slower clock buffers of sign-off make paths between branches of unlike depth read up to 11 ps worse there
+# (sign-off's 20 worst endpoints of a layout repaired to 18 ps), so the repairs and the recovery aim at the grade's
+# 15 ps with that much more.
 set route_setup_margin 26.0
 set eco_setup_margin 26.0
-
-# Sign-off's extraction of the top gives small nets less capacitance than the scaled routed extraction and long nets
-# more: 0.90 of it under 0.5 fF, 1.04 from 8 to 16 fF and 1.08 above, on the routed top of this release's layout
-# with the restructured RTL. The flow then read a long scan input into an east partition 30 ps above sign-off.
-set rc_net_size_factors {{0.00035 0.90} {0.0007 0.94} {0.0014 0.965} {0.0028 1.0} {0.0056 1.03} {0.011 1.04} {0.022 1.08}}
 
 # leakage recovery after closure
 set recover_setup_margin 26.0
