@@ -89,11 +89,11 @@ doc-pictures-1250: build/hzf_part_1250/6_final.def build/hzf_top_1250/6_final.de
 	$(call doc_picture,hzf_top_1250,build/hzf_part_1250/6_final.lef,build/hzf_top_1250/6_final.def,hzf_top_1250_routed.png,900)
 
 # every level from a clean checkout to GDS: release 1.1's top and its ECO into release 1.2's, and the 1.25 GHz grade's
-# partition and top; then the hand-off views, the whole sign-off of the four signed-off levels, and the project's own
-# scripts on the same routed layouts. The views come first, so that their manifest names a clean tree while
+# partition and top, and the grade's bench at both core periods; then the grade's proofs and tests, the hand-off views,
+# the whole sign-off of the four signed-off levels, and the project's own scripts on the same routed layouts. The views come first, so that their manifest names a clean tree while
 # SIGNOFF_RECORD=--record renews runs/signoff.csv.
 SIGNOFF_RECORD ?=
-signoff: layout-hzf_part layout-hzf_top layout-hzf_top_eco layout-hzf_part_1250 layout-hzf_top_1250
+signoff: layout-hzf_part layout-hzf_top layout-hzf_top_eco layout-hzf_part_1250 layout-hzf_top_1250 bench-grade
 	$(MAKE) --no-print-directory eco-frozen-check
 	$(MAKE) --no-print-directory grade-pins-check
 	$(MAKE) --no-print-directory formal-grade
