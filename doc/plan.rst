@@ -1292,7 +1292,14 @@ clear register there, beside each other, so that any long wire lies on the AXI t
 which has +1,122 ps at 1600 ps. The counters are clocked one buffer later than the core clock's mean arrival (about 25
 ps at SS), which the clear and the gather registers' paths into them gain, while the counters' reads into s_axi_rdata
 keep over 200 ps in this estimate. As laid out they keep +114.6 ps at sign-off (u_counters.kept_count[73] into
-u_axi.s_axi_rdata[9], run "Release 2.0 sign-off"), and the counter clear into the counters +44.8 ps in flat timing.
+u_axi.s_axi_rdata[9], run "Release 2.0 sign-off").
+
+On the same layout sign-off reads the counter clear into the counters at +55.2 ps (into
+u_counters.dropped_count[63]). The +125.1 ps that its slack table gives at that endpoint belongs to core_rst_n, which
+reaches the counters through the same gate and is bounded on its own, with no clock latency. Flat timing read the clear
+at +44.8 ps, because the layout tool timed the two inputs of each test clock mux that carry one clock as switching
+together. Taken one at a time, as sign-off's timer takes them, it reads +55.9 ps. Release 2.1 takes the counters' late
+clock back (section Clock skew of release 2.1), and its figures are those of the run "Release 2.1 sign-off".
 
 Gather pair
 ~~~~~~~~~~~
@@ -1301,8 +1308,9 @@ Edges 7 to 8 and 8 to 9 have one budget, the two core periods from the verdict r
 9, and the position of the gather registers along the spine divides it. In release 1.2 they stand 89 to 145 um from the
 west edge, which leaves +387.4 ps at 800 ps for edge 8 and +29.5 ps for edge 9 (into the counters). No clock skew is
 taken at the gather registers, because the output register is a port register timed from the mean arrival, and the
-gather flops are in stagger group B, whose latest edge sets the stagger. Edge 9 into the counters gains instead from the
-counters' later clock. Placing the gather registers and the counters in the east strip overflowed the global routing
+gather flops are in stagger group B, whose latest edge sets the stagger. In release 2.0 edge 9 into the counters gained instead
+from the counters' later clock. Release 2.1 takes that clock back and keeps the carry between the counters' halves out
+of the path (section Registers of release 2.1). Placing the gather registers and the counters in the east strip overflowed the global routing
 at the spine's east end, so the grade leaves them where placement puts them along the spine and in the west strip.
 
 route_out_credit
@@ -1328,9 +1336,10 @@ fixed by hold in shift at FF, where the port may change at the scan clock's fall
 
 Each picosecond of hold delay at FF costs about 2.5 ps of setup at SS on this path, while a clock that reaches the credit
 register earlier costs setup and hold only in the ratio of the tree's delays at the two corners, about 1.8. The grade
-clocks the register one tree level earlier, the most that sign-off's port skew of 40 ps allows, and the routed repair
-then adds one named super-low threshold buffer ahead of it (about 10 ps at FF, 18 ps at SS), since the flow, whose
-port reference register differs from sign-off's, reads this hold about 15 ps short and would not repair it.
+clocks the register one tree level earlier, the most that sign-off's port skew of 40 ps allows. In release 2.0 the
+routed repair then added one named super-low threshold buffer ahead of it (about 10 ps at FF, 18 ps at SS), since the
+flow, whose port reference register differed from sign-off's, read this hold about 15 ps short and would not repair it.
+Release 2.1 budgets one fixed delay cell there instead (section Clock skew of release 2.1).
 
 Partition interface budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1488,9 +1497,11 @@ The grade's layout takes the means in the order given above, with these settings
   and registers alone;
 * at the top, the occupancy counter in the west strip at the intake ports, and the credit counter with the queue's
   pointers and count in the east strip beside the queue;
-* useful skew within the 40 ps that sign-off allows a port register: the credit register one tree level earlier, the
-  occupancy counter one clock buffer later, and the counters, which are no port registers, one buffer later;
-* one named hold buffer ahead of the credit register (route_out_credit).
+* useful skew within the 40 ps that sign-off allows a port register: the credit register one tree level earlier, and
+  in release 2.0 the occupancy counter one clock buffer later and the counters, which are no port registers, one
+  buffer later;
+* one hold cell ahead of the credit register (route_out_credit), named in release 2.0 and a fixed delay cell from
+  release 2.1.
 
 The die, the pins and the partition outline come from release 1.2's routed layouts through generated pin scripts, and
 the top's frozen check compares ports, pins, pin order and outline with the ECO'd top. The attempts, failed ones too,
@@ -1499,12 +1510,13 @@ are in the run "Layout of the 1.25 GHz grade".
 Registers of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.1 restructures the grade's critical cones at the top. The queue count, the queue's write and read pointers and
-the intake's occupancy count are formed ahead (one up and one down, or one for each release count) and chosen by
-queue_write, queue_read and accept, with no new register. credit_held, which release 1.2 forms from credit, becomes a
-register of its own. If the layout needs the counters' restructure as well, the high half of each 32-bit count adds
-its carry from a registered flag of the low half, one flag for each count and die. Each added register holds a function
-of other registers in every functional cycle after a reset.
+Release 2.1 restructures the grade's critical cones at the top. The queue count, the queue's write and read pointers,
+the credit count and the intake's occupancy count are formed ahead (one up and one down, or one for each release count)
+and chosen by queue_write, queue_read, the credit's add and take, and accept. credit_held and queue_nonempty, which
+release 1.2 forms as an OR over the credit count and the queue count, become registers of their own. The counters' high
+halves add their carry from a registered flag of the low half, one flag for each count and die, so that the 32-bit
+increments no longer lie in one cycle. Each added register holds a function of other registers in every functional
+cycle after a reset.
 
 .. list-table::
    :header-rows: 1
@@ -1517,6 +1529,10 @@ of other registers in every functional cycle after a reset.
      - credit != 0
      - 0, with credit, by the core reset
      - credit_added | (credit_held & ~(credit_taken & (credit == 1)))
+   * - u_output.queue_nonempty
+     - queue_count != 0
+     - 0, with queue_count, by the core reset
+     - ~(queue_count == 255) on a write alone, ~(queue_count == 1) on a read alone, else unchanged
    * - u_counters.kept_low_full[d]
      - kept_count[d][15:0] == 16'hffff
      - 0, with the counts, by the core reset and by counter_clear
@@ -1527,7 +1543,12 @@ of other registers in every functional cycle after a reset.
      - dropped_count[d][15:0] == 16'hfffe at an increment of die d, else unchanged
 
 The credit count moves by at most one each way in a cycle, so credit_held's next value follows from the flag of a count
-of one. A take needs credit_held (bypass and queue_read both include it), so a take never finds the count at 0.
+of one. A take needs credit_held (bypass and queue_read both include it), so a take never finds the count at 0. The
+queue count also moves by at most one each way, and a write and a read in the same cycle leave it as it is, so
+queue_nonempty follows from the flags of a count of one and of 255. queue_read and the queue's empty test, and through
+it bypass, read the register in place of an OR over the count. The 8-bit count would wrap from 255 to 0 on a write
+alone as release 1.2's does, and the register follows it there too, although the intake's back-pressure keeps the count
+within the queue's 128 entries.
 
 The added registers are scan flops on the top's chains of group B, like the counts whose function they hold. After
 shift each holds whatever the chain brought, which need not meet its invariant. Capture forms its next value from that
@@ -1549,7 +1570,8 @@ takes about 20 s from an empty build, most of it for the equivalence.
      - Method
    * - credit
      - the grade's output block alone
-     - credit_held == (credit != 0) in every cycle after the first cycle with reset_n low
+     - credit_held == (credit != 0) and queue_nonempty == (queue_count != 0) in every cycle after the first cycle with
+       reset_n low
      - k-induction, 8 steps
    * - counters
      - the grade's counters alone, where they have the flags
@@ -1577,6 +1599,177 @@ inputs of the partitions and queue memories are equal in both tops. The proofs a
   phases. The top's chains are stitched by placement and are not in the RTL, so shift and capture are outside the
   proofs.
 
+Clock skew of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the cones restructured, the grade's top takes back the late clocks that release 2.0 gave the occupancy count and
+the counters, one clock buffer each, and the clock tree stage balances both with the other registers of their tree.
+Only u_output.credit_pulse keeps a skew, because its early clock is what holds route_out_credit. With no skew the flow
+read the input's hold at -33.5 ps, and at the mean arrival it would read about -13 ps.
+
+The register is clocked one level up its tree, as in release 2.0, which keeps it within sign-off's port skew of 40 ps.
+The rest of its hold is budgeted as one fixed delay cell, an HB4xp67 named
+``hold_fixed_u_output_credit_pulse__DFF_P__D``, which the clock tree stage inserts ahead of the register's data pin
+once the tree is built. The cell is marked dont_touch, so no later repair sizes, moves or removes it. It replaces
+release 2.0's super-low threshold BUFx2, which the routed repair inserted. Each picosecond of hold delay at FF costs
+about 2.5 ps of setup at SS in func on this path, which release 2.0 left at +37.0 ps. The path's setup and hold in every
+mode at SS and FF are recorded in the run "Release 2.1 sign-off".
+
+Scan-enable trees
+~~~~~~~~~~~~~~~~~
+
+Each stagger group's scan enable is distributed like a slow clock. Once scan stitching has connected the scan flops,
+the layout removes the buffers that placement put on the net behind the group's enable gate (the register's output
+gated with test_mode) and builds a buffer tree from the gate to the scan-enable pins of the group's top flops and
+partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Loads per buffer
+     - Extent of the loads (width plus height)
+   * - leaves
+     - BUFx4
+     - at most 24
+     - at most 100 um
+   * - trunk, as many levels as needed to come to 6 loads or fewer
+     - BUFx12f
+     - at most 6
+     - at most 150 um
+   * - middle
+     - BUFx12f, one at the middle of the last level's loads
+     - all of that level
+     -
+   * - root
+     - BUFx12f, at the enable gate
+     - 1
+     -
+
+Each level splits its loads at the median of their longer side until every cluster meets both limits, and places one
+buffer at each cluster's centroid. Group B's scan-enable register stays on group A's gate net, ahead of the tree, so the
+half-period hand-over into it takes no tree delay. The trees' cells and nets are marked dont_touch and every later
+repair keeps them. Each net is named apart from its cell, because sign-off's netlist readers refuse one name for both.
+
+The aim is at least +600 ps of setup at SS in capture on the scan-enable paths alone: the scan_en port into each
+group's register, the hand-over from group A's register into group B's, and each tree's endpoints. The capture mode's
+own worst figure is set by the test ports, which keep 1000 ps, 40% of the scan period, as they do in shift (+361.4 ps
+at SS in release 2.0). That figure can't reach +600 ps and is recorded beside the aim. The project's own checks report
+each tree's insertion from its register's clock and its spread at SS and FF, with no limit. In release 2.0 the repairs
+had built group A's enable into a chain of 18 buffers and a hold cell, 1.04 ns long, with group B's register at its far
+end, and the hand-over kept +81.5 ps against release 1.2's +746.6 ps.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade's top carries 111 spare cells for later metal-only changes, about 1% of its cells, in three regions of 37
+cells. Each region holds the same mix, drawn from the gates that release 1.2's functional ECO added. The library has no
+mux cell, so an AO22x1 with one of the spare inverters on its select stands for a two-input mux.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per region
+   * - INVx2
+     - 4
+   * - BUFx4
+     - 3
+   * - NAND2x1, NOR2x1
+     - 4 each
+   * - AOI21x1, OAI21x1
+     - 3 each
+   * - AO22x1
+     - 3
+   * - XOR2x1
+     - 3
+   * - flip-flops, SDFHx1 scan flops once swapped
+     - 4
+   * - TIELOx1 ties
+     - 6
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Box (um)
+     - Stagger group of the flops
+   * - west intake
+     - 2.16 60.0 14.16 85.0
+     - A, on the clock of u_intake.input_valid
+   * - spine
+     - 150.0 88.5 200.0 100.5
+     - B, on the clock of u_output.route_out_valid
+   * - east strip
+     - 274.0 10.0 298.0 35.0
+     - B, on the clock of u_output.route_out_valid
+
+Every input of a spare gate and the data input of every spare flop is tied low. Each tie takes at most 12 inputs, so a
+region's 63 tied inputs need six ties. Outputs are left open. The flops are placed on their group's clock, and scan swap
+and stitching turn them into scan flops on that group's top chains, so the scan check finds no flop off a chain. With the 12 added
+flops the top's chains must still stay within 10% of each other. The gates, the ties and the tie nets are marked
+dont_touch. The flops are not, since stitching still connects them. The spares are counted in the top's cells, area
+and power, and sign-off needs no allowance for them: its structure, LVS, equivalence, RTL and gate-level simulation
+checks pass with no entry for them.
+
+Flow margins of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's aims at sign-off stay 15 ps of setup and 5 ps of hold at both levels. Release 2.0's flow read the top's
+worst setup endpoint 11.8 ps above sign-off and its inputs' hold below it. The grade top's flow therefore times the
+layout as sign-off does where the two were seen to differ, and keeps the margins below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - timing of a gate's inputs
+     - each input on its own, at every stage, in the port reference check and in flat timing
+     - The test clock muxes take one clock on two inputs, and the layout tool times such inputs together by default.
+       Taken one at a time, the flow reads the occupancy path at -33.9 ps where sign-off reads -36.1 ps on the same
+       layout, and the counter clear at +55.9 ps against +55.2 ps (+44.8 ps before).
+   * - port reference
+     - sign-off's register set, chosen for each mode and corner (``constraints/hzf_top_1250_port_reference.sdc``)
+     - The flow chose one register for both corners from rising-edge flops alone, and read route_out_credit's hold in
+       shift at FF 19.1 ps below sign-off.
+   * - constraints in the routed stages
+     - read once the wires are known
+     - A reference chosen on placement estimates read the functional chunk_in and scan_in groups 4 ps further from
+       sign-off.
+   * - routed extraction
+     - each net's capacitance scaled by its size, from 0.90 under 0.5 fF to 1.08 above 16 fF
+     - Sign-off's extraction gives small nets less capacitance and long nets more, and the flow read a long scan
+       input into an east partition 30 ps above sign-off.
+   * - setup margin of the routed repair, the ECO stage and the leakage recovery
+     - 26 ps
+     - the aim of 15 ps, and 11 ps that sign-off reads below the flow on its 20 worst endpoints
+   * - setup margin added on port paths
+     - 10 ps
+     - Sign-off puts the core clock's mean arrival at SS 15 ps later, which port budgets count from.
+   * - hold repair
+     - on the routed wires alone
+     - On global routes the flow read the credit register's input 60 ps short, and its repair there took that path's
+       setup to -142 ps.
+   * - hold margin between registers
+     - 6.5 ps, with no padding of ends that meet it
+     - A margin of 6 ps on every end took the top from 954 to 4,191 hold cells.
+   * - hold margin on inputs
+     - 6 ps, as 6 ps less minimum input delay
+     - the aim of 5 ps and 1 ps more
+
+The port reference is shown to agree with sign-off before the repair relies on it. The project's check
+``own-1250-port_reference`` opens the routed top as the routed repair does and fails when an input group's worst hold at
+FF differs from sign-off's by more than 5 ps. ``own-setup_correlation`` reports the flow's setup at func SS on
+sign-off's 20 worst endpoints of the same layout against an aim of 10 ps. The inputs may keep at most 15 ps of hold
+beyond their need at their binding mode and corner.
+
+The grade's partition keeps the settings of section Implementation of the grade, and its hold repair no longer pads
+ends that already meet its margin. Release 2.0's partition had 1,515 hold cells against release 1.2's 1,109, and the
+padding of ends that met the margin added them, not the threshold swaps. The hold margin itself stays at 10 ps.
+
 RTL freeze
 ----------
 
@@ -1586,3 +1779,28 @@ each with its reason in the design review table: the clear numbers (R12), group 
 unknown ownership after an AXI reset (R14), and the link port registers with the look-ahead ready and the link side's
 reset register (R15 and R16). The RTL is frozen again at commit 2d6e475, which brought them.
 Coverage is judged in CI from the first freeze on.
+
+The released sources in ``rtl/`` stay as frozen. Release 1.2's die bypass is a patch on copies of them, and release
+2.1 changes the grade's top alone, through one further patch (``eco/grade_1250.patch``) on release 1.2's patched
+sources, which the grade's build applies to copies. Each change has its reason from a report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - credit_held registered, and the credit count, the queue count and both pointers formed ahead
+     - Sign-off setup at func SS of +9.7 ps on u_output.credit[6] into u_output.write_pointer[6], against the aim of
+       15 ps (run "Release 2.0 sign-off").
+   * - the intake's occupancy count formed ahead for each release count and chosen by accept
+     - chunk_in_valid reached the count through 325 ps of adders behind a 356 ps budget, which release 2.0 closed
+       with a late clock (run "Layout of the 1.25 GHz grade").
+   * - the counters' registered low-half flags
+     - With the output and the intake restructured and the late clocks taken back, the flow read the counters at
+       +10.9 ps at the finish stage (kept_count[127]).
+   * - queue_nonempty registered
+     - Sign-off read u_output.queue_count[1] into the occupancy count at -36.1 ps and into the event flags at
+       +14.2 ps.
+
+The grade's proofs show that each change keeps every output of the top in every cycle (section Registers of release
+2.1). The patch last changed at commit 4c23f27, from which the grade's RTL is frozen for release 2.1.
