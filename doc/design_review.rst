@@ -16,7 +16,9 @@ chunk's decode cycle, byte strobes, resets, the routing rules and the counters f
 sections alone (ports and registers, Routed chunk format, Registers and the partition ports, and the specification's
 Depth tests and Pipeline). R34 to R40 come from the review of the 1.25 GHz speed grade's budgets, made from the
 requirements and the specification's section Speed grade at 1.25 GHz alone, before the grade's first layout was
-judged, and G1 to g7 are the cases of the grade's plan, each with the run that covers it. Bench runs are named by their
+judged, and G1 to g7 are the cases of the grade's plan, each with the run that covers it. M1 to m8 come from the
+review of the grade's margins for release 2.1, made from the requirements, the plan's section on those margins, the
+top's RTL that the release changes and release 2.0's layout and sign-off records. Bench runs are named by their
 ``test=`` argument, and runs by their record's title.
 
 .. list-table::
@@ -426,3 +428,81 @@ judged, and G1 to g7 are the cases of the grade's plan, each with the run that c
      - minor
      - The estimate is held as 3.111 pJ a cycle and scaled by each mode's clock in the project's IR script.
      - The project's IR at 1.25 times peak in func and shift on both grade levels (run "Release 2.0 sign-off").
+   * - M1
+     - A registered carry between the halves of a 32-bit counter lets a read see a half-carried count. With die 0's
+       kept counter at 0x0000FFFF and a kept chunk at edge t, the low half wraps at t and the high half adds the carry
+       at t+1, so for one cycle the counter reads 0x00000000 where release 1.2 reads 0x00010000. A clear at t+1 would
+       also leave the carry pending.
+     - serious
+     - Each low half keeps a registered all-ones flag (kept_low_full, dropped_low_full), which the high half adds at
+       the same edge as the low half wraps. Reset and the counter clear clear it, and its invariant is in the
+       specification (Registers of release 2.1).
+     - The counter wrap test, with reads in the cycle of a wrap and clears at and after a wrap, seen to fail on a
+       registered carry (fault counter_carry_registered), and the counters' proof (run "Release 2.1 sign-off").
+   * - M2
+     - The equivalence of the grade's top with release 1.2's, with every register free, can't prove credit_held. It
+       may start from credit 0 with credit_held 1, where the grade bypasses and wraps the credit count and release 1.2
+       does not, a state that no reset leads to. A run from reset of usual depth reaches neither the credit count's
+       wrap (256 credit pulses) nor a full queue (about 137 cycles).
+     - serious
+     - Each added register's invariant is proven by induction on its own block, from the reset that clears it with its
+       count. The equivalence then pairs every register of the two tops and holds each added register to its
+       invariant.
+     - ``make formal-grade`` (the credit, counters and equivalence proofs), in CI and in make signoff, each proof seen
+       to fail on a planted fault (sign-off faults grade_credit_held_next and grade_read_pointer_ahead, run "Release
+       2.1 sign-off").
+   * - M3
+     - The grade's plan gave credit_pulse's early clock as the cause of the hold miss at route_out_credit (+2.6 ps in
+       shift and capture at FF in release 2.0), but that clock is what holds the input. With no skew the flow read
+       -33.5 ps, and at the mean arrival the input would read about -13 ps.
+     - serious
+     - credit_pulse keeps its clock one level up its tree, within sign-off's port skew of 40 ps, and the rest of its
+       hold is one fixed HB4xp67 ahead of it, inserted after the tree and kept by every repair. Its setup cost, about
+       2.5 ps at SS for each ps at FF against +37.0 ps in release 2.0, is in the specification (Clock skew of release
+       2.1). The skew taken back is that of the occupancy count and the counters.
+     - Sign-off's setup and hold on route_out_credit into u_output.credit_pulse in every mode at SS and FF, setup
+       ⟦credit_setup_ss⟧ at func SS and hold ⟦credit_hold_ff⟧ in shift and capture at FF (run "Release 2.1 sign-off").
+   * - M4
+     - Spare flip-flops kept off the chains would fail the project's scan check, which reports any non-scan flop and
+       any scan flop on no chain, in CI and in make signoff.
+     - serious
+     - The spare flip-flops are scan flops on the top's chains of their region's stagger group, with their data input
+       tied low, four in each region and 12 in all, so that the chains stay within 10% of each other.
+     - The project's scan check and scan shift simulation on the grade's top, with the top's chains at ⟦chain_lengths_top⟧
+       flops (run "Release 2.1 sign-off").
+   * - M5
+     - An aim of +600 ps for the capture mode at SS can't be met, because capture reads the same test port budgets as
+       shift (1000 ps, 40% of the scan period), which give +361.4 ps at SS in release 2.0. Release 1.2's +746.6 ps was
+       the scan enable's hand-over into group B's register, not the mode's figure.
+     - serious
+     - The +600 ps aim stands on the scan-enable paths alone (the port into each group's register, the hand-over into
+       group B's, and each tree's endpoints), and the mode's figure is recorded beside it. Each group's enable is a
+       planned buffer tree, built after stitching and kept by every repair, with group B's register on group A's gate.
+     - Sign-off's setup in capture at SS with the scan-enable paths listed: the port into the registers
+       ⟦scan_en_port_setup⟧, the hand-over ⟦scan_enable_handover⟧ and the trees' endpoints ⟦scan_enable_tree_setup⟧,
+       beside the mode's ⟦capture_setup_top⟧, and each tree's insertion and spread from the project's report (run
+       "Release 2.1 sign-off").
+   * - m6
+     - The plan's table of release 2.0's cones misquoted the records. Release 2.0 ended with credit_pulse one tree
+       level early (R34's three levels were an earlier layout's), the credit counter's clock arrives about 70 ps after
+       the write pointer's, +11.7 ps is the queue count's own path (queue_count[2] into queue_count[7]), and the
+       counters read +12.6 ps (gather_mask[0] into kept_count[26]) and are 32 bits wide.
+     - minor
+     - The table is restated from the records, and the specification quotes release 2.0 from them.
+     - The runs "Layout of the 1.25 GHz grade" and "Release 2.0 sign-off", which give each figure.
+   * - m7
+     - The counters are clocked one clock buffer late in release 2.0, and edge 9 from the gather registers into them
+       depends on it.
+     - minor
+     - The skew is taken back with the others once the cones allow it, or kept with its figure. The counters'
+       low-half flags take the 32-bit increments out of the path, and release 2.1 takes the late clock back.
+     - Sign-off's setup at func SS from the gather registers into the counters, ⟦gather_counters_setup⟧, with the
+       counters on their tree's balanced clock (run "Release 2.1 sign-off").
+   * - m8
+     - A port reference chosen per corner was tried in release 2.0 and still read 20 ps from sign-off at the credit
+       input.
+     - minor
+     - The flow's reference uses sign-off's own register set for each mode and corner, read on the routed wires, and
+       is shown to agree with sign-off within 5 ps on the layout before the repair uses it.
+     - ``own-1250-port_reference`` on the grade's routed top against sign-off's reports, every input group within
+       ⟦port_reference_worst⟧ at FF (run "Release 2.1 sign-off").
