@@ -94,13 +94,78 @@ each grade's chain file gives its own. The grade's clock insertion at each clock
      - 575.7 / 335.9 ps
      - 95.8 / 71.8 ps
 
-The figures are those of ``scripts/clock_trees`` on the grade's routed layouts (run "Release 2.0 sign-off"). The core
-skew includes the useful skew that the grade's top gives its credit register (earlier), its occupancy counter and
-counters (later), each within sign-off's 40 ps of port skew (specification, Speed grade at 1.25 GHz).
+The figures are those of ``scripts/clock_trees`` on release 2.0's routed layouts (run "Release 2.0 sign-off"), and
+release 2.1's are given under Changes in release 2.1. In release 2.0 the core skew includes the useful skew that the
+grade's top gives its credit register (earlier), its occupancy counter and counters (later), each within sign-off's
+40 ps of port skew (specification, Speed grade at 1.25 GHz). Release 2.1 keeps only the credit register's.
 
 The minimum reset lengths of the grade keep twice the need in time, rounded up to whole cycles (specification, Speed
 grade at 1.25 GHz, Minimum reset lengths). A chip that runs both grades from one reset sequencer can use the grade's
 lengths for both.
+
+Changes in release 2.1
+----------------------
+
+Release 2.1 is the next release of the 1.25 GHz grade. It keeps the grade's outline, ports, pin positions and pin
+order, bumps, power grid, partition outline, clocks, budgets, minimum reset lengths and function, so nothing changes
+at the pins, and the hand-off folders stay ``build/handoff/hzf_part_1250`` and ``build/handoff/hzf_top_1250``. Both
+levels are laid out again, so placement, clock trees, netlists and every view differ from release 2.0's. What changes
+for the integrator:
+
+* The grade's top RTL differs from release 1.2's in structure only. It adds ten registers (credit_held,
+  queue_nonempty and one low-half flag for each of the eight counters) and forms several counts ahead of the signals
+  that choose them. Every output of the top equals release 1.2's in every cycle from a common reset, which the grade's
+  equivalence proof shows by induction over every register pair (specification, Speed grade at 1.25 GHz, Registers of
+  release 2.1), so a chip simulation of release 1.2's RTL stands for the grade. The grade's netlist is checked against
+  the grade's own RTL.
+* The added registers are scan flops on group B's top chains, and capture forms their next values from whatever shift
+  left in them, so test patterns must be generated from the grade's own netlist and scan chain file. Functional
+  operation resumes after a core reset, as before.
+* The top carries 111 spare cells for later metal-only changes, 37 in each of three placement regions (x1 y1 x2 y2 in
+  um from the die's south-west corner): the west intake (2.16 60.0 14.16 85.0), the spine (150.0 88.5 200.0 100.5) and the
+  east strip (274.0 10.0 298.0 35.0). Their inputs are tied low and their outputs left open. Each region's four spare
+  flip-flops are scan flops on the top chains of its stagger group, A in the west and B in the spine and the east
+  strip, with their data input tied low. The mix of cells is in the specification (Speed grade at 1.25 GHz, Spare
+  cells).
+* Each stagger group's scan enable is a buffer tree of BUFx4 and BUFx12f cells, named ``scan_enable_<group>_*``, and
+  the credit register's hold cell is a fixed HB4xp67. A chip flow that reads the netlist must not remove or resize
+  them.
+
+The figures below changed with the new layouts. Every other figure of the grade in these notes is release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - power at the workload (TT), partitions included
+     - 188.6 mW, of which the four partitions 43.6 mW each
+     - ⟦power_top⟧, of which the four partitions ⟦power_part⟧ each
+   * - core_clk at the top, insertion, mean, SS / FF
+     - 396.1 / 234.2 ps
+     - ⟦insertion_core⟧
+   * - core_clk at the top, skew, SS / FF
+     - 108.2 / 71.5 ps
+     - ⟦skew_core⟧
+   * - scan_clk, group A, insertion, mean, SS / FF
+     - 544.1 / 317.6 ps
+     - ⟦insertion_scan_a⟧
+   * - scan_clk, group B, insertion, mean, SS / FF
+     - 575.7 / 335.9 ps
+     - ⟦insertion_scan_b⟧
+   * - stagger of the shift edges, SS / FF
+     - 1052.0 / 1123.6 ps
+     - ⟦stagger_top⟧
+   * - flops in top chains 0 to 2 (group A) / 3 to 5 (group B)
+     - the flops of release 1.2's chains, in another order
+     - ⟦chain_lengths_top⟧
+   * - static IR at 1.25 x peak, func, VDD / VSS (estimate)
+     - 1.086% / 1.154%
+     - ⟦ir_top_func⟧
+
+The figures of release 2.1 are those of the run "Release 2.1 sign-off". The allowed duty cycle of scan_clk follows from
+the two gaps of the stagger as under Scan.
 
 Ports and budgets
 -----------------
@@ -458,8 +523,10 @@ its own grade.
 A view is made again only when the content of its inputs changes, and a missing or
 empty view stops the target with the view's name. From release 1.1 the top's netlists hold the kit's delay cells
 HB1xp67 to HB4xp67 (RVT) as hold cells, which the platform's list of cells not to use bars, so a chip flow that reads the
-netlist must not remove or resize them. The grade's top also holds one named hold buffer, the BUFx2 (SLVT) ``hold_eco_u_output_credit_pulse__DFF_P__D7275`` ahead of
-u_output.credit_pulse, which must stay as well.
+netlist must not remove or resize them. Release 2.0's grade top also holds one named hold buffer, the BUFx2 (SLVT)
+``hold_eco_u_output_credit_pulse__DFF_P__D7275`` ahead of u_output.credit_pulse, which must stay as well. In release
+2.1 that cell is the HB4xp67 ``hold_fixed_u_output_credit_pulse__DFF_P__D``, and the grade's top also holds its
+scan-enable trees and spare cells (section Changes in release 2.1), which must stay as they are.
 
 .. list-table::
    :header-rows: 1
