@@ -1,6 +1,168 @@
 Windowren-HZF releases
 ======================
 
+Release 2.1
+-----------
+
+Release 2.1 is the next release of the 1.25 GHz grade, the levels hzf_part_1250 and hzf_top_1250. It keeps the
+grade's levels, locked limits, die, ports, pins, outline and function, and fixes the margins that release 2.0 left
+under the grade's aims at their causes:
+
+* The grade's top RTL is restructured by one patch on release 1.2's patched sources. credit_held and queue_nonempty
+  become registers, the queue count, both pointers, the credit count and the intake's occupancy count are formed
+  ahead of the late signals that choose them, and each counter's low half keeps a registered all-ones flag for its
+  high half's carry. Proofs by induction show the added registers' invariants and the grade's top equal to release
+  1.2's in every cycle.
+* The late clocks that release 2.0 gave the occupancy count and the counters are taken back. The credit register keeps
+  its clock one tree level early, and the rest of its hold is one fixed delay cell (HB4xp67) kept by every repair.
+* Each stagger group's scan enable is a planned buffer tree, built after scan stitching and kept by every repair, with
+  group B's scan-enable register on group A's enable gate.
+* The top carries 111 spare cells in three regions, their flip-flops on the top's chains.
+* The grade top's flow times the layout as sign-off does: each input of a gate on its own, port budgets counted from
+  sign-off's reference register for each mode and corner, constraints read after the wires, and the routed extraction
+  scaled by net size. Its setup margin is 26 ps, and hold is repaired on the routed wires alone, to 6.5 ps between
+  registers and 6 ps on inputs.
+* The grade's partition repairs hold only on ends under its margin.
+
+The rules are in the specification (section Speed grade at 1.25 GHz, from Registers of release 2.1 to Flow margins of
+release 2.1), the review in M1 to m8, the tests and proofs in the verification plan (section Speed grade at 1.25 GHz),
+and what changes for the integrator in the integration notes (section Changes in release 2.1). Which tool runs each
+step is given in Tools, section Steps.
+
+One ``make -j 2 signoff`` from a clean checkout of commit ⟦release_commit⟧ with an empty build folder (run "Release
+2.1 sign-off") built release 1.1's levels, the ECO into release 1.2's top and the grade's two levels, and gave
+⟦signoff_verdicts⟧. ``make formal-grade``, the counter wrap test, the grade lockstep test and ``make bench-grade`` at
+800 and 888.8 ps ran in the same tree (⟦grade_checks⟧).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - hzf_part, 2.0
+     - hzf_part, 2.1
+     - hzf_top, 2.0
+     - hzf_top, 2.1
+   * - sign-off setup slack, func SS / FF
+     - +17.9 / +139.5 ps
+     - ⟦setup_part⟧
+     - +9.7 / +178.7 ps
+     - ⟦setup_top⟧
+   * - sign-off setup slack, shift / capture at SS
+     - +70.5 / +70.5 ps
+     - ⟦setup_part_test⟧
+     - +361.4 / +81.5 ps
+     - ⟦setup_top_test⟧
+   * - scan-enable paths at capture SS: port into the registers / hand-over / trees' endpoints
+     -
+     -
+     - hand-over +81.5 ps
+     - ⟦scan_en_port_setup⟧ / ⟦scan_enable_handover⟧ / ⟦scan_enable_tree_setup⟧
+   * - sign-off hold slack, worst mode, SS / FF
+     - +32.8 / +11.4 ps
+     - ⟦hold_part⟧
+     - +39.0 / +2.6 ps
+     - ⟦hold_top⟧
+   * - route_out_credit, setup at func SS / hold in shift and capture at FF
+     -
+     -
+     - +37.0 / +2.6 ps
+     - ⟦credit_setup_ss⟧ / ⟦credit_hold_ff⟧
+   * - flat setup between registers, func SS
+     -
+     -
+     - +17.6 ps
+     - ⟦flat_setup⟧
+   * - counter clear, flat timing / sign-off, func SS
+     -
+     -
+     - +44.8 / +55.2 ps
+     - ⟦clear_setup_flat⟧ / ⟦clear_setup_signoff⟧
+   * - flow against sign-off, the top's 20 worst endpoints at func SS
+     -
+     -
+     - 11.8 ps
+     - ⟦setup_correlation_top⟧
+   * - flow against sign-off, worst input group's hold at FF
+     -
+     -
+     - 31.0 ps (link0, shift)
+     - ⟦port_reference_worst⟧
+   * - stagger of the shift edges, SS / FF
+     -
+     -
+     - 1052.0 / 1123.6 ps
+     - ⟦stagger_top⟧
+   * - power at the workload (TT)
+     - 43.6 mW
+     - ⟦power_part⟧
+     - 188.6 mW
+     - ⟦power_top⟧
+   * - static IR at 1.25 x peak, func, VDD / VSS (estimate)
+     - 0.277% / 0.213%
+     - ⟦ir_part_func⟧
+     - 1.086% / 1.154%
+     - ⟦ir_top_func⟧
+   * - placed cells, cell area
+     - 19,351, 3,008.5 um2
+     - ⟦cells_part⟧
+     - 11,255, 1,448.6 um2
+     - ⟦cells_top⟧
+   * - hold cells, SLVT share
+     - 1,515, 0.4%
+     - ⟦hold_cells_part⟧, ⟦slvt_part⟧
+     - 1,090, 4.1%
+     - ⟦hold_cells_top⟧, ⟦slvt_top⟧
+
+Release 2.0's figures are those of its own release record. The flow's port reference of release 2.0 was read on its
+routed top after the release (run "Port reference of the grade's top"), and its counter clear figures in the run
+"Counter clear in flat timing and sign-off".
+
+What 2.1 closes, against release 2.0's rows in signoff/pending and its listed weaknesses:
+
+* The top's setup at func SS, +9.7 ps in release 2.0 on u_output.credit[6] into u_output.write_pointer[6], is
+  ⟦setup_top⟧ against the aim of +15 ps, with no late clock on the top.
+* The top's hold, +2.6 ps on route_out_credit in shift and capture at FF, is ⟦hold_top⟧ against the aim of +5 ps.
+* The scan enable's hand-over into group B's register keeps ⟦scan_enable_handover⟧ at capture SS, against +81.5 ps in
+  release 2.0 and the aim of +600 ps on the scan-enable paths. The capture mode's own figure, ⟦capture_setup_top⟧, is
+  set by the test ports' budget, as in shift.
+* The grade's partition has ⟦hold_cells_part⟧ hold cells against release 2.0's 1,515 and the aim of at most 1,250.
+* The counter clear's 80 ps between flat timing and sign-off is traced. Sign-off's row of +125.1 ps was core_rst_n
+  under its own bound, sign-off reads the clear itself at +55.2 ps on release 2.0's layout, and the flat session now
+  times each input of the test clock muxes on its own, as sign-off does.
+* The inputs' hold beyond their need at the binding mode and corner is ⟦input_hold_surplus⟧ by group, within the aim
+  of 15 ps on every group but scan_en (below). Release 2.0's inputs kept a median of +43.8 ps of hold at FF.
+
+Release 2.1's tree still builds release 1.2 (``make layout-hzf_part layout-hzf_top_eco``), and in the run "Release 2.1
+sign-off" its layouts came out ⟦rebuild_1_2⟧ against a clean build of release 1.2's commit. The grade's levels in this
+tree are release 2.1's, so release 2.0 is rebuilt only from its own commit. Release 2.0 is the layout of commit
+f4d00c5, and its documents and records stand at commit 5b3a77e, the last before release 2.1's changes. It is rebuilt
+and signed off from a clean checkout of f4d00c5 with ``make -j 2 signoff``, with an empty build folder. Release 1.2 is
+the layout of commit 10c3a5d and is rebuilt and signed off from a clean checkout of its last commit, 906636b, with
+``make signoff``, with an empty build folder. Release 2.1 is rebuilt from a clean checkout of its release commit with
+``make -j 2 signoff``.
+
+What 2.1 leaves open stands in signoff/pending as the project's own rows, which sign-off does not judge:
+
+* The flow reads the top's 20 worst setup endpoints at func SS up to ⟦setup_correlation_top⟧ from sign-off, against
+  the aim of 10 ps.
+* scan_en keeps ⟦surplus_scan_en⟧ of hold beyond its need in capture at FF, against the aim of at most 15 ps.
+
+Weaknesses that stay listed:
+
+* Which model of a test clock mux that takes one clock on two inputs is nearer the silicon was not checked. If inputs
+  that switch together are the right model, sign-off reads the paths between axi_clk and core_clk about 11 ps
+  optimistic in setup at SS and up to 25 ps in hold.
+* The grade's partition pads no end that meets its hold margin, so more ends sit close to it: ⟦part_ends_under_15⟧
+  ends under 15 ps of hold at FF in sign-off.
+* The proofs leave out the partitions and queue memories, which both tops share as black boxes, and the scan chains,
+  which placement stitches. The grade's netlists are held to the grade's RTL by sign-off's equivalence and RTL checks.
+* The bench tests the reset lengths of release 1.2 in cycles, not the grade's minimum lengths (review R39).
+* The spare cells are tied off and untested beyond their flip-flops' scan path.
+
+The mutants of the grade's top run on the restructured RTL (⟦mutants_top⟧). The counter wrap test catches the mutant
+that survives the bench in the counters (bit 22 of a kept count stuck at 0), and the lockstep test a fault in the
+occupancy count that every bench run misses (verification plan, Speed grade at 1.25 GHz).
+
 Release 2.0
 -----------
 
