@@ -1514,8 +1514,8 @@ Release 2.1 restructures the grade's critical cones at the top. The queue count,
 the credit count and the intake's occupancy count are formed ahead (one up and one down, or one for each release count)
 and chosen by queue_write, queue_read, the credit's add and take, and accept. credit_held and queue_nonempty, which
 release 1.2 forms as an OR over the credit count and the queue count, become registers of their own. The counters' high
-halves add their carry from a registered flag of the low half, one flag for each count and die, so that the 32-bit
-increments no longer lie in one cycle. Each added register holds a function of other registers in every functional
+halves add their carry from a registered flag of the low half, one flag for each count and die, so that no increment
+carries across all 32 bits in one cycle. Each added register holds a function of other registers in every functional
 cycle after a reset.
 
 .. list-table::
@@ -1607,7 +1607,7 @@ the counters, one clock buffer each, and the clock tree stage balances both with
 Only u_output.credit_pulse keeps a skew, because its early clock is what holds route_out_credit. With no skew the flow
 read the input's hold at -33.5 ps, and at the mean arrival it would read about -13 ps.
 
-The register is clocked one level up its tree, as in release 2.0, which keeps it within sign-off's port skew of 40 ps.
+The credit register is clocked one level up its tree, as in release 2.0, which keeps it within sign-off's port skew of 40 ps.
 The rest of its hold is budgeted as one fixed delay cell, an HB4xp67 named
 ``hold_fixed_u_output_credit_pulse__DFF_P__D``, which the clock tree stage inserts ahead of the register's data pin
 once the tree is built. The cell is marked dont_touch, so no later repair sizes, moves or removes it. It replaces
@@ -1648,8 +1648,8 @@ partitions.
      -
 
 Each level splits its loads at the median of their longer side until every cluster meets both limits, and places one
-buffer at each cluster's centroid. Group B's scan-enable register stays on group A's gate net, ahead of the tree, so the
-half-period hand-over into it takes no tree delay. The trees' cells and nets are marked dont_touch and every later
+buffer at each cluster's centroid. Group B's scan-enable register stays on group A's gate net beside the root buffer, so
+the half-period hand-over into it takes no tree delay. The trees' cells and nets are marked dont_touch and every later
 repair keeps them. Each net is named apart from its cell, because sign-off's netlist readers refuse one name for both.
 
 The aim is at least +600 ps of setup at SS in capture on the scan-enable paths alone: the scan_en port into each
@@ -1710,7 +1710,7 @@ region's 63 tied inputs need six ties. Outputs are left open. The flops are plac
 and stitching turn them into scan flops on that group's top chains, so the scan check finds no flop off a chain. With the 12 added
 flops the top's chains must still stay within 10% of each other. The gates, the ties and the tie nets are marked
 dont_touch. The flops are not, since stitching still connects them. The spares are counted in the top's cells, area
-and power, and sign-off needs no allowance for them: its structure, LVS, equivalence, RTL and gate-level simulation
+and power. Sign-off needs no allowance for them, and its structure, LVS, equivalence, RTL and gate-level simulation
 checks pass with no entry for them.
 
 Flow margins of release 2.1

@@ -57,6 +57,11 @@ One ``make -j 2 signoff`` from a clean checkout of commit ⟦release_commit⟧ w
      -
      - hand-over +81.5 ps
      - ⟦scan_en_port_setup⟧ / ⟦scan_enable_handover⟧ / ⟦scan_enable_tree_setup⟧
+   * - scan-enable trees, insertion from the register's clock at SS, group A / B
+     -
+     -
+     -
+     - ⟦scan_enable_tree_insertion⟧
    * - sign-off hold slack, worst mode, SS / FF
      - +32.8 / +11.4 ps
      - ⟦hold_part⟧
