@@ -7,7 +7,9 @@ GRADE_BENCH_PERIODS := 0.8 0.8888
 GRADE_BENCH_FIGURES := latency_cycles=9 chunk_rate_pct=100 update_rate_pct=100
 
 .PHONY: bench-grade bench-grade-runs
-bench-grade:
+# The sources are made here, ahead of the recursive runs, so that a parallel make never makes them twice and
+# removes a copy that a run is reading.
+bench-grade: $(GRADE_SOURCES)/patched
 	@status=0; $(MAKE) --no-print-directory bench-grade-runs || status=1; \
 	$(MAKE) --no-print-directory sim-grade || status=1; exit $$status
 
