@@ -461,14 +461,14 @@ top's RTL that the release changes and release 2.0's layout and sign-off records
        2.5 ps at SS for each ps at FF against +37.0 ps in release 2.0, is in the specification (Clock skew of release
        2.1). The skew taken back is that of the occupancy count and the counters.
      - Sign-off's setup and hold on route_out_credit into u_output.credit_pulse in every mode at SS and FF, setup
-       ⟦credit_setup_ss⟧ at func SS and hold ⟦credit_hold_ff⟧ in shift and capture at FF (run "Release 2.1 sign-off").
+       +37.3 ps at func SS and hold +12.5 ps in shift and capture at FF (run "Release 2.1 sign-off").
    * - M4
      - Spare flip-flops kept off the chains would fail the project's scan check, which reports any non-scan flop and
        any scan flop on no chain, in CI and in make signoff.
      - serious
      - The spare flip-flops are scan flops on the top's chains of their region's stagger group, with their data input
        tied low, four in each region and 12 in all, so that the chains stay within 10% of each other.
-     - The project's scan check and scan shift simulation on the grade's top, with the top's chains at ⟦chain_lengths_top⟧
+     - The project's scan check and scan shift simulation on the grade's top, with the top's chains at 328, 328, 328 (A) and 309, 308, 308 (B)
        flops (run "Release 2.1 sign-off").
    * - M5
      - An aim of +600 ps for the capture mode at SS can't be met, because capture reads the same test port budgets as
@@ -479,8 +479,8 @@ top's RTL that the release changes and release 2.0's layout and sign-off records
        group B's, and each tree's endpoints), and the mode's figure is recorded beside it. Each group's enable is a
        planned buffer tree, built after stitching and kept by every repair, with group B's register on group A's gate.
      - Sign-off's setup in capture at SS with the scan-enable paths listed: the port into the registers
-       ⟦scan_en_port_setup⟧, the hand-over ⟦scan_enable_handover⟧ and the trees' endpoints ⟦scan_enable_tree_setup⟧,
-       beside the mode's ⟦capture_setup_top⟧, and each tree's insertion and spread from the project's report (run
+       +1201.8 ps, the hand-over +996.3 ps and the trees' endpoints +787.0 ps,
+       beside the mode's +387.5 ps, and each tree's insertion and spread from the project's report (run
        "Release 2.1 sign-off").
    * - m6
      - The plan's table of release 2.0's cones misquoted the records. Release 2.0 ended with credit_pulse one tree
@@ -496,7 +496,7 @@ top's RTL that the release changes and release 2.0's layout and sign-off records
      - minor
      - The skew is taken back with the others once the cones allow it, or kept with its figure. The counters'
        low-half flags take the 32-bit increments out of the path, and release 2.1 takes the late clock back.
-     - Sign-off's setup at func SS from the gather registers into the counters, ⟦gather_counters_setup⟧, with the
+     - Sign-off's setup at func SS from the gather registers into the counters, +22.5 ps, with the
        counters on their tree's balanced clock (run "Release 2.1 sign-off").
    * - m8
      - A port reference chosen per corner was tried in release 2.0 and still read 20 ps from sign-off at the credit
@@ -505,4 +505,4 @@ top's RTL that the release changes and release 2.0's layout and sign-off records
      - The flow's reference uses sign-off's own register set for each mode and corner, read on the routed wires, and
        is shown to agree with sign-off within 5 ps on the layout before the repair uses it.
      - ``own-1250-port_reference`` on the grade's routed top against sign-off's reports, every input group within
-       ⟦port_reference_worst⟧ at FF (run "Release 2.1 sign-off").
+       3.6 ps at FF (run "Release 2.1 sign-off").

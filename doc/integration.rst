@@ -141,28 +141,28 @@ The figures below changed with the new layouts. Every other figure of the grade 
      - Release 2.1
    * - power at the workload (TT), partitions included
      - 188.6 mW, of which the four partitions 43.6 mW each
-     - ⟦power_top⟧, of which the four partitions ⟦power_part⟧ each
+     - 188.6 mW, of which the four partitions 43.5 mW each
    * - core_clk at the top, insertion, mean, SS / FF
      - 396.1 / 234.2 ps
-     - ⟦insertion_core⟧
+     - 411.5 / 242.0 ps
    * - core_clk at the top, skew, SS / FF
      - 108.2 / 71.5 ps
-     - ⟦skew_core⟧
+     - 94.7 / 65.8 ps
    * - scan_clk, group A, insertion, mean, SS / FF
      - 544.1 / 317.6 ps
-     - ⟦insertion_scan_a⟧
+     - 565.2 / 329.3 ps
    * - scan_clk, group B, insertion, mean, SS / FF
      - 575.7 / 335.9 ps
-     - ⟦insertion_scan_b⟧
+     - 585.2 / 340.4 ps
    * - stagger of the shift edges, SS / FF
      - 1052.0 / 1123.6 ps
-     - ⟦stagger_top⟧
+     - 1085.7 / 1139.4 ps
    * - flops in top chains 0 to 2 (group A) / 3 to 5 (group B)
      - the flops of release 1.2's chains, in another order
-     - ⟦chain_lengths_top⟧
+     - 328, 328, 328 (A) and 309, 308, 308 (B)
    * - static IR at 1.25 x peak, func, VDD / VSS (estimate)
      - 1.086% / 1.154%
-     - ⟦ir_top_func⟧
+     - 1.075% / 1.129%
 
 The figures of release 2.1 are those of the run "Release 2.1 sign-off". The allowed duty cycle of scan_clk follows from
 the two gaps of the stagger as under Scan.

@@ -29,10 +29,13 @@ release 2.1), the review in M1 to m8, the tests and proofs in the verification p
 and what changes for the integrator in the integration notes (section Changes in release 2.1). Which tool runs each
 step is given in Tools, section Steps.
 
-One ``make -j 2 signoff`` from a clean checkout of commit ⟦release_commit⟧ with an empty build folder (run "Release
+One ``make -j 2 signoff`` from a clean checkout of commit 61d124f with an empty build folder (run "Release
 2.1 sign-off") built release 1.1's levels, the ECO into release 1.2's top and the grade's two levels, and gave
-⟦signoff_verdicts⟧. ``make formal-grade``, the counter wrap test, the grade lockstep test and ``make bench-grade`` at
-800 and 888.8 ps ran in the same tree (⟦grade_checks⟧).
+SIGNOFF PASS at hzf_part (29 checks passed), hzf_top_eco (31), hzf_part_1250 (29) and hzf_top_1250 (31), and
+every script of the project passed on both grades' layouts (4,242 s, exit code 0). ``make formal-grade``, the counter
+wrap test, the grade lockstep test and ``make bench-grade`` at 800 and 888.8 ps ran in the same tree: each proof
+passed, both tests passed, and every bench run passed at both periods with latency 9 cycles and chunk and update rates
+of 100%.
 
 .. list-table::
    :header-rows: 1
@@ -44,79 +47,79 @@ One ``make -j 2 signoff`` from a clean checkout of commit ⟦release_commit⟧ w
      - hzf_top, 2.1
    * - sign-off setup slack, func SS / FF
      - +17.9 / +139.5 ps
-     - ⟦setup_part⟧
+     - +16.6 / +142.1 ps
      - +9.7 / +178.7 ps
-     - ⟦setup_top⟧
+     - +22.1 / +187.2 ps
    * - sign-off setup slack, shift / capture at SS
      - +70.5 / +70.5 ps
-     - ⟦setup_part_test⟧
+     - +70.1 / +70.1 ps
      - +361.4 / +81.5 ps
-     - ⟦setup_top_test⟧
+     - +387.5 / +387.5 ps
    * - scan-enable paths at capture SS: port into the registers / hand-over / trees' endpoints
      -
      -
      - hand-over +81.5 ps
-     - ⟦scan_en_port_setup⟧ / ⟦scan_enable_handover⟧ / ⟦scan_enable_tree_setup⟧
+     - +1201.8 ps / +996.3 ps / +787.0 ps
    * - scan-enable trees, insertion from the register's clock at SS, group A / B
      -
      -
      -
-     - ⟦scan_enable_tree_insertion⟧
+     - 439.0 to 577.2 / 582.7 to 770.5 ps
    * - sign-off hold slack, worst mode, SS / FF
      - +32.8 / +11.4 ps
-     - ⟦hold_part⟧
+     - +23.4 / +9.0 ps
      - +39.0 / +2.6 ps
-     - ⟦hold_top⟧
+     - +22.4 / +6.7 ps
    * - route_out_credit, setup at func SS / hold in shift and capture at FF
      -
      -
      - +37.0 / +2.6 ps
-     - ⟦credit_setup_ss⟧ / ⟦credit_hold_ff⟧
+     - +37.3 / +12.5 ps
    * - flat setup between registers, func SS
      -
      -
      - +17.6 ps
-     - ⟦flat_setup⟧
+     - +20.8 ps
    * - counter clear, flat timing / sign-off, func SS
      -
      -
      - +44.8 / +55.2 ps
-     - ⟦clear_setup_flat⟧ / ⟦clear_setup_signoff⟧
+     - +73.5 / +84.3 ps
    * - flow against sign-off, the top's 20 worst endpoints at func SS
      -
      -
      - 11.8 ps
-     - ⟦setup_correlation_top⟧
+     - 11.0 ps
    * - flow against sign-off, worst input group's hold at FF
      -
      -
      - 31.0 ps (link0, shift)
-     - ⟦port_reference_worst⟧
+     - 3.6 ps
    * - stagger of the shift edges, SS / FF
      -
      -
      - 1052.0 / 1123.6 ps
-     - ⟦stagger_top⟧
+     - 1085.7 / 1139.4 ps
    * - power at the workload (TT)
      - 43.6 mW
-     - ⟦power_part⟧
+     - 43.5 mW
      - 188.6 mW
-     - ⟦power_top⟧
+     - 188.6 mW
    * - static IR at 1.25 x peak, func, VDD / VSS (estimate)
      - 0.277% / 0.213%
-     - ⟦ir_part_func⟧
+     - 0.277% / 0.213%
      - 1.086% / 1.154%
-     - ⟦ir_top_func⟧
+     - 1.075% / 1.129%
    * - placed cells, cell area
      - 19,351, 3,008.5 um2
-     - ⟦cells_part⟧
+     - 18,932, 2,976.2 um2
      - 11,255, 1,448.6 um2
-     - ⟦cells_top⟧
+     - 10,987, 1,450.7 um2
    * - hold cells, SLVT share
      - 1,515, 0.4%
-     - ⟦hold_cells_part⟧, ⟦slvt_part⟧
+     - 1,099, 0.4%
      - 1,090, 4.1%
-     - ⟦hold_cells_top⟧, ⟦slvt_top⟧
+     - 565, 5.1%
 
 Release 2.0's figures are those of its own release record. The flow's port reference of release 2.0 was read on its
 routed top after the release (run "Port reference of the grade's top"), and its counter clear figures in the run
@@ -125,47 +128,53 @@ routed top after the release (run "Port reference of the grade's top"), and its 
 What 2.1 closes, against release 2.0's rows in signoff/pending and its listed weaknesses:
 
 * The top's setup at func SS, +9.7 ps in release 2.0 on u_output.credit[6] into u_output.write_pointer[6], is
-  ⟦setup_top⟧ against the aim of +15 ps, with no late clock on the top.
-* The top's hold, +2.6 ps on route_out_credit in shift and capture at FF, is ⟦hold_top⟧ against the aim of +5 ps.
-* The scan enable's hand-over into group B's register keeps ⟦scan_enable_handover⟧ at capture SS, against +81.5 ps in
-  release 2.0 and the aim of +600 ps on the scan-enable paths. The capture mode's own figure, ⟦capture_setup_top⟧, is
+  +22.1 ps against the aim of +15 ps (u_part1.scan_in[3] from scan_in[11]), with no late clock on the top.
+* The top's hold, +2.6 ps on route_out_credit in shift and capture at FF, is +6.7 ps at its worst (a scan hop in the
+  counters, FF) against the aim of +5 ps, and route_out_credit keeps +12.5 ps.
+* The scan enable's hand-over into group B's register keeps +996.3 ps at capture SS, against +81.5 ps in
+  release 2.0 and the aim of +600 ps on the scan-enable paths. The capture mode's own figure, +387.5 ps, is
   set by the test ports' budget, as in shift.
-* The grade's partition has ⟦hold_cells_part⟧ hold cells against release 2.0's 1,515 and the aim of at most 1,250.
+* The grade's partition has 1,099 hold cells against release 2.0's 1,515 and the aim of at most 1,250.
 * The counter clear's 80 ps between flat timing and sign-off is traced. Sign-off's row of +125.1 ps was core_rst_n
   under its own bound, sign-off reads the clear itself at +55.2 ps on release 2.0's layout, and the flat session now
   times each input of the test clock muxes on its own, as sign-off does.
-* The inputs' hold beyond their need at the binding mode and corner is ⟦input_hold_surplus⟧ by group, within the aim
-  of 15 ps on every group but scan_en (below). Release 2.0's inputs kept a median of +43.8 ps of hold at FF.
+* The inputs' hold beyond their need at the binding mode and corner, counted above the 5 ps margin for the groups
+  that carry hold cells, is 0 ps (chunk_in, link0), 7.5 ps (route_out_credit), 9.4 ps (link1), 10.3 ps (link2),
+  12.1 ps (s_axi), 13.1 ps (link3), 13.3 ps (scan_in) and 17.9 ps (scan_en), within the aim of 15 ps on every group
+  but scan_en (below). Release 2.0's inputs kept a median of +43.8 ps of hold at FF.
 
 Release 2.1's tree still builds release 1.2 (``make layout-hzf_part layout-hzf_top_eco``), and in the run "Release 2.1
-sign-off" its layouts came out ⟦rebuild_1_2⟧ against a clean build of release 1.2's commit. The grade's levels in this
+sign-off" its DEFs, netlists and GDS came out byte for byte those of a clean build of release 1.2's commit. The
+grade's levels in this
 tree are release 2.1's, so release 2.0 is rebuilt only from its own commit. Release 2.0 is the layout of commit
 f4d00c5, and its documents and records stand at commit 5b3a77e, the last before release 2.1's changes. It is rebuilt
 and signed off from a clean checkout of f4d00c5 with ``make -j 2 signoff``, with an empty build folder. Release 1.2 is
 the layout of commit 10c3a5d and is rebuilt and signed off from a clean checkout of its last commit, 906636b, with
-``make signoff``, with an empty build folder. Release 2.1 is rebuilt from a clean checkout of its release commit with
+``make signoff``, with an empty build folder. Release 2.1 is rebuilt from a clean checkout of 61d124f with
 ``make -j 2 signoff``.
 
 What 2.1 leaves open stands in signoff/pending as the project's own rows, which sign-off does not judge:
 
-* The flow reads the top's 20 worst setup endpoints at func SS up to ⟦setup_correlation_top⟧ from sign-off, against
+* The flow reads the top's 20 worst setup endpoints at func SS up to 11.0 ps from sign-off, against
   the aim of 10 ps.
-* scan_en keeps ⟦surplus_scan_en⟧ of hold beyond its need in capture at FF, against the aim of at most 15 ps.
+* scan_en keeps 17.9 ps of hold beyond its need in capture at FF (+22.9 ps of slack), against the aim of at most 15 ps.
 
 Weaknesses that stay listed:
 
 * Which model of a test clock mux that takes one clock on two inputs is nearer the silicon was not checked. If inputs
   that switch together are the right model, sign-off reads the paths between axi_clk and core_clk about 11 ps
   optimistic in setup at SS and up to 25 ps in hold.
-* The grade's partition pads no end that meets its hold margin, so more ends sit close to it: ⟦part_ends_under_15⟧
-  ends under 15 ps of hold at FF in sign-off.
+* The grade's partition pads no end that meets its hold margin, so more ends sit close to it: 270 (func), 41 (shift)
+  and 133 (capture) ends under 15 ps of hold at FF in sign-off.
 * The proofs leave out the partitions and queue memories, which both tops share as black boxes, and the scan chains,
   which placement stitches. The grade's netlists are held to the grade's RTL by sign-off's equivalence and RTL checks.
 * The bench tests the reset lengths of release 1.2 in cycles, not the grade's minimum lengths (review R39).
 * The spare cells are tied off and untested beyond their flip-flops' scan path.
 
-The mutants of the grade's top run on the restructured RTL (⟦mutants_top⟧). The counter wrap test catches the mutant
-that survives the bench in the counters (bit 22 of a kept count stuck at 0), and the lockstep test a fault in the
+The mutants of the grade's top run on the restructured RTL (27 of 30 and 19 of 20 control mutants caught). The
+counter wrap test catches the mutant that survives the bench in the counters (die 3's dropped increment stuck at 1
+in the high half's carry, which adds whenever the low half stands at all ones), and release 2.0's survivor there (bit
+22 of a kept count stuck at 0), and the lockstep test a fault in the
 occupancy count that every bench run misses (verification plan, Speed grade at 1.25 GHz).
 
 Release 2.0

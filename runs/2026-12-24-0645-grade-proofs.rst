@@ -61,5 +61,13 @@ GRADE_PATCH=FILE``. Each row gives sby's "successful proof by k-induction".
 "formal credit: FAIL" and "formal equiv: FAIL"). Its third fault, lockup_latch_bypassed, could not run in that build
 folder, which held no routed top. A time-out (``FORMAL_TIMEOUT=1``) failed with exit 124.
 
+The patch then took in the counters' restructure and queue_nonempty, whose invariant (queue_count != 0) joined
+credit_held's in the credit proof and in the equivalence's map. queue_nonempty first followed the count's own
+increment, which is not inductive on the output block alone: a write at a count of 255 wraps the count to 0 while the
+flag stays set, and the credit proof failed in its induction step. The flag now clears on a write at 255, as the
+count does, and the proof passed. In the run "Release 2.1 sign-off", ``make formal-grade`` gave a pass in each proof
+(credit 1 s, counters 1 s, equivalence 15 s, 141 register pairs with the invariants of credit_held, queue_nonempty
+and both flags).
+
 Not checked here: the contents of the partitions and queue memories, which both tops share as black boxes, the scan
 chains, which placement stitches, and the grade's netlists, which sign-off's rtl check compares with the grade's RTL.

@@ -1159,6 +1159,86 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - -
      - -
      - Proofs of the grade's restructure
+   * - 2026-12-24 06:40 to 08:20
+     - hzf_top_1250
+     - routed, 19 attempts (sign-off slack, clocks, electrical and parasitics on each)
+     - sign-off -131.8 to +24.1 (attempt 19: +22.1)
+     - -
+     - sign-off +2.5 to +13.6 (attempt 19: +6.7)
+     - 0
+     - 0
+     - 1,443 to 1,475
+     - Layout of release 2.1 of the grade
+   * - 2026-12-24 06:45
+     - hzf_top_1250
+     - flat timing and a session set up as sign-off's on release 2.0's layout
+     - counter clear +44.8 flat, +55.2 sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Counter clear in flat timing and sign-off
+   * - 2026-12-24 06:50
+     - hzf_top_1250
+     - port reference check on release 2.0's routed top, old and new reference
+     - -
+     - -
+     - flow less sign-off up to 31.0 (old), 11.5 (new)
+     - -
+     - -
+     - -
+     - Port reference of the grade's top
+   * - 2026-12-24 07:05
+     - hzf_part_1250
+     - routed, attempt 1 of the hold repair that pads no met end
+     - +16.6 (sign-off)
+     - 0
+     - +9.0 (sign-off), 1,099 hold cells
+     - 0
+     - 0
+     - 2,976
+     - Hold cells of the grade's partition
+   * - 2026-12-24 07:20
+     - hzf_top_1250
+     - cell counts of the restructured cones on release 2.0's and 2.1's layouts
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Restructure of the grade top's cones
+   * - 2026-12-24 08:33
+     - all four
+     - make -j 2 signoff at 6130a5b, stopped after 10 minutes (grade sources made twice)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 2.1 sign-off
+   * - 2026-12-24 08:50
+     - all four
+     - make -j 2 signoff SIGNOFF_RECORD=--record at 61d124f, clean, 4,242 s: SIGNOFF PASS at all four
+     - +22.1 (top), +16.6 (partition)
+     - 0
+     - +6.7 (top), +9.0 (partition)
+     - 0
+     - 0
+     - 1,450.7 (top), 2,976.2 (partition)
+     - Release 2.1 sign-off
+   * - 2026-12-24 10:23
+     - all four
+     - signoff run --release at 61d124f: SIGNOFF PASS at all four, nothing open
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 2.1 sign-off
 
 Records
 -------
@@ -1199,3 +1279,9 @@ Records
 * Layout of the 1.25 GHz grade
 * Release 2.0 sign-off
 * Proofs of the grade's restructure
+* Restructure of the grade top's cones
+* Layout of release 2.1 of the grade
+* Counter clear in flat timing and sign-off
+* Port reference of the grade's top
+* Hold cells of the grade's partition
+* Release 2.1 sign-off

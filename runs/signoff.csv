@@ -18,19 +18,19 @@ hzf_part,wire_length_um,141256
 hzf_part_1250,bench_chunk_rate_pct,100
 hzf_part_1250,bench_latency_cycles,9
 hzf_part_1250,bench_update_rate_pct,100
-hzf_part_1250,cell_area_um2,3008.5
+hzf_part_1250,cell_area_um2,2976.17
 hzf_part_1250,core_area_um2,9630.15
 hzf_part_1250,die_area_um2,10068.9
 hzf_part_1250,excepted_endpoints,136
 hzf_part_1250,exceptions,13
-hzf_part_1250,hold_slack_ns,0.011393
+hzf_part_1250,hold_slack_ns,0.009047
 hzf_part_1250,max_delays_ns,0.8
 hzf_part_1250,period_ns,0.8
-hzf_part_1250,power_mw,43.5923
-hzf_part_1250,setup_slack_ns,0.0179
+hzf_part_1250,power_mw,43.5398
+hzf_part_1250,setup_slack_ns,0.016574
 hzf_part_1250,synth_cells,16578
 hzf_part_1250,timed_endpoints,30848
-hzf_part_1250,wire_length_um,142020
+hzf_part_1250,wire_length_um,141750
 hzf_top,bench_chunk_rate_pct,100
 hzf_top,bench_latency_cycles,9
 hzf_top,bench_update_rate_pct,100
@@ -50,19 +50,19 @@ hzf_top,wire_length_um,97907.8
 hzf_top_1250,bench_chunk_rate_pct,100
 hzf_top_1250,bench_latency_cycles,9
 hzf_top_1250,bench_update_rate_pct,100
-hzf_top_1250,cell_area_um2,1448.58
+hzf_top_1250,cell_area_um2,1450.72
 hzf_top_1250,core_area_um2,54790.1
 hzf_top_1250,die_area_um2,56888.2
-hzf_top_1250,excepted_endpoints,718
+hzf_top_1250,excepted_endpoints,738
 hzf_top_1250,exceptions,18
-hzf_top_1250,hold_slack_ns,0.002551
+hzf_top_1250,hold_slack_ns,0.006749
 hzf_top_1250,max_delays_ns,0.8
 hzf_top_1250,period_ns,0.8
-hzf_top_1250,power_mw,188.63
-hzf_top_1250,setup_slack_ns,0.009697
-hzf_top_1250,synth_cells,5505
-hzf_top_1250,timed_endpoints,15624
-hzf_top_1250,wire_length_um,128630
+hzf_top_1250,power_mw,188.649
+hzf_top_1250,setup_slack_ns,0.022124
+hzf_top_1250,synth_cells,5651
+hzf_top_1250,timed_endpoints,15742
+hzf_top_1250,wire_length_um,139150
 hzf_top_eco,bench_chunk_rate_pct,100
 hzf_top_eco,bench_latency_cycles,9
 hzf_top_eco,bench_update_rate_pct,100

@@ -231,3 +231,14 @@ Not done and not checked
   worst path of the same port.
 - The check was run only on the grade's top. The target also takes release 1.2's top (OWN_GRADE=1125), but that run
   was not made.
+
+On release 2.1's layout
+-----------------------
+
+The same check, run by ``make own-1250-port_reference`` in the run "Release 2.1 sign-off" with the constraints read
+after the wires (``--wires-first``) and every gate input timed on its own, passed: the flow's worst hold at FF of every
+input group lies within 3.6 ps of sign-off's (link0 in shift and capture, -3.6 ps), where the list above had shown up to
+11.5 ps. The repairs then used it, with 6 ps less minimum input delay as their margin. At each group's binding mode
+and corner the hold above the 5 ps margin is 7.5 ps (route_out_credit), 9.4 ps (link1), 10.3 ps (link2), 12.1 ps
+(s_axi), 13.1 ps (link3), 13.3 ps (scan_in) and 17.9 ps (scan_en, +22.9 ps of slack); chunk_in and link0 carry no hold
+cell. scan_en's 34.5 ps of delay cells came where about 17 ps were needed, which the kit's steps of delay cells allow.

@@ -137,3 +137,11 @@ stages keep the tool's default, and the clock mux that the pending row on the fl
 for the same reason, which was not checked. The crossings are reported in the functional mode only, because axi_clk does
 not exist in shift and capture. A flat session given a clock pair with no register path between them (axi_clk to
 link0_clk) and one given a missing hook file both ended with ``FAIL flat timing: func SS session ended early``.
+
+On release 2.1's layout
+-----------------------
+
+In the run "Release 2.1 sign-off" the flat session reads the clear at +73.5 ps (into u_counters.dropped_low_full[2]),
+and a session set up as sign-off's on sign-off's own layout and parasitics at +84.3 ps (into kept_count[16], the same
+scratch script with the release's paths). The 11 ps between them were not traced; sign-off's slack table names another
+start at every counter endpoint, so it holds no row of the clear.
