@@ -1,6 +1,6 @@
 # Sign-off times each mode and corner in a session of its own, and its port reference is the register nearest the mean
 # arrival of every register that the clock reaches at its active edge, blocks and dividers left out. The layout tool's
-# branch of the helper counts rising-edge flops alone and ranks them over both corners at once. While the flow SDC is
+# branch of sign-off's arrival procedure counts rising-edge flops alone and ranks them over both corners at once. While the flow SDC is
 # read, each port delay that has a reference pin takes sign-off's register for its own side instead: hold (-min) the
 # fast corner's, setup (-max) the slow corner's.
 #

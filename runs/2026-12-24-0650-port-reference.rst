@@ -11,8 +11,8 @@ under /var/cache). No layout was run.
 Cause
 -----
 
-Every port budget counts from the register nearest the mean clock arrival, which the arrival helper of the sign-off
-tool chooses. The helper has two branches. The layout tool lacks OpenSTA's inner commands and takes the first one,
+Every port budget counts from the register nearest the mean clock arrival, which the arrival procedure of the sign-off
+tool chooses. The procedure has two branches. The layout tool lacks OpenSTA's inner commands and takes the first one,
 which counts rising-edge flip-flops only, leaves out macro instances, and ranks the registers over both corners of
 the flow's session at once. Sign-off takes the second one, in one session for each mode and corner, and counts the
 active edge of every register (falling-edge and latch sinks too), leaving out block masters and dividers. That is
