@@ -10,6 +10,7 @@ include tools/sim.mk
 include flow/handoff.mk
 include eco/eco.mk
 include flow/grade_1250.mk
+include eco/status.mk
 include tests/tests.mk
 
 SIGNOFF ?= signoff
