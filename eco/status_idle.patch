@@ -33,7 +33,7 @@ diff -ru a/rtl/hzf_top.sv b/rtl/hzf_top.sv
    );
  
    // descriptor delay line, its stages split to balance the groups' flop counts
-@@ -511,9 +520,27 @@
+@@ -511,9 +520,26 @@
      .release_count(release_count),
      .kept_increment(kept_increment),
      .dropped_increment(dropped_increment),
@@ -43,16 +43,15 @@ diff -ru a/rtl/hzf_top.sv b/rtl/hzf_top.sv
    );
  
 +  // STATUS idle (release 2.2). Both terms are sampled at one core edge and carried by two registers each, so that
-+  // idle is a snapshot of one cycle: the queue's term from the output's clock group by way of the east strip and the
-+  // spine, the intake's from the intake's clock group. Each register holds the value that its spare flop of the
-+  // metal-only change stores. No reset: while the core is in reset nothing is inside and idle reads 1 two core
-+  // cycles later.
++  // idle is a snapshot of one cycle. The queue's term is sampled in the east strip on the output's clock group and
++  // crosses to the west group on the intake's; each register holds the value that its spare flop of the metal-only
++  // change stores. No reset: while the core is in reset nothing is inside, and idle reads 1 two core cycles later.
 +  always_ff @(posedge core_clk_b) begin
 +    status_queue_busy <= ~queue_empty;
-+    status_queue_empty <= ~status_queue_busy;
 +  end
 +
 +  always_ff @(posedge core_clk_a) begin
++    status_queue_empty <= ~status_queue_busy;
 +    status_pipeline_idle <= ~pipeline_busy;
 +    status_pipeline_idle_late <= status_pipeline_idle;
 +  end
