@@ -521,8 +521,9 @@ bits 1:0 are not zero is unmapped.
    * - 0x008
      - STATUS
      - RO
-     - 0x00000000
-     - [3:0] store_valid of die 3 to 0, [7:4] sweep_busy of die 3 to 0, [8] apply_pending, [9] checker_written
+     - 0x00000000, 0x00000C00 from release 2.2
+     - [3:0] store_valid of die 3 to 0, [7:4] sweep_busy of die 3 to 0, [8] apply_pending, [9] checker_written,
+       [10] idle and [11] idle_present (from release 2.2)
    * - 0x00C
      - ERROR
      - W1C
@@ -557,6 +558,19 @@ d is 0 to 3, so the counters lie at 0x020 to 0x03C. Unused bits read 0 and write
   in no KEPT_d.
 * STATUS shows the partitions' flags directly. apply_pending is set while CHECKER, checker_written or CTRL.reverse_z
   differs from the configuration that the core has applied.
+* STATUS.idle is 1 when no chunk is inside the filter: none in the input register, the decode and descriptor
+  registers, the descriptor delay lines, the gather register or the output queue, and no queue read in flight. A chunk
+  in the output register has already been sent and does not count.
+* STATUS.idle lags the other flags by two core cycles. A read's data is loaded at the axi edge that follows the edge at
+  which its address is taken (s_axi_arvalid and s_axi_arready both high), two core cycles later. The other flags show
+  the core cycle that ends at that load edge, while idle shows the core cycle that ends at the address edge.
+* STATUS.idle follows the core and has no reset of its own, so an AXI reset does not change it. A core reset empties
+  the filter at the third core edge at which core_rst_n is seen low, and every read whose address is taken at the
+  fourth such edge or later reads idle 1 (the second in the test modes). From power-up idle is unknown until then.
+  After a core reset alone CHECKER stays written, so STATUS reads 0x00000E00 until a die's clear sets its sweep_busy
+  bit, as each die's first clear after the reset does before any chunk is taken.
+* STATUS.idle_present reads 1 on every STATUS read from release 2.2 on, so software can tell whether idle exists before
+  it polls it. Releases 1.2 and 2.1 read 0 in bits 10 and 11.
 * checker_written is 0 after an AXI reset and is set by a CHECKER write that answers OKAY with byte 0 or byte 1 strobed.
   Until the core has applied it, the ownership is unknown. The filter then routes every chunk to all four dies without a
   test and sets no link error bit, because the reset value of CHECKER need not match the dies' checkerboard.
@@ -663,6 +677,16 @@ Concurrent requests
      - The clear wins and the increment is lost, in both core cycles of the clear.
    * - AXI read of a counter in the cycle of an increment
      - The order is free. The read returns the count from before or after the increment.
+   * - STATUS read whose address is taken at the edge at which a chunk enters the input register (release 2.2)
+     - idle shows the cycle before that edge and reads 1 if nothing else was inside. The chunk shows from the read
+       whose address is taken at the next axi edge, which reads 0.
+   * - STATUS read around the edge at which the last chunk moves from the gather register into a queue without credits
+       (release 2.2)
+     - idle reads 0 whichever edge takes the address. Up to that edge the gather register holds the chunk and after it
+       the queue does, and both terms of idle come from the same core cycle.
+   * - STATUS read as the queue drains (release 2.2)
+     - idle reads 1 from the read whose address is taken at the edge at which the router samples the last routed
+       chunk, and 0 before it. A chunk read from the queue counts as inside until it is in the output register.
    * - ERROR bit set by an event and cleared by a W1C write in one cycle
      - The set wins and the bit stays 1.
    * - several events for one ERROR bit
