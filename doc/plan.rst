@@ -1770,6 +1770,150 @@ The grade's partition keeps the settings of section Implementation of the grade,
 ends that already meet its margin. Release 2.0's partition had 1,515 hold cells against release 1.2's 1,109, and the
 padding of ends that met the margin added them, not the threshold swaps. The hold margin itself stays at 10 ps.
 
+Release 2.2: STATUS idle
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 adds two bits to STATUS on the grade's top, made in metal on release 2.1's routed top with its spare cells.
+Bit 10 (idle) is 1 when no chunk is inside the filter, and bit 11 (idle_present) reads 1 on every STATUS read. Software
+reads idle to know that the filter has drained before it stops the front end's clocks or powers links down, and to tell
+a filter stalled on credits (idle 0 with chunks in the queue) from one with no work. Release 2.1 reads 0 in both bits
+on the same die, and so does release 1.2, so a driver checks idle_present before it polls idle. Every other cycle
+behaviour at every port stays release 2.1's. The fields, the lag and the concurrency cases are given in the interface
+specification (Windowren-HZF ports and registers, Registers and Concurrent requests).
+
+Two signals that release 2.1 already forms give the function. The intake's pipeline_busy, used by the apply sequence,
+covers the input register, the decode and descriptor registers, both descriptor delay lines and the gather register.
+The output's queue_empty, used by the bypass, is ~queue_nonempty & ~read_pending and covers the queue and a queue read
+in flight. idle is (not pipeline_busy) and queue_empty, with each term sampled at the same core edge and carried by two
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Next value
+     - Spare group
+   * - status_queue_busy
+     - core_clk_b
+     - ~queue_empty
+     - east strip
+   * - status_queue_empty
+     - core_clk_b
+     - ~status_queue_busy
+     - spine
+   * - status_pipeline_idle
+     - core_clk_a
+     - ~pipeline_busy
+     - west intake
+   * - status_pipeline_idle_late
+     - core_clk_a
+     - status_pipeline_idle
+     - west intake
+
+STATUS bit 10 is status_pipeline_idle_late & status_queue_empty, and bit 11 is the constant 1 on the STATUS decode.
+Each register holds the value that its spare flop stores, so the RTL (``eco/status_idle.patch``) and the changed
+netlist agree register by register. The registers have no reset. A core reset empties the pipeline and the queue, and
+two core edges later both stages hold the empty state, so idle follows the core and ignores the AXI reset.
+
+The lag follows from the clocks. axi_clk is core_clk divided by two with rising edges aligned. A read address taken at
+axi edge t is decoded in the next axi cycle, and s_axi_rdata loads at t + 2 core cycles. In the core cycle that ends at
+that edge the second stages hold what the first stages loaded at t, which is the state of the core cycle that ends at
+t. The other STATUS flags are read straight from their registers and show the core cycle that ends at the load edge.
+Idle therefore lags them by exactly two core cycles.
+
+Both terms take the same number of stages because a term registered alone would read a false idle. With no credits and
+the last chunk in the gather register in cycle c, gather_valid falls and queue_nonempty rises at edge c + 1. A queue
+term registered once would still hold queue_empty 1 from cycle c, and the unregistered intake term would show the
+empty pipeline of cycle c + 1, so idle would read 1 with the chunk in the queue (Windowren-HZF design review, E2).
+
+The queue's term has to cross the die. It leaves the output's registers in the east strip and reaches the register of
+s_axi_rdata[10], which stands by its pin in the north-west corner, through the fixed spare groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Span
+     - Length (um)
+   * - queue_nonempty and read_pending to the east strip group (274.0 10.0 298.0 35.0)
+     - 62
+   * - east strip group to the spine group (150.0 88.5 200.0 100.5)
+     - 183
+   * - spine group to the west intake group (2.16 60.0 14.16 85.0)
+     - 189
+   * - west intake group to s_axi_rdata[10]'s register
+     - 138
+   * - total
+     - about 570
+
+Between the groups the spans are measured from box centre to box centre. The crossing is cut by the spare flops of the east strip and the
+spine, so that no span has to close in one core cycle alone, and the intake's term is delayed by as many spare flops in
+the west group. Every span, tap and spliced path is timed on the global route before the detailed route. The taps on
+queue_nonempty and read_pending are taken on branches that don't bind, away from the occupancy count's path from the
+east strip, which binds at +28.9 ps (run "Release 2.1 sign-off"). Bit 10 enters the read mux on the AXI-domain decode
+of STATUS, so the counters' paths into s_axi_rdata[10] are not spliced.
+
+The table gives the spares as planned. The layout decides the exact cells, and the ECO's record (record "Metal-only
+change of the grade's top") gives the spares as built, the spares left and the nets rerouted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Spare cell
+     - Function
+   * - east strip
+     - NAND2x1
+     - queue busy, from the complements of queue_nonempty and read_pending
+   * - east strip
+     - flip-flop
+     - status_queue_busy
+   * - spine
+     - flip-flop
+     - status_queue_empty
+   * - west intake
+     - two NAND2x1 and one NOR2x1
+     - not pipeline_busy
+   * - west intake
+     - INVx2 and two flip-flops
+     - status_pipeline_idle and status_pipeline_idle_late
+   * - west intake
+     - gates from the group's NAND2x1, NOR2x1, AOI21x1, OAI21x1 and AO22x1
+     - bits 10 and 11 into the read mux on the STATUS decode
+
+The change is metal only. No cell is added, removed, moved or resized, and only Metal1 to Metal4 and V1 to V3 change.
+Metal5 to Metal9, V4 to V9 and every base layer, fill included, stay as release 2.1 has them. Each changed net keeps
+its release 2.1 wiring, and only its new branch is routed, on Metal1 to Metal4. Nets that must hold their wiring are
+made special where the router would move neighbours. The project's ECO stage is not used for this change. It removes
+the fillers and runs detailed placement, and it destroys a rewired net's whole wire and routes it again on Metal2 to
+Metal7, while scan_en's pin is on Metal5. The spare flops are scan flops on their group's chains already, so the chains
+keep their lengths. Only their data inputs move from the tie to the new nets, so in capture they take functional
+data, and the test patterns must come from the changed netlist.
+
+One further change may come with it. scan_en keeps 17.9 ps of hold beyond its need in capture at FF (+22.9 ps of slack,
+run "Release 2.1 sign-off"), against the aim of at most 15 ps. A delay cell on that path may be bypassed in metal, with
+its load moved onto its input net and the cell left placed with its output open. The bypassed cell's delay at FF must
+therefore lie between 2.9 and 17.9 ps. The bypass is kept only if sign-off then reads at least +5 ps of hold at capture
+FF and at most 15 ps beyond the 5 ps margin, and the record names the cell with its sign-off delay at FF.
+
+The change is signed off as the level ``hzf_top_1250_eco``, with the grade's locked limits and its own frozen table
+against release 2.1's routed top. Its frozen check expects no cell added, removed, moved or resized, and holds V4 to
+V9, Metal5 to Metal9 and every base layer, fill included, to release 2.1's.
+
+The function is checked in three ways.
+
+* The grade's bench reads STATUS in a case with no credits, at both axi phases around the edge at which the last chunk
+  enters the queue, and checks idle against the model. It reads idle_present as 1, where release 2.1's bench reads 0.
+  After a core reset alone it checks bit 10 against the model.
+* An equivalence of release 2.1's grade top against the changed top carries a monitor flag in the miter, set when
+  s_axi_rdata was last loaded by a STATUS read. Under the flag both sides are claimed equal except bits 10 and 11, where
+  release 2.1's side is claimed 0. Without it every output is claimed equal.
+* A property on the changed top claims that a STATUS load gives idle as the state of the core cycle that ends at the
+  read's address edge.
+
+Each proof must be seen to fail on its own planted fault: the two bits loaded on another address for the equivalence,
+and an idle that ignores the queue's term for the property.
+
 RTL freeze
 ----------
 
@@ -1804,3 +1948,11 @@ sources, which the grade's build applies to copies. Each change has its reason f
 
 The grade's proofs show that each change keeps every output of the top in every cycle (section Registers of release
 2.1). The patch last changed at commit 4c23f27, from which the grade's RTL is frozen for release 2.1.
+
+Release 2.2 adds a third patch, ``eco/status_idle.patch``, on the grade's patched sources, which ``make
+status-sources`` applies to copies. It adds STATUS idle and idle_present with the four registers behind idle, and brings
+the intake's pipeline_busy and the output's queue_empty out of their blocks. The reason is that release 2.1's STATUS
+can't show whether a chunk is still inside, so software can't know that the filter has drained before it stops the
+front end's clocks or powers links down, nor tell a filter stalled on credits from one with no work. The two stages on
+each term and bit 11 answer the design review (Windowren-HZF design review, E2 and E5), and the patch's proofs are
+those of section Release 2.2: STATUS idle.
