@@ -18,8 +18,9 @@ Depth tests and Pipeline). R34 to R40 come from the review of the 1.25 GHz speed
 requirements and the specification's section Speed grade at 1.25 GHz alone, before the grade's first layout was
 judged, and G1 to g7 are the cases of the grade's plan, each with the run that covers it. M1 to m8 come from the
 review of the grade's margins for release 2.1, made from the requirements, the plan's section on those margins, the
-top's RTL that the release changes and release 2.0's layout and sign-off records. Bench runs are named by their
-``test=`` argument, and runs by their record's title.
+top's RTL that the release changes and release 2.0's layout and sign-off records. E1 to e8 come from the review of
+release 2.2's metal-only change of the grade's top (specification, section Release 2.2: STATUS idle). Bench runs are
+named by their ``test=`` argument, and runs by their record's title.
 
 .. list-table::
    :header-rows: 1
@@ -506,3 +507,71 @@ top's RTL that the release changes and release 2.0's layout and sign-off records
        is shown to agree with sign-off within 5 ps on the layout before the repair uses it.
      - ``own-1250-port_reference`` on the grade's routed top against sign-off's reports, every input group within
        3.6 ps at FF (run "Release 2.1 sign-off").
+   * - E1
+     - The crossing is not 280 um but about 570 um, in spans of 62, 183, 189 and 138 um, because the spare groups stand
+       at fixed boxes (east strip 274 to 298 x 10 to 35 um, spine 150 to 200 x 88.5 to 100.5 um, west intake 2 to 14 x
+       60 to 85 um) and the register of s_axi_rdata[10] sits by its pin in the north-west. In one core cycle at SS the
+       crossing would take 800 to 860 ps against 800 ps. A 62 um branch on queue_nonempty adds about 75 ps to the
+       occupancy path, which binds at +28.9 ps (run "Release 2.1 sign-off"), and splicing the bit into the read mux in
+       the west box adds about 275 um to the counters' path into s_axi_rdata[10].
+     - serious
+     - The crossing is cut by spare flops in the east strip and spine groups. Every span, tap and spliced path is timed
+       on the global route first, the taps go on branches that don't bind, and the term enters the read mux on the
+       AXI-domain decode of STATUS.
+     - Sign-off's setup at func SS on hzf_top_1250_eco along the crossing and into s_axi_rdata[10], with the global
+       route's timing of each span and tap beside it (record "Metal-only change of the grade's top").
+   * - E2
+     - Registering only the crossing term gives a false idle. With no credits and the last chunk in the gather register
+       in cycle c, gather_valid falls and queue_nonempty rises at edge c+1, while a west register still holds
+       queue_empty 1 from cycle c, so idle reads 1 at c+1 with a chunk in the queue.
+     - serious
+     - Both terms are sampled at one core edge and carried by two registers each, and the specification gives the
+       resulting lag of two core cycles.
+     - The grade's bench with no credits, reading STATUS at both axi phases around the edge at which the last chunk
+       enters the queue.
+   * - E3
+     - Holding V4 and above conflicts with the project's ECO route stage, which destroys a rewired net's whole wire and
+       routes it again on Metal2 to Metal7. scan_en's pin is on Metal5.
+     - serious
+     - Each changed net keeps its release 2.1 wiring, and only its new branch is routed, on Metal1 to Metal4. V4 to V9
+       and Metal5 to Metal9 are named in the frozen layers, and held nets are made special where the router moves
+       neighbours.
+     - Sign-off's frozen check on hzf_top_1250_eco with those layers, and the nets routed again as listed in the record
+       "Metal-only change of the grade's top".
+   * - E4
+     - The proof as first stated can't be built and can't fail on a wrong idle. Its miter claims every register pair
+       equal, but the two s_axi_rdata[10] registers differ after a STATUS read with idle 1, no register records that
+       the last load was a STATUS read, and a fault on the excepted bit can't fail an equivalence that excepts it.
+     - serious
+     - The miter carries a monitor flag for a STATUS load. Under the flag release 2.1's bits 10 and 11 are claimed 0,
+       and otherwise both sides are claimed equal. A separate property claims that a STATUS load gives idle as the
+       specification states it.
+     - Both proofs, each seen to fail on its planted fault (the bits loaded on another address, and an idle that
+       ignores the queue), in the record "Metal-only change of the grade's top".
+   * - E5
+     - Software can't tell release 2.1 from the changed die, so a driver that polls STATUS[10] hangs on a 2.1 part.
+     - serious
+     - STATUS[11] (idle_present) reads 1, from the STATUS decode alone, and the integration notes have a driver check it
+       before it polls bit 10.
+     - The grade's bench reads it as 1, and release 2.1's bench reads 0.
+   * - e6
+     - The scan_en bypass leaves little margin. Of the +22.9 ps of hold at capture FF (run "Release 2.1 sign-off"),
+       the bypassed delay must be 2.9 to 17.9 ps. An HB1xp67 gives 15 to 20 ps at FF, and an HB2xp67 would leave about
+       -11 ps.
+     - minor
+     - The cell is named with its sign-off delay at FF, and the bypass is kept only if sign-off then reads at least
+       +5 ps of hold at capture FF.
+     - Sign-off's hold in capture at FF on hzf_top_1250_eco, with the cell and its delay in the record "Metal-only
+       change of the grade's top".
+   * - e7
+     - The plan's reset value was wrong. After a core reset alone CHECKER stays written, so STATUS reads 0x00000E00
+       (checker_written, idle and idle_present), and a die's clear sets sweep_busy before any chunk is taken.
+     - minor
+     - Bit 10 is specified as following the core, with no reset of its own.
+     - The grade's bench, which checks bit 10 against the model after a core reset alone.
+   * - e8
+     - The project's ECO stage removes the fillers and runs detailed placement, while the base layers, fill included,
+       must stay as release 2.1 has them.
+     - minor
+     - The metal-only change runs neither.
+     - Sign-off's frozen base-layer check on hzf_top_1250_eco.
