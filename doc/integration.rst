@@ -167,6 +167,54 @@ The figures below changed with the new layouts. Every other figure of the grade 
 The figures of release 2.1 are those of the run "Release 2.1 sign-off". The allowed duty cycle of scan_clk follows from
 the two gaps of the stagger as under Scan.
 
+Changes in release 2.2
+----------------------
+
+Release 2.2 adds two STATUS bits to the 1.25 GHz grade, made in metal on release 2.1's routed top with its spare
+cells. No cell is added, removed, moved or resized, and the outline, ports, pins, pin order, bumps, power grid,
+partitions, clocks, budgets and minimum reset lengths stay release 2.1's. Every other cycle behaviour at every port is
+release 2.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - STATUS bit
+     - Name
+     - Meaning
+   * - 10
+     - idle
+     - no chunk is inside the filter, as of the core cycle that ends at the edge at which the read address is taken
+   * - 11
+     - idle_present
+     - 1 on every STATUS read of release 2.2, 0 on release 2.1 and on release 1.2
+
+Idle lags the other STATUS flags by two core cycles, because its terms are carried across the block by two registers
+each. The other flags show the core cycle that ends at the edge at which s_axi_rdata is loaded, one axi cycle after the
+address edge. Idle follows the core and not the AXI reset. It reads 1 during a core reset from the fourth core edge at
+which core_rst_n is seen low, and after a core reset alone STATUS reads 0x00000E00 until the dies' clears set
+sweep_busy. The exact rules are in the interface specification (Windowren-HZF ports and registers, Registers and
+Concurrent requests).
+
+A driver uses the bits as follows.
+
+1. It reads STATUS once and checks idle_present. At 0 the part is release 2.1 or older and has no idle bit, so the
+   driver must not poll bit 10 and keeps the method it used before.
+2. It stops the front end, so that no chunk is offered, and only then polls STATUS until idle reads 1. A chunk taken
+   at the edge at which a read's address is taken is not yet seen by that read.
+3. Once idle reads 1, the router has sampled the last routed chunk, and the front end's clocks can be stopped or the
+   links powered down.
+4. A read whose address is taken 10 or more core cycles after the last chunk was taken finds the pipeline empty, so
+   idle at 0 then means chunks in the queue. If it stays 0, the filter is stalled on credits. A filter with no work
+   reads 1.
+
+Only Metal1 to Metal4 and V1 to V3 change. Every base layer, fill included, Metal5 to Metal9 and V4 to V9 stay
+release 2.1's, so only those four metal and three via masks are made again. The spare cells used and left, and the nets
+routed again, are listed in the record "Metal-only change of the grade's top".
+
+The spare flops that now carry idle's terms were scan flops on their groups' chains already, so the chains keep their
+flops and order. In capture they take functional data, and test patterns must be generated from release 2.2's
+netlist. A chip simulation needs the grade's sources with ``eco/status_idle.patch`` applied to see bits 10 and 11.
+
 Ports and budgets
 -----------------
 
