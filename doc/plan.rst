@@ -1846,9 +1846,10 @@ s_axi_rdata[10], which stands by its pin in the north-west corner, through the f
    * - total
      - about 570
 
-Between the groups the spans are measured from box centre to box centre. The crossing is cut by the spare flops of the east strip and the
-spine, so that no span has to close in one core cycle alone, and the intake's term is delayed by as many spare flops in
-the west group. Every span, tap and spliced path is timed on the global route before the detailed route. The taps on
+Between the groups the spans are measured from box centre to box centre. The spare flops of the east strip and the
+spine cut the crossing into three paths between registers: 62 um into the east flop, 183 um on to the spine flop, and
+327 um through the west group's gates into s_axi_rdata[10]. The intake's term is delayed by as many spare flops in the
+west group. Every span, tap and spliced path is timed on the global route before the detailed route. The taps on
 queue_nonempty and read_pending are taken on branches that don't bind, away from the occupancy count's path from the
 east strip, which binds at +28.9 ps (run "Release 2.1 sign-off"). Bit 10 enters the read mux on the AXI-domain decode
 of STATUS, so the counters' paths into s_axi_rdata[10] are not spliced.
