@@ -190,9 +190,8 @@ release 2.1's.
 
 Idle lags the other STATUS flags by two core cycles, because its terms are carried across the block by two registers
 each. The other flags show the core cycle that ends at the edge at which s_axi_rdata is loaded, one axi cycle after the
-address edge. Idle follows the core and not the AXI reset. It reads 1 during a core reset from the fourth core edge at
-which core_rst_n is seen low, and after a core reset alone STATUS reads 0x00000E00 until the dies' clears set
-sweep_busy. The exact rules are in the interface specification (Windowren-HZF ports and registers, Registers and
+address edge. Idle follows the core and not the AXI reset, and reads 1 once a core reset has emptied the filter. After
+a core reset alone STATUS reads 0x00000E00 until the dies' clears set sweep_busy. The exact rules are in the interface specification (Windowren-HZF ports and registers, Registers and
 Concurrent requests).
 
 A driver uses the bits as follows.
