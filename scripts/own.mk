@@ -9,12 +9,12 @@ OWN_GRADE_OPTION = $(if $(OWN_SUFFIX), --grade $(OWN_GRADE))
 OWN_TOP ?= $(if $(OWN_SUFFIX),build/hzf_top$(OWN_SUFFIX),build/hzf_top_eco)
 OWN_RTL ?= $(if $(OWN_SUFFIX),build/grade_1250/src/rtl,build/eco/src/rtl)
 # the grade's checks of the flow's port reference and setup against sign-off
-OWN_GRADE_CHECKS_1250 := own-port_reference own-setup_correlation own-scan_enable_tree
+OWN_GRADE_CHECKS_1250 := own-port_reference own-setup_correlation own-scan_enable_tree own-counter_clear
 
 OWN_TOP_VIEWS = --top-netlist $(OWN_TOP)/6_final.v --top-spef $(OWN_TOP)/6_final.spef$(OWN_GRADE_OPTION)
 
 .PHONY: own own-reset_check own-stagger own-flat_timing own-ir_peak own-ir_peak-shift own-clock_trees own-port_reference \
-  own-setup_correlation own-scan_enable_tree
+  own-setup_correlation own-scan_enable_tree own-counter_clear own-counter_clear_fault
 own: own-reset_check own-stagger own-flat_timing own-ir_peak own-clock_trees $(OWN_GRADE_CHECKS_$(OWN_GRADE))
 
 own-reset_check: $(if $(filter build/eco/%,$(OWN_RTL)),eco-sources) $(if $(filter build/grade_1250/%,$(OWN_RTL)),grade-sources)
@@ -41,6 +41,28 @@ own-setup_correlation:
 	$(OWN_SESSION) FLOW_HOOKS='$(FLOW_HOOKS_$(notdir $(OWN_TOP)))' scripts/setup_correlation --level $(notdir $(OWN_TOP)) \
 	  --sdc $(or $(FLOW_SDC_$(notdir $(OWN_TOP))),$(FLOW_SDC_hzf_top)) --signoff build/signoff/$(notdir $(OWN_TOP)) \
 	  --work build/own/setup_correlation$(OWN_SUFFIX)
+
+# The counter clear at func SS, timed as sign-off times the grade's top on its own parasitics. The session runs in
+# sign-off's timer, since the layout tool reads the counters' ends up to 0.3 ps from sign-off's table.
+CLEAR_SESSION = SESSION_COMMAND='openroad -no_splash -no_init -exit'
+CLEAR_THREADS := 4
+
+own-counter_clear:
+	$(CLEAR_SESSION) scripts/counter_clear --top $(OWN_TOP) --part build/hzf_part$(OWN_SUFFIX) \
+	  --signoff build/signoff/$(notdir $(OWN_TOP)) --threads $(CLEAR_THREADS)
+
+# the same session on sign-off's SPEF with its capacitance unit misread, which must fail
+CLEAR_FAULT_DIR := build/own/counter_clear_fault
+
+own-counter_clear_fault:
+	rm -rf $(CLEAR_FAULT_DIR) && mkdir -p $(CLEAR_FAULT_DIR)
+	cp build/signoff/$(notdir $(OWN_TOP))/parasitics/SS.spef $(CLEAR_FAULT_DIR)/SS.spef
+	python3 tests/faults/spef_unit_scaled.py $(CLEAR_FAULT_DIR)/SS.spef
+	@$(CLEAR_SESSION) scripts/counter_clear --top $(OWN_TOP) --part build/hzf_part$(OWN_SUFFIX) \
+	  --signoff build/signoff/$(notdir $(OWN_TOP)) --threads $(CLEAR_THREADS) --spef $(CLEAR_FAULT_DIR)/SS.spef \
+	  --work $(CLEAR_FAULT_DIR) > $(CLEAR_FAULT_DIR)/report.txt; code=$$?; cat $(CLEAR_FAULT_DIR)/report.txt; \
+	  if [ $$code -ne 0 ] && grep -q '^FAIL counter clear: the session reads' $(CLEAR_FAULT_DIR)/report.txt; then \
+	    echo "COUNTER CLEAR FAULT CAUGHT"; else echo "COUNTER CLEAR FAULT MISSED (exit $$code)"; exit 1; fi
 
 # insertion and spread of each stagger group's scan-enable tree in capture, at SS and FF; a report with no limit
 own-scan_enable_tree:
