@@ -116,6 +116,12 @@ command = "make -s counter-wrap"
 says = "COUNTER WRAP FAIL"
 
 [[fault]]
+name = "counter_die3_carry_stuck"
+build = "make -s grade-sources && patch -s -p1 -d build/grade_1250/src < tests/faults/counter_die3_carry_stuck.patch"
+command = "make -s counter-wrap"
+says = "COUNTER WRAP FAIL"
+
+[[fault]]
 name = "occupancy_release_two"
 build = "make -s grade-sources && patch -s -p1 -d build/grade_1250/src < tests/faults/occupancy_release_two.patch"
 command = "make -s grade-lockstep"

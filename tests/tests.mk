@@ -21,13 +21,14 @@ bench-grade-runs: $(GRADE_SOURCES)/patched
 # the counters under test, renamed so that they elaborate side by side
 COUNTER_WRAP_DIR := build/counter_wrap
 COUNTER_LOOKAHEAD_PATCH ?= tests/cases/counter_wrap/counters_lookahead.patch
+COUNTER_WRAP_GRADE_SOURCES ?= $(GRADE_SOURCES)
 
 .PHONY: counter-wrap-sources
 counter-wrap-sources: $(ECO_SOURCES)/patched $(GRADE_SOURCES)/patched
 	rm -rf $(COUNTER_WRAP_DIR) && mkdir -p $(COUNTER_WRAP_DIR)/lookahead
 	sed 's/^module hzf_top_counters\b/module counters_release/' $(ECO_SOURCES)/rtl/hzf_top_counters.sv \
 	  > $(COUNTER_WRAP_DIR)/counters_release.sv
-	sed 's/^module hzf_top_counters\b/module counters_grade/' $(GRADE_SOURCES)/rtl/hzf_top_counters.sv \
+	sed 's/^module hzf_top_counters\b/module counters_grade/' $(COUNTER_WRAP_GRADE_SOURCES)/rtl/hzf_top_counters.sv \
 	  > $(COUNTER_WRAP_DIR)/counters_grade.sv
 	cp -r $(ECO_SOURCES)/rtl $(COUNTER_WRAP_DIR)/lookahead/
 	patch -s -p1 -d $(COUNTER_WRAP_DIR)/lookahead < $(COUNTER_LOOKAHEAD_PATCH)
@@ -40,6 +41,27 @@ counter-wrap-sources: $(ECO_SOURCES)/patched $(GRADE_SOURCES)/patched
 	printf '%s\n' $(ECO_SOURCES)/rtl/hzf_pkg.sv $(COUNTER_WRAP_DIR)/counters_release.sv \
 	  $(COUNTER_WRAP_DIR)/counters_grade.sv $(COUNTER_WRAP_DIR)/counters_lookahead.sv tests/counter_wrap_tb.sv \
 	  > $(COUNTER_WRAP_DIR)/files.f
+
+# Faults of the grade's counters that the counter wrap test must catch. Each is applied to a copy of the grade's
+# sources, so that the sources that the other tests read are never patched in place. A catch needs a wrong count of
+# the grade's counters, because a test that cannot run also ends with COUNTER WRAP FAIL.
+COUNTER_WRAP_FAULTS := counters_late_carry counter_die3_carry_stuck
+COUNTER_WRAP_FAULT_DIR := build/counter_wrap_faults
+
+.PHONY: counter-wrap-faults
+counter-wrap-faults: $(GRADE_SOURCES)/patched
+	@status=0; for fault in $(COUNTER_WRAP_FAULTS); do \
+	  work=$(COUNTER_WRAP_FAULT_DIR)/$$fault; rm -rf $$work && mkdir -p $$work && cp -r $(GRADE_SOURCES)/rtl $$work/ || exit 1; \
+	  if ! patch -s -p1 -d $$work < tests/faults/$$fault.patch; then \
+	    echo "FAIL counter wrap fault $$fault: the patch does not apply to $(GRADE_SOURCES)"; status=1; continue; fi; \
+	  $(MAKE) --no-print-directory counter-wrap COUNTER_WRAP_GRADE_SOURCES=$$work COUNTER_WRAP_DIR=$$work/wrap \
+	    > $$work/report.txt 2>&1; code=$$?; \
+	  if [ $$code -ne 0 ] && grep -q '^COUNTER WRAP FAIL' $$work/report.txt && grep -q '^cycle [0-9]*: grade ' $$work/report.txt; then \
+	    echo "counter wrap fault $$fault caught: $$(grep -m1 '^cycle [0-9]*: grade ' $$work/report.txt)"; \
+	    grep -m1 '^COUNTER WRAP FAIL' $$work/report.txt; \
+	  else echo "FAIL counter wrap fault $$fault: no wrong count of the grade's counters, $$work/report.txt"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "COUNTER WRAP FAULTS PASS"; else echo "COUNTER WRAP FAULTS FAIL"; fi; exit $$status
 
 # release 1.2's intake and output modules and the grade's, renamed so that they elaborate side by side
 GRADE_LOCKSTEP_DIR := build/grade_lockstep
