@@ -8,7 +8,7 @@ OWN_SUFFIX = $(if $(filter-out 1125,$(OWN_GRADE)),_$(OWN_GRADE))
 OWN_GRADE_OPTION = $(if $(OWN_SUFFIX), --grade $(OWN_GRADE))
 OWN_TOP ?= $(if $(OWN_SUFFIX),build/hzf_top$(OWN_SUFFIX),build/hzf_top_eco)
 OWN_RTL ?= $(if $(OWN_SUFFIX),build/grade_1250/src/rtl,build/eco/src/rtl)
-# the grade's checks of the flow's port reference and setup against sign-off
+# the grade's checks of the flow's port reference and setup against sign-off, and of the counter clear as sign-off's
 OWN_GRADE_CHECKS_1250 := own-port_reference own-setup_correlation own-scan_enable_tree own-counter_clear
 
 OWN_TOP_VIEWS = --top-netlist $(OWN_TOP)/6_final.v --top-spef $(OWN_TOP)/6_final.spef$(OWN_GRADE_OPTION)
@@ -43,7 +43,7 @@ own-setup_correlation:
 	  --work build/own/setup_correlation$(OWN_SUFFIX)
 
 # The counter clear at func SS, timed as sign-off times the grade's top on its own parasitics. The session runs in
-# sign-off's timer, since the layout tool reads the counters' ends up to 0.3 ps from sign-off's table.
+# sign-off's timer, since the layout tool reads ends of sign-off's table up to 64.4 ps apart on the same inputs.
 CLEAR_SESSION = SESSION_COMMAND='openroad -no_splash -no_init -exit'
 CLEAR_THREADS := 4
 
