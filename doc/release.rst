@@ -80,7 +80,7 @@ of 100%.
      -
      - +17.6 ps
      - +20.8 ps
-   * - counter clear, flat timing / sign-off, func SS
+   * - counter clear, flat timing / session as sign-off's, func SS
      -
      -
      - +44.8 / +55.2 ps
@@ -123,7 +123,8 @@ of 100%.
 
 Release 2.0's figures are those of its own release record. The flow's port reference of release 2.0 was read on its
 routed top after the release (run "Port reference of the grade's top"), and its counter clear figures in the run
-"Counter clear in flat timing and sign-off".
+"Counter clear in flat timing and sign-off". Release 2.1's counter clear figures come from ``make own-1250-flat_timing``
+and ``make own-1250-counter_clear`` on the build of the run "Release 2.1 sign-off".
 
 What 2.1 closes, against release 2.0's rows in signoff/pending and its listed weaknesses:
 
@@ -173,7 +174,8 @@ Weaknesses that stay listed:
 
 The mutants of the grade's top run on the restructured RTL (27 of 30 and 19 of 20 control mutants caught). The
 counter wrap test catches the mutant that survives the bench in the counters (die 3's dropped increment stuck at 1
-in the high half's carry, which adds whenever the low half stands at all ones), and release 2.0's survivor there (bit
+in the high half's carry, which adds whenever the low half stands at all ones, fault counter_die3_carry_stuck of the
+grade's sign-off and ``make counter-wrap-faults``), and release 2.0's survivor there (bit
 22 of a kept count stuck at 0), and the lockstep test a fault in the
 occupancy count that every bench run misses (verification plan, Speed grade at 1.25 GHz).
 

@@ -142,6 +142,13 @@ counter_carry_registered of the top's configuration), with a look-ahead flag tha
 the clear at the wrap), and with bit 22 of a kept count's adder input stuck at 0 (0x00000001 where 0x00400001 is due).
 The whole candidate patch of the grade with the look-ahead counters also passes it.
 
+Two faults of the grade's counters are kept in ``tests/faults`` and are faults of the grade top's sign-off:
+counter_carry_registered (the registered carry) and counter_die3_carry_stuck (die 3's dropped increment stuck at 1 in
+the high half's carry, the mutant that survives the sign-off bench). ``make counter-wrap-faults`` applies each to a copy
+of the grade's sources and passes only when the test fails on each with a wrong count of the grade's counters. On
+release 2.1's build the die 3 fault reads 0x0002FFFF where 0x0001FFFF is due, at cycle 183,662, and the registered carry
+0x00000000 where 0x00010000 is due, at cycle 74,332 (run "Release 2.1 sign-off").
+
 Lockstep of the restructured modules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -263,6 +270,7 @@ five below, at the same places. The draw placed four mutants in the restructured
 stuck at 0, a write pointer bit stuck at 1 and both terms of queue_empty stuck at 1), and every bench caught them. It
 placed none in the intake's occupancy count, which the lockstep test covers (section Speed grade at 1.25 GHz). The
 counter wrap test catches the top's bit 22 survivor, but sign-off does not count it, since it does not run the top.
+It also catches the grade top's survivor in the counters (fault counter_die3_carry_stuck, ``make counter-wrap-faults``).
 
 .. list-table::
    :header-rows: 1

@@ -29,9 +29,7 @@ Paths before and after
 ----------------------
 
 Sign-off's worst setup at func SS into each cone's registers, from its slack table (release 2.0: run "Release 2.0
-sign-off"; release 2.1: run "Release 2.1 sign-off", whose top is attempt 19's layout). Cells are those on the flow's
-worst path of the core clock into the register named, at SS on the routed layout; logic excludes buffers, inverters
-and hold cells.
+sign-off"; release 2.1: run "Release 2.1 sign-off", whose top is attempt 19's layout).
 
 .. list-table::
    :header-rows: 1
@@ -43,24 +41,24 @@ and hold cells.
      - Release 2.1
    * - write pointer
      - credit[6]
-     - +9.7 ps, 19 cells, 10 logic (write_pointer[6])
+     - +9.7 ps (write_pointer[6])
      - core reset
-     - +120.8 ps; 13 cells, 3 logic into write_pointer[6]
+     - +120.8 ps (write_pointer[6])
    * - queue count
      - queue_count[2]
-     - +11.7 ps, 22 cells, 12 logic (queue_count[7])
+     - +11.7 ps (queue_count[7])
      - credit_held
-     - +49.0 ps; 15 cells, 7 logic into queue_count[7]
+     - +49.0 ps (queue_count[7])
    * - occupancy count
      - credit[6]
      - +25.1 ps, with a late clock
      - credit_held
-     - +28.9 ps, 20 cells, 12 logic, with no late clock
+     - +28.9 ps, with no late clock
    * - counters
      - gather_mask[0]
-     - +12.6 ps, 13 cells, 9 logic, with a late clock
+     - +12.6 ps, with a late clock
      - gather_valid
-     - +22.5 ps, 21 cells, 6 logic, with no late clock
+     - +22.5 ps, with no late clock
    * - credit count
      - queue_count[2]
      - +34.8 ps
@@ -77,12 +75,15 @@ and hold cells.
      - gather_mask[2], core reset
      - +167.4, +41.6, +45.5 ps
 
-The occupancy count now binds on the release count from the east strip, 280 um away: 20 cells, of which 8 are
-buffers on the wire, from credit_held through queue_read and the release count into the occupancy's choice. It is the
-cone that would bind next at the top, beside the scan inputs into the east partitions (record "Release 2.1 sign-off").
+The occupancy count now binds on the release count from the east strip, 280 um away, from credit_held through
+queue_read and the release count into the occupancy's choice. It is the cone that would bind next at the top, beside
+the scan inputs into the east partitions (record "Release 2.1 sign-off").
 
 What went unchecked
 -------------------
 
-The cell counts come from the flow's session on the routed layouts (scratch script, not committed). Release 2.0's
-occupancy path starts at chunk_in_valid in the flow, so its cell count was not taken.
+This record gave the number of cells and of logic cells on the flow's worst path into each cone, on release 2.0's and
+2.1's routed layouts. Those counts came from a session that was not committed, and they are dropped. No committed
+script counts the cells of a path: ``scripts/cell_mix`` counts a netlist's cells by threshold flavour and
+``scripts/cell_classes`` a level's placed cells by class. Release 2.0's layouts are no longer in the build to count
+them again. The slacks above are sign-off's own and stand.

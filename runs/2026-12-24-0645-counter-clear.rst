@@ -141,7 +141,56 @@ link0_clk) and one given a missing hook file both ended with ``FAIL flat timing:
 On release 2.1's layout
 -----------------------
 
-In the run "Release 2.1 sign-off" the flat session reads the clear at +73.5 ps (into u_counters.dropped_low_full[2]),
-and a session set up as sign-off's on sign-off's own layout and parasitics at +84.3 ps (into kept_count[16], the same
-scratch script with the release's paths). The 11 ps between them were not traced; sign-off's slack table names another
-start at every counter endpoint, so it holds no row of the clear.
+In the run "Release 2.1 sign-off" the flat session reads the clear at +73.5 ps (into u_counters.dropped_low_full[2],
+``make own-1250-flat_timing``). The session set up as sign-off's is now ``make own-1250-counter_clear``
+(``scripts/counter_clear``). It reads the grade's routed top (build/hzf_top_1250/6_final.v), the partition by its SS
+view (build/hzf_part_1250/6_final_SS.lib) and sign-off's SS parasitics of the same run, sources the func constraints
+with sign-off's corner variables, propagates every real clock and reads the SPEF again after the constraints, as
+sign-off's timing check does. It runs in sign-off's timer at four threads. The run fails unless every end of sign-off's
+slack table reads within 0.05 ps of it and the clocks have the grade's periods, and it then judges the clear's worst
+setup against 0 ps.
+
+From ``make own-1250-counter_clear`` on the build of release 2.1::
+
+    counter clear at func SS: u_axi.counter_clear$_DFF_P_/CLK into 265 ends, build/hzf_top_1250/6_final.v with build/signoff/hzf_top_1250/parasitics/SS.spef
+      end                                                  clear  end, session  end, sign-off
+      u_counters.kept_count[16]$_DFF_P_/D                   84.3          45.6           45.6
+      u_counters.dropped_low_full[2]$_DFFE_PP_/D            85.3          45.5           45.5
+      4667 ends read up to 0.0005 ps from sign-off's table (u_part3/link_data[27])
+    PASS counter clear: setup +84.3 ps at func SS (limit 0 ps), into u_counters.kept_count[16]$_DFF_P_/D, every end within 0.05 ps of sign-off's table
+
+The session gives the same +84.3 ps as the earlier uncommitted one, which read sign-off's own database. The column
+"end" is the worst path into the flop from any start, which is another register at every counter, so sign-off's table
+holds no row of the clear.
+
+The same session in the layout tool with the single-input hook reads the clear at +84.5 ps and kept_count[16] at
++45.8 ps, and the table's ends up to 64.4 ps apart (chunk_in_ready), so it fails the 0.05 ps limit. ``make own-1250-counter_clear_fault`` reads a copy of sign-off's SPEF whose
+capacitance unit is changed from PF to FF (``tests/faults/spef_unit_scaled.py``)::
+
+    FAIL counter clear: the session reads u_axi.s_axi_rdata[27]$_DFFE_PP_/D 332.0 ps from sign-off's table (limit 0.05 ps), so it is not set up as sign-off's
+    COUNTER CLEAR FAULT CAUGHT
+
+.. list-table:: The counter clear on release 2.1's layout, setup at func SS (ps)
+   :header-rows: 1
+
+   * - Session
+     - Worst end
+     - Slack
+     - Command
+   * - flat, single-input arcs
+     - u_counters.dropped_low_full[2]
+     - +73.5
+     - ``make own-1250-flat_timing``
+   * - as sign-off's, sign-off's timer
+     - u_counters.kept_count[16]
+     - +84.3
+     - ``make own-1250-counter_clear``
+   * - as sign-off's, layout tool with the hook
+     - u_counters.kept_count[16]
+     - +84.5 (fails the 0.05 ps limit)
+     - tools README, section Flat timing
+
+The 11 ps between the flat session and sign-off's reading on this layout were not traced. What was tried: the flat
+session times each input of the test clock muxes on its own (the fix above), and the session as sign-off's was run in
+both timers (+84.3 and +84.5 ps), so the timer accounts for 0.2 ps of the gap at most. The split into clock latencies,
+mux inputs and parasitics that the table for release 2.0 gives was not repeated on this layout.

@@ -151,21 +151,31 @@ scan_clk's 565.2 ps (group A) and 585.2 ps (group B). The credit register's inpu
 and +12.5 ps of hold in shift and capture at FF, through its early clock and the fixed HB4xp67 (58.6 ps of hold cells
 at FF in the flow's reading, with the port buffer's cell).
 
-The counter clear on release 2.1's layout reads +73.5 ps in the flat session (into u_counters.dropped_low_full[2]) and
-+84.3 ps in a session set up as sign-off's (into u_counters.kept_count[16], scratch script), 11 ps apart; sign-off's
-slack table names another start at every counter, so the clear itself is not in it.
+The counter clear on release 2.1's layout reads +73.5 ps in the flat session (into u_counters.dropped_low_full[2],
+``make own-1250-flat_timing``) and +84.3 ps in the session set up as sign-off's (into u_counters.kept_count[16],
+``make own-1250-counter_clear`` on this run's build, record "Counter clear in flat timing and sign-off"), 11 ps apart.
+Sign-off's slack table names another start at every counter, so the clear itself is not in it.
 
 What binds next
 ---------------
 
 At the top the scan inputs into partition 1 (+22.1 ps, scan_in[11] into u_part1/scan_in[3]) and the counters from the
-gather registers (+22.5 ps), then the occupancy count on the release count from the east strip (+28.9 ps, 20 cells of
-which 8 are wire buffers, record "Restructure of the grade top's cones"). In the partition, read_slot into entry at
+gather registers (+22.5 ps), then the occupancy count on the release count from the east strip (+28.9 ps, record
+"Restructure of the grade top's cones"). In the partition, read_slot into entry at
 +16.6 ps, 1.6 ps over the aim. Hold binds on a scan hop in the counters at +6.7 ps.
 
 Not run or not judged
 ---------------------
 
-DRC samples 36 of 117 windows of the partition and 118 of 589 of the top. The cell counts of the restructure record
-and the counter clear's sign-off-style session come from scratch scripts. The grade top's mutants ran only in sign-off's
-draw; the counter wrap test's kill of its counter survivor was run by hand on a changed copy of the grade's sources.
+DRC samples 36 of 117 windows of the partition and 118 of 589 of the top. The grade top's mutants ran only in sign-off's
+draw. The restructure record's cell counts came from a session that was not committed and were dropped from it. The
+counter clear's session as sign-off's was run after the release by ``make own-1250-counter_clear``, and the counter wrap
+test's kill of the grade's counter survivor by ``make counter-wrap-faults`` (fault counter_die3_carry_stuck), both on
+this run's build. The fault is also in the grade top's sign-off faults from then on, which this run did not
+have::
+
+    counter wrap fault counters_late_carry caught: cycle 74332: grade kept[1] reads 00000000, expected 00010000
+    COUNTER WRAP FAIL (exit 1, build/counter_wrap_faults/counters_late_carry/wrap/run.log)
+    counter wrap fault counter_die3_carry_stuck caught: cycle 183662: grade dropped[3] reads 0002ffff, expected 0001ffff
+    COUNTER WRAP FAIL (exit 1, build/counter_wrap_faults/counter_die3_carry_stuck/wrap/run.log)
+    COUNTER WRAP FAULTS PASS

@@ -1201,7 +1201,8 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - Hold cells of the grade's partition
    * - 2026-12-24 07:20
      - hzf_top_1250
-     - cell counts of the restructured cones on release 2.0's and 2.1's layouts
+     - cell counts of the restructured cones on release 2.0's and 2.1's layouts (scratch session, counts dropped from
+       the record)
      - -
      - -
      - -
@@ -1239,6 +1240,50 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - -
      - -
      - Release 2.1 sign-off
+   * - 2026-12-24 15:34
+     - hzf_top_1250
+     - make own-1250-counter_clear at 17b72da on release 2.1's build: PASS, all 4,667 ends of
+       sign-off's table within 0.0005 ps
+     - counter clear +84.3 (as sign-off)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Counter clear in flat timing and sign-off
+   * - 2026-12-24 15:34
+     - hzf_top_1250
+     - make own-1250-counter_clear_fault at 17b72da: sign-off's SPEF with its capacitance unit
+       misread, FAIL as required (332.0 ps from sign-off's table)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Counter clear in flat timing and sign-off
+   * - 2026-12-24 15:34
+     - hzf_top_1250
+     - make counter-wrap-faults at 086d482 on release 2.1's build: both counter faults fail the
+       counter wrap test, COUNTER WRAP FAULTS PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 2.1 sign-off
+   * - 2026-12-24 15:35
+     - hzf_top_1250
+     - the same session in the layout tool with the single-input hook at 17b72da: FAIL, ends up to
+       64.4 ps from sign-off's table
+     - counter clear +84.5
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Counter clear in flat timing and sign-off
 
 Records
 -------

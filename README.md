@@ -113,7 +113,8 @@ Closed:
   (`own-1250-port_reference`, within 3.6 ps), the grade's setup of +22.1 ps and hold of +6.7 ps at the top and
   +16.6 ps and +9.0 ps at the partition, and the partition's 1,099 hold cells;
 - the counter clear's gap between flat timing and sign-off, traced to another path in sign-off's table and to the
-  test clock muxes' inputs (+73.5 ps flat and +84.3 ps in a session as sign-off's on release 2.1's layout);
+  test clock muxes' inputs (+73.5 ps flat and +84.3 ps in a session as sign-off's on release 2.1's layout, from
+  `make own-1250-flat_timing` and `make own-1250-counter_clear`);
 - the RC correlation of the layout's extraction to sign-off's, net by net (`scripts/rc_compare`), and its factors in
   the grade's stages;
 - release 1.2's die bypass: the RTL and bench patches in eco/, the patched top's synthesis, the ECO stage on release
@@ -163,7 +164,8 @@ Open or left as they are:
   and a write clock gate held enabled, which change only macro pins that the sign-off bench may not reach (the
   project's bench builds catch all three with their macro probes); at release 1.2's top, bit 22 of a kept counter,
   which needs 4,194,304 kept chunks, past a run's time; at the grade's top, die 3's dropped increment stuck at 1 in the
-  high half's carry; the counter wrap test catches both, outside sign-off's draw; and the epoch's reset value, held to
+  high half's carry; the counter wrap test catches both, outside sign-off's draw, and the grade's one is a fault of its
+  sign-off (`make counter-wrap-faults`); and the epoch's reset value, held to
   be equivalent by an assertion of the project's bench (see the release notes);
 - the sign-off bench misses a fault placed by hand in the grade's occupancy count (one too few released where two
   chunks leave with none accepted), which the grade lockstep test catches; the mutants' draw puts no mutant in that
@@ -193,8 +195,10 @@ The machine's `signoff` command is the project's sign-off and must be installed,
 | `make bench-eco` | the project's own bench build of the patched sources, with its probes (about ten minutes to build, outside CI) |
 | `make bench-grade` | the same build of the grade's sources, every run at 800 and 888.8 ps in Verilator and in the four-state simulator, with the workload held to 9 cycles' latency and 100% chunk and update rates (about 12 minutes, outside CI) |
 | `make counter-wrap`, `make grade-lockstep` | the counters of release 1.2, of the grade and with a look-ahead carry through low-half wraps and clears; the grade's intake and output in lockstep with release 1.2's (2 s together) |
+| `make counter-wrap-faults` | the counter wrap test on copies of the grade's sources with each counter fault of `tests/faults`, every one of which must fail it (4 s) |
 | `make handoff`, `make handoff-1250` | the hand-off views of both grades (or of the grade alone) in `build/handoff/`, from the routed layouts (see the integration notes) |
-| `make own`, `make own-1250` | the project's own reset, stagger, flat timing, IR and clock tree scripts on the routed levels of release 1.2, or of the grade |
+| `make own`, `make own-1250` | the project's own reset, stagger, flat timing, IR and clock tree scripts on the routed levels of release 1.2, or of the grade (with the grade's port reference, setup correlation, scan-enable trees and counter clear) |
+| `make own-1250-counter_clear`, `make own-1250-counter_clear_fault` | the counter clear at func SS in a session set up as sign-off's, on the grade's routed levels and sign-off's parasitics (15 s); the same on a SPEF with a misread unit, which must fail |
 | `make signoff` | release 1.2's levels and the ECO, the grade's levels, each to GDS, the hand-off views, the whole sign-off of hzf_part, hzf_top_eco, hzf_part_1250 and hzf_top_1250 (`SIGNOFF_RECORD=--record` renews the recorded figures) and every project script on those layouts (outside CI; `-j 2` runs two layouts side by side) |
 | `make bench` | the 12 bench runs and two random-start runs of test=resets in Verilator, with the macro probes (`make sim` in the four-state simulator) |
 | `make model` | the Murphi models (needs Debian's rumur; not part of CI) |
