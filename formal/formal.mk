@@ -59,16 +59,17 @@ FORMAL_TIMEOUT := 600
 # basecase and induction side by side, one solver thread each
 FORMAL_JOBS := 2
 
-# $(1) proof, $(2) sby file. Anything but sby's PASS (a failure, an unknown, an error or a time-out) stops make.
+# $(1) proof, $(2) sby file, $(3) the proof's name in messages if not $(1). Anything but sby's PASS (a failure, an
+# unknown, an error or a time-out) stops make.
 define formal_prove
 	@mkdir -p $(FORMAL_DIR)
 	@start=$$(date +%s); timeout $(FORMAL_TIMEOUT) sby -f -j $(FORMAL_JOBS) -d $(FORMAL_DIR)/$(1) $(2) \
 	  > $(FORMAL_DIR)/$(1).log 2>&1; status=$$?; seconds=$$(( $$(date +%s) - start )); \
 	  if [ $$status -eq 0 ] && grep -q "DONE (PASS, rc=0)" $(FORMAL_DIR)/$(1).log; then \
-	    echo "formal $(1): PASS, $$(grep -o 'successful proof by [a-z-]*' $(FORMAL_DIR)/$(1).log) in $$seconds s"; \
+	    echo "formal $(or $(3),$(1)): PASS, $$(grep -o 'successful proof by [a-z-]*' $(FORMAL_DIR)/$(1).log) in $$seconds s"; \
 	  else \
 	    grep -E "failed assertion|DONE|ERROR" $(FORMAL_DIR)/$(1).log | tail -6; \
-	    echo "formal $(1): FAIL (exit $$status after $$seconds s), see $(FORMAL_DIR)/$(1).log"; exit 1; \
+	    echo "formal $(or $(3),$(1)): FAIL (exit $$status after $$seconds s), see $(FORMAL_DIR)/$(1).log"; exit 1; \
 	  fi
 endef
 
@@ -105,3 +106,20 @@ formal-equiv: eco-sources grade-sources
 	python3 formal/equiv_miter.py --gold $(FORMAL_EQUIV)/hzf_top_gold.json --gate $(FORMAL_EQUIV)/hzf_top_gate.json \
 	  --out $(FORMAL_EQUIV)/hzf_top_equiv.v --list $(FORMAL_EQUIV)/claims.txt
 	$(call formal_prove,equiv,formal/grade_equiv.sby)
+
+# release 2.2: the patched top against release 2.1's grade top
+FORMAL_STATUS := $(FORMAL_DIR)/status
+
+.PHONY: formal-status-equiv
+# the miter's STATUS flag runs on the AXI slave's clock net, which both sides expose
+formal-status-equiv: grade-sources status-sources
+	@mkdir -p $(FORMAL_STATUS) && rm -f $(FORMAL_STATUS)/miter.log
+	@{ FORMAL_NETS=axi_clk_a FORMAL_SOURCES=$(GRADE_SOURCES) FORMAL_SIDE=gold FORMAL_OUT=$(FORMAL_STATUS)/hzf_top_gold \
+	    yosys -q -l $(FORMAL_STATUS)/gold.log -c formal/top_side.tcl > /dev/null && \
+	  FORMAL_NETS=axi_clk_a FORMAL_SOURCES=$(STATUS_SOURCES) FORMAL_SIDE=gate FORMAL_OUT=$(FORMAL_STATUS)/hzf_top_gate \
+	    yosys -q -l $(FORMAL_STATUS)/gate.log -c formal/top_side.tcl > /dev/null && \
+	  python3 formal/status_miter.py --gold $(FORMAL_STATUS)/hzf_top_gold.json --gate $(FORMAL_STATUS)/hzf_top_gate.json \
+	    --package $(GRADE_SOURCES)/rtl/hzf_pkg.sv --out $(FORMAL_STATUS)/hzf_top_status_equiv.v \
+	    --list $(FORMAL_STATUS)/claims.txt > $(FORMAL_STATUS)/miter.log 2>&1; } || \
+	  { cat $(FORMAL_STATUS)/miter.log 2>/dev/null; echo "formal status equiv: FAIL, no miter, see $(FORMAL_STATUS)"; exit 1; }
+	$(call formal_prove,status_equiv,formal/status_equiv.sby,status equiv)

@@ -17,6 +17,13 @@ yosys flatten
 yosys opt_clean
 yosys check -assert
 
+# nets that a miter reads besides the ports and registers
+if {[info exists ::env(FORMAL_NETS)]} {
+  foreach net $::env(FORMAL_NETS) {
+    yosys expose w:$net
+  }
+}
+
 # Each box's inputs become outputs and its outputs inputs, so that the miter compares the inputs and feeds both
 # copies the same outputs. Every register becomes an output too, for the induction's register pairs.
 yosys expose -evert t:hzf_part t:hzf_sram_128x64
