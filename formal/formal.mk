@@ -107,10 +107,14 @@ formal-equiv: eco-sources grade-sources
 	  --out $(FORMAL_EQUIV)/hzf_top_equiv.v --list $(FORMAL_EQUIV)/claims.txt
 	$(call formal_prove,equiv,formal/grade_equiv.sby)
 
-# release 2.2: the patched top against release 2.1's grade top
+# release 2.2: the patched top against release 2.1's grade top, and STATUS idle on the patched top alone
 FORMAL_STATUS := $(FORMAL_DIR)/status
 
-.PHONY: formal-status-equiv
+.PHONY: formal-status formal-status-equiv formal-status-idle
+formal-status: grade-sources status-sources
+	@$(MAKE) --no-print-directory formal-status-equiv
+	@$(MAKE) --no-print-directory formal-status-idle
+
 # the miter's STATUS flag runs on the AXI slave's clock net, which both sides expose
 formal-status-equiv: grade-sources status-sources
 	@mkdir -p $(FORMAL_STATUS) && rm -f $(FORMAL_STATUS)/miter.log
@@ -123,3 +127,10 @@ formal-status-equiv: grade-sources status-sources
 	    --list $(FORMAL_STATUS)/claims.txt > $(FORMAL_STATUS)/miter.log 2>&1; } || \
 	  { cat $(FORMAL_STATUS)/miter.log 2>/dev/null; echo "formal status equiv: FAIL, no miter, see $(FORMAL_STATUS)"; exit 1; }
 	$(call formal_prove,status_equiv,formal/status_equiv.sby,status equiv)
+
+formal-status-idle: status-sources
+	@mkdir -p $(FORMAL_STATUS)
+	@FORMAL_SOURCES=$(STATUS_SOURCES) FORMAL_OUT=$(FORMAL_STATUS)/hzf_top_status_idle \
+	  yosys -q -l $(FORMAL_STATUS)/idle.log -c formal/status_idle.tcl > /dev/null || \
+	  { echo "formal status idle: FAIL, no design, see $(FORMAL_STATUS)/idle.log"; exit 1; }
+	$(call formal_prove,status_idle,formal/status_idle.sby,status idle)
