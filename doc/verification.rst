@@ -183,6 +183,60 @@ are faults of the grade's top in sign-off.
      - the induction step fails (undecided, since 8 steps from reset cannot reach the wrap), and the equivalence fails
        at step 1
 
+STATUS idle (release 2.2)
+-------------------------
+
+Release 2.2 adds idle (STATUS[10]) and idle_present (STATUS[11], which reads 1) to the grade's top by eco/status_idle.patch,
+and ``make status-sources`` writes the patched copy of the sources. Idle is the AND of the intake's not pipeline_busy
+and the output queue's queue_empty. Each term is sampled at one core edge and carried by two registers, so a read
+returns the state of the core cycle that ends at the edge where the read address was taken, which is two core edges
+before s_axi_rdata loads. Two proofs cover the change. ``make formal-status`` runs them one at a time with two solver
+processes and, like ``make formal-grade``, fails on anything but a proof (a counterexample, an undecided induction, an
+error or the 10-minute time-out). It takes about 25 s from an empty build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Design
+     - Claim
+     - Method
+     - Time
+   * - status equiv (``make formal-status-equiv``)
+     - the patched top against release 2.1's grade top
+     - every output equal in every cycle, except s_axi_rdata[11:10] after a STATUS load, where release 2.1's read 0
+     - k-induction, 2 steps, over 143 register pairs (2,543 bits) and the read data, with the change's four
+       registers free
+     - 16 to 22 s
+   * - status idle (``make formal-status-idle``)
+     - the patched top alone
+     - after every STATUS load, s_axi_rdata[11] is 1 and s_axi_rdata[10] equals idle at the core edge two core edges
+       before the load
+     - k-induction, 8 steps
+     - 1 s
+
+The equivalence uses the miter of release 2.1's proof with its assumptions, and adds a flag on the AXI slave's clock
+net. A load of STATUS into s_axi_rdata sets the flag and a load of any other address clears it, with the RTL's load
+condition (read_address_full). While the flag is clear, bits 11:10 of both read data registers must be equal. The idle
+proof binds a checker into hzf_top that keeps the idle term at the last two core edges and the value due at each load.
+It assumes test_mode low, core_clk toggling at every solver step and axi_clk at half that rate with rising edges
+aligned, and it claims nothing of idle until two core edges have passed. The partitions and queue memories are black
+boxes with free outputs. The induction needs 5 steps, and the proof fails with a history of one or of three edges,
+which confirms the lag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Proof that fails
+     - How
+   * - idle and idle_present at bits 11:10 of CTRL, and STATUS read as in release 2.1 (status_bits_other_address)
+     - status equiv
+     - bits 11:10 of the read data differ after a CTRL load at step 1
+   * - idle without the queue's term (status_idle_ignores_queue)
+     - status idle, and status equiv refuses the design
+     - idle reads 1 at step 5 while the queue holds chunks. The miter finds two of the change's registers missing.
+
 Reset cases
 -----------
 
