@@ -1,6 +1,8 @@
 # moves the pins that metal_change lists; a pin leaves its old net, and a tie keeps its other loads
 set metal_nets {}
 set metal_old_nets {}
+set metal_new_nets {}
+set metal_lost_pins {}
 foreach {name pin net_name} $metal_change {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -15,6 +17,7 @@ foreach {name pin net_name} $metal_change {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block $net_name]
+      dict set metal_new_nets $net_name 1
     }
   } else {
     set net [$block findNet $net_name]
@@ -28,6 +31,8 @@ foreach {name pin net_name} $metal_change {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     dict set metal_old_nets [$old getName] 1
+    set box [$iterm getBBox]
+    lappend metal_lost_pins [list [$old getName] $name $pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     set old_held [$old isDoNotTouch]
     $old setDoNotTouch 0
     $iterm disconnect
@@ -40,5 +45,5 @@ foreach {name pin net_name} $metal_change {
   $inst setDoNotTouch $held
   dict set metal_nets $net_name 1
 }
-puts "metal change: [llength $metal_change] entries, [dict size $metal_nets] nets gain a pin,\
+puts "metal change: [expr {[llength $metal_change] / 3}] pins moved, [dict size $metal_nets] nets gain a pin,\
   [dict size $metal_old_nets] nets lose one"

@@ -24,7 +24,7 @@ proc net_slacks {names} {
     }
     set slacks {}
     foreach {delay scene} {max SS min FF} {
-      set paths [find_timing_paths -through $net -path_delay $delay -scene $scene]
+      set paths [find_timing_paths -through $net -path_delay $delay -scene $scene -sort_by_slack]
       lappend slacks [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "-"}]
     }
     dict set result $name $slacks
