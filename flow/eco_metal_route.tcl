@@ -116,7 +116,7 @@ close $cuts
 puts "metal route: $held nets held"
 
 if {[info exists metal_wide_nets] && [llength $metal_wide_nets]} {
-  create_ndr -name metal_span -width $metal_wide_widths
+  create_ndr -name metal_span -spacing $metal_wide_spacing
   foreach name $metal_wide_nets {
     assign_ndr -ndr metal_span -net $name
   }

@@ -63,9 +63,9 @@ set metal_change {
   _06532_ B2 +status_bit11_term
 }
 
-# The crossing's spans, about 200 um from the east strip to the spine and 180 um on to the west group, take wide
-# wires on Metal3 and Metal4, the widths that the technology allows next above the minimum, because a BUFx4 spare
-# driving minimum wires over the east span exceeded the slew limit at SS (343 ps against 320).
+# The crossing's spans, about 200 um from the east strip to the spine and 180 um on to the west group, keep twice
+# the usual spacing from their neighbours, because a BUFx4 spare driving the east span with minimum spacing exceeded
+# the slew limit at SS (343 ps against 320); wider wires made it worse (365 ps), since the buffer's drive, not the
+# wire's resistance, sets the slew.
 set metal_wide_nets {status_queue_span_east status_queue_span_west}
-set metal_wide_widths {M3 0.09 M4 0.12}
-
+set metal_wide_spacing *2
