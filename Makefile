@@ -25,12 +25,13 @@ all: place-hzf_part abstract-hzf_part place-hzf_top picture-hzf_part picture-hzf
 # the test command of the README and of CI
 check: check-function check-reset check-formal check-flow check-equiv check-early check-floorplan
 
-check-function: eco-sources grade-sources
+check-function: eco-sources grade-sources status-sources
 	$(SIGNOFF) run signoff/hzf_part.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/check-hzf_part
 	$(SIGNOFF) run signoff/hzf_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/check-hzf_top
 	$(SIGNOFF) run signoff/hzf_top_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/check-hzf_top_eco
 	$(SIGNOFF) run signoff/hzf_part_1250.toml -j $(SIGNOFF_CORES) --only lock,design --out build/signoff/check-hzf_part_1250
 	$(SIGNOFF) run signoff/hzf_top_1250.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/check-hzf_top_1250
+	$(SIGNOFF) run signoff/hzf_top_1250_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/check-hzf_top_1250_eco
 	$(MAKE) --no-print-directory counter-wrap
 	$(MAKE) --no-print-directory grade-lockstep
 
@@ -38,7 +39,7 @@ check-reset:
 	$(MAKE) --no-print-directory own-reset_check OWN_RTL=rtl
 	$(MAKE) --no-print-directory own-reset_check
 
-check-formal: formal-grade
+check-formal: formal-grade formal-status
 
 check-flow: place-hzf_part abstract-hzf_part place-hzf_top place-hzf_part_1250 abstract-hzf_part_1250 place-hzf_top_1250
 
@@ -89,28 +90,37 @@ doc-pictures-1250: build/hzf_part_1250/6_final.def build/hzf_top_1250/6_final.de
 	$(call doc_picture,hzf_part_1250,,build/hzf_part_1250/6_final.def,hzf_part_1250_routed.png,480)
 	$(call doc_picture,hzf_top_1250,build/hzf_part_1250/6_final.lef,build/hzf_top_1250/6_final.def,hzf_top_1250_routed.png,900)
 
-# every level from a clean checkout to GDS: release 1.1's top and its ECO into release 1.2's, and the 1.25 GHz grade's
-# partition and top, and the grade's bench at both core periods; then the grade's proofs and tests, the hand-off views,
-# the whole sign-off of the four signed-off levels, and the project's own scripts on the same routed layouts. The views come first, so that their manifest names a clean tree while
-# SIGNOFF_RECORD=--record renews runs/signoff.csv.
+# every level from a clean checkout to GDS: release 1.1's top and its ECO into release 1.2's, the 1.25 GHz grade's
+# partition and top, and release 2.2's metal-only change of the grade's top, with the grade's bench and release
+# 2.2's at both core periods; then the proofs and tests, the hand-off views, the whole sign-off of the five levels,
+# and the project's own scripts on the same routed layouts. The views come first, so that their manifest names a
+# clean tree while SIGNOFF_RECORD=--record renews runs/signoff.csv.
 SIGNOFF_RECORD ?=
-signoff: layout-hzf_part layout-hzf_top layout-hzf_top_eco layout-hzf_part_1250 layout-hzf_top_1250 bench-grade
+signoff: layout-hzf_part layout-hzf_top layout-hzf_top_eco layout-hzf_part_1250 layout-hzf_top_1250 \
+    layout-hzf_top_1250_eco bench-grade bench-status
 	$(MAKE) --no-print-directory eco-frozen-check
 	$(MAKE) --no-print-directory grade-pins-check
 	$(MAKE) --no-print-directory formal-grade
+	$(MAKE) --no-print-directory formal-status
 	$(MAKE) --no-print-directory counter-wrap
+	$(MAKE) --no-print-directory counter-wrap-faults
 	$(MAKE) --no-print-directory grade-lockstep
 	$(MAKE) --no-print-directory handoff
 	$(SIGNOFF) run signoff/hzf_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 	$(SIGNOFF) run signoff/hzf_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 	$(SIGNOFF) run signoff/hzf_part_1250.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 	$(SIGNOFF) run signoff/hzf_top_1250.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
+	$(SIGNOFF) run signoff/hzf_top_1250_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 	$(MAKE) --no-print-directory own-layouts SIGNOFF_PART=hzf_part SIGNOFF_TOP=hzf_top SIGNOFF_TOP_BUILD=build/hzf_top_eco
 	$(MAKE) --no-print-directory own-layouts SIGNOFF_PART=hzf_part_1250 SIGNOFF_TOP=hzf_top_1250 \
 	  SIGNOFF_TOP_BUILD=build/hzf_top_1250
+	$(MAKE) --no-print-directory own-layouts SIGNOFF_PART=hzf_part_1250 SIGNOFF_TOP=hzf_top_1250_eco \
+	  SIGNOFF_TOP_BUILD=build/hzf_top_1250_eco
 	scripts/vt_recovery hzf_part_1250 hzf_top_1250
 	$(MAKE) --no-print-directory own
 	$(MAKE) --no-print-directory own-1250
+	$(MAKE) --no-print-directory own-1250-eco
+	$(MAKE) --no-print-directory own-1250-counter_clear_fault
 
 # the floorplan, scan, cell and hold-cell scripts on one grade's routed partition and top
 .PHONY: own-layouts

@@ -89,3 +89,35 @@ metal-plan: build/hzf_top_1250_eco/6_metal_plan.rpt
 metal-route: build/hzf_top_1250_eco/6_metal_routed.def
 layout-hzf_top_1250_eco: build/hzf_top_1250_eco/1_synth.v build/hzf_top_1250_eco/6_metal_plan.rpt \
   build/hzf_top_1250_eco/6_final.gds build/hzf_top_1250_eco/scan_chains.txt
+
+# the changed top's IR maps: the project's IR script on its layout, named for its hand-off slot
+STATUS_IR_DIR := build/own/ir_peak_1250_eco
+STATUS_IR_FILES := $(foreach mode,func shift,$(foreach net,VDD VSS,$(STATUS_IR_DIR)/hzf_top_1250_eco_$(mode)_$(net).csv))
+
+$(STATUS_IR_DIR)/ir.hash: flow-hash-always build/hzf_top_1250_eco/6_final.def build/hzf_top_1250_eco/6_final.spef \
+    build/hzf_part_1250/6_final.def build/hzf_part_1250/6_final.spef build/hzf_part_1250/6_final.lef \
+    build/hzf_part_1250/6_final_TT.lib build/hzf_top_1250/3_bump_sources.toml $(FLOW_CONSTRAINTS) \
+    $(HANDOFF_CONSTRAINTS_1250) scripts/ir_peak scripts/ir_peak.tcl scripts/levels.py flow/platform.tcl flow/rc.tcl
+	$(call flow_hash)
+
+$(STATUS_IR_FILES) &: $(STATUS_IR_DIR)/ir.hash | $(POWER_BENCH_BINARY)
+	@mkdir -p $(STATUS_IR_DIR)
+	$(OWN_SESSION) scripts/ir_peak --bench $(POWER_BENCH_BINARY) --grade 1250 --top-def build/hzf_top_1250_eco/6_final.def \
+	  --top-spef build/hzf_top_1250_eco/6_final.spef --work $(STATUS_IR_DIR) > $(STATUS_IR_DIR)/ir_peak.out 2>&1; \
+	  status=$$?; cat $(STATUS_IR_DIR)/ir_peak.out; exit $$status
+	for mode in func shift; do for net in VDD VSS; do \
+	  cp $(STATUS_IR_DIR)/hzf_top_1250_$${mode}_$$net.csv $(STATUS_IR_DIR)/hzf_top_1250_eco_$${mode}_$$net.csv || exit 1; \
+	done; done
+
+# the project's own checks on the changed top, as on the grade's
+FLOW_SDC_hzf_top_1250_eco := $(FLOW_SDC_hzf_top_1250)
+FLOW_HOOKS_hzf_top_1250_eco := $(FLOW_HOOKS_hzf_top_1250)
+
+# the changed top's IR is the hand-off's run above, in a folder of its own, so the grade's IR files stay as they are
+STATUS_OWN_CHECKS := own-reset_check own-stagger own-flat_timing own-clock_trees $(OWN_GRADE_CHECKS_1250)
+
+.PHONY: own-1250-eco
+own-1250-eco: status-sources $(STATUS_IR_FILES)
+	$(MAKE) --no-print-directory $(STATUS_OWN_CHECKS) OWN_GRADE=1250 OWN_TOP=build/hzf_top_1250_eco \
+	  OWN_RTL=build/status_idle/src/rtl
+	@grep '^PASS ir hzf_top_1250 ' $(STATUS_IR_DIR)/ir_peak.out

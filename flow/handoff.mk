@@ -28,7 +28,7 @@ endef
 # A slot is a folder under build/handoff whose files take the name of the module. Its layout is that of a level,
 # in build/LEVEL, and a top's slot also names the routed partition of its own grade. Release 1.2 hands off the ECO'd
 # top. flow/grade_1250.mk is read after this file, so the grade's inputs are named here and not taken from it.
-HANDOFF_SLOTS := hzf_part hzf_top hzf_part_1250 hzf_top_1250
+HANDOFF_SLOTS := hzf_part hzf_top hzf_part_1250 hzf_top_1250 hzf_top_1250_eco
 
 HANDOFF_MODULE_hzf_part := hzf_part
 HANDOFF_LEVEL_hzf_part := hzf_part
@@ -48,16 +48,25 @@ HANDOFF_LEVEL_hzf_top_1250 := hzf_top_1250
 HANDOFF_PART_hzf_top_1250 := build/hzf_part_1250
 HANDOFF_IR_hzf_top_1250 := build/own/ir_peak_1250
 
+# release 2.2 of the grade: the top changed in metal, timed with the grade's constraints
+HANDOFF_MODULE_hzf_top_1250_eco := hzf_top
+HANDOFF_LEVEL_hzf_top_1250_eco := hzf_top_1250_eco
+HANDOFF_SDC_LEVEL_hzf_top_1250_eco := hzf_top_1250
+HANDOFF_PART_hzf_top_1250_eco := build/hzf_part_1250
+HANDOFF_IR_hzf_top_1250_eco := build/own/ir_peak_1250_eco
+
 # the grade's constraint files, and the released levels' settings that the grade's settings source
 HANDOFF_CONSTRAINTS_1250 := $(wildcard constraints/*_1250*.sdc)
 HANDOFF_INPUTS_hzf_part_1250 := $(HANDOFF_CONSTRAINTS_1250) flow/hzf_part.settings.tcl flow/hzf_part.route.tcl
 HANDOFF_INPUTS_hzf_top_1250 := $(HANDOFF_CONSTRAINTS_1250) constraints/hzf_top_views_func.sdc \
   flow/hzf_top_1250.settings.tcl flow/hzf_top_1250.route.tcl flow/hzf_top.settings.tcl flow/hzf_top.route.tcl
+HANDOFF_INPUTS_hzf_top_1250_eco := $(HANDOFF_INPUTS_hzf_top_1250)
 
 handoff_slots_of = $(foreach slot,$(HANDOFF_SLOTS),$(if $(filter $(1),$(HANDOFF_MODULE_$(slot))),$(slot)))
 
 # a slot's constraints for a mode are its level's own file where there is one, else the module's
-handoff_sdc = $(firstword $(wildcard constraints/$(HANDOFF_LEVEL_$(1))_$(2).sdc) constraints/$(HANDOFF_MODULE_$(1))_$(2).sdc)
+handoff_sdc = $(firstword $(wildcard constraints/$(or $(HANDOFF_SDC_LEVEL_$(1)),$(HANDOFF_LEVEL_$(1)))_$(2).sdc) \
+  constraints/$(HANDOFF_MODULE_$(1))_$(2).sdc)
 
 define handoff_level
 
@@ -218,4 +227,5 @@ $(eval $(call handoff_ir,_1250,$(HANDOFF_CONSTRAINTS_1250)))
 
 .PHONY: handoff handoff-1250
 handoff: layout-hzf_part layout-hzf_top_eco handoff-hzf_part handoff-hzf_top handoff-1250
-handoff-1250: layout-hzf_part_1250 layout-hzf_top_1250 handoff-hzf_part_1250 handoff-hzf_top_1250
+handoff-1250: layout-hzf_part_1250 layout-hzf_top_1250 layout-hzf_top_1250_eco handoff-hzf_part_1250 handoff-hzf_top_1250 \
+  handoff-hzf_top_1250_eco

@@ -18,6 +18,7 @@ LEVELS = {
     "hzf_top": ("hzf_top", "1125"),
     "hzf_part_1250": ("hzf_part", "1250"),
     "hzf_top_1250": ("hzf_top", "1250"),
+    "hzf_top_1250_eco": ("hzf_top", "1250"),
 }
 
 
@@ -46,10 +47,14 @@ def partition_build(level):
     return build(level_name("hzf_part", grade(level)))
 
 
-# a mode's constraints are the level's own file where the grade has one, else the design's, which both grades share
+# a mode's constraints are the level's own file where the grade has one, else the design's, which both grades share;
+# a level changed from a grade's (release 2.2's top) takes that grade's files
 def constraints(level, mode):
-    own = f"constraints/{level}_{mode}.sdc"
-    return own if os.path.isfile(os.path.join(ROOT, own)) else f"constraints/{design(level)}_{mode}.sdc"
+    for name in (level, level_name(design(level), grade(level))):
+        own = f"constraints/{name}_{mode}.sdc"
+        if os.path.isfile(os.path.join(ROOT, own)):
+            return own
+    return f"constraints/{design(level)}_{mode}.sdc"
 
 
 # every crossing and raw reset is bounded to one core period
