@@ -121,3 +121,5 @@ own-1250-eco: status-sources $(STATUS_IR_FILES)
 	$(MAKE) --no-print-directory $(STATUS_OWN_CHECKS) OWN_GRADE=1250 OWN_TOP=build/hzf_top_1250_eco \
 	  OWN_RTL=build/status_idle/src/rtl
 	@grep '^PASS ir hzf_top_1250 ' $(STATUS_IR_DIR)/ir_peak.out
+	scripts/metal_change_timing > build/own/metal_change_timing.txt || { cat build/own/metal_change_timing.txt; exit 1; }
+	@cat build/own/metal_change_timing.txt

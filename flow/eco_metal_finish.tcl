@@ -43,16 +43,22 @@ report_checks -path_delay min -group_path_count 20 -format end > $build_dir/6_fi
 
 # every net of the change, at the slow corner for setup and the fast one for hold
 set report [open $build_dir/6_metal_paths.rpt w]
-puts $report "# written by flow/eco_metal_finish.tcl: worst setup (SS) and hold (FF) through each net of the change, ps"
+puts $report "# written by flow/eco_metal_finish.tcl: worst setup (SS) and hold (FF) through each net of the change, ps,\
+  with the endpoint of each"
 foreach {name pin net_name} $metal_change {
   dict set change_nets [string trimleft $net_name +] 1
 }
 foreach name [lsort [dict keys $change_nets]] {
-  set slacks {}
+  set fields {}
   foreach {delay scene} {max SS min FF} {
     set paths [find_timing_paths -through [get_nets $name] -path_delay $delay -scene $scene -sort_by_slack]
-    lappend slacks [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "-"}]
+    if {[llength $paths]} {
+      set path [lindex $paths 0]
+      lappend fields [format %.1f [get_property $path slack]] [get_full_name [get_property $path endpoint]]
+    } else {
+      lappend fields - -
+    }
   }
-  puts $report [format "%-36s %10s %10s" $name {*}$slacks]
+  puts $report [format "%-32s %8s %-44s %8s %s" $name {*}$fields]
 }
 close $report
