@@ -39,20 +39,30 @@ sim-random: $(SIM_DIR)/files.f
 	  else echo "test=$$run random start: FAIL"; status=1; fi; \
 	done; exit $$status
 
-# the 1.25 GHz grade's bench at each of its periods (tests/tests.mk), from reset and from a random start
-GRADE_SIM_DIR := build/grade_1250/sim
-
-.PHONY: sim-grade
-sim-grade: grade-sources
+# a patched copy's bench at each of the grade's periods (tests/tests.mk), from reset and from a random start
+# sim_periods: the copy's sources, the folder of its logs
+define sim_periods
 	@status=0; for period in $(GRADE_BENCH_PERIODS); do \
-	  $(MAKE) -s --no-print-directory -k -C $(GRADE_SOURCES) -f $(abspath tools/sim.mk) sim sim-random \
-	    SIM_DIR=$(abspath $(GRADE_SIM_DIR))/$$period SIM_PLUSARGS=+period_ns=$$period | sed "s/^/period $$period ns /"; \
+	  $(MAKE) -s --no-print-directory -k -C $(1) -f $(abspath tools/sim.mk) sim sim-random \
+	    SIM_DIR=$(abspath $(2))/$$period SIM_PLUSARGS=+period_ns=$$period | sed "s/^/period $$period ns /"; \
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
-	  for log in $(GRADE_SIM_DIR)/$$period/*.log; do \
+	  for log in $(2)/$$period/*.log; do \
 	    grep -q "core period $$(printf '%.4f' $$period) ns" $$log || { echo "$$log: not at $$period ns"; status=1; }; \
 	  done; \
-	  scripts/bench_figures $(GRADE_SIM_DIR)/$$period/workload-$(BENCH_SEED).log $(GRADE_BENCH_FIGURES) || status=1; \
+	  scripts/bench_figures $(2)/$$period/workload-$(BENCH_SEED).log $(GRADE_BENCH_FIGURES) || status=1; \
 	done; exit $$status
+endef
+
+GRADE_SIM_DIR := build/grade_1250/sim
+STATUS_SIM_DIR := build/status_idle/sim
+
+.PHONY: sim-grade sim-status
+sim-grade: grade-sources
+	$(call sim_periods,$(GRADE_SOURCES),$(GRADE_SIM_DIR))
+
+# release 2.2's bench on its own copy (eco/status.mk)
+sim-status: status-sources
+	$(call sim_periods,$(STATUS_SOURCES),$(STATUS_SIM_DIR))
 
 # the counter wrap test on the sources that tests/tests.mk gathers
 .PHONY: counter-wrap
