@@ -18,3 +18,19 @@ $(STATUS_RTL): $(STATUS_SOURCES)/patched ;
 
 .PHONY: status-sources
 status-sources: $(STATUS_SOURCES)/patched
+
+# the change's bench at the grade's core periods, held to the grade's figures (tests/tests.mk), in Verilator and then
+# in the four-state simulator, as make bench-grade runs the grade's
+STATUS_BENCH_DIR := build/status_idle/bench
+
+.PHONY: bench-status bench-status-runs
+bench-status: $(STATUS_SOURCES)/patched
+	@status=0; $(MAKE) --no-print-directory bench-status-runs || status=1; \
+	$(MAKE) --no-print-directory sim-status || status=1; exit $$status
+
+# a failing run's first BENCH FAIL line is printed after the list
+bench-status-runs: $(STATUS_SOURCES)/patched
+	@$(MAKE) --no-print-directory -C $(STATUS_SOURCES) -f tb/tb.mk -f $(abspath tests/bench_periods.mk) bench-periods \
+	  BENCH_DIR=$(abspath $(STATUS_BENCH_DIR)) BENCH_PERIODS='$(GRADE_BENCH_PERIODS)' BENCH_THREADS=$(BENCH_THREADS) \
+	  BENCH_FIGURES='$(GRADE_BENCH_FIGURES)' BENCH_FIGURE_SCRIPT=$(abspath scripts/bench_figures) \
+	  || { for log in $(STATUS_BENCH_DIR)/*/*.log; do grep -m1 -H '^BENCH FAIL:' $$log; done; exit 1; }
