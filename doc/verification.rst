@@ -183,6 +183,100 @@ are faults of the grade's top in sign-off.
      - the induction step fails (undecided, since 8 steps from reset cannot reach the wrap), and the equivalence fails
        at step 1
 
+STATUS idle (release 2.2)
+-------------------------
+
+Release 2.2 adds two STATUS bits to the grade's RTL (``eco/status_idle.patch``). Bit 10, idle, is set when the core
+cycle that ends at the edge where the read address is taken held no chunk between the input register and the gather
+register, none in the output queue and no queue read. Both terms pass two registers and the read data is loaded two
+core edges after the address, so the bit shows exactly that cycle. Bit 11, idle_present, reads 1 on every STATUS read.
+The bench is the grade's with ``eco/bench_status.patch``, which ``make status-sources`` applies after the RTL patch,
+and the twelve runs keep their names.
+
+The model marks the cycles n + 1 to n + 9 as busy for a chunk taken at edge n, and the cycles n + 10 to l for a chunk
+that is loaded into the output register at edge l later than n + 9. A monitor records the core edge at which each read
+address is taken. On every STATUS read of every run, bit 11 must be 1, bits 31:12 must be 0 and bit 10 must equal the
+model's value for that edge. A read is judged once every chunk taken before its edge has left or been dropped, because
+a chunk held in the queue gives its cycles only when it leaves, and a run fails if a read is still unjudged at its
+end. A core reset clears both terms at the third core edge after core_rst_n falls. A read whose edge falls where a
+chunk lost in that reset may have been queued is counted but not judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Case
+     - Run
+     - Checks
+   * - reset values
+     - test=registers
+     - STATUS reads 0x00000C00 after the power-up reset
+   * - core reset alone
+     - test=registers
+     - after CHECKER is written, an 18-cycle core reset leaves STATUS at 0x00000E00: checker_written, idle and
+       idle_present set, no store valid
+   * - chunks flowing
+     - test=registers, test=credits
+     - reads while chunks count and while a slow router drains on 12% of cycles
+   * - last chunk into the queue without credits
+     - test=credits
+     - eight rounds, each with one chunk into the empty queue, read addresses taken at n + 9 and at n + 10 (idle 0)
+   * - chunk waiting for credits
+     - test=credits
+     - a read 13 cycles after the entry read (idle 0)
+   * - queue drain
+     - test=credits
+     - one credit lets the chunk leave at l, read addresses taken at l (idle 0) and at l + 1 (idle 1)
+   * - after the drain
+     - test=credits
+     - a read 4 cycles after the drain read (idle 1)
+   * - every other STATUS read
+     - all runs
+     - the reads that wait for an apply or a store valid, judged in the same way
+
+The rounds shift the chunk and the credit against axi_clk, whose rising edges fall on every second core edge, so that
+both core edges of an axi cycle are reached at the entry and at the drain. Each round starts its chunk, its credit and
+its reads 0.1 ns after an edge, so that no simulator's order of processes at the edge moves them, and test=credits
+fails if any of the four edges was not reached.
+
+``make bench-status`` runs the patched bench at 800 and 888.8 ps as ``make bench-grade`` runs the grade's: the twelve
+runs and two random-start runs in Verilator, then the four-state runs from reset and from a random start, 72 runs in
+all. The workload run must give the grade's figures (latency 9 cycles, chunk and update rates 100%) at both periods in
+both simulators. A failing Verilator run's first BENCH FAIL line is printed after the list.
+
+Each fault below was seen to fail the target's Verilator runs at both periods and its four-state runs at 800 ps. The
+first is the grade's RTL without ``eco/status_idle.patch``, and the others are in ``tests/faults``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 44
+
+   * - Fault
+     - Runs that fail
+     - First failure
+   * - release 2.1's RTL
+     - every run but test=scan
+     - STATUS idle_present reads 0
+   * - idle without the queue term (``status_idle_no_queue.patch``)
+     - test=credits, and test=resets (random start 3 at 800 ps in Verilator, seed 1 in the four-state simulator)
+     - STATUS idle reads 1 for the core cycle that ends at edge N, expected 0, while chunks wait for credits
+   * - queue term one register short (``status_queue_one_stage.patch``)
+     - test=credits
+     - as above, at the drain edge l
+   * - pipeline term one register short (``status_pipeline_one_stage.patch``)
+     - test=credits
+     - as above, at the entry edge n + 9
+
+The level's design description, ``designs/hzf_top_1250_eco.json``, is the grade's with every RTL and bench path on
+``build/status_idle/src``. Sign-off's bench check on it (``--only lock,design,bench``) passed all 21 items, and its
+twelve runs at 800 ps took 4.6 s together. Its mutants check (``--only mutants``) caught 27 of 30 mutants over all
+modules and 19 of 20 in control logic, against bars of 26 of 30 and 14 of 20. The draw placed two mutants in the logic
+that feeds idle, pipeline_busy stuck at 1 at the first register of the pipeline term (caught by test=link_errors) and
+the read term of queue_empty stuck at 1 (caught by test=credits). The four survivors are of the kinds listed in
+section Mutation testing: the epoch's reset value in u_part3, the write clock gate of macro 5 in u_part3 held enabled,
+a macro read without a request in u_part3, and a carry into the high half of DROPPED_3 that acts only while the low
+half is full.
+
 Reset cases
 -----------
 
