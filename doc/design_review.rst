@@ -515,9 +515,11 @@ named by their ``test=`` argument, and runs by their record's title.
        occupancy path, which binds at +28.9 ps (run "Release 2.1 sign-off"), and splicing the bit into the read mux in
        the west box adds about 275 um to the counters' path into s_axi_rdata[10].
      - serious
-     - The crossing is cut by spare flops in the east strip and spine groups. Every span, tap and spliced path is timed
-       on the global route first, the taps go on branches that don't bind, and the term enters the read mux on the
-       AXI-domain decode of STATUS.
+     - The crossing is cut by a spare flop in the east strip and one in the west group, with the spine's BUFx4 spare
+       as a repeater between them, after a spine flop's path into s_axi_rdata[10] read -98 ps on the global route.
+       Every span, tap and spliced path is timed on the global route first, the taps go on the branches with the most
+       slack, and the bits enter the read mux on its CHECKER terms with the STATUS decode, so the counters' inputs keep
+       their wiring.
      - Sign-off's setup at func SS on hzf_top_1250_eco along the crossing and into s_axi_rdata[10], with the global
        route's timing of each span and tap beside it (record "Metal-only change of the grade's top").
    * - E2
@@ -559,10 +561,12 @@ named by their ``test=`` argument, and runs by their record's title.
        the bypassed delay must be 2.9 to 17.9 ps. An HB1xp67 gives 15 to 20 ps at FF, and an HB2xp67 would leave about
        -11 ps.
      - minor
-     - The cell is named with its sign-off delay at FF, and the bypass is kept only if sign-off then reads at least
-       +5 ps of hold at capture FF.
-     - Sign-off's hold in capture at FF on hzf_top_1250_eco, with the cell and its delay in the record "Metal-only
-       change of the grade's top".
+     - The cell is named with its delay at FF, and the bypass is kept only if sign-off then reads at least +5 ps of
+       hold at capture FF. scan_en's repair left one delay cell, hold6318 (HB3xp67), which the flow's session reads at
+       34.4 ps at FF in capture. Its bypass would leave about -11.5 ps, so the chain stays. Sign-off reports no delay
+       of a single cell, so the flow's figure stands in.
+     - The record "Metal-only change of the grade's top", with scan_en's hold at capture FF from sign-off on
+       hzf_top_1250_eco.
    * - e7
      - The plan's reset value was wrong. After a core reset alone CHECKER stays written, so STATUS reads 0x00000E00
        (checker_written, idle and idle_present), and a die's clear sets sweep_busy before any chunk is taken.

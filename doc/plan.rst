@@ -1793,23 +1793,23 @@ registers.
    * - Register
      - Clock
      - Next value
-     - Spare group
+     - Spare flop
    * - status_queue_busy
      - core_clk_b
      - ~queue_empty
-     - east strip
+     - spare_east_dffhqnx1_0 (east strip)
    * - status_queue_empty
-     - core_clk_b
+     - core_clk_a
      - ~status_queue_busy
-     - spine
+     - spare_west_dffhqnx1_2 (west intake)
    * - status_pipeline_idle
      - core_clk_a
      - ~pipeline_busy
-     - west intake
+     - spare_west_dffhqnx1_0 (west intake)
    * - status_pipeline_idle_late
      - core_clk_a
      - status_pipeline_idle
-     - west intake
+     - spare_west_dffhqnx1_1 (west intake)
 
 STATUS bit 10 is status_pipeline_idle_late & status_queue_empty, and bit 11 is the constant 1 on the STATUS decode.
 Each register holds the value that its spare flop stores, so the RTL (``eco/status_idle.patch``) and the changed
@@ -1827,60 +1827,73 @@ the last chunk in the gather register in cycle c, gather_valid falls and queue_n
 term registered once would still hold queue_empty 1 from cycle c, and the unregistered intake term would show the
 empty pipeline of cycle c + 1, so idle would read 1 with the chunk in the queue (Windowren-HZF design review, E2).
 
-The queue's term has to cross the die. It leaves the output's registers in the east strip and reaches the register of
-s_axi_rdata[10], which stands by its pin in the north-west corner, through the fixed spare groups.
+The queue's term has to cross the die. The spare groups stand at fixed boxes (east strip 274-298 x 10-35 um, spine
+150-200 x 88.5-100.5 um, west intake 2-14 x 60-85 um), and their cells sit at the boxes' near corners. The term is
+formed and sampled in the east strip, crosses to the west group in one core cycle through the BUFx4 spares of the east
+strip and the spine, and is sampled again there; the intake's term is formed and sampled twice in the west group. The
+second queue register was first planned in the spine, but its path on through the west group's gates into
+s_axi_rdata[10] read -98 ps on the global route, so it moved to the west group, on the intake's clock group. Both
+terms meet in the west group's gates, which enter bits 10 and 11 into the read mux through the CHECKER terms of its
+OA222 gates (die_map[2] or die_map[3] with the CHECKER decode), so the counters' inputs of the mux keep their wiring.
 
 .. list-table::
    :header-rows: 1
 
    * - Span
-     - Length (um)
-   * - queue_nonempty and read_pending to the east strip group (274.0 10.0 298.0 35.0)
-     - 62
-   * - east strip group to the spine group (150.0 88.5 200.0 100.5)
-     - 183
-   * - spine group to the west intake group (2.16 60.0 14.16 85.0)
-     - 189
-   * - west intake group to s_axi_rdata[10]'s register
-     - 138
-   * - total
-     - about 570
+     - Routed length (um)
+   * - queue_nonempty's complement, from the queue control to the east strip's NAND2
+     - about 110
+   * - east strip buffer to spine buffer
+     - 208
+   * - spine buffer to the west group's flop
+     - 181
+   * - west group's gates to the OA222 inputs of bits 10 and 11, then s_axi_rdata's registers
+     - about 60, then release 2.1's mux wiring
 
-Between the groups the spans are measured from box centre to box centre. The spare flops of the east strip and the
-spine cut the crossing into three paths between registers: 62 um into the east flop, 183 um on to the spine flop, and
-327 um through the west group's gates into s_axi_rdata[10]. The intake's term is delayed by as many spare flops in the
-west group. Every span, tap and spliced path is timed on the global route before the detailed route. The taps on
-queue_nonempty and read_pending are taken on branches that don't bind, away from the occupancy count's path from the
-east strip, which binds at +28.9 ps (run "Release 2.1 sign-off"). Bit 10 enters the read mux on the AXI-domain decode
-of STATUS, so the counters' paths into s_axi_rdata[10] are not spliced.
-
-The table gives the spares as planned. The layout decides the exact cells, and the ECO's record (record "Metal-only
-change of the grade's top") gives the spares as built, the spares left and the nets rerouted.
+The crossing's two long spans keep twice the usual spacing from their neighbours, because the east span driven by a
+BUFx4 over minimum spacing exceeded the slew limit at SS; wider wires made it worse, since the buffer's drive sets the
+slew. The taps are taken where the record "Metal-only change of the grade's top" found slack: die_map[2] behind its
+inverter, die_map[3] at its flop (its inverter binds the ready port), the pipeline's AND4 by its four inputs, whose
+own output is weak, and queue_nonempty on the one net it drives, where the tap costs the occupancy count's path from
+the east strip about 10 ps at sign-off. A net that gains a pin must not reach above Metal4, since the router routes
+such a net anew.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Spare cell
+     - Spare cells
      - Function
    * - east strip
-     - NAND2x1
-     - queue busy, from the complements of queue_nonempty and read_pending
+     - spare_east_nand2x1_0
+     - ~queue_empty from the complements of queue_nonempty and read_pending
    * - east strip
-     - flip-flop
+     - spare_east_dffhqnx1_0
      - status_queue_busy
-   * - spine
-     - flip-flop
+   * - east strip, spine
+     - spare_east_bufx4_0, spare_spine_bufx4_0
+     - repeaters of the crossing
+   * - west intake
+     - spare_west_dffhqnx1_2
      - status_queue_empty
    * - west intake
-     - two NAND2x1 and one NOR2x1
-     - not pipeline_busy
+     - spare_west_nand2x1_0, spare_west_nand2x1_1, spare_west_nor2x1_0, spare_west_ao22x1_0 to _2
+     - ~pipeline_busy, from the AND3, the AND4's four inputs and delay line A's first two stages
    * - west intake
-     - INVx2 and two flip-flops
+     - spare_west_dffhqnx1_0, spare_west_invx2_0, spare_west_dffhqnx1_1
      - status_pipeline_idle and status_pipeline_idle_late
    * - west intake
-     - gates from the group's NAND2x1, NOR2x1, AOI21x1, OAI21x1 and AO22x1
-     - bits 10 and 11 into the read mux on the STATUS decode
+     - spare_west_nor2x1_1
+     - idle, from both second registers
+   * - west intake
+     - spare_west_nand2x1_2, spare_west_invx2_1, spare_west_aoi21x1_0
+     - bit 10: the CHECKER term of die_map[2], cleared on a STATUS read with idle
+   * - west intake
+     - spare_west_nor2x1_2, spare_west_nor2x1_3
+     - bit 11: the CHECKER term of die_map[3], cleared on every STATUS read
+
+The change uses 19 of the 93 spare gates and flops and leaves 74 (with the 18 ties, 92 of 111 cells stay spares). The
+AO22 cells serve as AND2 with their B inputs left on their ties.
 
 The change is metal only. No cell is added, removed, moved or resized, and only Metal1 to Metal4 and V1 to V3 change.
 Metal5 to Metal9, V4 to V9 and every base layer, fill included, stay as release 2.1 has them. Each changed net keeps
