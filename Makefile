@@ -89,6 +89,9 @@ doc-pictures: build/hzf_part/6_final.def build/hzf_top_eco/6_final.def
 doc-pictures-1250: build/hzf_part_1250/6_final.def build/hzf_top_1250/6_final.def
 	$(call doc_picture,hzf_part_1250,,build/hzf_part_1250/6_final.def,hzf_part_1250_routed.png,480)
 	$(call doc_picture,hzf_top_1250,build/hzf_part_1250/6_final.lef,build/hzf_top_1250/6_final.def,hzf_top_1250_routed.png,900)
+	$(call doc_picture,hzf_top_1250_eco,build/hzf_part_1250/6_final.lef,build/hzf_top_1250_eco/6_final.def,hzf_top_1250_eco_routed.png,900)
+	scripts/change_map --lef build/hzf_part_1250/6_final.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	  --out doc/images/hzf_top_1250_eco_change.png
 
 # every level from a clean checkout to GDS: release 1.1's top and its ECO into release 1.2's, the 1.25 GHz grade's
 # partition and top, and release 2.2's metal-only change of the grade's top, with the grade's bench and release

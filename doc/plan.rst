@@ -1892,7 +1892,7 @@ such a net anew.
      - spare_west_nor2x1_2, spare_west_nor2x1_3
      - bit 11: the CHECKER term of die_map[3], cleared on every STATUS read
 
-The change uses 19 of the 93 spare gates and flops and leaves 74 (with the 18 ties, 92 of 111 cells stay spares). The
+The change uses 20 of the 93 spare gates and flops and leaves 73 (with the 18 ties, 91 of 111 cells stay spares). The
 AO22 cells serve as AND2 with their B inputs left on their ties.
 
 The change is metal only. No cell is added, removed, moved or resized, and only Metal1 to Metal4 and V1 to V3 change.
