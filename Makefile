@@ -100,7 +100,7 @@ doc-pictures-1250: build/hzf_part_1250/6_final.def build/hzf_top_1250/6_final.de
 # clean tree while SIGNOFF_RECORD=--record renews runs/signoff.csv.
 SIGNOFF_RECORD ?=
 signoff: layout-hzf_part layout-hzf_top layout-hzf_top_eco layout-hzf_part_1250 layout-hzf_top_1250 \
-    layout-hzf_top_1250_eco bench-grade bench-status
+    layout-hzf_top_1250_eco bench-grade signoff-bench-status
 	$(MAKE) --no-print-directory eco-frozen-check
 	$(MAKE) --no-print-directory grade-pins-check
 	$(MAKE) --no-print-directory formal-grade
@@ -124,6 +124,12 @@ signoff: layout-hzf_part layout-hzf_top layout-hzf_top_eco layout-hzf_part_1250 
 	$(MAKE) --no-print-directory own-1250
 	$(MAKE) --no-print-directory own-1250-eco
 	$(MAKE) --no-print-directory own-1250-counter_clear_fault
+
+# The change's bench runs after the grade's, so that their recursive makes never renew the shared sources' hashes at
+# once.
+.PHONY: signoff-bench-status
+signoff-bench-status: | bench-grade
+	$(MAKE) --no-print-directory bench-status
 
 # the floorplan, scan, cell and hold-cell scripts on one grade's routed partition and top
 .PHONY: own-layouts

@@ -115,27 +115,28 @@ patch = "tests/faults/status_idle_ignores_queue.patch"
 command = "make -s formal-status-idle"
 says = "formal status idle: FAIL"
 
-# faults for the change's bench on the status sources
+# faults for the change's bench on the status sources, run in the four-state simulator (under a minute; the
+# Verilator build of the same bench takes about ten)
 [[fault]]
 name = "status_idle_rtl_missing"
 build = "make -s status-sources && patch -s -R -p1 -d build/status_idle/src < eco/status_idle.patch"
-command = "make -s bench-status"
-says = "BENCH FAIL: STATUS idle_present reads 0"
+command = "make -s sim-status"
+says = "test=registers seed=1: FAIL"
 
 [[fault]]
 name = "status_idle_no_queue"
 build = "make -s status-sources && patch -s -p1 -d build/status_idle/src < tests/faults/status_idle_no_queue.patch"
-command = "make -s bench-status"
-says = "BENCH FAIL: STATUS idle reads 1 for the core cycle that ends at edge"
+command = "make -s sim-status"
+says = "test=credits seed=1: FAIL"
 
 [[fault]]
 name = "status_queue_one_stage"
 build = "make -s status-sources && patch -s -p1 -d build/status_idle/src < tests/faults/status_queue_one_stage.patch"
-command = "make -s bench-status"
-says = "BENCH FAIL: STATUS idle reads 1 for the core cycle that ends at edge"
+command = "make -s sim-status"
+says = "test=credits seed=1: FAIL"
 
 [[fault]]
 name = "status_pipeline_one_stage"
 build = "make -s status-sources && patch -s -p1 -d build/status_idle/src < tests/faults/status_pipeline_one_stage.patch"
-command = "make -s bench-status"
-says = "BENCH FAIL: STATUS idle reads 1 for the core cycle that ends at edge"
+command = "make -s sim-status"
+says = "test=credits seed=1: FAIL"
