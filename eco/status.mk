@@ -139,3 +139,8 @@ bench-status-runs: $(STATUS_SOURCES)/patched
 	  BENCH_DIR=$(abspath $(STATUS_BENCH_DIR)) BENCH_PERIODS='$(GRADE_BENCH_PERIODS)' BENCH_THREADS=$(BENCH_THREADS) \
 	  BENCH_FIGURES='$(GRADE_BENCH_FIGURES)' BENCH_FIGURE_SCRIPT=$(abspath scripts/bench_figures) \
 	  || { for log in $(STATUS_BENCH_DIR)/*/*.log; do grep -m1 -H '^BENCH FAIL:' $$log; done; exit 1; }
+
+# the change's nets, shape by shape against release 2.1's DEF; a report beside sign-off's frozen check
+.PHONY: metal-change-nets
+metal-change-nets: build/hzf_top_1250_eco/6_final.odb
+	scripts/metal_change_nets
