@@ -167,7 +167,7 @@ command = "make -s own-ir_peak-shift"
 says = "FAIL ir hzf_part shift VDD"
 release = true
 needs = ["build/hzf_part/6_final.def", "build/hzf_part/6_final.spef", "build/hzf_part/6_final.lef",
-         "build/hzf_part/6_final_TT.lib", "build/hzf_top/6_final.def", "build/hzf_top/6_final.spef",
+         "build/hzf_part/6_final_TT.lib", "build/hzf_top_eco/6_final.def", "build/hzf_top_eco/6_final.spef",
          "build/hzf_top/3_bump_sources.toml"]
 
 [[fault]]
