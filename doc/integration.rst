@@ -210,6 +210,9 @@ Only Metal1 to Metal4 and V1 to V3 change. Every base layer, fill included, Meta
 release 2.1's, so only those four metal and three via masks are made again. The spare cells used and left, and the nets
 routed again, are listed in the record "Metal-only change of the grade's top".
 
+``make handoff`` writes release 2.2's views under the module name hzf_top in ``build/handoff/hzf_top_1250_eco``. Its
+partition is release 2.1's, whose views stay in ``build/handoff/hzf_part_1250``.
+
 The spare flops that now carry idle's terms were scan flops on their groups' chains already, so the chains keep their
 flops and order. In capture they take functional data, and test patterns must be generated from release 2.2's
 netlist. A chip simulation needs the grade's sources with ``eco/status_idle.patch`` applied to see bits 10 and 11.

@@ -1,6 +1,95 @@
 Windowren-HZF releases
 ======================
 
+Release 2.2
+-----------
+
+Release 2.2 changes the 1.25 GHz grade's top in metal alone, on release 2.1's routed die and its spare cells, as a
+part whose base masks exist would be changed. It adds two STATUS bits for software:
+
+* STATUS[10] idle is 1 when no chunk is inside the filter (input register, decode and descriptor registers, delay
+  lines, gather register, output queue and a queue read in flight), as of the core cycle that ends at the edge at
+  which the read address is taken. It lags the other STATUS flags by two core cycles and follows the core, not the
+  AXI reset.
+* STATUS[11] idle_present reads 1 on every STATUS read, and 0 on release 2.1 and release 1.2, so a driver can tell the
+  revisions apart before it polls bit 10.
+
+Every other cycle behaviour at every port stays release 2.1's. The function is ``eco/status_idle.patch`` on the grade's
+sources, two proofs by induction (the changed top against release 2.1's with a monitor of STATUS loads, and the idle
+property at its lag) and ``eco/bench_status.patch`` on the locked bench. The layout is the metal-only stage of
+``make layout-hzf_top_1250_eco``: 53 spare pins move, 20 of the 93 spare gates and flops are used, no cell is added,
+removed, moved or resized, and only Metal1 to Metal4 and V1 to V3 change, on 45 nets. The queue's term is sampled in
+the east strip and crosses to the west group in one core cycle through two spare buffers, and both bits enter the
+read mux on its CHECKER terms. The rules are in the specification (section Release 2.2: STATUS idle), the fields in
+the interface specification (Registers), the review in E1 to e8, the tests and proofs in the verification plan
+(section STATUS idle (release 2.2)), and what changes for the integrator in the integration notes (section Changes in
+release 2.2). The attempts are in the record "Metal-only change of the grade's top".
+
+One ``make -j 2 signoff`` from a clean checkout of commit 75a98f4 with an empty build folder (run "Release 2.2
+sign-off") built and signed off five levels, release 1.2's two, release 2.1's two and release 2.2's changed top
+hzf_top_1250_eco, with SIGNOFF PASS at each (29, 31, 29, 31 and 31 checks passed) and every script of the project
+passing (6,616 s, exit code 0). The frozen check of the changed top against release 2.1's routed top passed: ports,
+pins, pin order, outline, placement, base layers with fill, clock tree, and Metal5 to Metal9 with V4 to V9 unchanged,
+0 cells added, removed, moved and resized, 45 nets routed again against the bound of 46.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - hzf_top_1250, 2.1
+     - hzf_top_1250_eco, 2.2
+   * - sign-off setup slack, func SS / FF
+     - +22.1 / +187.2 ps
+     - +20.6 / +187.2 ps
+   * - sign-off hold slack, worst mode at FF
+     - +6.7 ps
+     - +6.7 ps
+   * - flat setup / hold between registers, func SS / FF
+     - +20.8 / +6.8 ps
+     - +20.8 / +6.8 ps
+   * - the change's own paths at func SS, worst
+     -
+     - +20.6 ps (queue_nonempty's tap into the occupancy count)
+   * - scan_en hold in capture at FF
+     - +22.9 ps
+     - +22.9 ps
+   * - power at the workload (TT), sign-off IR at the workload
+     - 188.6 mW, 1.008%
+     - 188.7 mW, 1.008%
+   * - static IR at 1.25 x peak, func, VDD / VSS
+     - 1.075% / 1.129%
+     - 1.075% / 1.129%
+   * - stagger, SS / FF
+     - 1085.7 / 1139.4 ps
+     - 1085.6 / 1139.4 ps
+   * - bench at 800 and 888.8 ps
+     - 100% / 100% / 9 cycles
+     - 100% / 100% / 9 cycles
+   * - mutants, all / control
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+
+What 2.2 leaves open stands in signoff/pending as the project's own rows:
+
+* scan_en keeps 17.9 ps of hold beyond its need in capture at FF. Its one delay cell gives 34.5 ps at FF, so a bypass in
+  metal would leave about -11.6 ps and was not made.
+* The flow reads the changed top's 20 worst setup endpoints at func SS up to 11.0 ps from sign-off (mean +2.4 ps), for
+  release 2.1's reason.
+
+Weaknesses that stay listed:
+
+* The spare flops that now carry idle's terms take functional data in capture, so test patterns must come from
+  release 2.2's netlist.
+* The tap on queue_nonempty costs the occupancy count's path from the east strip 8.3 ps at sign-off (+28.9 to
+  +20.6 ps). No branch of that net is farther from the spare groups' reach, since the net drives its five loads from
+  one buffer.
+* The scan_en delay cell's figure is the project's check's, because sign-off reports no single cell's delay.
+
+Releases 1.2 and 2.1 came out of the same run byte for byte as in the run "Release 2.1 sign-off". Release 2.1 is
+rebuilt and signed off from a clean checkout of 61d124f with ``make -j 2 signoff``, and release 1.2, the layout of
+10c3a5d, from a clean checkout of its last commit, 906636b, with ``make signoff``; this tree builds both beside
+release 2.2.
+
 Release 2.1
 -----------
 

@@ -1284,6 +1284,86 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - -
      - -
      - Counter clear in flat timing and sign-off
+   * - 2026-12-24 14:15
+     - all four
+     - .ci/run on a clean clone of 84ffb70 with an empty HOME: passed, 780 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 2.1 sign-off
+   * - 2026-12-24 15:35 to 15:55
+     - hzf_top_1250_eco
+     - the change timed on the global route, attempts 1 to 3
+     - -98.0 (attempt 1, into s_axi_rdata[10])
+     - -
+     - -
+     - -
+     - -
+     - 1,450.7 (no cell changed)
+     - Metal-only change of the grade's top
+   * - 2026-12-24 15:55 to 16:20
+     - hzf_top_1250_eco
+     - routed and finished, attempts 4 to 7; sign-off --only logic,timing,layout,decks: equiv and rtl failed on bit 11, slew 343 ps
+     - -23.1 (attempt 5, flow), +16.1 (attempt 7, flow)
+     - -
+     - +6.8
+     - -
+     - 0
+     - 1,450.7
+     - Metal-only change of the grade's top
+   * - 2026-12-24 16:20 to 16:40
+     - hzf_top_1250_eco
+     - attempts 8 and 9, sign-off --only: equiv, rtl, frozen pass; slew 365 ps with wide wires, within the limit with twice the spacing
+     - +17.9 (flow)
+     - -
+     - +6.8
+     - -
+     - 0
+     - 1,450.7
+     - Metal-only change of the grade's top
+   * - 2026-12-24 16:52
+     - hzf_top_1250_eco
+     - whole sign-off run on the working build: every check passed but faults, stopped while the bench faults built in Verilator
+     - +20.6
+     - 0
+     - +6.7
+     - -
+     - 0
+     - 1,450.7
+     - Metal-only change of the grade's top
+   * - 2026-12-24 17:14
+     - hzf_top_1250_eco
+     - sign-off --only faults with the bench faults in the four-state simulator: 6 of 6 in 92 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Metal-only change of the grade's top
+   * - 2026-12-24 17:20
+     - all five
+     - make -j 2 signoff SIGNOFF_RECORD=--record at 75a98f4, clean, 6,616 s: SIGNOFF PASS at all five
+     - +20.6 (changed top), +22.1 (2.1 top), +16.6 (partition)
+     - 0
+     - +6.7 (tops), +9.0 (partition)
+     - 0
+     - 0
+     - 1,450.7 (tops), 2,976.2 (partition)
+     - Release 2.2 sign-off
+   * - 2026-12-24 17:42
+     - all five
+     - .ci/run on a clean clone of 745a302 with an empty HOME, beside the run of record: passed, 1,015 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 2.2 sign-off
 
 Records
 -------
@@ -1330,3 +1410,5 @@ Records
 * Port reference of the grade's top
 * Hold cells of the grade's partition
 * Release 2.1 sign-off
+* Metal-only change of the grade's top
+* Release 2.2 sign-off

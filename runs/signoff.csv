@@ -63,6 +63,22 @@ hzf_top_1250,setup_slack_ns,0.022124
 hzf_top_1250,synth_cells,5651
 hzf_top_1250,timed_endpoints,15742
 hzf_top_1250,wire_length_um,139150
+hzf_top_1250_eco,bench_chunk_rate_pct,100
+hzf_top_1250_eco,bench_latency_cycles,9
+hzf_top_1250_eco,bench_update_rate_pct,100
+hzf_top_1250_eco,cell_area_um2,1450.72
+hzf_top_1250_eco,core_area_um2,54790.1
+hzf_top_1250_eco,die_area_um2,56888.2
+hzf_top_1250_eco,excepted_endpoints,738
+hzf_top_1250_eco,exceptions,18
+hzf_top_1250_eco,hold_slack_ns,0.006747
+hzf_top_1250_eco,max_delays_ns,0.8
+hzf_top_1250_eco,period_ns,0.8
+hzf_top_1250_eco,power_mw,188.652
+hzf_top_1250_eco,setup_slack_ns,0.020605
+hzf_top_1250_eco,synth_cells,5684
+hzf_top_1250_eco,timed_endpoints,15754
+hzf_top_1250_eco,wire_length_um,140566
 hzf_top_eco,bench_chunk_rate_pct,100
 hzf_top_eco,bench_latency_cycles,9
 hzf_top_eco,bench_update_rate_pct,100

@@ -13,9 +13,13 @@ Release 2.0 added a speed grade at 1.25 GHz for I/O dies binned at the faster ra
 partition outline, laid out anew as the levels `hzf_part_1250` and `hzf_top_1250` (specification, section Speed grade
 at 1.25 GHz). Release 2.1 fixes the grade's margins at their causes: its top's RTL is restructured by one patch with
 its proof of equivalence to release 1.2, the late clocks are taken back, each stagger group's scan enable is a planned
-tree, and the top carries spare cells. Release 1.2 at 1.125 GHz is built and signed off beside it from the same tree.
+tree, and the top carries spare cells. Release 2.2 changes the grade's routed top in metal alone, on those spare
+cells, to add STATUS[10] idle and STATUS[11] idle_present (level `hzf_top_1250_eco`; specification, section Release
+2.2: STATUS idle). Releases 1.2 at 1.125 GHz and 2.1 are built and signed off beside it from the same tree.
 
 ![Routed top of the 1.25 GHz grade](doc/images/hzf_top_1250_routed.png)
+
+![Release 2.2's change on the grade's top: spare groups (blue), spares used (red) and the routed nets on Metal2 to Metal4](doc/images/hzf_top_1250_eco_change.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst), the ports and registers in [doc/interface.rst](doc/interface.rst),
 the review of the plan in [doc/design_review.rst](doc/design_review.rst), the verification plan in
@@ -25,10 +29,12 @@ and the release notes in [doc/release.rst](doc/release.rst). The tools and which
 
 ## Targets
 
-Every figure comes from the run "Release 2.1 sign-off" (record in [runs/](runs/index.rst)): one `make -j 2 signoff` from a
-clean checkout of commit `61d124f` with an empty build folder, which builds and signs off release 1.2 (hzf_part and
-the ECO'd top, sign-off configuration hzf_top_eco) and the 1.25 GHz grade (hzf_part_1250 and hzf_top_1250). The
-1.125 GHz columns are release 1.2, the 1.25 GHz columns the grade. Sign-off figures are the `signoff` command's, each
+Every figure comes from the run "Release 2.2 sign-off" (record in [runs/](runs/index.rst)): one `make -j 2 signoff` from a
+clean checkout of commit `75a98f4` with an empty build folder, which builds and signs off release 1.2 (hzf_part and
+the ECO'd top, sign-off configuration hzf_top_eco), release 2.1 of the 1.25 GHz grade (hzf_part_1250 and
+hzf_top_1250) and release 2.2's changed top (hzf_top_1250_eco, in the second table). Releases 1.2 and 2.1 came out
+byte for byte as in the run "Release 2.1 sign-off", so their figures are unchanged. The 1.125 GHz columns are release
+1.2, the 1.25 GHz columns release 2.1 of the grade. Sign-off figures are the `signoff` command's, each
 mode and corner in a session of its own; the others come from the project's own scripts on the same routed layouts and
 from the bench. The limits are those of both grades unless the row names one.
 
@@ -70,6 +76,25 @@ from the bench. The limits are those of both grades unless the row names one.
 | cell area (placed, sign-off) | 3,049 um2 in the grade's partition | 2,977.9 um2 | 2,976.2 um2 | 1,402.0 um2 | 1,450.7 um2 |
 | mutants caught, all / control | sign-off's bars | 100% / 95% | 100% / 95% | 90% / 95% | 90% / 95% |
 
+Release 2.2's changed top against release 2.1's top, from the same run (record "Metal-only change of the grade's top"
+for the change's own paths and attempts):
+
+| Target | Aim | hzf_top_1250, release 2.1 | hzf_top_1250_eco, release 2.2 |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS, frozen passing | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed), frozen 18 of 18 against release 2.1's routed top |
+| cells added / removed / moved / resized | 0 / 0 / 0 / 0 | | 0 / 0 / 0 / 0 |
+| layers changed | Metal1 to Metal4, V1 to V3 only | | only those; base layers with fill, Metal5 to Metal9, V4 to V9 unchanged |
+| nets routed again | at most 46 (from the change list) | | 45 |
+| setup at func SS, top / flat between registers | at least +15 ps | +22.1 / +20.8 ps | +20.6 / +20.8 ps |
+| hold, every mode and corner, top / flat | at least +5 ps | +6.7 / +6.8 ps | +6.7 / +6.8 ps |
+| the change's own paths at func SS | at least +15 ps each | | +20.6 ps at the worst (queue_nonempty's tap into the occupancy count) |
+| scan_en hold beyond the 5 ps margin at capture FF | at most 15 ps | 17.9 ps | 17.9 ps, no bypass possible (signoff/pending) |
+| power / sign-off IR at the workload | as release 2.1 | 188.6 mW / 1.008% | 188.7 mW / 1.008% |
+| stagger SS / FF, capture setup SS | as release 2.1 | 1085.7 / 1139.4 ps, +387.5 ps | 1085.6 / 1139.4 ps, +387.4 ps |
+| bench at 800 and 888.8 ps | 100% / 100% / 9 cycles | met | met (make bench-status, 72 runs; sign-off's bench 21 of 21) |
+| proofs | pass, each failing on its fault | | `make formal-status`: both pass (17 s, 1 s), both faults caught |
+| mutants, all / control | sign-off's bars | 90% / 95% | 90% / 95% |
+
 The IR and power figures rest on the typical-only macro views and on the specification's 3.5 mW for each macro at full
 rate (3.89 mW at 1.25 GHz, the same 3.11 pJ per cycle), so they are estimates. The functional figure at 1.25 times peak
 is driven by the workload's own activity in its busiest 128-cycle window. IR maps of both rails in both modes at both
@@ -83,22 +108,28 @@ class. The locked cell limits (44,000 and 26,000) are unchanged.
 
 ## Status
 
-Release 2.1. The figures above come from commit `61d124f` (run "Release 2.1 sign-off"): one clean `make -j 2 signoff`
-(4,242 s, exit code 0) gave SIGNOFF PASS at hzf_part (29 checks passed), hzf_top_eco (31, the frozen check against
-release 1.1's routed top among them), hzf_part_1250 (29) and hzf_top_1250 (31, the frozen check against release 1.2's
-top among them), and every script of the project passed on the layouts of both grades, with the grade's proofs, its
-counter wrap and lockstep tests and its bench at 800 and 888.8 ps. `signoff run --release` then gave SIGNOFF PASS at
-all four with nothing open at the same commit on the same build (hzf_part 30 checks passed, hzf_top_eco 32, hzf_part_1250 30, hzf_top_1250 32, every fault of the project caught
-and every recorded figure matched). Later commits change documents, run
-records, pictures and signoff/pending only. signoff/pending lists four aims that are not met (keys `aim:*`, the
-project's own, which sign-off does not judge), each with its figure and cause: two of release 1.2's top and two of the
-grade's top.
-Release 1.2's DEFs, netlists and GDS from this run came out byte for byte those of a clean build of its own commit
-`10c3a5d`, and its sign-off figures equal those of its own record. Release 2.0 is rebuilt from commit `f4d00c5` (its
-documents stand at `5b3a77e`), release 1.2 from `10c3a5d` (last commit `906636b`), release 1.1 from `eba3f3a`, and
-release 1.0 is commit `452965f` (release notes).
+Release 2.2. The figures above come from commit `75a98f4` (run "Release 2.2 sign-off"): one clean `make -j 2 signoff`
+(6,616 s, exit code 0) gave SIGNOFF PASS at hzf_part (29 checks passed), hzf_top_eco (31, the frozen check against
+release 1.1's routed top among them), hzf_part_1250 (29), hzf_top_1250 (31, the frozen check against release 1.2's
+top among them) and hzf_top_1250_eco (31, the frozen check against release 2.1's routed top among them), and every
+script of the project passed on the layouts of both grades and on the changed top, with the proofs, the counter wrap
+and lockstep tests, the counter wrap faults and both grades' benches at 800 and 888.8 ps. `signoff run --release` at each level on the same build is given in the record "Release 2.2 sign-off".
+signoff/pending lists six aims that are not met (keys `aim:*`, the project's own, which sign-off does not judge), each
+with its figure and cause: two of release 1.2's top, two of release 2.1's and two of release 2.2's.
+Release 2.1 is rebuilt from commit `61d124f`, release 2.0 from `f4d00c5` (its documents stand at `5b3a77e`), release
+1.2 from `10c3a5d` (last commit `906636b`), release 1.1 from `eba3f3a`, and release 1.0 is commit `452965f` (release
+notes).
 
 Closed:
+- release 2.2: STATUS idle and idle_present made in metal on release 2.1's routed top (`eco/status_idle.patch`,
+  `make layout-hzf_top_1250_eco`), with the change timed on the global route, routed on Metal2 to Metal4 with every
+  other net held, spliced into release 2.1's DEF and signed off as hzf_top_1250_eco with its frozen table; its bench
+  (`eco/bench_status.patch`, `make bench-status`), its two proofs (`make formal-status`), its faults, its hand-off
+  views, and the project's scripts on it (`make own-1250-eco`, with `scripts/metal_change_timing`);
+- the review leftovers of release 2.1: the counter clear's session as sign-off's as a committed script with its fault
+  (`make own-1250-counter_clear`, `own-1250-counter_clear_fault`), the grade top's counter survivor as a committed
+  fault run by `make counter-wrap-faults`, and the restructure record's cell counts dropped for want of a committed
+  script;
 - specification, interface, review tables (R1 to R40, with the grade's cases G1 to g7 and M1 to m8), verification
   plan, integration notes and release notes;
 - the 1.25 GHz grade: its constraints (every period and budget as a variable of one file), both levels laid out anew in
@@ -139,8 +170,8 @@ Closed:
   insertion and skew and of hold cells by interface;
 - the hand-off views of both grades (`make handoff`, inside `make signoff`);
 - CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels of release 1.2, `--only
-  lock,design,bench,mutants` on the ECO configuration and on hzf_top_1250 (the bench at 800 ps), `--only lock,design`
-  on hzf_part_1250, the grade's counter wrap and lockstep tests, the grade's proofs, the four-state reset check on the
+  lock,design,bench,mutants` on the ECO configuration and on hzf_top_1250 (the bench at 800 ps), `--only
+  lock,design,bench` on hzf_top_1250_eco, `--only lock,design` on hzf_part_1250, release 2.2's proofs, the grade's counter wrap and lockstep tests, the grade's proofs, the four-state reset check on the
   released and on the patched RTL, all four levels' flow through placement, equivalence of the partition's placed netlist, early sign-off
   of all four on their placed DEFs, and the floorplan, scan, shift-simulation and SLVT checks. CI leaves the mutants of
   hzf_part_1250 to make signoff, because the partition's RTL is release 1.2's and its draw gives the same 50 mutants
@@ -148,6 +179,11 @@ Closed:
   function checks (334 s against 81 s), and the partition's would add about 145 s more.
 
 Open or left as they are:
+- release 2.2's scan_en keeps release 2.1's 17.9 ps of hold above the 5 ps margin (aim: at most 15 ps), because its one
+  delay cell gives 34.5 ps and its bypass in metal would leave about -11.6 ps; the flow reads the changed top's 20 worst
+  setup endpoints up to 11.0 ps from sign-off (aim: within 10 ps), for release 2.1's reason;
+- release 2.2's tap on queue_nonempty costs the occupancy count's path 8.3 ps at sign-off (+20.6 ps left), and the
+  spare flops that carry idle's terms take functional data in capture, so test patterns must come from its netlist;
 - the flow reads the grade top's 20 worst setup endpoints at func SS up to 11.0 ps above sign-off (aim: within 10 ps),
   because sign-off reads the clock buffers about 6% slower; release 1.2's top reads 17.6 ps below it;
 - the grade top's scan_en input keeps 17.9 ps of hold above the 5 ps margin in capture at FF (aim: at most 15 ps), from
@@ -185,7 +221,7 @@ The machine's `signoff` command is the project's sign-off and must be installed,
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command of CI: function checks (mutants on release 1.2's configurations and the grade's top), the grade's proofs, all four levels through placement, equivalence, early sign-off, floorplan and scan checks |
+| `make check` | the test command of CI: function checks (mutants on release 1.2's configurations and the grade's top, the bench on release 2.2's), the grade's and release 2.2's proofs, all four levels through placement, equivalence, early sign-off, floorplan and scan checks |
 | `make all` | both levels through placement, the partition's abstracts and the placed pictures |
 | `make layout-hzf_part layout-hzf_top` | clock trees, routing, ECO, GDS and the partition's timing views (release 1.1's top) |
 | `make layout-hzf_part_1250 layout-hzf_top_1250`, `make grade-1250` | the 1.25 GHz grade's levels from synthesis to GDS and views, in the released die and pins |
@@ -196,7 +232,10 @@ The machine's `signoff` command is the project's sign-off and must be installed,
 | `make bench-grade` | the same build of the grade's sources, every run at 800 and 888.8 ps in Verilator and in the four-state simulator, with the workload held to 9 cycles' latency and 100% chunk and update rates (about 12 minutes, outside CI) |
 | `make counter-wrap`, `make grade-lockstep` | the counters of release 1.2, of the grade and with a look-ahead carry through low-half wraps and clears; the grade's intake and output in lockstep with release 1.2's (2 s together) |
 | `make counter-wrap-faults` | the counter wrap test on copies of the grade's sources with each counter fault of `tests/faults`, every one of which must fail it (4 s) |
-| `make handoff`, `make handoff-1250` | the hand-off views of both grades (or of the grade alone) in `build/handoff/`, from the routed layouts (see the integration notes) |
+| `make layout-hzf_top_1250_eco` | release 2.2: the patched RTL's synthesis, the change timed on the global route (`6_metal_plan.rpt`), routed in a scratch session, spliced into release 2.1's DEF and read back for GDS, in `build/hzf_top_1250_eco/` |
+| `make status-sources`, `make bench-status`, `make formal-status` | release 2.2's patched sources in `build/status_idle/src/`; its bench at 800 and 888.8 ps in Verilator and the four-state simulator (about 15 minutes); its two proofs (about 20 s) |
+| `make own-1250-eco`, `make metal-change-nets` | the project's scripts on release 2.2's top, with sign-off's slack at the change's paths; the change's nets shape by shape against release 2.1's DEF |
+| `make handoff`, `make handoff-1250` | the hand-off views of both grades and of release 2.2's top (or of the grade alone) in `build/handoff/`, from the routed layouts (see the integration notes) |
 | `make own`, `make own-1250` | the project's own reset, stagger, flat timing, IR and clock tree scripts on the routed levels of release 1.2, or of the grade (with the grade's port reference, setup correlation, scan-enable trees and counter clear) |
 | `make own-1250-counter_clear`, `make own-1250-counter_clear_fault` | the counter clear at func SS in a session set up as sign-off's, on the grade's routed levels and sign-off's parasitics (15 s); the same on a SPEF with a misread unit, which must fail |
 | `make signoff` | release 1.2's levels and the ECO, the grade's levels, each to GDS, the hand-off views, the whole sign-off of hzf_part, hzf_top_eco, hzf_part_1250 and hzf_top_1250 (`SIGNOFF_RECORD=--record` renews the recorded figures) and every project script on those layouts (outside CI; `-j 2` runs two layouts side by side) |
