@@ -30,7 +30,9 @@ sign-off") built and signed off five levels, release 1.2's two, release 2.1's tw
 hzf_top_1250_eco, with SIGNOFF PASS at each (29, 31, 29, 31 and 31 checks passed) and every script of the project
 passing (6,616 s, exit code 0). The frozen check of the changed top against release 2.1's routed top passed: ports,
 pins, pin order, outline, placement, base layers with fill, clock tree, and Metal5 to Metal9 with V4 to V9 unchanged,
-0 cells added, removed, moved and resized, 45 nets routed again against the bound of 46.
+0 cells added, removed, moved and resized, 45 nets routed again against the bound of 46. ``signoff run --release``
+then gave SIGNOFF PASS at all five with nothing open on the same build, hzf_part and hzf_top_eco on their second runs
+after commit 1390d78 named release 1.2's top DEF among a partition fault's needs.
 
 .. list-table::
    :header-rows: 1

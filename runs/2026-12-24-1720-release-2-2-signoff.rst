@@ -29,6 +29,37 @@ because sign-off's copy of a project over 3 GB left out release 1.2's top DEF, w
 its needs did not name; hzf_top_eco's then failed its levels check on that report. Commit 1390d78 adds the DEF and
 SPEF to the fault's needs, and both levels ran again after the others.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Time
+   * - hzf_part (first run, at 75a98f4)
+     - SIGNOFF FAIL: faults (vdd_straps_sparse's clean run, above)
+     - 663 s
+   * - hzf_top_eco (first run, at 75a98f4)
+     - SIGNOFF FAIL: levels (hzf_part's report)
+     - 1,002 s
+   * - hzf_part_1250
+     - SIGNOFF PASS, 30 checks passed
+     - 611 s
+   * - hzf_top_1250
+     - SIGNOFF PASS, 32 checks passed
+     - 1,150 s
+   * - hzf_top_1250_eco
+     - SIGNOFF PASS, 32 checks passed
+     - 1,179 s
+   * - hzf_part (again, at 1390d78)
+     - SIGNOFF PASS, 30 checks passed
+     - 643 s
+   * - hzf_top_eco (again, at 1390d78)
+     - SIGNOFF PASS, 32 checks passed
+     - 1,086 s
+
+Every fault of the project was caught (six at hzf_top_1250_eco, eight at hzf_top_1250) and every recorded figure
+matched, with nothing open at any level.
+
 Releases 1.2 and 2.1 came out the same as in the run "Release 2.1 sign-off": the DEF, netlist and GDS of hzf_part,
 hzf_top_eco, hzf_part_1250 and hzf_top_1250 are byte for byte those of its build. The changed top's DEF (sha256
 e129f2d7) is that of the last working attempt in "Metal-only change of the grade's top".

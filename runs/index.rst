@@ -1364,6 +1364,17 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - -
      - -
      - Release 2.2 sign-off
+   * - 2026-12-24 19:11
+     - all five
+     - signoff run --release on the run's build: SIGNOFF PASS at hzf_part_1250, hzf_top_1250, hzf_top_1250_eco; hzf_part
+       and hzf_top_eco passed on their second runs at 1390d78 (a fault's needs), nothing open
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 2.2 sign-off
 
 Records
 -------

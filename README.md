@@ -113,7 +113,11 @@ Release 2.2. The figures above come from commit `75a98f4` (run "Release 2.2 sign
 release 1.1's routed top among them), hzf_part_1250 (29), hzf_top_1250 (31, the frozen check against release 1.2's
 top among them) and hzf_top_1250_eco (31, the frozen check against release 2.1's routed top among them), and every
 script of the project passed on the layouts of both grades and on the changed top, with the proofs, the counter wrap
-and lockstep tests, the counter wrap faults and both grades' benches at 800 and 888.8 ps. `signoff run --release` at each level on the same build is given in the record "Release 2.2 sign-off".
+and lockstep tests, the counter wrap faults and both grades' benches at 800 and 888.8 ps. `signoff run --release` then gave SIGNOFF PASS at all five with nothing open on the same build (hzf_part 30
+checks passed, hzf_top_eco 32, hzf_part_1250 30, hzf_top_1250 32, hzf_top_1250_eco 32, every fault of the project
+caught and every recorded figure matched); hzf_part and hzf_top_eco passed on their second runs, after commit
+`1390d78` named release 1.2's top DEF among a partition fault's needs, which changes no stage input. Later commits
+change documents, run records and signoff/pending only.
 signoff/pending lists six aims that are not met (keys `aim:*`, the project's own, which sign-off does not judge), each
 with its figure and cause: two of release 1.2's top, two of release 2.1's and two of release 2.2's.
 Release 2.1 is rebuilt from commit `61d124f`, release 2.0 from `f4d00c5` (its documents stand at `5b3a77e`), release
