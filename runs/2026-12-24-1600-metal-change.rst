@@ -11,6 +11,11 @@ final views, with no filler step and no placement (``flow/eco_metal_finish.tcl``
 copy of release 2.1's build (run "Release 2.1 sign-off") at eight threads; sign-off runs used ``--only`` with their
 own output folders, except the last, which was whole.
 
+The first planning run rebuilt the grade's top from synthesis on the working build and was stopped at the clock tree:
+a comment in the port reference SDC had changed after release 2.1's run, and the stages hash their inputs' content.
+The working build was restored from release 2.1's and its hashes renewed for that file alone; the run of record
+built every level from an empty folder.
+
 Cause and fix
 -------------
 

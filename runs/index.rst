@@ -1324,6 +1324,36 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - 0
      - 1,450.7
      - Metal-only change of the grade's top
+   * - 2026-12-24 15:38
+     - hzf_top_1250
+     - make metal-plan on the working build began the grade top's layout again from synthesis, because a comment-only change of the port reference SDC after release 2.1's run had changed its hash; stopped at the clock tree and the build restored from the run "Release 2.1 sign-off"
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Metal-only change of the grade's top
+   * - 2026-12-24 15:40 to 16:40
+     - hzf_top_1250_eco
+     - the bench and proofs on their own copies: make bench-status (72 runs), each bench fault, sign-off --only lock,design,bench (21 of 21) and --only mutants (27 of 30, 19 of 20), make formal-status and --only faults on the two proof faults (2 of 2)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Metal-only change of the grade's top
+   * - 2026-12-24 16:30 to 16:45
+     - hzf_top_1250_eco
+     - on the working build: make bench-status (passed, 14 min), make own-1250-eco and own-layouts (passed but the three checks that read the level's sign-off reports, which did not yet exist), make handoff-hzf_top_1250_eco (passed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Metal-only change of the grade's top
    * - 2026-12-24 16:52
      - hzf_top_1250_eco
      - whole sign-off run on the working build: every check passed but faults, stopped while the bench faults built in Verilator
