@@ -11,6 +11,7 @@ include flow/handoff.mk
 include eco/eco.mk
 include flow/grade_1250.mk
 include eco/status.mk
+include flow/compact.mk
 include tests/tests.mk
 
 SIGNOFF ?= signoff

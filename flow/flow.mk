@@ -2,8 +2,8 @@ include tools/tools.mk
 
 FLOW_RTL := rtl/hzf_pkg.sv $(filter-out rtl/hzf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 # The top's view constraints are read only for its hand-off views, so they stay out of every layout stage's hash.
-# A speed grade's own constraint files count only in its own levels' hashes.
-FLOW_GRADE_CONSTRAINTS := $(wildcard constraints/*_1250*.sdc)
+# A speed grade's or the compact derivative's own constraint files count only in its own levels' hashes.
+FLOW_GRADE_CONSTRAINTS := $(wildcard constraints/*_1250*.sdc constraints/*_compact*.sdc)
 FLOW_CONSTRAINTS := $(filter-out constraints/hzf_top_views_func.sdc $(FLOW_GRADE_CONSTRAINTS),$(sort $(wildcard constraints/*.sdc)))
 
 FLOW_SDC_hzf_part ?= constraints/hzf_part_flow.sdc

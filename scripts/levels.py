@@ -9,6 +9,9 @@ GRADES = {
                                              "scan_clk": 2500.0}},
     "1250": {"core_mhz": 1250.0, "periods": {"core_clk": 800.0, "axi_clk": 1600.0, "link_clk": 1000.0,
                                              "scan_clk": 2500.0}},
+    # the compact derivative runs at the 1.125 GHz grade's clocks in its own outline
+    "compact": {"core_mhz": 1125.0, "periods": {"core_clk": 888.8, "axi_clk": 1777.6, "link_clk": 1000.0,
+                                                "scan_clk": 2500.0}},
 }
 DEFAULT_GRADE = "1125"
 
@@ -19,6 +22,8 @@ LEVELS = {
     "hzf_part_1250": ("hzf_part", "1250"),
     "hzf_top_1250": ("hzf_top", "1250"),
     "hzf_top_1250_eco": ("hzf_top", "1250"),
+    "hzf_part_compact": ("hzf_part", "compact"),
+    "hzf_top_compact": ("hzf_top", "compact"),
 }
 
 
