@@ -4,14 +4,16 @@
 COMPACT_INPUTS := flow/rc_1250.tcl flow/mapped_pins.tcl
 
 FLOW_MODULE_hzf_part_compact := hzf_part
-FLOW_SDC_hzf_part_compact := constraints/hzf_part_flow.sdc
+FLOW_SDC_hzf_part_compact := constraints/hzf_part_compact_flow.sdc
+FLOW_SYNTH_SDC_hzf_part_compact := constraints/hzf_part_flow.sdc
 FLOW_ABSTRACT_SDC_hzf_part_compact := constraints/hzf_part_views_func.sdc
 FLOW_BLACKBOX_hzf_part_compact :=
 FLOW_BLOCK_LEFS_hzf_part_compact :=
 FLOW_BLOCK_LIBS_hzf_part_compact :=
 FLOW_SCRIPTS_hzf_part_compact := flow/part_macros_compact.tcl flow/part_grid.tcl flow/part_channels.tcl \
   flow/hzf_part_1250.pins.tcl
-FLOW_GRADE_INPUTS_hzf_part_compact := $(COMPACT_INPUTS) flow/hzf_part.settings.tcl flow/hzf_part.route.tcl \
+FLOW_GRADE_INPUTS_hzf_part_compact := $(COMPACT_INPUTS) constraints/hzf_top_1250_port_reference.sdc \
+  $(wildcard constraints/hzf_part_compact_*.sdc) flow/hzf_part.settings.tcl flow/hzf_part.route.tcl \
   flow/hzf_part_1250.route.tcl
 FLOW_ENV_hzf_part_compact = FLOW_LEVEL=hzf_part_compact FLOW_SDC=$(FLOW_SDC_hzf_part_compact) FLOW_BLOCK_LEFS= \
   FLOW_BLOCK_LIBS=
