@@ -33,6 +33,8 @@ check-function: eco-sources grade-sources status-sources
 	$(SIGNOFF) run signoff/hzf_part_1250.toml -j $(SIGNOFF_CORES) --only lock,design --out build/signoff/check-hzf_part_1250
 	$(SIGNOFF) run signoff/hzf_top_1250.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/check-hzf_top_1250
 	$(SIGNOFF) run signoff/hzf_top_1250_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/check-hzf_top_1250_eco
+	$(SIGNOFF) run signoff/hzf_part_compact.toml -j $(SIGNOFF_CORES) --only lock,design --out build/signoff/check-hzf_part_compact
+	$(SIGNOFF) run signoff/hzf_top_compact.toml -j $(SIGNOFF_CORES) --only lock,design --out build/signoff/check-hzf_top_compact
 	$(MAKE) --no-print-directory counter-wrap
 	$(MAKE) --no-print-directory grade-lockstep
 
@@ -42,7 +44,8 @@ check-reset:
 
 check-formal: formal-grade formal-status
 
-check-flow: place-hzf_part abstract-hzf_part place-hzf_top place-hzf_part_1250 abstract-hzf_part_1250 place-hzf_top_1250
+check-flow: place-hzf_part abstract-hzf_part place-hzf_top place-hzf_part_1250 abstract-hzf_part_1250 place-hzf_top_1250 \
+  place-hzf_part_compact abstract-hzf_part_compact place-hzf_top_compact
 
 check-equiv: equiv-place-hzf_part
 
@@ -55,6 +58,10 @@ check-early: check-flow
 	$(SIGNOFF) run signoff/hzf_top_1250.toml -j $(SIGNOFF_CORES) --early build/hzf_top_1250/4_place.def \
 	  -D part_view=build/hzf_part_1250/5_abstract -D part_view_slow=build/hzf_part_1250/5_abstract_SS.lib \
 	  -D part_view_typical=build/hzf_part_1250/5_abstract_TT.lib -D part_view_fast=build/hzf_part_1250/5_abstract_FF.lib
+	$(SIGNOFF) run signoff/hzf_part_compact.toml -j $(SIGNOFF_CORES) --early build/hzf_part_compact/4_place.def
+	$(SIGNOFF) run signoff/hzf_top_compact.toml -j $(SIGNOFF_CORES) --early build/hzf_top_compact/4_place.def \
+	  -D part_view=build/hzf_part_compact/5_abstract -D part_view_slow=build/hzf_part_compact/5_abstract_SS.lib \
+	  -D part_view_typical=build/hzf_part_compact/5_abstract_TT.lib -D part_view_fast=build/hzf_part_compact/5_abstract_FF.lib
 
 check-floorplan: check-flow
 	scripts/check_floorplan hzf_part
@@ -71,6 +78,13 @@ check-floorplan: check-flow
 	scripts/check_floorplan hzf_top_1250
 	scripts/check_scan hzf_top_1250
 	scripts/scan_shift_sim hzf_top_1250
+	scripts/check_floorplan hzf_part_compact
+	scripts/check_scan hzf_part_compact
+	scripts/scan_shift_sim hzf_part_compact
+	scripts/cell_mix build/hzf_part_compact/4_place.v
+	scripts/check_floorplan hzf_top_compact
+	scripts/check_scan hzf_top_compact
+	scripts/scan_shift_sim hzf_top_compact
 
 pictures: picture-hzf_part picture-hzf_top
 
@@ -94,14 +108,22 @@ doc-pictures-1250: build/hzf_part_1250/6_final.def build/hzf_top_1250/6_final.de
 	scripts/change_map --lef build/hzf_part_1250/6_final.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
 	  --out doc/images/hzf_top_1250_eco_change.png
 
+# the compact derivative's routed layouts, and its partition's congestion at the global route
+.PHONY: doc-pictures-compact
+doc-pictures-compact: build/hzf_part_compact/6_final.def build/hzf_top_compact/6_final.def
+	$(call doc_picture,hzf_part_compact,,build/hzf_part_compact/6_final.def,hzf_part_compact_routed.png,480)
+	$(call doc_picture,hzf_top_compact,build/hzf_part_compact/6_final.lef,build/hzf_top_compact/6_final.def,hzf_top_compact_routed.png,900)
+	scripts/congestion_map --def build/hzf_part_compact/4_place.def --report build/hzf_part_compact/6_route_congestion.rpt \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef --out doc/images/hzf_part_compact_congestion.png
+
 # every level from a clean checkout to GDS: release 1.1's top and its ECO into release 1.2's, the 1.25 GHz grade's
-# partition and top, and release 2.2's metal-only change of the grade's top, with the grade's bench and release
-# 2.2's at both core periods; then the proofs and tests, the hand-off views, the whole sign-off of the five levels,
-# and the project's own scripts on the same routed layouts. The views come first, so that their manifest names a
+# partition and top, release 2.2's metal-only change of the grade's top and release 3.0's compact partition and top,
+# with the grade's bench and release 2.2's at both core periods; then the proofs and tests, the hand-off views, the
+# whole sign-off of the seven levels, and the project's own scripts on the same routed layouts. The views come first, so that their manifest names a
 # clean tree while SIGNOFF_RECORD=--record renews runs/signoff.csv.
 SIGNOFF_RECORD ?=
 signoff: layout-hzf_part layout-hzf_top layout-hzf_top_eco layout-hzf_part_1250 layout-hzf_top_1250 \
-    layout-hzf_top_1250_eco bench-grade signoff-bench-status
+    layout-hzf_top_1250_eco layout-hzf_part_compact layout-hzf_top_compact bench-grade signoff-bench-status
 	$(MAKE) --no-print-directory eco-frozen-check
 	$(MAKE) --no-print-directory grade-pins-check
 	$(MAKE) --no-print-directory formal-grade
@@ -115,16 +137,22 @@ signoff: layout-hzf_part layout-hzf_top layout-hzf_top_eco layout-hzf_part_1250 
 	$(SIGNOFF) run signoff/hzf_part_1250.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 	$(SIGNOFF) run signoff/hzf_top_1250.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 	$(SIGNOFF) run signoff/hzf_top_1250_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
+	$(SIGNOFF) run signoff/hzf_part_compact.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
+	$(SIGNOFF) run signoff/hzf_top_compact.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 	$(MAKE) --no-print-directory own-layouts SIGNOFF_PART=hzf_part SIGNOFF_TOP=hzf_top SIGNOFF_TOP_BUILD=build/hzf_top_eco
 	$(MAKE) --no-print-directory own-layouts SIGNOFF_PART=hzf_part_1250 SIGNOFF_TOP=hzf_top_1250 \
 	  SIGNOFF_TOP_BUILD=build/hzf_top_1250
 	$(MAKE) --no-print-directory own-layouts SIGNOFF_PART=hzf_part_1250 SIGNOFF_TOP=hzf_top_1250_eco \
 	  SIGNOFF_TOP_BUILD=build/hzf_top_1250_eco
+	$(MAKE) --no-print-directory own-layouts SIGNOFF_PART=hzf_part_compact SIGNOFF_TOP=hzf_top_compact \
+	  SIGNOFF_TOP_BUILD=build/hzf_top_compact
 	scripts/vt_recovery hzf_part_1250 hzf_top_1250
+	scripts/vt_recovery hzf_part_compact hzf_top_compact
 	$(MAKE) --no-print-directory own
 	$(MAKE) --no-print-directory own-1250
 	$(MAKE) --no-print-directory own-1250-eco
 	$(MAKE) --no-print-directory own-1250-counter_clear_fault
+	$(MAKE) --no-print-directory own-compact
 
 # The change's bench runs after the grade's, so that their recursive makes never renew the shared sources' hashes at
 # once.

@@ -28,7 +28,7 @@ endef
 # A slot is a folder under build/handoff whose files take the name of the module. Its layout is that of a level,
 # in build/LEVEL, and a top's slot also names the routed partition of its own grade. Release 1.2 hands off the ECO'd
 # top. flow/grade_1250.mk is read after this file, so the grade's inputs are named here and not taken from it.
-HANDOFF_SLOTS := hzf_part hzf_top hzf_part_1250 hzf_top_1250 hzf_top_1250_eco
+HANDOFF_SLOTS := hzf_part hzf_top hzf_part_1250 hzf_top_1250 hzf_top_1250_eco hzf_part_compact hzf_top_compact
 
 HANDOFF_MODULE_hzf_part := hzf_part
 HANDOFF_LEVEL_hzf_part := hzf_part
@@ -55,12 +55,29 @@ HANDOFF_SDC_LEVEL_hzf_top_1250_eco := hzf_top_1250
 HANDOFF_PART_hzf_top_1250_eco := build/hzf_part_1250
 HANDOFF_IR_hzf_top_1250_eco := build/own/ir_peak_1250_eco
 
+# release 3.0, the compact derivative
+HANDOFF_MODULE_hzf_part_compact := hzf_part
+HANDOFF_LEVEL_hzf_part_compact := hzf_part_compact
+HANDOFF_IR_hzf_part_compact := build/own/ir_peak_compact
+
+HANDOFF_MODULE_hzf_top_compact := hzf_top
+HANDOFF_LEVEL_hzf_top_compact := hzf_top_compact
+HANDOFF_PART_hzf_top_compact := build/hzf_part_compact
+HANDOFF_IR_hzf_top_compact := build/own/ir_peak_compact
+
 # the grade's constraint files, and the released levels' settings that the grade's settings source
 HANDOFF_CONSTRAINTS_1250 := $(wildcard constraints/*_1250*.sdc)
 HANDOFF_INPUTS_hzf_part_1250 := $(HANDOFF_CONSTRAINTS_1250) flow/hzf_part.settings.tcl flow/hzf_part.route.tcl
 HANDOFF_INPUTS_hzf_top_1250 := $(HANDOFF_CONSTRAINTS_1250) constraints/hzf_top_views_func.sdc \
   flow/hzf_top_1250.settings.tcl flow/hzf_top_1250.route.tcl flow/hzf_top.settings.tcl flow/hzf_top.route.tcl
 HANDOFF_INPUTS_hzf_top_1250_eco := $(HANDOFF_INPUTS_hzf_top_1250)
+
+# the compact derivative's constraint files, and the settings that its settings source
+HANDOFF_CONSTRAINTS_compact := $(wildcard constraints/*_compact*.sdc) constraints/hzf_top_1250_port_reference.sdc
+HANDOFF_INPUTS_hzf_part_compact := $(HANDOFF_CONSTRAINTS_compact) flow/hzf_part.settings.tcl flow/hzf_part.route.tcl \
+  flow/hzf_part_1250.route.tcl flow/rc_1250.tcl
+HANDOFF_INPUTS_hzf_top_compact := $(HANDOFF_CONSTRAINTS_compact) constraints/hzf_top_views_func.sdc \
+  flow/hzf_top_1250.settings.tcl flow/hzf_top_1250.route.tcl flow/hzf_top.settings.tcl flow/hzf_top.route.tcl flow/rc_1250.tcl
 
 handoff_slots_of = $(foreach slot,$(HANDOFF_SLOTS),$(if $(filter $(1),$(HANDOFF_MODULE_$(slot))),$(slot)))
 
@@ -224,8 +241,10 @@ endef
 
 $(eval $(call handoff_ir,))
 $(eval $(call handoff_ir,_1250,$(HANDOFF_CONSTRAINTS_1250)))
+$(eval $(call handoff_ir,_compact,$(HANDOFF_CONSTRAINTS_compact)))
 
-.PHONY: handoff handoff-1250
-handoff: layout-hzf_part layout-hzf_top_eco handoff-hzf_part handoff-hzf_top handoff-1250
+.PHONY: handoff handoff-1250 handoff-compact
+handoff: layout-hzf_part layout-hzf_top_eco handoff-hzf_part handoff-hzf_top handoff-1250 handoff-compact
 handoff-1250: layout-hzf_part_1250 layout-hzf_top_1250 layout-hzf_top_1250_eco handoff-hzf_part_1250 handoff-hzf_top_1250 \
   handoff-hzf_top_1250_eco
+handoff-compact: layout-hzf_part_compact layout-hzf_top_compact handoff-hzf_part_compact handoff-hzf_top_compact

@@ -2,14 +2,19 @@
 OWN_SESSION = SESSION_COMMAND='$(call run_layout,)'
 
 # Release 1.2's top is the ECO'd one, from the patched RTL. OWN_GRADE=1250 runs the same checks on the 1.25 GHz
-# grade's levels, whose top is laid out from the patched RTL directly.
+# grade's levels, whose top is laid out from the patched RTL directly, and OWN_GRADE=compact on the compact
+# derivative's, whose top is laid out from release 2.2's status sources.
 OWN_GRADE ?= 1125
 OWN_SUFFIX = $(if $(filter-out 1125,$(OWN_GRADE)),_$(OWN_GRADE))
 OWN_GRADE_OPTION = $(if $(OWN_SUFFIX), --grade $(OWN_GRADE))
 OWN_TOP ?= $(if $(OWN_SUFFIX),build/hzf_top$(OWN_SUFFIX),build/hzf_top_eco)
-OWN_RTL ?= $(if $(OWN_SUFFIX),build/grade_1250/src/rtl,build/eco/src/rtl)
+OWN_RTL_1125 := build/eco/src/rtl
+OWN_RTL_1250 := build/grade_1250/src/rtl
+OWN_RTL_compact := build/status_idle/src/rtl
+OWN_RTL ?= $(OWN_RTL_$(OWN_GRADE))
 # the grade's checks of the flow's port reference and setup against sign-off, and of the counter clear as sign-off's
 OWN_GRADE_CHECKS_1250 := own-port_reference own-setup_correlation own-scan_enable_tree own-counter_clear
+OWN_GRADE_CHECKS_compact := own-port_reference own-setup_correlation own-scan_enable_tree
 
 OWN_TOP_VIEWS = --top-netlist $(OWN_TOP)/6_final.v --top-spef $(OWN_TOP)/6_final.spef$(OWN_GRADE_OPTION)
 
@@ -17,7 +22,8 @@ OWN_TOP_VIEWS = --top-netlist $(OWN_TOP)/6_final.v --top-spef $(OWN_TOP)/6_final
   own-setup_correlation own-scan_enable_tree own-counter_clear own-counter_clear_fault
 own: own-reset_check own-stagger own-flat_timing own-ir_peak own-clock_trees $(OWN_GRADE_CHECKS_$(OWN_GRADE))
 
-own-reset_check: $(if $(filter build/eco/%,$(OWN_RTL)),eco-sources) $(if $(filter build/grade_1250/%,$(OWN_RTL)),grade-sources)
+own-reset_check: $(if $(filter build/eco/%,$(OWN_RTL)),eco-sources) $(if $(filter build/grade_1250/%,$(OWN_RTL)),grade-sources) \
+    $(if $(filter build/status_idle/%,$(OWN_RTL)),status-sources)
 	RESET_CHECK_RTL=$(OWN_RTL) scripts/reset_check
 
 own-stagger:
@@ -105,3 +111,11 @@ own-1250 ir-maps-1250:
 
 own-1250-%:
 	$(MAKE) --no-print-directory own-$* OWN_GRADE=1250
+
+# the compact derivative's checks and maps (make own-compact-flat_timing)
+.PHONY: own-compact ir-maps-compact
+own-compact ir-maps-compact:
+	$(MAKE) --no-print-directory $(@:%-compact=%) OWN_GRADE=compact
+
+own-compact-%:
+	$(MAKE) --no-print-directory own-$* OWN_GRADE=compact
