@@ -6,7 +6,8 @@ source flow/hzf_part_1250.route.tcl
 # on them.
 set constraints_after_wires 1
 
-# Sign-off read the partition's worst register path (a read slot into the region test) 4 ps below the flow after
-# the recovery at the grade's 18 ps, so the compact partition's repair and recovery aim 4 ps higher.
-set eco_setup_margin 22.0
-set recover_setup_margin 22.0
+# Sign-off reads the partition's read slots into the region test up to 11 ps below the flow, since its clock buffers
+# are slower and the two leaves of such a path are 26 ps apart there. After a recovery at the grade's 18 ps it read
+# +14.0 ps, and at 22 ps +14.4 ps, so the compact partition's repair and recovery aim at 30 ps.
+set eco_setup_margin 30.0
+set recover_setup_margin 30.0
