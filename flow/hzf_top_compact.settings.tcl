@@ -23,7 +23,9 @@ set bump_script flow/top_bump_plan.tcl
 set bump_plan {6 4}
 
 # placement
-# the grade's regions, moved with the spine and the east strip
+# The grade's regions move with the spine and the east strip. The east spare group moves 5 um further south, so that
+# it stays clear of the queue control's region, as in the grade; where they overlapped, a repair buffer of the queue
+# control was legalized inside the spare group and failed sign-off's placement check.
 set placed_registers {
   intake_occupancy u_intake.occupancy* {2.16 88.0 14.16 110.0}
   queue_control {u_output.credit?[0-9]* u_output.credit_held* u_output.queue_nonempty* u_output.write_pointer* u_output.read_pointer* u_output.read_pending*
@@ -32,5 +34,5 @@ set placed_registers {
 set spare_regions {
   west {2.16 53.0 14.16 78.0} u_intake.input_valid*
   spine {139.5 81.5 189.5 93.5} u_output.route_out_valid*
-  east {252.6 10.0 276.6 35.0} u_output.route_out_valid*
+  east {252.6 5.0 276.6 30.0} u_output.route_out_valid*
 }
