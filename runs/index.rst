@@ -1405,6 +1405,106 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - -
      - -
      - Release 2.2 sign-off
+   * - 2026-12-24 22:04
+     - hzf_part_compact
+     - routed; core from the synthesized cells at 66%, 110.484 x 71.280 um
+     - +19.4
+     - 0
+     - +10.9
+     - 24
+     - 0
+     - 3,035 (67.1%)
+     - Compact floorplan
+   * - 2026-12-24 22:10
+     - hzf_part_compact
+     - routed; frozen outline 113.616 x 73.980 um, row at the middle (B0); sign-off timing -3.4 ps on core_rst_n
+     - +18.5
+     - 0
+     - +10.1
+     - 7
+     - 0
+     - 3,063 (66.3%)
+     - Compact floorplan
+   * - 2026-12-24 22:10
+     - hzf_part_compact
+     - routed; row 2.16 um toward the spine (B+)
+     - +18.7
+     - 0
+     - +10.1
+     - 582
+     - 0
+     - 3,092 (66.7%)
+     - Compact floorplan
+   * - 2026-12-24 22:12
+     - hzf_part_compact
+     - routed; row 2.16 um toward the link side (B-)
+     - +22.6
+     - 0
+     - +10.3
+     - 436
+     - 0
+     - 2,966 (65.1%)
+     - Compact floorplan
+   * - 2026-12-24 22:13
+     - hzf_top_compact
+     - detailed route failed: 1,109 markers at the queue macros' pins (M5 phase)
+     - -
+     - -
+     - -
+     - 1
+     - 1,109
+     - -
+     - Compact floorplan
+   * - 2026-12-24 22:15
+     - hzf_part_compact
+     - routed; middle gap widened to 5.896 um (C)
+     - +26.8
+     - 0
+     - +10.2
+     - 22
+     - 0
+     - 2,956 (65.0%)
+     - Compact floorplan
+   * - 2026-12-24 22:15
+     - hzf_top_compact
+     - routed on B0, queue macros on the released phase; sign-off timing +22.9 setup, +3.9 hold
+     - +35.5
+     - 0
+     - -3.3 (outputs; sign-off +52)
+     - 1
+     - 0
+     - -
+     - Compact floorplan
+   * - 2026-12-24 22:30
+     - hzf_part_compact
+     - routed; port reference from sign-off's register set (D); sign-off timing +14.0 / +11.7
+     - +17.9
+     - 0
+     - +10.8
+     - 4
+     - 0
+     - 3,174 (67.7%)
+     - Compact floorplan
+   * - 2026-12-24 22:41
+     - both compact levels
+     - routed; partition aim 22 ps (E); sign-off timing +14.4 (partition), +28.9 / +6.8 (top)
+     - +25.6
+     - 0
+     - +10.8
+     - 4
+     - 0
+     - 3,174 (67.7%)
+     - Compact floorplan
+   * - 2026-12-24 22:53
+     - both compact levels
+     - routed; partition aim 30 ps (F); sign-off timing +27.4 / +11.8 (partition), +32.6 / +6.6 (top); whole sign-off of the partition SIGNOFF PASS (29), of the top failed placement (a queue control buffer in the east spare group)
+     - +30.1
+     - 0
+     - +10.7
+     - 4
+     - 0
+     - 3,174 (67.7%)
+     - Compact floorplan
 
 Records
 -------
@@ -1453,3 +1553,4 @@ Records
 * Release 2.1 sign-off
 * Metal-only change of the grade's top
 * Release 2.2 sign-off
+* Compact floorplan
