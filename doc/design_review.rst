@@ -19,8 +19,12 @@ requirements and the specification's section Speed grade at 1.25 GHz alone, befo
 judged, and G1 to g7 are the cases of the grade's plan, each with the run that covers it. M1 to m8 come from the
 review of the grade's margins for release 2.1, made from the requirements, the plan's section on those margins, the
 top's RTL that the release changes and release 2.0's layout and sign-off records. E1 to e8 come from the review of
-release 2.2's metal-only change of the grade's top (specification, section Release 2.2: STATUS idle). Bench runs are
-named by their ``test=`` argument, and runs by their record's title.
+release 2.2's metal-only change of the grade's top (specification, section Release 2.2: STATUS idle). C1 to c4 come
+from a review of the compact derivative's plan (specification, section Compact derivative), made from the requirements
+and that section, which recomputed the outline, the macro row's fit, the pin counts per edge, the bump array and the IR
+shares, and confirmed the 7,988 um2 core, the 113.4 x 74.0 um partition, the 279.1 x 175.0 um top, the 19.1 um bands
+and the partition's 93 and 52 edge pins. Bench runs are named by their ``test=`` argument, and runs by their record's
+title.
 
 .. list-table::
    :header-rows: 1
@@ -579,3 +583,42 @@ named by their ``test=`` argument, and runs by their record's title.
      - minor
      - The metal-only change runs neither.
      - Sign-off's frozen base-layer check on hzf_top_1250_eco.
+   * - C1
+     - The top's IR share was not derived again for the smaller die. Counted with the released edge clearance,
+       279.1 x 175.0 um holds 5 x 3 bumps, which gives one rail 7 bumps against 12 and each bump 71% more current. Under
+       the released bump rule (as many 16 um pads as fit inside the die, centred, at 50 um pitch) the compact die holds
+       6 x 4 = 24 bumps, as the released die does, so each bump keeps its current, but the current per unit area rises
+       by 16.5%. In the partition the logic bands lose about 23% of their area beside a macro row that does not shrink,
+       so their current density rises by about 30%, most of all in shift.
+     - serious
+     - The plan states the bump count, the smallest die that holds it (266 x 166 um), and the expected IR of both levels
+       in both modes, derived from release 1.2's: the partition near 0.32% in func and 0.15% in shift and the top near
+       1.07% and 0.46%, against limits of 0.6% and 2.4%. The bump script fails on fewer bumps, and the straps are sized
+       again.
+     - The project's IR at 1.25 times peak in func and shift at both compact levels (``make own-compact-ir_peak`` and
+       ``make own-compact-ir_peak-shift``), and sign-off's IR at hzf_part_compact and hzf_top_compact.
+   * - C2
+     - The 65% utilization floor sat on the outline's design point. In the planned core, 2,944.7 um2 of routed cells
+       reads 64.97%, and release 1.2's routed partition took 2,978 um2, only 31 um2 above the floor. A run with 1% fewer
+       cells, which one change of the hold repair can give, fails the floor, and the top's outline is derived from the
+       partition's.
+     - serious
+     - The core is sized for 66% of the cell area of a first routed compact partition, and the outline is frozen from
+       that run. The placed check in CI takes its own figure, derived from the placed area.
+     - The project's utilization check on the routed partition (``scripts/check_floorplan hzf_part_compact`` on the
+       routed DEF), and the placed check in CI.
+   * - c3
+     - The end macros had no room. The row leaves 12.1 um in a 111.3 um core, and three 4 um gaps take all of it, which
+       puts the end halos in the die margin. The read data still span the 99.1 um row, so the crossbar's wires are no
+       shorter, while the band on the spine side loses 15% of its tracks.
+     - minor
+     - The fit rule keeps the halos inside the core, with gaps of 2.0 to about 3.4 um. The row's height in the core is
+       the main setting for congestion.
+     - The floorplan check on keep-outs, and the congestion map at the global route (run "Compact floorplan").
+   * - c4
+     - The top's north edge seemed to bind, with the register slave, scan and two links on 274.8 um at 0.94 um for each
+       pin. In the released pin plan, however, the register slave and scan pins already stand within 36 um at the west
+       end and each link's pins over its partition's column, and the compact edge keeps both arrangements.
+     - minor
+     - None needed beyond stating it in the plan.
+     - The floorplan check on pin sides, and the router's pin access on the compact top (no router markers).

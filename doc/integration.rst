@@ -217,6 +217,85 @@ The spare flops that now carry idle's terms were scan flops on their groups' cha
 flops and order. In capture they take functional data, and test patterns must be generated from release 2.2's
 netlist. A chip simulation needs the grade's sources with ``eco/status_idle.patch`` applied to see bits 10 and 11.
 
+Changes in release 3.0
+----------------------
+
+Release 3.0 is the compact derivative, for a cost-reduced I/O die with less room for the block. It carries release
+2.2's function, die bypass and STATUS idle and idle_present included, at 1.125 GHz in a smaller outline. The ports,
+pin sides, layers and pin order are release 2.2's. The clocks, port budgets and minimum reset lengths are those of the
+1.125 GHz block given in these notes (sections Ports and budgets, Clocks and Resets), and so are the scan chains'
+ports, groups and shift edges. Both levels are laid out anew from synthesis, so placement, clock trees, netlists and
+every view differ from every earlier release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.2
+     - Release 3.0
+   * - top die
+     - 301.0 x 189.0 um
+     - 279.612 x 174.960 um
+   * - partition die
+     - 124.3 x 81.0 um
+     - 113.616 x 73.980 um
+   * - core_clk, axi_clk
+     - 800 ps, 1600 ps
+     - 888.8 ps, 1777.6 ps
+   * - pin positions
+     - the grade's, from release 1.2's layouts
+     - release 2.2's pins mapped onto the compact edges
+   * - bumps
+     - 6 x 4, first centre at x 25.5 um and y 19.5 um
+     - 6 x 4, first centre at x 14.806 um and y 12.480 um
+   * - STATUS idle and idle_present
+     - a metal-only change on release 2.1's spare cells
+     - in RTL, from the same patch (``eco/status_idle.patch``)
+   * - hand-off folders
+     - ``build/handoff/hzf_part_1250``, ``build/handoff/hzf_top_1250_eco``
+     - ``build/handoff/hzf_part_compact``, ``build/handoff/hzf_top_compact``
+
+Every pin keeps its side, layer and place in the order along its edge. In the partition each pin's place scales by
+the ratio of the old and new edge lengths. At the top the register slave and scan pins keep their places in the 36 um
+at the west end of the north edge, each link's pins keep their share of their partition's column, and the west and
+east pins keep their distance from the die's middle, which is the spine. Each mapped place is then put on its layer's
+tracks. The hand-off DEF and LEF give the exact places.
+
+STATUS reads as in release 2.2, because its bits come from the same patch. Idle lags the other flags by two core
+cycles, idle_present reads 1, and a driver uses them as described under Changes in release 2.2. Release 3.0 has no
+metal-only change. Its top carries spare cells for later changes, about 1% of its cells in three groups as in the
+grade (specification, Speed grade at 1.25 GHz, Spare cells), with their inputs tied low and their flops on the top's
+chains. The groups move with the spine and the east strip, and the hand-off DEF gives their places. The scan-enable
+trees (``scan_enable_<group>_*``) and the spare cells must stay as they are, and a chip flow that reads the netlist
+must not remove or resize them. Test patterns must be generated from the compact top's own netlist and scan chain
+file.
+
+The bump rule is release 2.2's, as many 16 um pads as fit inside the die at 50 um pitch, centred on it. The first
+bump centre lies at x = (279.612 - 250) / 2 = 14.806 um and y = (174.960 - 150) / 2 = 12.480 um from the die's
+south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - bump columns, x
+     - 6, at 14.806 + 50 i um (i = 0 to 5)
+   * - bump rows, y
+     - 4, at 12.480 + 50 j um (j = 0 to 3)
+   * - bumps
+     - 24, 12 VDD (i + j even) and 12 VSS
+
+Each bump carries the current of a bump of the released die, and the IR shares of the partition and the top stay
+0.6% and 2.4% at 1.25 times peak (section Power). The clock insertion at each clock pin is in the Liberty views, and
+``scripts/clock_trees`` in the record "Release 3.0 sign-off" gives the means and skews. The same record gives the
+power and IR figures.
+
+``make handoff-compact`` writes release 3.0's views into ``build/handoff/hzf_part_compact`` and
+``build/handoff/hzf_top_compact``, with the IR maps of both rails in func and shift, and ``make handoff`` and ``make
+signoff`` write them with the others. The files carry the module names (``hzf_top.gds``, ``hzf_part_SS.lib``), and
+the top's folder goes with the partition folder hzf_part_compact.
+
 Ports and budgets
 -----------------
 
@@ -567,7 +646,8 @@ Hand-off views
 ``make handoff`` writes the views of both grades from their signed-off layouts, each into a folder of its own under
 ``build/handoff/``, and ``make signoff`` runs it. The folders ``hzf_part`` and ``hzf_top`` hold release 1.2 (the top's
 views from the ECO'd layout, configuration hzf_top_eco), and ``hzf_part_1250`` and ``hzf_top_1250`` hold the 1.25 GHz
-grade (``make handoff-1250`` writes these two alone). Every file is named after its module, not its folder, for example
+grade (``make handoff-1250`` writes these two alone). ``hzf_part_compact`` and ``hzf_top_compact`` hold release 3.0,
+the compact derivative (``make handoff-compact``). Every file is named after its module, not its folder, for example
 ``build/handoff/hzf_top_1250/hzf_top.gds`` or ``hzf_top_SS.lib``, and each top's folder goes with the partition folder of
 its own grade.
 A view is made again only when the content of its inputs changes, and a missing or

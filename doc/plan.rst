@@ -1928,6 +1928,375 @@ The function is checked in three ways.
 Each proof must be seen to fail on its own planted fault: the two bits loaded on another address for the equivalence,
 and an idle that ignores the queue's term for the property.
 
+Compact derivative
+------------------
+
+Release 3.0 is a derivative for a cost-reduced I/O die that has less room for the block. It carries release 2.2's
+function, die bypass and STATUS idle and idle_present included, at 1.125 GHz. Both levels are laid out anew from
+synthesis in a smaller outline, and the partitions are placed at 65% utilization instead of 54%. The clocks are those
+of release 1.2: core_clk at 888.8 ps, axi_clk at 1777.6 ps, the links at 1000 ps and scan_clk at 2500 ps.
+
+Levels and sources
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Sources
+     - Sign-off configuration
+   * - hzf_part_compact
+     - hzf_part
+     - ``rtl/`` as released
+     - ``signoff/hzf_part_compact.toml``, with the locked limits ``signoff/hzf_part_compact.limits.toml``
+   * - hzf_top_compact
+     - hzf_top
+     - release 2.2's status sources, the grade's sources with ``eco/status_idle.patch`` (``make status-sources``)
+     - ``signoff/hzf_top_compact.toml``, with the locked limits ``signoff/hzf_top_compact.limits.toml``
+
+Every release uses the partition's RTL as released. The top is synthesized from the status sources, so STATUS idle
+is made in RTL and its four registers are ordinary registers of the top, not spare cells. The derivative changes no
+RTL. Clocks, modes, uncertainty, OCV, port budgets, scan architecture, stagger groups, layer limits, bump pitch and IR
+shares are those of the 1.125 GHz part (sections Clocks and modes, Power and IR drop and Scan). The bench is release
+2.2's, the locked testbench with the locked patches ``eco/bench.patch`` and ``eco/bench_status.patch``, run at
+888.8 ps. Releases 1.2, 2.1 and 2.2 stay as released and are rebuilt unchanged beside the derivative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Locked goal
+     - hzf_part_compact
+     - hzf_top_compact
+   * - die area
+     - at most 8,500 um2
+     - at most 49,500 um2
+   * - cells
+     - at most 44,000
+     - at most 26,000
+
+The flow takes the 1.25 GHz grade's improvements (sections Implementation of the grade and Flow margins of release
+2.1) and runs them at 888.8 ps:
+
+* extraction scaled to sign-off's with the grade's RC factors (run "RC correlation on release 1.2");
+* port budgets counted from sign-off's reference register at each corner, at both levels;
+* constraints read once the wires are known;
+* the scan-enable trees of section Scan-enable trees;
+* hold repair aimed at each interface's need;
+* leakage recovery after closure;
+* spare cells at the top, about 1% of its cells in three groups with the grade's mix and their flops on the chains
+  (section Spare cells).
+
+At the partition sign-off read an input from core_rst_n 27 ps later than the layout tool's own reference register
+had it, which gave -3.4 ps, so the partition's budgets count from sign-off's register as the top's do. The
+partition's routed repair and leakage recovery aim at 30 ps, 12 ps above the grade's 18 ps, because sign-off read
+the partition's read slots into the region test up to 11 ps below the flow. Its clock buffers read slower, and the
+two leaves of such a path stand 26 ps apart there. At aims of 18 and 22 ps sign-off read +14.0 and +14.4 ps.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+Utilization is counted as in section Floorplan, the placed standard cells and the macros over the core, with taps
+and fill left out. Release 1.2's partition synthesizes to 2,736.7 um2 with every flop at its scan twin's size, and the
+routed layout adds 7.6%, so the plan starts from 2,944.7 um2 of routed cells beside the eight macros' 2,247.2 um2. At
+65% that asks for a core of about 7,988 um2. Such a core sits on the floor itself (64.97% with 2,944.7 um2), while
+release 1.2's routed partition took 2,978 um2 (Windowren-HZF design review, C2).
+
+A first routed partition was therefore laid out with its core sized from the synthesized cells at 66%, a core of
+110.484 x 71.280 um (7,875 um2) in a die of 112.644 x 73.440 um. It routed with 3,035 um2 of cells, which is 67.1%.
+The outline was frozen from that run:
+
+    frozen core area = (3,035 + 2,247.2) / 0.66 = 8,003 um2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Basis
+   * - synthesized partition
+     - 2,736.7 um2 with scan flops
+     - release 1.2's partition
+   * - routed cells, planned
+     - 2,944.7 um2
+     - 7.6% over synthesis, as in section Floorplan
+   * - core at 65%
+     - about 7,988 um2
+     - (2,944.7 + 2,247.2) / 0.65
+   * - first routed partition
+     - core 110.484 x 71.280 um (7,875 um2), 3,035 um2 of routed cells (67.1%)
+     - core from the synthesized cells at 66%
+   * - frozen core
+     - 111.456 x 71.820 um (8,004.8 um2), aspect 1.55
+     - 8,003 um2 on the row grid (0.54 um for two rows) and the site grid (0.108 um)
+   * - partition die
+     - 113.616 x 73.980 um (8,405.3 um2)
+     - 1.08 um edge margin; 16.5% less than release 1.2's 10,069 um2
+
+The project's floorplan check holds the routed partition at 65% or more. It holds the placed layout at 61% or more,
+which is the floor less the 305 um2 (3.8% of the core) that the clock trees and repairs added over the placed cells
+in the layout of the frozen outline, rounded down.
+
+Macro row
+~~~~~~~~~
+
+The eight register files stay in one row of four facing pairs with the released pin edges, so that each pair's pins
+face its 8 um channel. The channel fences and the M5 track phase are also kept, with each macro's x at 0.216 um past
+a multiple of 0.432 um. The pair step of 16.416 um gives a channel of 8.056 um, a pair is 24.776 um wide and the row
+99.104 um. In the 111.456 um core the end macros' 1.0 um halos stay inside the core, and the three gaps between the
+pairs share the rest:
+
+    gap = (111.456 - 2 x 1.0 - 99.104) / 3 = 3.45 um
+
+On the 0.432 um phase grid each gap is 3.304 um, and the end macros' halos end 0.296 um and 0.144 um inside the
+core's west and east edges. The floorplan script finds the macros by query and derives their places from the core.
+It fails when the row with its halos does not fit or a gap is less than two halos. The rows left on either side of
+the macros are 18.36 um on the link side and 19.86 um on the spine side, with the row at y 19.44 um on the 2.16 um
+grid.
+
+The row's height in the core is the first congestion setting and the pairs' positions along the row the second.
+Both were judged at the global route from the congestion map and the read paths (record "Compact floorplan").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro row
+     - Gcells over capacity at the first global route
+     - Read data into the region test, before the global-route repair
+   * - at the core's middle, equal gaps
+     - 7
+     - -17.5 ps
+   * - 2.16 um toward the spine
+     - 582
+     - -44.0 ps
+   * - 2.16 um toward the link side
+     - 436
+     - -29.4 ps, and 65.1% routed, too near the floor
+   * - at the middle, pairs 1 and 2 moved 1.296 um apart (gaps 2.008, 5.896 and 2.008 um)
+     - 22
+     - -43.8 ps
+
+The row stays at the core's middle with equal gaps.
+
+Pins
+~~~~
+
+Each level keeps its released pin sides, layers and order. The released pins are mapped onto the compact edges
+(``flow/mapped_pins.tcl``). Each pin's place along its edge is mapped onto the new edge and then put on the layer's
+tracks in the released order, at least two tracks apart and at least 1 um from the corners. M5 at 0.048 um pitch
+serves the north and south edges, and M4 the west and east edges. In the partition every place scales by the ratio
+of the edges' lengths, and no pin moves more than 0.42 um from its scaled place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge of hzf_part_compact
+     - Signal pins
+     - Layer
+     - Ports
+     - Span along the edge
+   * - north (spine)
+     - 89
+     - M5
+     - request, verdict, configuration, status, scan, clock and reset
+     - 1.02 to 79.98 um
+   * - south (link)
+     - 52
+     - M5
+     - link
+     - 1.02 to 86.51 um
+
+The top has 650 pins. The register slave and scan pins keep their released places in the 36 um at the west end of
+the north edge. Each link's pins keep their share of their partition's column, with the NW and SW partitions at
+x 14.256 um and the NE and SE ones at x 138.240 um, each 113.616 um wide. The west and east pins keep their released
+distance from the die's middle, which is the spine. On the top no pin moved more than 0.288 um from its mapped place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge of hzf_top_compact
+     - Pins
+     - Layer
+     - Ports
+   * - north
+     - 291
+     - M5
+     - register slave and scan at the west end, links 0 and 1
+   * - south
+     - 104
+     - M5
+     - links 2 and 3
+   * - west
+     - 124
+     - M4
+     - core clock and reset, chunk_in
+   * - east
+     - 131
+     - M4
+     - route_out
+
+Top outline
+~~~~~~~~~~~
+
+The top keeps the released strips, channel, spine, link bands and margins at their widths around the compact
+partitions. It is 1.60:1, long from west to east, with two partitions north of the spine and two south of it, and the
+north pair is mirrored about the x axis as released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Width (west to east)
+     - Height (south to north)
+   * - west strip
+     - 12 um
+     -
+   * - partition columns
+     - 2 x 113.616 um, at x 14.256 and 138.240 um
+     -
+   * - channel between columns
+     - 10.368 um
+     -
+   * - east strip
+     - 26 um
+     -
+   * - partitions
+     -
+     - 2 x 73.980 um, at y 6.48 and 94.46 um
+   * - spine
+     -
+     - 14 um
+   * - link port bands
+     -
+     - 2 x 4.32 um
+   * - margin
+     - 2.16 um
+     - 2.16 um
+   * - core
+     - 275.292 um
+     - 170.640 um
+   * - die
+     - 279.612 um
+     - 174.960 um, 48,921 um2 (14% less than 56,888 um2)
+
+The partitions stand on multiples of 0.432 um, so that their M5 pins stand on the top's tracks. The queue macros keep
+the released top's phase on the M5 tracks, 0.324 um past a multiple of 0.432 um, at x 260.820 um and 8.272 um from
+the core's east edge. At the phase that the narrower die gave (0.108 um past), the router left 1,109 markers between
+the pin wires and the macros' M4 supply pins. The grade's placement regions of the top's own registers and its spare
+regions move with the spine (7 um south) and with the east strip (21.4 um west).
+
+Bumps and power grid
+~~~~~~~~~~~~~~~~~~~~
+
+The bump rule stays as released: as many 16 um pads as fit inside the die at 50 um pitch, centred on it. ::
+
+   columns = floor((279.612 - 16) / 50) + 1 = 6
+   rows    = floor((174.960 - 16) / 50) + 1 = 4
+
+That gives 24 bumps, 12 on each rail, as on the released die. The die must stay at least 16 + 5 x 50 = 266 um wide
+and 16 + 3 x 50 = 166 um tall to hold them. The bump script fails when the die holds fewer bumps than the plan of
+6 x 4.
+
+Each bump carries the released current, while the current per unit area rises by 16.3% (56,888 / 48,921). In the
+partition the logic bands lose about 23% of their area beside a macro row that does not shrink, so their current
+density rises by about 30%. It rises more in shift, where the macros are held off and the bands draw the whole
+current (Windowren-HZF design review, C1).
+
+The grid is sized by calculation. The top's drop is set by the M9 and M8 straps between a bump and the partitions
+under it. The bump pitch, each bump's current and the straps' length between bumps stay as released, so the released
+M8 and M9 straps (1.5 um at 5.0 um pitch) and M7 straps (0.544 um at 5.4 um) keep the top's drop near its released
+figures. The partition's drop is set by its M5 straps (0.12 um at 1.62 um) and M6 straps (0.288 um at 4.32 um)
+between the top's M7 vias, whose pitch does not change, so it scales with the bands' current density.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Release 1.2, worst rail at 1.25 x peak
+     - Expected
+     - Share
+   * - hzf_part_compact
+     - func
+     - 0.305%
+     - 0.305% x 1.30, about 0.40%
+     - 0.6%
+   * - hzf_part_compact
+     - shift
+     - 0.116%
+     - 0.116% x 1.30, about 0.15%
+     - 0.6%
+   * - hzf_top_compact
+     - func
+     - 1.07%
+     - near 1.07%
+     - 2.4%
+   * - hzf_top_compact
+     - shift
+     - 0.46%
+     - near 0.46%
+     - 2.4%
+
+The released strap widths and pitches therefore hold at both levels. Narrower straps would give back tracks, which
+the compact bands need less than they need the margin. The project's IR script at 1.25 times peak in both modes and
+sign-off's IR at the workload give the measured figures.
+
+Margins
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Aim
+     - Limit
+     - Checked by
+   * - setup at func SS, both levels and flat across the hierarchy
+     - at least +15 ps
+     - sign-off and the project's flat timing
+   * - hold in every mode and corner, both levels and flat across the hierarchy
+     - at least +5 ps
+     - sign-off and the project's flat timing
+   * - input hold beyond the 5 ps margin, each input group at its binding mode and corner
+     - at most 15 ps
+     - sign-off
+   * - flow against sign-off on the top's 20 worst setup endpoints at func SS
+     - within 10 ps
+     - project setup correlation check
+   * - static IR at 1.25 x peak, func and shift
+     - 0.6% (partition), 2.4% (top)
+     - project IR script
+   * - power at the workload
+     - at most release 1.2's 171.8 mW
+     - sign-off
+   * - stagger of the shift edges at SS and FF
+     - at least 1.0 ns
+     - project stagger check
+   * - scan chains, 8 in each partition and 6 at the top
+     - within 10% at each level
+     - project scan check
+   * - SLVT cells
+     - at most 35%
+     - project script
+   * - latency, input register to output register, queue empty
+     - at most 11 core cycles
+     - bench workload run
+   * - chunk rate, update rate
+     - 100%
+     - bench workload run
+
+The latency is expected to stay at 9 cycles, because the spine's broadcast and gather only get shorter.
+
+Sign-off of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's equivalence and RTL checks compare each level's netlist with its own sources, the partition's with
+``rtl/`` and the top's with release 2.2's status sources. The mutants and coverage checks run at both levels. The top's
+ports must equal release 2.2's, which sign-off's frozen check shows with only the ports kept, against release 2.2's
+routed top. Pin positions, outline and placement differ by design. ``make signoff`` builds and signs off all seven
+levels: hzf_part, hzf_top_eco, hzf_part_1250, hzf_top_1250, hzf_top_1250_eco, hzf_part_compact and hzf_top_compact.
+The tests and faults are listed in the verification plan (Windowren-HZF verification plan, Compact derivative
+(release 3.0)).
+
 RTL freeze
 ----------
 

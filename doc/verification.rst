@@ -335,6 +335,67 @@ section Mutation testing: the epoch's reset value in u_part3, the write clock ga
 a macro read without a request in u_part3, and a carry into the high half of DROPPED_3 that acts only while the low
 half is full.
 
+Compact derivative (release 3.0)
+--------------------------------
+
+The compact derivative changes no RTL. Its partition is hzf_part from ``rtl/`` and its top is release 2.2's status
+sources, so the function is covered by the checks of section STATUS idle (release 2.2), and the checks below cover the
+new layouts. The design descriptions ``designs/hzf_part_compact.json`` and ``designs/hzf_top_compact.json`` take
+release 2.2's bench (the locked testbench with ``eco/bench.patch`` and ``eco/bench_status.patch``), and the twelve runs
+keep their names. Both levels run the bench through the top at 888.8 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Check
+     - Levels
+     - What it shows
+   * - sign-off's bench, coverage and mutants
+     - both
+     - release 2.2's bench at 888.8 ps on each level's netlist and sources
+   * - sign-off's equivalence and RTL checks
+     - both
+     - each level's netlist against its own sources, ``rtl/`` for the partition and ``build/status_idle/src`` for the
+       top
+   * - sign-off's frozen check, with only the ports kept
+     - top
+     - ports equal to those of release 2.2's routed top, whose pins, outline and placement differ by design
+   * - floorplan check (``scripts/check_floorplan``)
+     - partition
+     - end halos inside the core, gaps between the pairs of 2.0 to 3.5 um, routed utilization of at least 65% and
+       placed utilization of at least 61%
+   * - bump plan
+     - top
+     - the bump script stops the floorplan when the die holds fewer bumps than the plan of 6 x 4
+   * - the project's scripts (``make own-compact``)
+     - both
+     - reset check, stagger, flat timing, IR at 1.25 times peak in both modes, clock trees, port reference, setup
+       correlation and scan-enable trees on the routed layouts
+   * - CI
+     - both
+     - early sign-off on the placed DEFs, and the floorplan, scan and shift-simulation checks on the placed layouts
+
+Each floorplan rule of the compact partition has a fault of its sign-off in ``signoff/hzf_part_compact.toml``, and
+each fault must make the check fail with the message below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Fault
+     - Change
+     - Failure
+   * - compact_row_end_outside_core
+     - the west end macro moved 1.08 um west in the placed DEF, so that its halo leaves the core
+     - FAIL row ends
+   * - compact_routed_below_floor
+     - every eighth standard cell taken out of the routed DEF, as a core sized too large for its cells
+     - FAIL utilization
+
+The bump plan's failure was shown once, with a plan of 6 x 5 on the compact die. Sign-off's bench, coverage and
+mutants checks in the record "Release 3.0 sign-off" give the figures of both levels.
+
 Reset cases
 -----------
 
