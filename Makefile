@@ -120,7 +120,8 @@ doc-pictures-compact: build/hzf_part_compact/6_final.def build/hzf_top_compact/6
 # partition and top, release 2.2's metal-only change of the grade's top and release 3.0's compact partition and top,
 # with the grade's bench and release 2.2's at both core periods; then the proofs and tests, the hand-off views, the
 # whole sign-off of the seven levels, and the project's own scripts on the same routed layouts. The views come first, so that their manifest names a
-# clean tree while SIGNOFF_RECORD=--record renews runs/signoff.csv.
+# clean tree while SIGNOFF_RECORD=--record renews runs/signoff.csv. SIGNOFF_RECORD=--release judges every level at
+# the release bars instead, against the figures already recorded.
 SIGNOFF_RECORD ?=
 signoff: layout-hzf_part layout-hzf_top layout-hzf_top_eco layout-hzf_part_1250 layout-hzf_top_1250 \
     layout-hzf_top_1250_eco layout-hzf_part_compact layout-hzf_top_compact bench-grade signoff-bench-status

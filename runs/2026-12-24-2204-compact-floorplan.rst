@@ -34,6 +34,17 @@ macro script keeps the released phase. The next top routed clean, and sign-off r
 one scan hop (u_delay_line_b.stage_data[44] into stage_data[54]) at FF. On the partition of attempts E and F the same
 top reads +28.9 and +32.6 ps setup and +6.8 and +6.6 ps hold.
 
+The whole sign-off of that top then failed its placement check on one repair buffer of the queue control's register
+region, which the grade's regions, moved with the spine, had let overlap the east spare group by 2 um. The east spare
+group moved 5 um south, clear of it, and the placement check passes (+38.6 ps setup and +6.9 ps hold at sign-off).
+
+Sign-off's power at the workload read 173.9 mW at the top against release 1.2's 171.8 mW, 0.44 mW more in each
+partition, most of it combinational, with 3,174 hold buffers against release 1.2's 1,109. One attempt (H) read the
+partition's constraints before the wires again and kept the port reference: it left 1,965 hold buffers at 66.3%, but
+its top stopped in the leakage recovery, whose check read an output's hold at -1.4 ps where sign-off reads it above
++44 ps, and by the partitions' combinational power it would have saved about 1.2 mW, short of the aim. Attempt F stays,
+and the aim stays open in signoff/pending.
+
 The bump plan was shown to stop the power grid stage once, with a plan of 6 x 5 on the compact top's floorplan: "bumps:
 6 x 4 bumps on a 279.612 x 174.96 um die, the plan has 6 x 5".
 
@@ -103,6 +114,13 @@ The bump plan was shown to stop the power grid stage once, with a plan of 6 x 5 
      - +30.1 / +10.7
      - 3,174 um2, 67.7%
      - +27.4 / +11.8
+   * - H
+     - F with the constraints read before the wires
+     - 5
+     - -37.5
+     - +30.3 / +10.5
+     - 3,059 um2, 66.3%
+     - - (its top stopped in the recovery)
 
 The congestion map of attempt F at its first global route is ``doc/images/hzf_part_compact_congestion.png`` (4 gcells,
 each over by one track). Attempt F's placed layout reads 63.9% (2,869 um2 of cells), so the clock trees and repairs add
