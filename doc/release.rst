@@ -459,19 +459,88 @@ release 2.2's at 888.8 ps. The rules are in the specification (section Compact d
 the tests in the verification plan (section Compact derivative (release 3.0)), and what changes for the integrator in
 the integration notes (section Changes in release 3.0). The floorplan trials are in the record "Compact floorplan".
 
-``make signoff`` builds the seven levels to GDS, writes their hand-off views and signs off hzf_part,
-hzf_top_eco, hzf_part_1250, hzf_top_1250, hzf_top_1250_eco, hzf_part_compact and hzf_top_compact, and then runs the
-project's scripts on every routed layout, ``make own-compact`` among them. Sign-off's timing, power and IR in the
-record "Release 3.0 sign-off" give the derivative's margins against the specification's aims (section Compact
-derivative, Margins), and the project's scripts in the same record give the stagger, the SLVT share, the chains and
-the IR at 1.25 times peak.
+One ``make -j 2 signoff SIGNOFF_RECORD=--release`` from a clean checkout of commit a3178c9 with an empty build folder
+(run "Release 3.0 sign-off") built the seven levels to GDS, wrote their hand-off views, judged each level with
+``signoff run --release`` and ran every script of the project on every routed layout. Every level gave SIGNOFF PASS
+with nothing open (hzf_part 30 checks passed, hzf_top_eco 32, hzf_part_1250 30, hzf_top_1250 32, hzf_top_1250_eco 32,
+hzf_part_compact 30, hzf_top_compact 32), every fault of the project was caught and every recorded figure matched. The
+compact levels' figures had been recorded by their whole sign-off runs on the working build at the same layouts, since
+a release run can't record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Aim
+     - hzf_part_compact
+     - hzf_top_compact
+   * - die area
+     - at most 8,500 / 49,500 um2 (locked)
+     - 113.616 x 73.980 um, 8,405 um2
+     - 279.612 x 174.960 um, 48,921 um2, 1.60:1
+   * - routed utilization
+     - at least 65%
+     - 67.7%
+     -
+   * - setup at func SS (flat between registers at the top)
+     - at least +15 ps
+     - +27.4 ps
+     - +38.6 ps (flat +30.2 ps)
+   * - hold, every mode and corner (flat at the top)
+     - at least +5 ps
+     - +11.6 ps
+     - +6.9 ps (flat +6.7 ps)
+   * - input hold beyond the 5 ps margin
+     - at most 15 ps
+     -
+     - 23.0 ps on link0 at the worst (open)
+   * - flow against sign-off, the top's 20 worst setup endpoints at func SS
+     - within 10 ps
+     -
+     - 5.4 ps at most, mean +1.8 ps
+   * - IR at 1.25 x peak, func / shift, worse rail
+     - at most 0.6% / 2.4%
+     - 0.309% / 0.171%
+     - 1.254% / 0.487%
+   * - sign-off IR at the workload, worse rail
+     - at most 0.48% / 1.92%
+     - 0.217%
+     - 1.072%
+   * - power at the workload (TT)
+     - at most 171.8 mW
+     - 40.2 mW
+     - 173.9 mW, partitions included (open)
+   * - SLVT share
+     - at most 35%
+     - 2.9%
+     - 2.6%
+   * - chains, stagger at SS / FF
+     - within 10%, at least 1.0 ns
+     - 8 x 507 to 508
+     - 329, 329, 329 (A), 309, 309, 308 (B); 1079.1 / 1129.4 ps
+   * - latency, chunk and update rates
+     - at most 11 cycles, 100%, 100%
+     -
+     - 9 cycles, 100%, 100%
+   * - placed cells
+     - at most 44,000 / 26,000
+     - 21,267
+     - 10,828 (111 spare cells)
+   * - mutants all / control
+     - sign-off's bars
+     - 100% / 95%
+     - 90% / 95%
+
+The top's ports equal release 2.2's, which sign-off's frozen check shows with the ports alone kept against release
+2.2's routed top. Two aims stay open in signoff/pending: the compact top's power, because the denser partitions carry
+3,174 hold buffers against release 1.2's 1,109, and its inputs' hold surplus, from the repair's whole delay cells.
 
 Releases 1.2, 2.1 and 2.2 stay as released and are rebuilt unchanged. Release 1.2 is the layout of commit 10c3a5d
 and is rebuilt and signed off from a clean checkout of its last commit, 906636b, with ``make signoff``. Release 2.1
 is rebuilt from a clean checkout of 61d124f and release 2.2 from a clean checkout of 75a98f4, each with
 ``make -j 2 signoff``. Every rebuild starts from an empty build folder. This release's ``make signoff`` builds all
-three beside the derivative, and the record "Release 3.0 sign-off" compares their DEFs, netlists and GDS byte for
-byte with those of the clean builds of their own commits.
+three beside the derivative, and in the run "Release 3.0 sign-off" their DEFs, netlists and GDS came out byte for
+byte as in the run "Release 2.2 sign-off".
 
 Release 2.2
 -----------

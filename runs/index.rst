@@ -1505,6 +1505,46 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - 0
      - 3,174 (67.7%)
      - Compact floorplan
+   * - 2026-12-24 23:08
+     - hzf_part_compact
+     - whole sign-off with --record on the working build (attempt F): SIGNOFF PASS, 29 passed
+     - +27.4
+     - 0
+     - +11.6
+     - 4
+     - 0
+     - 3,174 (67.7%)
+     - Compact floorplan
+   * - 2026-12-24 23:42
+     - hzf_top_compact
+     - whole sign-off with --record on the working build after the east spare group moved: SIGNOFF PASS, 31 passed
+     - +38.6
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 1,440.1
+     - Compact floorplan
+   * - 2026-12-24 23:44
+     - all levels, CI
+     - `.ci/run` on a clean clone of 867293c with an empty HOME, beside a whole sign-off run: passed, 18 min 53 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 3.0 sign-off
+   * - 2026-12-25 00:04
+     - all seven
+     - make -j 2 signoff SIGNOFF_RECORD=--release at a3178c9, clean, 8,569 s: SIGNOFF PASS at all seven at the release bars, nothing open
+     - +27.4 / +38.6 (compact)
+     - 0
+     - +11.6 / +6.9 (compact)
+     - 4 (compact partition)
+     - 0
+     - 3,173.6 / 1,440.1 (compact)
+     - Release 3.0 sign-off
 
 Records
 -------
@@ -1554,3 +1594,4 @@ Records
 * Metal-only change of the grade's top
 * Release 2.2 sign-off
 * Compact floorplan
+* Release 3.0 sign-off
