@@ -142,7 +142,7 @@ needs = ["build/hzf_part_compact/4_place.v"]
 
 [[fault]]
 name = "compact_row_end_outside_core"
-build = "python3 tests/faults/compact_row_end.py"
+build = "python3 tests/faults/move_macro.py --def build/hzf_part_compact/4_place.def --macro 0 --dx -1.08 --dy 0"
 command = "scripts/check_floorplan hzf_part_compact"
 says = "FAIL row ends"
 needs = ["build/hzf_part_compact/4_place.def"]
