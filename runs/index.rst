@@ -1545,6 +1545,46 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - 0
      - 3,173.6 / 1,440.1 (compact)
      - Release 3.0 sign-off
+   * - 2026-12-24 23:20
+     - hzf_top_compact
+     - power grid stage alone on the compact top's floorplan with a bump plan of 6 x 5, in a scratch worktree: stopped as intended ("bumps: 6 x 4 bumps on a 279.612 x 174.96 um die, the plan has 6 x 5")
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Compact floorplan
+   * - 2026-12-24 23:24
+     - hzf_top_compact
+     - routed in a scratch worktree with the east spare group 5 um south (G); sign-off --only timing,placement: placement passes, +38.6 setup, +6.9 hold
+     - +36.0
+     - 0
+     - +2.2 (flow)
+     - 0
+     - 0
+     - 1,440.1
+     - Compact floorplan
+   * - 2026-12-24 23:38
+     - both compact levels
+     - routed in a scratch worktree, partition's constraints read before the wires (H): 1,965 hold buffers, 66.3%; the top stopped in the leakage recovery (flow reads an output's hold at -1.4 ps)
+     - +30.3
+     - 0
+     - +10.5
+     - 5
+     - 0
+     - 3,059 (66.3%)
+     - Compact floorplan
+   * - 2026-12-25 00:02
+     - hzf_part_compact
+     - signoff run --release --record tried on the working build: refused at once (SIGNOFF ERROR, releases compare figures with the record), so make signoff ran with --release on the recorded figures
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 3.0 sign-off
 
 Records
 -------
