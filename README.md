@@ -56,7 +56,8 @@ limits are those of releases 1.2 and 2.1 unless the row names the compact deriva
 Release 3.0. The figures above come from commit `a3178c9` (run "Release 3.0 sign-off"): one clean make signoff,
 whose `signoff run --release` gave SIGNOFF PASS at all seven levels with nothing open (hzf_part 30 checks passed,
 hzf_top_eco 32, hzf_part_1250 30, hzf_top_1250 32, hzf_top_1250_eco 32, hzf_part_compact 30, hzf_top_compact 32), and
-every script of the project passed. Later commits change documents, pictures and run records only. The project's unmet
+every script of the project passed. Later commits change documents, pictures and run records, and let the compact
+partition's row-end fault use release 1.2's macro-moving fault script with arguments; no stage input changes. The project's unmet
 aims stand in signoff/pending (eight rows, two of them the compact top's), and the full lists are in the release notes
 (section Figures of the releases in production).
 
