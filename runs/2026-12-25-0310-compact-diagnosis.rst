@@ -100,30 +100,42 @@ Hold cells by stage (hold_buffers on each stage's DEF):
 
    * - Stage
      - Release 1.2 (hzf_part)
+     - Attempt B0, rebuilt
      - Release 3.0 (attempt F)
    * - clock tree
      - 983
+     - 1,864
      - 1,819
    * - global route repair
      - +126
+     - +178
      - +1,349
    * - routed repair
      - 0
+     - +7
      - +6
    * - total
      - 1,109
+     - 2,049
      - 3,174
    * - of them between registers
      - 605
+     - 1,362
      - 2,206
    * - into macros
      - 29
+     - 79
      - 105
    * - scan hops
      - 205
+     - 256
      - 415
 
-Attempt B0's layout was not kept in release 3.0, so its stages could not be counted. Its total was 2,049.
+Attempt B0's layout was not kept in release 3.0. It was rebuilt in a scratch checkout of release 3.0's flow with B0's
+settings (the partition's constraints without the port reference, read before the global route, the grade's margins of
+18 ps) and came out with the same 2,049 hold cells as recorded. Its router found 208 clock nets, and its clock tree
+stage already carried 1,864 hold cells, as release 3.0's did: the write clock gates (below) were placed the same way
+in both.
 
 The ends under the clock tree stage's 10 ps margin before its repair were read with the stage's hold cells removed
 (hold_classes on each level's clock tree database, the flow's constraints, placement wires). FF binds at every level,
@@ -382,5 +394,5 @@ Fixes that follow
 Not read
 --------
 
-Attempt B0's stages (its layout was not kept). The hold classes of the global route stage. Sign-off's own timer on the
+The hold classes of the global route stage. Sign-off's own timer on the
 flat design. The top's hold cells by group were counted, not traced end by end.
