@@ -352,6 +352,21 @@ foreach entry $macro_clock_pins {
   if {$side eq "wclk"} {
     set buffer [$term getInst]
     $buffer swapMaster [[ord::get_db] findMaster $macro_clock_gate]
+
+    # A level may put the gate on the rows just past the macro's end, beside its clock pin, because the placer can
+    # leave it on the far side of the macro row, from where its output wire brought the write clock in up to 42 ps
+    # after the registers that it was to lead.
+    if {[info exists macro_clock_gate_beside_pin] && $macro_clock_gate_beside_pin} {
+      lassign [[$macro findITerm wclk] getAvgXY] found x y
+      set box [$macro getBBox]
+      set halo_y [expr {round([lindex $macro_halo 1] * $dbu)}]
+      if {$y - [$box yMin] < [$box yMax] - $y} {
+        set y [expr {[$box yMin] - $halo_y - [[$buffer getMaster] getHeight]}]
+      } else {
+        set y [expr {[$box yMax] + $halo_y}]
+      }
+      $buffer setLocation $x $y
+    }
   } else {
     set name [string map {/ _ . _ \\ {} [ _ ] _} "[$macro getName]_$side"]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] lead_buffer_$name]

@@ -20,3 +20,8 @@ set pin_map_rules {
 
 # wire estimates and extraction scaled to sign-off's, from the run "RC correlation on release 1.2"
 set rc_script flow/rc_1250.tcl
+
+# clock tree
+# The placer left six of the eight write clock gates below the macro row, 34 um from their macros' clock pins at the
+# row's upper end.
+set macro_clock_gate_beside_pin 1

@@ -2,7 +2,10 @@ source flow/route_session.tcl
 source flow/route_markers.tcl
 read_db $build_dir/5_cts.odb
 set ::clock_tree_built 1
-if {![info exists constraints_after_wires]} {
+
+# The router takes its clock nets from the timing's clocks. A level that reads its constraints on the wires reads them
+# here as well when it sets constraints_before_route, since without them the trees are routed as signal nets.
+if {![info exists constraints_after_wires] || [info exists constraints_before_route]} {
   read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
 }
