@@ -56,3 +56,18 @@ $(eval $(call grade_recover,hzf_top_compact))
 .PHONY: layout-hzf_top_compact compact
 layout-hzf_top_compact: gds-hzf_top_compact
 compact: layout-hzf_part_compact layout-hzf_top_compact
+
+# the compact top's hold trim of the inputs, between the leakage recovery and the finish stage
+build/hzf_top_compact/6_trim.hash: flow-hash-always build/hzf_top_compact/6_recover.odb $(FLOW_CONSTRAINTS) \
+    $(FLOW_GRADE_INPUTS_hzf_top_compact) $(ROUTE_BLOCK_LIBS_hzf_top_compact) flow/hold_trim.tcl flow/route_markers.tcl \
+    flow/route_session.tcl $(ROUTE_HOOKS) flow/platform.tcl flow/rc.tcl flow/hzf_top_compact.settings.tcl \
+    flow/hzf_top_compact.route.tcl
+	$(call flow_hash,$(FLOW_SDC_hzf_top_compact))
+
+build/hzf_top_compact/6_trim.odb: build/hzf_top_compact/6_trim.hash
+	$(call flow_run,hzf_top_compact,$(FLOW_ENV_hzf_top_compact) $(call run_layout,flow/hold_trim.tcl),6_trim)
+
+build/hzf_top_compact/6_final.hash: build/hzf_top_compact/6_trim.odb
+
+.PHONY: trim-hzf_top_compact
+trim-hzf_top_compact: build/hzf_top_compact/6_trim.odb
