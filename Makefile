@@ -127,6 +127,8 @@ signoff: layout-hzf_part layout-hzf_top layout-hzf_top_eco layout-hzf_part_1250 
     layout-hzf_top_1250_eco layout-hzf_part_compact layout-hzf_top_compact bench-grade signoff-bench-status
 	$(MAKE) --no-print-directory eco-frozen-check
 	$(MAKE) --no-print-directory grade-pins-check
+	scripts/abstract_pins --lef build/hzf_part_compact/6_final.lef --macro hzf_part \
+	  --reference signoff/hzf_part_compact.abstract.txt
 	$(MAKE) --no-print-directory formal-grade
 	$(MAKE) --no-print-directory formal-status
 	$(MAKE) --no-print-directory counter-wrap
