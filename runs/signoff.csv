@@ -34,19 +34,19 @@ hzf_part_1250,wire_length_um,141750
 hzf_part_compact,bench_chunk_rate_pct,100
 hzf_part_compact,bench_latency_cycles,9
 hzf_part_compact,bench_update_rate_pct,100
-hzf_part_compact,cell_area_um2,3173.57
+hzf_part_compact,cell_area_um2,2957.79
 hzf_part_compact,core_area_um2,8004.77
 hzf_part_compact,die_area_um2,8405.31
 hzf_part_compact,excepted_endpoints,134
 hzf_part_compact,exceptions,13
-hzf_part_compact,hold_slack_ns,0.011642
+hzf_part_compact,hold_slack_ns,0.009253
 hzf_part_compact,max_delays_ns,0.8888
 hzf_part_compact,period_ns,0.8888
-hzf_part_compact,power_mw,40.2136
-hzf_part_compact,setup_slack_ns,0.02738
+hzf_part_compact,power_mw,39.8853
+hzf_part_compact,setup_slack_ns,0.02806
 hzf_part_compact,synth_cells,16617
 hzf_part_compact,timed_endpoints,30847
-hzf_part_compact,wire_length_um,163800
+hzf_part_compact,wire_length_um,156383
 hzf_top,bench_chunk_rate_pct,100
 hzf_top,bench_latency_cycles,9
 hzf_top,bench_update_rate_pct,100
@@ -98,19 +98,19 @@ hzf_top_1250_eco,wire_length_um,140566
 hzf_top_compact,bench_chunk_rate_pct,100
 hzf_top_compact,bench_latency_cycles,9
 hzf_top_compact,bench_update_rate_pct,100
-hzf_top_compact,cell_area_um2,1440.11
+hzf_top_compact,cell_area_um2,1428.39
 hzf_top_compact,core_area_um2,46975.8
 hzf_top_compact,die_area_um2,48920.9
 hzf_top_compact,excepted_endpoints,738
 hzf_top_compact,exceptions,18
-hzf_top_compact,hold_slack_ns,0.006864
+hzf_top_compact,hold_slack_ns,0.006473
 hzf_top_compact,max_delays_ns,0.8888
 hzf_top_compact,period_ns,0.8888
-hzf_top_compact,power_mw,173.897
-hzf_top_compact,setup_slack_ns,0.038593
+hzf_top_compact,power_mw,172.583
+hzf_top_compact,setup_slack_ns,0.024636
 hzf_top_compact,synth_cells,5670
 hzf_top_compact,timed_endpoints,15770
-hzf_top_compact,wire_length_um,128444
+hzf_top_compact,wire_length_um,128365
 hzf_top_eco,bench_chunk_rate_pct,100
 hzf_top_eco,bench_latency_cycles,9
 hzf_top_eco,bench_update_rate_pct,100
