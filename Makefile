@@ -156,6 +156,7 @@ signoff: layout-hzf_part layout-hzf_top layout-hzf_top_eco layout-hzf_part_1250 
 	$(MAKE) --no-print-directory own-1250-eco
 	$(MAKE) --no-print-directory own-1250-counter_clear_fault
 	$(MAKE) --no-print-directory own-compact
+	$(MAKE) --no-print-directory own-compact-part_setup_correlation
 
 # The change's bench runs after the grade's, so that their recursive makes never renew the shared sources' hashes at
 # once.

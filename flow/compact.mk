@@ -71,3 +71,10 @@ build/hzf_top_compact/6_final.hash: build/hzf_top_compact/6_trim.odb
 
 .PHONY: trim-hzf_top_compact
 trim-hzf_top_compact: build/hzf_top_compact/6_trim.odb
+
+# the flow's setup at func SS on sign-off's 20 worst endpoints of the compact partition, on its own sign-off run; a
+# report against the aim of 10 ps
+.PHONY: own-compact-part_setup_correlation
+own-compact-part_setup_correlation:
+	$(OWN_SESSION) scripts/setup_correlation --level hzf_part_compact --sdc $(FLOW_SDC_hzf_part_compact) \
+	  --signoff build/signoff/hzf_part_compact --work build/own/setup_correlation_part_compact
