@@ -1988,10 +1988,52 @@ The flow takes the 1.25 GHz grade's improvements (sections Implementation of the
   (section Spare cells).
 
 At the partition sign-off read an input from core_rst_n 27 ps later than the layout tool's own reference register
-had it, which gave -3.4 ps, so the partition's budgets count from sign-off's register as the top's do. The
-partition's routed repair and leakage recovery aim at 30 ps, 12 ps above the grade's 18 ps, because sign-off read
-the partition's read slots into the region test up to 11 ps below the flow. Its clock buffers read slower, and the
-two leaves of such a path stand 26 ps apart there. At aims of 18 and 22 ps sign-off read +14.0 and +14.4 ps.
+had it, which gave -3.4 ps, so the partition's budgets count from sign-off's register as the top's do.
+
+Release 3.1 lays both compact levels out again with the settings below, each derived from a measurement on the compact
+levels (run records "Causes of the compact partition's hold cells and power" and "Compact partition of release 3.1").
+Release 3.0 had set the partition's repair and recovery at 30 ps because sign-off read the read slots into the region
+test up to 11 ps below the flow on two leaves 26 ps apart. Those 26 ps were 24.6 ps of raw difference, of which 17.8 ps
+is derate on the shared clock path that sign-off returns as pessimism removal; the leaves differ by 6.8 ps.
+
+.. list-table:: Settings of the compact levels in release 3.1
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Derived from
+   * - constraints at the global route, both levels
+     - read before the route as well as on the wires
+     - with the constraints read only on the wires the router found no clock nets and routed the trees as signal
+       nets; read first, it routes 208 clock nets at the partition and 307 at the top, and the partition's hold at
+       the first global route went from -63.4 to -0.7 ps
+   * - write clock gates of the tile store
+     - on the rows past the macro's end, beside its write clock pin
+     - six of eight gates stood below the macro row, 34 um from the pins, and brought the write clock up to 42 ps after
+       the registers that it leads
+   * - macro clock lead
+     - 40 ps, as released
+     - the macros' clock pins hang on the tree's root net, so the lead is not reached; kept
+   * - partition hold repair margin
+     - 9 ps
+     - sign-off's 5 ps, the 3.0 ps by which flat timing reads the worst end inside the partition below the block
+       alone, and the 0.7 ps that sign-off read below the flow on the first attempt
+   * - partition routed extraction
+     - scaled by net size, 0.90 under 0.25 fF to 1.054 above 32 fF
+     - sign-off's extraction over the flow's on the routed partition, by net size
+   * - partition setup repair and leakage recovery
+     - 25 ps
+     - the 15 ps margin and 10 ps for the flow's gap to sign-off
+   * - top input margin
+     - 2 ps less minimum input delay at FF
+     - the repair's 6.5 ps already covers sign-off's 5 ps; the flow reads inputs up to 3.2 ps above sign-off
+   * - top hold trim of the inputs
+     - a stage after the leakage recovery
+     - whole delay cells of 13 to 40 ps at FF left seven groups 15.4 to 23.0 ps beyond the margin; the stage removes a
+       cell or steps it down a size where every path through it keeps the 6.5 ps margin
+
+The partition's density stays at 0.70. A density of 0.80 drew 0.1 mW less in each partition, but left the routed
+partition at 64.8%, under the 65% that the outline was frozen for.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~

@@ -396,6 +396,13 @@ each fault must make the check fail with the message below.
 The bump plan's failure was shown once, with a plan of 6 x 5 on the compact die. Sign-off's bench, coverage and
 mutants checks in the record "Release 3.0 sign-off" give the figures of both levels.
 
+Release 3.1 lays both compact levels out again in release 3.0's outline, pins and bumps. ``make signoff`` adds the
+abstract pin check (``scripts/abstract_pins``), which compares the routed partition's LEF with release 3.0's size and
+pin shapes in ``signoff/hzf_part_compact.abstract.txt``; it was seen to fail once on a copy of the LEF with link_ready
+moved 0.432 um (record "Compact partition of release 3.1"). The top's frozen check still holds its ports against
+release 2.2's. The top's hold trim of the inputs is a flow stage, and its result is judged by sign-off's timing and the
+port reference check.
+
 Reset cases
 -----------
 

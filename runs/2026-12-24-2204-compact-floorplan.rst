@@ -26,7 +26,11 @@ arrival, which the layout tool's own procedure ranks over both corners at once, 
 counts them from sign-off's register at each corner, as the grade's top does, and reads its constraints on the wires
 (attempt D). Sign-off then read the read slots into the region test at +14.0 ps, after the leakage recovery had left
 them at the flow's 18 ps: sign-off's clock buffers are slower, and the two leaves of such a path stand 26 ps apart
-there. An aim of 22 ps gave +14.4 ps, and 30 ps gives +27.4 ps (attempt F, the layout of record).
+there. An aim of 22 ps gave +14.4 ps, and 30 ps gives +27.4 ps (attempt F, the layout of record). (Reading of this
+record, corrected in the record "Causes of the compact partition's hold cells and power": the 26 ps were 24.6 ps of
+raw difference, of which 17.8 ps is derate on the shared clock path that sign-off returns as pessimism removal; the
+leaves differ by 6.8 ps. The gap between the flow and sign-off lies on the data path, in long nets that sign-off's
+extraction reads 4 to 6% heavier.)
 
 The first top failed detailed routing with 1,109 markers, every one of them at the queue macros' pins: the narrower die
 put the macros 0.108 um past a multiple of 0.432 um, where the released top had them 0.324 um past. The compact top's
@@ -129,4 +133,9 @@ each over by one track). Attempt F's placed layout reads 63.9% (2,869 um2 of cel
 Not judged here: the partition's hold buffers rose from 2,049 (B0) to 3,174 with the port reference, against 1,099 in
 the grade's partition at its larger outline, mostly between registers, whose wires are shorter in the denser core. The
 hold repair's margin of 10 ps was kept, because flat timing reads hold inside a partition up to 6 ps below the block
-alone.
+alone. (Reading of this record, not measured. The record "Causes of the compact partition's hold cells and power"
+found the causes: where the constraints were read only on the wires, the router found no clock nets and routed the
+trees as signal nets, which spread the core clock's arrivals at the registers over 59.2 ps at SS against 11.9 ps in
+release 1.2; and six write clock gates stood below the macro row, bringing the write clocks up to 42 ps late. The
+routed wire was longer than release 1.2's, not shorter: 163,800 against 141,256 um. Flat timing reads the compact
+partition's worst end inside it 3.0 ps below the block alone.)
