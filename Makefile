@@ -108,13 +108,15 @@ doc-pictures-1250: build/hzf_part_1250/6_final.def build/hzf_top_1250/6_final.de
 	scripts/change_map --lef build/hzf_part_1250/6_final.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
 	  --out doc/images/hzf_top_1250_eco_change.png
 
-# the compact derivative's routed layouts, and its partition's congestion at the global route
+# the compact derivative's routed layouts, and its partition's congestion at the global route and hold cells
 .PHONY: doc-pictures-compact
 doc-pictures-compact: build/hzf_part_compact/6_final.def build/hzf_top_compact/6_final.def
 	$(call doc_picture,hzf_part_compact,,build/hzf_part_compact/6_final.def,hzf_part_compact_routed.png,480)
 	$(call doc_picture,hzf_top_compact,build/hzf_part_compact/6_final.lef,build/hzf_top_compact/6_final.def,hzf_top_compact_routed.png,900)
 	scripts/congestion_map --def build/hzf_part_compact/4_place.def --report build/hzf_part_compact/6_route_congestion.rpt \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef --out doc/images/hzf_part_compact_congestion.png
+	scripts/hold_cell_map --def build/hzf_part_compact/6_final.def --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	  --out doc/images/hzf_part_compact_hold_cells.png
 
 # every level from a clean checkout to GDS: release 1.1's top and its ECO into release 1.2's, the 1.25 GHz grade's
 # partition and top, release 2.2's metal-only change of the grade's top and release 3.0's compact partition and top,
