@@ -152,7 +152,10 @@ signoff: layout-hzf_part layout-hzf_top layout-hzf_top_eco layout-hzf_part_1250 
 	$(MAKE) --no-print-directory own-layouts SIGNOFF_PART=hzf_part_compact SIGNOFF_TOP=hzf_top_compact \
 	  SIGNOFF_TOP_BUILD=build/hzf_top_compact
 	scripts/vt_recovery hzf_part_1250 hzf_top_1250
-	scripts/vt_recovery hzf_part_compact hzf_top_compact
+	scripts/vt_recovery hzf_part_compact
+	# the compact top's hold trim follows its recovery and changes delay cells by design, so the recovery's swaps are
+	# read on the recovery stage's own netlist; cell_mix above gives the final netlist's flavours
+	scripts/vt_recovery hzf_top_compact --after 6_recover.v
 	$(MAKE) --no-print-directory own
 	$(MAKE) --no-print-directory own-1250
 	$(MAKE) --no-print-directory own-1250-eco
