@@ -217,6 +217,45 @@ The spare flops that now carry idle's terms were scan flops on their groups' cha
 flops and order. In capture they take functional data, and test patterns must be generated from release 2.2's
 netlist. A chip simulation needs the grade's sources with ``eco/status_idle.patch`` applied to see bits 10 and 11.
 
+Changes in release 3.1
+----------------------
+
+Release 3.1 lays the compact derivative's partition and top out again under the same level names and hand-off
+folders (``build/handoff/hzf_part_compact``, ``build/handoff/hzf_top_compact``). The die, outline, ports, pin shapes,
+layers, pin order, bumps, clocks, budgets, scan ports, groups and function are release 3.0's, as given under Changes in
+release 3.0: the partition's LEF keeps release 3.0's size and its 143 pins' 175 shapes, and the top's ports are frozen
+against release 2.2's. Placement, clock trees, netlists, SPEF, Liberty views and GDS differ from release 3.0's, so a
+chip flow takes all of the views of one release together, and test patterns come from release 3.1's netlists and scan
+chain files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 3.0
+     - Release 3.1
+   * - hold cells in each partition
+     - 3,174
+     - 856
+   * - top's hold cells
+     - 576
+     - 552
+   * - power at the workload, top with four partitions (TT, estimate)
+     - 173.9 mW
+     - 172.6 mW
+   * - setup / hold at func SS / FF, top (sign-off)
+     - +38.6 / +6.9 ps
+     - +24.6 / +6.5 ps
+   * - input hold beyond the 5 ps margin, worst group at FF
+     - 23.0 ps (link0)
+     - 13.9 ps (link0)
+   * - static IR at 1.25 times peak, func, worse rail, top
+     - 1.254%
+     - 1.241%
+
+The figures are from the run "Release 3.1 sign-off". Release 3.0's views are rebuilt from commit a3178c9 (release notes,
+section Release 3.1).
+
 Changes in release 3.0
 ----------------------
 
@@ -291,7 +330,7 @@ Each bump carries the current of a bump of the released die, and the IR shares o
 ``scripts/clock_trees`` in the record "Release 3.0 sign-off" gives the means and skews. The same record gives the
 power and IR figures.
 
-``make handoff-compact`` writes release 3.0's views into ``build/handoff/hzf_part_compact`` and
+``make handoff-compact`` writes the compact levels' views (release 3.1's in this tree) into ``build/handoff/hzf_part_compact`` and
 ``build/handoff/hzf_top_compact``, with the IR maps of both rails in func and shift, and ``make handoff`` and ``make
 signoff`` write them with the others. The files carry the module names (``hzf_top.gds``, ``hzf_part_SS.lib``), and
 the top's folder goes with the partition folder hzf_part_compact.

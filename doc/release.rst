@@ -325,7 +325,8 @@ class. The locked cell limits (44,000 and 26,000) are unchanged.
 Compact derivative
 ~~~~~~~~~~~~~~~~~~
 
-Release 3.0, the compact derivative (hzf_part_compact and hzf_top_compact), is described in section Release 3.0.
+Release 3.1 of the compact derivative (hzf_part_compact and hzf_top_compact) is described in section Release 3.1,
+and release 3.0 in section Release 3.0.
 
 Closed
 ~~~~~~
@@ -430,6 +431,103 @@ Open or left as they are
   revision 0.139 against 0.129).
 * The message model's variant messages_wrap has no bench test, because the interface rules out chunks 256 clears from
   the applied one, and the bench does not sweep the core to AXI paths cycle by cycle.
+
+Release 3.1
+-----------
+
+Release 3.1 is a power revision of the compact derivative. It keeps release 3.0's outline, pins, bumps, RTL and
+function, and lays both compact levels out again under the same level names, hzf_part_compact and hzf_top_compact,
+with fixes at the causes that the record "Causes of the compact partition's hold cells and power" found from release
+3.0's reports:
+
+* Both compact levels read their constraints before the global route as well as on the wires. With them only on the
+  wires the router found no clock nets and routed the trees as signal nets, which spread the partition's core clock
+  over 59.2 ps at SS at the registers, against 11.9 ps in release 1.2.
+* The partition puts each write clock gate of the tile store on the rows past its macro's end, beside the write clock
+  pin. Six of eight had stood below the macro row and brought the write clocks up to 42 ps late.
+* The partition's hold repair aims at 9 ps, from the measured gap of 3.0 ps between flat timing and the block alone and
+  0.7 ps of sign-off below the flow, in place of release 1.2's 10 ps. Its routed extraction is scaled by net size as
+  sign-off reads it, and its setup repair and recovery aim at 25 ps in place of 30.
+* The top's inputs take 2 ps of input margin in place of 6, and a stage after the leakage recovery trims the inputs'
+  hold: it removes a delay cell, or steps it down a size, where every path through the cell keeps the 6.5 ps margin.
+
+The settings and what each was derived from are in the specification (section Compact derivative). The attempts are in
+the record "Compact partition of release 3.1": three partition layouts that met the utilization floor and one at a
+density of 0.80 that did not, and six top layouts. The partition's abstract keeps release 3.0's size and pin shapes,
+which ``make signoff`` checks against ``signoff/hzf_part_compact.abstract.txt``, and the top's ports stay frozen against
+release 2.2's.
+
+One ``make -j 2 signoff SIGNOFF_RECORD=--release`` from a clean checkout of commit ad43a12 with an empty build folder
+(run "Release 3.1 sign-off") built the seven levels to GDS, wrote their hand-off views, judged each level with
+``signoff run --release`` and ran every script of the project on every routed layout. Every level gave SIGNOFF PASS
+with nothing open (hzf_part 30 checks passed, hzf_top_eco 32, hzf_part_1250 30, hzf_top_1250 32, hzf_top_1250_eco 32,
+hzf_part_compact 30, hzf_top_compact 32), every fault of the project was caught and every recorded figure matched. The
+compact levels' figures had been recorded by their whole sign-off runs on the working build at the same layouts.
+
+.. image:: images/hzf_part_compact_hold_cells_3_0.png
+   :width: 49%
+.. image:: images/hzf_part_compact_hold_cells.png
+   :width: 49%
+
+Hold cells (red) and write clock gates (blue, joined to their macros) of the compact partition in release 3.0 (left,
+3,174 hold cells, drawn by ``scripts/hold_cell_map`` from ``make layout-hzf_part_compact`` at a3178c9) and in release
+3.1 (right, 856, ``make doc-pictures-compact``).
+
+.. list-table:: Release 3.1 against release 3.0 (sign-off's whole runs and the project's scripts on the same layouts)
+   :header-rows: 1
+
+   * - Target
+     - Aim
+     - Release 3.0
+     - Release 3.1
+   * - hold cells, compact partition
+     - at most 1,500
+     - 3,174
+     - 856
+   * - power at the workload (TT), top with partitions
+     - at most 171.8 mW
+     - 173.9 mW (partition 40.214 mW)
+     - 172.6 mW (partition 39.885 mW), open
+   * - input hold beyond the 5 ps margin, worst group
+     - at most 15 ps
+     - 23.0 ps (link0), seven groups over
+     - 13.9 ps (link0 in shift), none over
+   * - flow against sign-off, 20 worst setup endpoints at func SS
+     - within 10 ps
+     - partition up to 11 ps, top 5.4 ps
+     - partition 13.3 ps, top 12.6 ps, open
+   * - setup at func SS, partition / top / flat
+     - at least +15 ps
+     - +27.4 / +38.6 / +30.2 ps
+     - +28.1 / +24.6 / +27.4 ps
+   * - hold in every mode and corner, partition / top / flat
+     - at least +5 ps
+     - +11.6 / +6.9 / +6.7 ps
+     - +9.3 / +6.5 / +6.8 ps
+   * - routed utilization, partition
+     - at least 65%
+     - 67.7%
+     - 65.0%
+   * - die, partition / top
+     - as in release 3.0
+     - 8,405 / 48,921 um2
+     - 8,405 / 48,921 um2
+   * - IR at 1.25 x peak, func, worse rail, partition / top
+     - at most 0.6% / 2.4%
+     - 0.309% / 1.254%
+     - 0.316% / 1.241%
+
+Three aims stay open in signoff/pending, each with its best figure and cause. The power: the compact partition routes
+156,383 um of signal wire against release 1.2's 141,256 um, around its macro row, and a density that shortened it left
+the routed partition under the floor. The flow against sign-off: the partition's region test ends run long on M6, which
+sign-off reads about 10% heavier than the flow's table by net size, and the top's scan inputs and counters, where
+sign-off reads the clock buffers about 6% slower, as on the grade's top.
+
+Release 3.0 stays buildable from a clean checkout of commit a3178c9 with ``make -j 2 signoff
+SIGNOFF_RECORD=--release`` into an empty build folder (run "Release 3.0 sign-off"); its compact levels are the layouts
+of that commit, and ``make layout-hzf_part_compact layout-hzf_top_compact`` there gives them alone. Releases 1.2, 2.1
+and 2.2 stay as released: this release's shared scripts changed only behind settings of the compact levels, and their
+DEFs, netlists and GDS came out byte for byte as at a3178c9.
 
 Release 3.0
 -----------

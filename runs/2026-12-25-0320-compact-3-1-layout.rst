@@ -236,9 +236,9 @@ Released levels
 ---------------
 
 The shared scripts flow/route.tcl and flow/cts.tcl changed behind settings that only the compact partition and top
-set. The working build at the partition's commit and a build of release 3.0's commit (a3178c9) in a worktree of its
-own gave the same DEF, netlist and GDS, byte for byte, for hzf_part, hzf_top_eco, hzf_part_1250 and hzf_top_1250_eco,
-and the same DEF and netlist for hzf_top and hzf_top_1250, whose GDS neither build writes. hzf_top_1250_eco's DEF has
+set. The working build with this release's scripts and a build of release 3.0's commit (a3178c9) in a worktree of its
+own gave the same DEF, netlist and GDS, byte for byte, for hzf_part, hzf_top, hzf_top_eco, hzf_part_1250, hzf_top_1250
+and hzf_top_1250_eco, and so did both runs of record in the run "Release 3.1 sign-off". hzf_top_1250_eco's DEF has
 release 2.2's sha256 (e129f2d7...).
 
 Abstract

@@ -1585,6 +1585,206 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - -
      - -
      - Release 3.0 sign-off
+   * - 2026-12-25 03:10
+     - hzf_part_compact
+     - diagnosis of release 3.0's reports: the router found 0 clock nets where the constraints were read on the wires (208 when read first), six write clock gates below the macro row, hold ends by class, flat against alone (worst 3.0 ps), extraction by net size, the top's inputs and power by group
+     - -54.9 (release 3.0's tree database, constraints after the route)
+     - -
+     - -63.4
+     - -
+     - -
+     - -
+     - Causes of the compact partition's hold cells and power
+   * - 2026-12-25 03:10 to 04:20
+     - hzf_part_compact
+     - attempt B0 rebuilt with its settings: 2,049 hold cells (1,864 at the tree, +178 at the global route, +7 routed), the router finding its clock nets
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Causes of the compact partition's hold cells and power
+   * - 2026-12-25 03:20 to 04:20
+     - hzf_part_compact
+     - attempt A1: constraints before the global route, write clock gates beside their pins; routed, sign-off slack/electrical/clocks/power +32.7 / +9.6 ps, 915 hold cells, 65.1%, 39.897 mW; flow up to 14.6 ps above sign-off
+     - -8.4 (first global route)
+     - -
+     - -0.7 (first global route)
+     - -
+     - 0
+     - 2,963 (65.1%)
+     - Compact partition of release 3.1
+   * - 2026-12-25 03:20 to 04:20
+     - hzf_part_compact
+     - scratch layout from A1's placement at a density of 0.80: 193,375 um of wire at the first global route against 200,930 um, 12 gcell edges over against 14; 149,546 um of routed signal wire against 156,889 um
+     - -
+     - -
+     - -
+     - 12 edges
+     - -
+     - -
+     - Compact partition of release 3.1
+   * - 2026-12-25 03:20 to 04:20
+     - hzf_part_compact
+     - attempt A2: A1 at density 0.80 with extraction by net size, hold 9 ps, setup 25 ps; +28.5 / +9.7 ps, 753 hold cells, 39.779 mW, flow within 9.8 ps of sign-off, but 64.8% routed, under the 65% floor
+     - -37.1 (first global route)
+     - -
+     - -2.9 (first global route)
+     - -
+     - 0
+     - 2,943 (64.8%)
+     - Compact partition of release 3.1
+   * - 2026-12-25 03:20 to 04:20
+     - hzf_part_compact
+     - attempt A3b: A2's settings at density 0.70 with hold at 10 ps: +24.9 / +9.6 ps, 914 hold cells, 39.896 mW
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 2,963 (65.1%)
+     - Compact partition of release 3.1
+   * - 2026-12-25 03:20 to 04:20
+     - hzf_part_compact
+     - attempt A3a: A2's settings at density 0.70 with hold at 9 ps: +28.1 / +9.3 ps, 856 hold cells (743, +102, +11), 39.885 mW, flow up to 13.3 ps above sign-off; kept
+     - -6.7 (first global route)
+     - -
+     - -1.4 (first global route)
+     - -
+     - 0
+     - 2,958 (65.0%)
+     - Compact partition of release 3.1
+   * - 2026-12-25 03:20 to 04:20
+     - hzf_top_compact
+     - top on A1's partition with constraints before the global route (307 clock nets): +29.3 / +6.6 ps, 558 hold cells, 13.053 mW; inputs up to 18.7 ps beyond the margin
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - Compact partition of release 3.1
+   * - 2026-12-25 03:20 to 04:20
+     - hzf_top_compact
+     - A2t on A3a's partition, input margin 2 ps, setup 21 ps: +18.8 / +6.0 ps, 561 hold cells, 13.042 mW, five groups 15.5 to 17.9 ps
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - Compact partition of release 3.1
+   * - 2026-12-25 03:20 to 04:20
+     - hzf_top_compact
+     - A3t: A2t with HB1xp67 alone for the repair: +18.7 / +6.0 ps, 1,223 hold cells, 13.155 mW, scan_en 16.1 ps, flow up to 15.4 ps above sign-off
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - Compact partition of release 3.1
+   * - 2026-12-25 04:31
+     - both compact levels and the grade
+     - working build rebuilt from an empty folder after the machine's restart: A3a's layout again (856 hold cells); A4t's top (A3t at the grade's 26 ps)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - Compact partition of release 3.1
+   * - 2026-12-25 04:40
+     - released levels
+     - hzf_part, hzf_top, hzf_top_eco, hzf_part_1250, hzf_top_1250 and hzf_top_1250_eco at a3178c9 in a worktree of their own against the working build with the changed shared scripts: DEF, netlist and GDS byte for byte
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Compact partition of release 3.1
+   * - 2026-12-25 04:45
+     - hzf_top_compact
+     - A4t, sign-off slack/electrical/clocks/power: +24.5 / +6.5 ps, 13.154 mW; route_out_credit 17.6 and scan_en 15.9 ps beyond the margin; flow up to 12.5 ps above sign-off
+     - -
+     - -
+     - +6.5
+     - -
+     - 0
+     - -
+     - Compact partition of release 3.1
+   * - 2026-12-25 04:52
+     - hzf_top_compact
+     - T1: A4t with the hold trim of the inputs: 39 delay cells removed, route_out_credit 21.1 to 9.6 ps in the flow, 1,184 hold cells; not run through sign-off
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - Compact partition of release 3.1
+   * - 2026-12-25 04:55
+     - hzf_top_compact
+     - T2: the kit's four delay cells for the repair and the hold trim (4 removed, 171 steps down on 80 inputs): +24.6 / +6.5 ps, 552 hold cells, 13.042 mW, every input group at most 13.9 ps beyond the margin, flow up to 12.6 ps above sign-off; kept
+     - -
+     - -
+     - +6.5
+     - -
+     - 0
+     - 1,428.4
+     - Compact partition of release 3.1
+   * - 2026-12-25 05:02
+     - hzf_part_compact
+     - whole sign-off with --record on the working build: SIGNOFF PASS, 29 checks
+     - +28.1
+     - 0
+     - +9.3
+     - -
+     - 0
+     - 2,957.8
+     - Release 3.1 sign-off
+   * - 2026-12-25 05:27
+     - hzf_top_compact
+     - whole sign-off with --record on the working build: SIGNOFF PASS, 31 checks, 172.58 mW with its partitions
+     - +24.6
+     - 0
+     - +6.5
+     - -
+     - 0
+     - 1,428.4
+     - Release 3.1 sign-off
+   * - 2026-12-25 05:37
+     - all seven
+     - make -j 2 signoff SIGNOFF_RECORD=--release at 296a989, clean, 6,651 s: SIGNOFF PASS at all seven, then stopped at the compact top's leakage recovery check, which counted the hold trim's 175 changed cells (exit 2)
+     - +28.1 / +24.6 (compact)
+     - 0
+     - +9.3 / +6.5 (compact)
+     - -
+     - 0
+     - 2,957.8 / 1,428.4 (compact)
+     - Release 3.1 sign-off
+   * - 2026-12-25 07:35
+     - all seven
+     - make -j 2 signoff SIGNOFF_RECORD=--release at ad43a12, clean, 6,850 s: SIGNOFF PASS at all seven at the release bars, nothing open, every project script passing
+     - +28.1 / +24.6 (compact)
+     - 0
+     - +9.3 / +6.5 (compact)
+     - -
+     - 0
+     - 2,957.8 / 1,428.4 (compact)
+     - Release 3.1 sign-off
+   * - 2026-12-25 09:23
+     - -
+     - CI on a clean clone of ad43a12 with an empty HOME, beside the run of record, passed in 975 s (942 s on 9cd96f9)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 3.1 sign-off
 
 Records
 -------
@@ -1635,3 +1835,6 @@ Records
 * Release 2.2 sign-off
 * Compact floorplan
 * Release 3.0 sign-off
+* Causes of the compact partition's hold cells and power
+* Compact partition of release 3.1
+* Release 3.1 sign-off
