@@ -248,7 +248,7 @@ title.
        clocks.
      - Sign-off crossings at both levels. test=resets.
    * - R28
-     - The queue macros' 40 ps lead and 14 ps of hold mix corners, and rest on a typical-only view.
+     - The queue macros' 40 ps clock advance and 14 ps of hold mix corners, and rest on a typical-only view.
      - minor
      - None needed: the clock tree stage reports each macro clock pin's arrival against its registers at SS and FF, and
        the macro paths are listed as estimates.
@@ -447,7 +447,7 @@ title.
    * - M2
      - The equivalence of the grade's top with release 1.2's, with every register free, can't prove credit_held. It
        may start from credit 0 with credit_held 1, where the grade bypasses and wraps the credit count and release 1.2
-       does not, a state that no reset leads to. A run from reset of usual depth reaches neither the credit count's
+       does not, a state that no reset reaches. A run from reset of usual depth reaches neither the credit count's
        wrap (256 credit pulses) nor a full queue (about 137 cycles).
      - serious
      - Each added register's invariant is proven by induction on its own block, from the reset that clears it with its

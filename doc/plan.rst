@@ -2010,10 +2010,10 @@ is derate on the shared clock path that sign-off returns as pessimism removal; t
    * - write clock gates of the tile store
      - on the rows past the macro's end, beside its write clock pin
      - six of eight gates stood below the macro row, 34 um from the pins, and brought the write clock up to 42 ps after
-       the registers that it leads
-   * - macro clock lead
+       the registers that it precedes
+   * - macro clock advance
      - 40 ps, as released
-     - the macros' clock pins hang on the tree's root net, so the lead is not reached; kept
+     - the macros' clock pins hang on the tree's root net, so the advance is not reached; kept
    * - partition hold repair margin
      - 9 ps
      - sign-off's 5 ps, the 3.0 ps by which flat timing reads the worst end inside the partition below the block

@@ -99,7 +99,7 @@ foreach inst [$block getInsts] {
 }
 
 # clock trees, from the muxes where there are any
-# A mux that feeds a single block pin gets one buffer and no tree, because the tree builder leads such a net round
+# A mux that feeds a single block pin gets one buffer and no tree, because the tree builder routes such a net round
 # the partitions to reach rows, which added up to 200 ps ahead of the block's own tree.
 # A mux of a link clock also drives the link port registers. Its tree is built for them alone, and the block pin is
 # hung on it afterwards, level with them at the block's own flops, because the path between them is the message
@@ -292,7 +292,7 @@ foreach item $hung_blocks {
 
 # Each read clock pin gets a buffer of its own beside the macro, and the buffer's input, or the write clock gate's,
 # goes on the net of the register tree, from the leaf up, that brings the macro's clock nearest to the mean of its
-# driving registers less the early margin. Skipping one level of the tree gives about one buffer's delay of lead.
+# driving registers less the early margin. Skipping one level of the tree gives about one buffer's delay of advance.
 set hung {}
 foreach entry $macro_clock_pins {
   lassign $entry macro term side patterns
@@ -321,7 +321,7 @@ foreach entry $macro_clock_pins {
     set sums [lmap sum $sums time $arrival {expr {$sum + $time}}]
   }
   set means [lmap sum $sums {expr {$sum / [llength $registers]}}]
-  set targets [lmap mean $means {expr {$mean - $macro_clock_lead}}]
+  set targets [lmap mean $means {expr {$mean - $macro_clock_advance}}]
 
   # the branch of the register nearest the mean, up to the output of the tree's root buffer
   set best_pin ""
@@ -355,7 +355,7 @@ foreach entry $macro_clock_pins {
 
     # A level may put the gate on the rows just past the macro's end, beside its clock pin, because the placer can
     # leave it on the far side of the macro row, from where its output wire brought the write clock in up to 42 ps
-    # after the registers that it was to lead.
+    # after the registers that it was to precede.
     if {[info exists macro_clock_gate_beside_pin] && $macro_clock_gate_beside_pin} {
       lassign [[$macro findITerm wclk] getAvgXY] found x y
       set box [$macro getBBox]

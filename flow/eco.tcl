@@ -11,16 +11,6 @@ source $rc_script
 set_dont_use $dont_use_cells
 lassign [split $route_signal_layers -] bottom_layer top_layer
 
-
-proc read_wires {file} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $file
-  if {[llength [info procs adjust_spef]]} {
-    adjust_spef $file
-  }
-  read_spef $file
-}
-
 # timing on the extracted wires of the routed layout
 define_process_corner -ext_model_index 0 X
 read_wires $build_dir/6_eco_wires.spef

@@ -16,10 +16,10 @@ read_constraints_after_wires
 # Hold trim of the inputs. The repair pads an input's path with whole delay cells of 13 to 40 ps at FF, so an input
 # that needed a few picoseconds more than one cell gives takes a whole cell beyond its margin. This stage takes the
 # surplus back on the routed layout: on each input's worst hold path to each of its ends it removes a delay cell where
-# every path through it keeps the hold margin, with a picosecond in hand for the changed load, and then steps the remaining delay cells
-# down a ladder of delay cells one size at a time, each step taken back if a path through the cell falls under the margin.
-# Cells that a repair holds (dont_touch), clock nets and ports' own buffers are left alone. Only the nets of the
-# changed cells are routed again.
+# every path through it keeps the hold margin, with a picosecond in hand for the changed load, and then steps the
+# remaining delay cells down a ladder of delay cells one size at a time, each step taken back if a path through the
+# cell falls under the margin. Cells that a repair holds (dont_touch), clock nets and ports' own buffers are left
+# alone. Only the nets of the changed cells are routed again.
 
 set block [ord::get_db_block]
 set setup_before [worst_slack -max]
@@ -44,7 +44,8 @@ proc port_hold {port} {
 # the delay cells on the input's worst hold path to each of its ends
 proc port_delay_cells {port} {
   set cells [dict create]
-  foreach path [find_timing_paths -from [get_ports $port] -path_delay min -group_path_count 200 -endpoint_path_count 1] {
+  set paths [find_timing_paths -from [get_ports $port] -path_delay min -group_path_count 200 -endpoint_path_count 1]
+  foreach path $paths {
     foreach cell [path_delay_cells $path] {
       lassign $cell inst_name master delay
       if {![dict exists $cells $inst_name] || [lindex [dict get $cells $inst_name] 1] < $delay} {
@@ -74,7 +75,8 @@ proc path_delay_cells {path} {
       if {$inst_name eq $previous_inst} {
         set inst [$::block findInst $inst_name]
         set master [[$inst getMaster] getName]
-        if {[lsearch -exact $::ladder $master] >= 0 && ![$inst isDoNotTouch] && ![regexp {^(input|output)[0-9]+$} $inst_name]} {
+        set port_buffer [regexp {^(input|output)[0-9]+$} $inst_name]
+        if {[lsearch -exact $::ladder $master] >= 0 && ![$inst isDoNotTouch] && !$port_buffer} {
           lappend cells [list $inst_name $master [expr {$arrival - $previous_arrival}]]
         }
       }
@@ -115,7 +117,8 @@ foreach port $inputs {
     set best ""
     foreach cell [lsort -real -decreasing -index 2 [port_delay_cells $port]] {
       lassign $cell inst_name master delay
-      if {([string match HB* $master] || [string match hold* $inst_name]) && [through_hold $inst_name] - $delay >= $floor + $guard} {
+      set removable [expr {[string match HB* $master] || [string match hold* $inst_name]}]
+      if {$removable && [through_hold $inst_name] - $delay >= $floor + $guard} {
         set best $inst_name
         break
       }
@@ -157,12 +160,7 @@ detailed_route -output_drc $build_dir/6_trim_drc.rpt -bottom_routing_layer $bott
   -verbose 1
 clear_markers $build_dir/6_trim_drc.rpt $bottom_layer $top_layer
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_trim_wires.spef
-if {[llength [info procs adjust_spef]]} {
-  adjust_spef $build_dir/6_trim_wires.spef
-}
-read_spef $build_dir/6_trim_wires.spef
+read_wires $build_dir/6_trim_wires.spef
 read_constraints_after_wires
 set setup_after [worst_slack -max]
 set hold_after [worst_slack -min]

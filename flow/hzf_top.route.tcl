@@ -4,8 +4,8 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffer_pattern BUFx*_ASAP7_75t_L
 set clock_cluster_size 24
 set clock_cluster_diameter 20
-# queue macro clock pins lead the registers that drive them, since every macro input needs 50 ps of hold
-set macro_clock_lead 40.0
+# queue macro clock pins precede the registers that drive them, since every macro input needs 50 ps of hold
+set macro_clock_advance 40.0
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_clock_gate ICGx2_ASAP7_75t_L
 # With a margin of 0 or more, hold repair also pads every end that meets hold narrowly, for coupling and variation

@@ -39,3 +39,13 @@ proc read_constraints_after_wires {} {
     set_propagated_clock [all_clocks]
   }
 }
+
+# extraction of the routed wires, scaled as the level's wire model is, and read back
+proc read_wires {file} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $file
+  if {[llength [info procs adjust_spef]]} {
+    adjust_spef $file
+  }
+  read_spef $file
+}

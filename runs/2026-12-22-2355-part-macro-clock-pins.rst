@@ -24,8 +24,8 @@ is now sized to ICGx2 (LVT) and hung on the root net itself, with no buffer of i
    :header-rows: 1
 
    * - try
-     - read clock lead at SS
-     - write clock lead at SS
+     - read clock advance at SS
+     - write clock advance at SS
      - hold buffers after the tree
      - worst hold SS / FF
    * - pins on tree nets
@@ -44,5 +44,5 @@ is now sized to ICGx2 (LVT) and hung on the root net itself, with no buffer of i
      - 275
      - +14.5 / +10.2 ps
 
-This lead is short of the 40 ps aimed at: the tree has three levels, and the root net is the earliest place that a
+This advance is short of the 40 ps aimed at: the tree has three levels, and the root net is the earliest place that a
 pin can go. The remaining hold is made up by buffers, well inside the 150 um2 that the floorplan allows.

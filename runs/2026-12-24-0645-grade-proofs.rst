@@ -4,7 +4,7 @@ Proofs of the grade's restructure
 Runs of 2026-12-24 from 06:40 to 06:55 UTC, on the patched sources of release 1.2 and of the grade.
 
 A run from reset of usual depth reaches neither the credit count's wrap nor a full queue, and an equivalence with every
-register free starts from states that no reset leads to (credit 0 with credit_held set). The added registers are
+register free starts from states that no reset reaches (credit 0 with credit_held set). The added registers are
 therefore proven by induction on their own blocks, and the grade's top against release 1.2's by induction over every
 register pair, with each added register held to its invariant (specification, Speed grade at 1.25 GHz, section
 Registers of release 2.1).

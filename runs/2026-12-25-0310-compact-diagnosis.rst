@@ -86,9 +86,9 @@ their registers::
 
 The gate's output wire takes about 31 ps at FF in the compact partition against 4 to 5 ps in release 1.2's
 (hold_classes, clock paths). Every macro clock pin in all three partitions hangs on the root's output net
-(clknet_0_core_clk), the earliest net that the tree offers, so the lead of 40 ps is a target that the stage never
-reaches: the read clocks lead their registers by 2.6 to 45.6 ps at SS in release 3.0 and by 3.6 to 22.4 ps in release
-1.2. The lead setting is kept, and it is the gate's place that decides the write clock.
+(clknet_0_core_clk), the earliest net that the tree offers, so the clock advance of 40 ps is a target that the stage never
+reaches: the read clocks precede their registers by 2.6 to 45.6 ps at SS in release 3.0 and by 3.6 to 22.4 ps in release
+1.2. The advance setting is kept, and it is the gate's place that decides the write clock.
 
 The ends that needed hold cells
 -------------------------------
