@@ -143,3 +143,8 @@ typical-only macro views and are estimates. Sign-off's DRC samples windows of th
 CI (``.ci/run`` on a clean clone of ad43a12 with an empty HOME, beside the run) passed in 975 s; on 9cd96f9 it had
 passed in 942 s beside the first run. ``signoff lock`` gave LOCK PASS, and tb/, eco/bench.patch and
 eco/bench_status.patch equal the locked copies.
+
+Commit abd2c11 then renamed the macro clock setting (macro_clock_advance), defined the routed extraction procedure once
+for the ECO and hold trim stages and wrapped the hold trim stage's lines. ``make -j 2`` of all eight levels' layouts on
+a clean clone of abd2c11 with an empty build folder (220 s) gave the DEF, netlist, GDS and SPEF of every level and the
+partitions' LEF and Liberty views byte for byte those of the run above.

@@ -1785,6 +1785,16 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - -
      - -
      - Release 3.1 sign-off
+   * - 2026-12-25 09:42
+     - all eight layouts
+     - make -j 2 of every level's layout at abd2c11 (setting renamed, one procedure moved), clean, 220 s: DEF, netlist, GDS, SPEF and views byte for byte those of the run of record
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - Release 3.1 sign-off
 
 Records
 -------

@@ -60,7 +60,9 @@ The limits are those of releases 1.2 and 2.1 unless the row names the compact de
 Release 3.1. The figures above come from commit `ad43a12` (run "Release 3.1 sign-off"): one clean make signoff, whose
 `signoff run --release` gave SIGNOFF PASS at all seven levels with nothing open (hzf_part 30 checks passed,
 hzf_top_eco 32, hzf_part_1250 30, hzf_top_1250 32, hzf_top_1250_eco 32, hzf_part_compact 30, hzf_top_compact 32), and
-every script of the project passed. Later commits change documents and run records only; no stage input changes. The
+every script of the project passed. Later commits change documents and run records, and abd2c11 renames the macro
+clock setting and moves one shared procedure of the flow; all eight levels rebuilt at abd2c11 gave DEF, netlist, GDS,
+SPEF and views byte for byte those of the run. The
 project's unmet aims stand in signoff/pending (nine rows, three of them the compact levels'), and the full lists are in
 the release notes (section Figures of the releases in production).
 
