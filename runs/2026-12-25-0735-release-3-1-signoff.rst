@@ -147,4 +147,5 @@ eco/bench_status.patch equal the locked copies.
 Commit abd2c11 then renamed the macro clock setting (macro_clock_advance), defined the routed extraction procedure once
 for the ECO and hold trim stages and wrapped the hold trim stage's lines. ``make -j 2`` of all eight levels' layouts on
 a clean clone of abd2c11 with an empty build folder (220 s) gave the DEF, netlist, GDS and SPEF of every level and the
-partitions' LEF and Liberty views byte for byte those of the run above.
+partitions' LEF and Liberty views byte for byte those of the run above. CI on a clean clone of b8df22d
+with an empty HOME passed in 804 s.

@@ -1795,6 +1795,16 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - 0
      - -
      - Release 3.1 sign-off
+   * - 2026-12-25 09:46
+     - -
+     - CI on a clean clone of b8df22d with an empty HOME passed in 804 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 3.1 sign-off
 
 Records
 -------
