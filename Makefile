@@ -37,6 +37,8 @@ check-function: eco-sources grade-sources status-sources
 	$(SIGNOFF) run signoff/hzf_top_compact.toml -j $(SIGNOFF_CORES) --only lock,design --out build/signoff/check-hzf_top_compact
 	$(MAKE) --no-print-directory counter-wrap
 	$(MAKE) --no-print-directory grade-lockstep
+	$(MAKE) --no-print-directory axi-reset
+	$(MAKE) --no-print-directory axi-reset-fault
 
 check-reset:
 	$(MAKE) --no-print-directory own-reset_check OWN_RTL=rtl
@@ -136,6 +138,8 @@ signoff: layout-hzf_part layout-hzf_top layout-hzf_top_eco layout-hzf_part_1250 
 	$(MAKE) --no-print-directory counter-wrap
 	$(MAKE) --no-print-directory counter-wrap-faults
 	$(MAKE) --no-print-directory grade-lockstep
+	$(MAKE) --no-print-directory axi-reset
+	$(MAKE) --no-print-directory axi-reset-fault
 	$(MAKE) --no-print-directory handoff
 	$(SIGNOFF) run signoff/hzf_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 	$(SIGNOFF) run signoff/hzf_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)

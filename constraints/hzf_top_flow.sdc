@@ -39,8 +39,9 @@ set_output_delay {*}$scan -clock_fall -min 0 -add_delay [get_ports $test_outputs
 # ever changes; their scan_clk paths stay timed for setup and hold
 set_false_path -from [get_clocks core_clk] -through [get_pins u_scan_enable_*/QN]
 
-# a raw reset reaches an output only through its synchronizer's test_mode bypass, which is free here; the bypass is
-# off in the functional mode, and the tester holds every reset released in the test modes, so these paths never switch
+# a raw reset reaches an output through its synchronizer's test_mode bypass, which is free here; the bypass is off in
+# the functional mode, and the tester holds every reset released in the test modes, so these paths never switch; the
+# mask of the AXI valids by axi_rst_n has its own reason in the functional constraints
 set_false_path -from [get_ports {core_rst_n axi_rst_n link*_rst_n}] -to [all_outputs]
 
 source constraints/driving_cell.sdc

@@ -47,6 +47,11 @@ foreach die {0 1 2 3} {
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n link*_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n link*_rst_n}]
 
+# axi_rst_n also masks s_axi_bvalid and s_axi_rvalid with no register between. Its fall may drop them at any time,
+# as AXI allows of a reset. Its rise changes neither, because both response registers are clear from the third axi
+# edge of a reset of the minimum length until the first response after it.
+set_false_path -from [get_ports axi_rst_n] -to [get_ports {s_axi_bvalid s_axi_rvalid}]
+
 # synchronized core reset into each partition's link-domain synchronizer, bounded to one core period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link*_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link*_clk]

@@ -220,6 +220,7 @@ module hzf_top
   hzf_top_axi u_axi (
     .clk(axi_clk_a),
     .reset_n(axi_reset_n),
+    .pin_reset_n(axi_rst_n),
     .s_axi_awaddr(s_axi_awaddr),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),

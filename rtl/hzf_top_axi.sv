@@ -3,6 +3,7 @@ module hzf_top_axi
 (
   input  logic                  clk,
   input  logic                  reset_n,
+  input  logic                  pin_reset_n,
 
   input  logic [11:0]           s_axi_awaddr,
   input  logic                  s_axi_awvalid,
@@ -57,10 +58,12 @@ module hzf_top_axi
   logic [DIES:0] error_clear;
   logic [DIES:0] error_flags;
 
+  logic          write_response;
   logic          write_refused;
   logic          read_address_full;
   logic [11:0]   read_address;
   logic          read_counter;
+  logic          read_response;
   logic          read_refused;
   logic [31:0]   read_value;
   logic          read_mapped;
@@ -75,9 +78,9 @@ module hzf_top_axi
   endfunction
 
   // one write and one read outstanding
-  assign s_axi_awready = reset_n & ~write_address_full & ~s_axi_bvalid;
-  assign s_axi_wready = reset_n & ~write_data_full & ~s_axi_bvalid;
-  assign s_axi_arready = reset_n & ~read_address_full & ~s_axi_rvalid;
+  assign s_axi_awready = reset_n & ~write_address_full & ~write_response;
+  assign s_axi_wready = reset_n & ~write_data_full & ~write_response;
+  assign s_axi_arready = reset_n & ~read_address_full & ~read_response;
 
   // write address and data, in either order
   always_ff @(posedge clk) begin
@@ -174,15 +177,19 @@ module hzf_top_axi
   // write response
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      s_axi_bvalid <= 1'b0;
+      write_response <= 1'b0;
       write_refused <= 1'b0;
     end else if (write_go) begin
-      s_axi_bvalid <= 1'b1;
+      write_response <= 1'b1;
       write_refused <= ~write_okay;
     end else if (s_axi_bready) begin
-      s_axi_bvalid <= 1'b0;
+      write_response <= 1'b0;
     end
   end
+
+  // The register clears only once the synchronized reset arrives, so the pin masks the valid from the reset's
+  // assertion on, as AXI asks of a slave in reset.
+  assign s_axi_bvalid = write_response & pin_reset_n;
 
   // OKAY or SLVERR
   assign s_axi_bresp = {write_refused, 1'b0};
@@ -229,15 +236,17 @@ module hzf_top_axi
   // a read sees the registers as they were before a write at the same edge
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      s_axi_rvalid <= 1'b0;
+      read_response <= 1'b0;
       read_refused <= 1'b0;
     end else if (read_address_full) begin
-      s_axi_rvalid <= 1'b1;
+      read_response <= 1'b1;
       read_refused <= ~read_mapped;
     end else if (s_axi_rready) begin
-      s_axi_rvalid <= 1'b0;
+      read_response <= 1'b0;
     end
   end
+
+  assign s_axi_rvalid = read_response & pin_reset_n;
 
   assign s_axi_rresp = {read_refused, 1'b0};
 

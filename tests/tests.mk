@@ -82,3 +82,30 @@ grade-lockstep-sources: $(ECO_SOURCES)/patched $(GRADE_SOURCES)/patched
 	  rtl/hzf_clock_gate.sv rtl/hzf_sram_128x64.sv) \
 	  $(addprefix $(GRADE_LOCKSTEP_DIR)/,intake_release.sv intake_grade.sv output_release.sv output_grade.sv) \
 	  tests/grade_lockstep_tb.sv > $(GRADE_LOCKSTEP_DIR)/files.f
+
+# the register slave's valids through an AXI reset, in both modes, on rtl/ and on the sources of every released top
+AXI_RESET_TREES := rtl $(ECO_SOURCES)/rtl $(GRADE_SOURCES)/rtl $(STATUS_SOURCES)/rtl
+
+.PHONY: axi-reset axi-reset-fault
+axi-reset: $(ECO_SOURCES)/patched $(GRADE_SOURCES)/patched $(STATUS_SOURCES)/patched
+	@status=0; for tree in $(AXI_RESET_TREES); do \
+	  name=$$(echo $$tree | tr / _); \
+	  scripts/axi_reset --rtl $$tree --work build/axi_reset/$$name || status=1; \
+	  scripts/axi_reset --rtl $$tree --work build/axi_reset/$$name-test --test-mode || status=1; \
+	done; exit $$status
+
+# The slave with its valids straight from their registers, as before the mask, on a copy of rtl/. A catch needs a
+# valid seen high in the reset, because a test that cannot run also ends with AXI RESET FAIL.
+AXI_RESET_FAULT_DIR := build/axi_reset_fault
+
+axi-reset-fault:
+	@rm -rf $(AXI_RESET_FAULT_DIR) && mkdir -p $(AXI_RESET_FAULT_DIR) && cp -r rtl $(AXI_RESET_FAULT_DIR)/
+	@patch -s -p1 -d $(AXI_RESET_FAULT_DIR) < tests/faults/axi_valid_register_only.patch \
+	  || { echo "FAIL axi reset fault: the patch does not apply to rtl/"; exit 1; }
+	@scripts/axi_reset --rtl $(AXI_RESET_FAULT_DIR)/rtl --work $(AXI_RESET_FAULT_DIR)/run > $(AXI_RESET_FAULT_DIR)/report.txt 2>&1; \
+	  code=$$?; \
+	  if [ $$code -ne 0 ] && grep -q '^FAIL at [0-9]* ps: .*s_axi_bvalid 1' $(AXI_RESET_FAULT_DIR)/report.txt \
+	    && grep -q '^FAIL at [0-9]* ps: .*s_axi_rvalid 1' $(AXI_RESET_FAULT_DIR)/report.txt; then \
+	    echo "axi reset fault caught: $$(grep -m1 '^FAIL at' $(AXI_RESET_FAULT_DIR)/report.txt)"; \
+	    grep '^case' $(AXI_RESET_FAULT_DIR)/report.txt; echo "AXI RESET FAULT PASS"; \
+	  else echo "FAIL axi reset fault: no valid seen high in the reset, $(AXI_RESET_FAULT_DIR)/report.txt"; exit 1; fi
