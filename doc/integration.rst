@@ -416,7 +416,9 @@ BUFx4_ASAP7_75t_R, and the outputs as loaded with 5 fF.
      - 1000 ps
 
 scan_en is held at 0 in func and at 1 in shift, and test_mode is held constant in each mode. The resets are
-asynchronous at the pins and pass synchronizers inside the block, so they have no budget.
+asynchronous at the pins and pass synchronizers inside the block, so they have no budget. axi_rst_n also gates
+s_axi_bvalid and s_axi_rvalid with no register between, and the hand-off constraints declare that path false: its fall
+may drop the valids at any time, and at its rise both response registers are already clear.
 
 Clocks
 ------
@@ -512,7 +514,7 @@ Resets). The synchronizer delays the start and the end of a reset alike, so it d
    * - axi_rst_n
      - 9 axi_clk cycles (16.0 ns)
      - CTRL, CHECKER, STATUS.checker_written and ERROR, and a transaction in progress is abandoned without a response
-     - all AXI ready and valid outputs low
+     - all AXI ready and valid outputs low, and s_axi_bvalid and s_axi_rvalid low from the assertion of axi_rst_n on
    * - linkN_rst_n
      - 16 linkN_clk cycles (16 ns)
      - both sides of link N's FIFO, die N's store-valid flag

@@ -786,7 +786,8 @@ another clock takes up to three cycles of that clock (two flops and one for the 
 acts at one edge.
 
 In func mode a synchronizer passes a change of its input at the second edge of its clock, and the logic behind it follows
-at the next edge. The ports therefore follow each reset at the edges below. Edges are counted on the port's own clock
+at the next edge. The ports therefore follow each reset at the edges below, except s_axi_bvalid and s_axi_rvalid, which
+axi_rst_n also holds low directly, in every mode, for as long as it is low. Edges are counted on the port's own clock
 among those at which the reset input is seen low, or high for the end of the reset, and a range includes both ends. The
 core reset reaches the link side through the top's synchronizer, so the link edges are counted after the second core
 edge at which core_rst_n is seen low or high.
@@ -812,7 +813,8 @@ edge at which core_rst_n is seen low or high.
      - the third axi edge low to the second high
    * - axi_rst_n
      - s_axi_bvalid and s_axi_rvalid low
-     - the fourth axi edge low to the third high, and no response follows for a transaction from before the reset
+     - from the assertion of axi_rst_n, with no edge, to the third axi edge high, and no response follows for a
+       transaction from before the reset
    * - linkN_rst_n
      - linkN_ready low
      - the fourth link edge low to the third high
