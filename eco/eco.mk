@@ -82,7 +82,7 @@ layout-hzf_top_eco: build/hzf_top_eco/6_final.gds
 # The frozen check's exceptions name the cells that the ECO removed, so they are generated from its record and
 # committed. make signoff stops when the committed list differs from the one that the ECO's run gives.
 build/hzf_top_eco/frozen.toml: build/hzf_top_eco/6_eco.odb flow/eco_frozen.py
-	python3 flow/eco_frozen.py build/hzf_top_eco/eco_cells.txt --out $@
+	python3 flow/eco_frozen.py build/hzf_top_eco/eco_cells.txt --renew eco-frozen-list --out $@
 
 .PHONY: eco-frozen-list eco-frozen-check
 eco-frozen-list: build/hzf_top_eco/frozen.toml

@@ -24,12 +24,6 @@ place_macro -macro_name [[lindex $parts 1] getName] -location [list $east_x $nor
 place_macro -macro_name [[lindex $parts 2] getName] -location [list $west_x $south_y] -orientation R0 -exact
 place_macro -macro_name [[lindex $parts 3] getName] -location [list $east_x $south_y] -orientation R0 -exact
 
-# each die's link pins lie over its own partition, clear of the register slave and scan pins at the west end
-set north_west_links [format "%.2f-%.2f" [expr {$west_x + 30}] [expr {$west_x + $block_width}]]
-set north_east_links [format "%.2f-%.2f" $east_x [expr {$east_x + $block_width}]]
-set south_west_links [format "%.2f-%.2f" $west_x [expr {$west_x + $block_width}]]
-set south_east_links $north_east_links
-
 # queue macros stacked about the spine in the east strip, pins east toward one channel beside the output register
 set queue [lmap name [lsort -dictionary $queue_names] {$block findInst $name}]
 set macro_width [expr {double([[[lindex $queue 0] getMaster] getWidth]) / $dbu}]

@@ -108,11 +108,12 @@ start = "build/hzf_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.2 changes the top by an ECO on release 1.1's routed database. The excepted cells are the patch's seven new scan flops, which hang on the clock leaves of the register slave's flops beside them, and the gates of release 1.1 that the rewired pins left without a load. No clock cell is added or changed."
 
-# The ECO's own bounds, set from the patch before its layout run. The patch brings 280 cells (7 scan flops, 270
-# gates of the cones of 8 rewired pins and 3 port buffers), so at most as many repair and hold cells again are
-# allowed. Those 8 pins' cones held 387 cells in release 1.1's routed netlist, which bounds the gates removed.
-# Every added cell's nets, the leaf nets that the cones read and the clock, scan enable and scan hop nets that gain
-# a pin are routed again, at most 900 nets.
+# The ECO's own bounds, set from the patch on release 1.1's first layout, before its first layout run. That patch
+# brought 280 cells (7 scan flops, 270 gates of the cones of 8 rewired pins and 3 port buffers), so at most as many
+# repair and hold cells again are allowed. Those 8 pins' cones held 387 cells in that routed netlist, which bounds
+# the gates removed. Every added cell's nets, the leaf nets that the cones read and the clock, scan enable and scan
+# hop nets that gain a pin are routed again, at most 900 nets. On the present layout the patch brings 267 cells
+# (257 gates).
 [[goal]]
 figure = "cells_moved"
 max = 0
