@@ -165,7 +165,8 @@ read_constraints_after_wires
 set setup_after [worst_slack -max]
 set hold_after [worst_slack -min]
 puts [format "trim: after, setup %.1f ps, hold %.1f ps" $setup_after $hold_after]
-if {$hold_after < min($hold_before, $floor)} {
+# the routed extraction moves paths that the trim left alone by hundredths of a picosecond, as it does setup
+if {$hold_after < min($hold_before, $floor) - 0.05} {
   error "trim: hold is $hold_after ps after the trim, against $hold_before ps before"
 }
 if {$setup_after < min($setup_before, $recover_setup_margin) - 0.05} {
