@@ -107,8 +107,6 @@ doc-pictures-1250: build/hzf_part_1250/6_final.def build/hzf_top_1250/6_final.de
 	$(call doc_picture,hzf_part_1250,,build/hzf_part_1250/6_final.def,hzf_part_1250_routed.png,480)
 	$(call doc_picture,hzf_top_1250,build/hzf_part_1250/6_final.lef,build/hzf_top_1250/6_final.def,hzf_top_1250_routed.png,900)
 	$(call doc_picture,hzf_top_1250_eco,build/hzf_part_1250/6_final.lef,build/hzf_top_1250_eco/6_final.def,hzf_top_1250_eco_routed.png,900)
-	scripts/change_map --lef build/hzf_part_1250/6_final.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
-	  --out doc/images/hzf_top_1250_eco_change.png
 
 # the compact derivative's routed layouts, and its partition's congestion at the global route and hold cells
 .PHONY: doc-pictures-compact
@@ -130,6 +128,7 @@ SIGNOFF_RECORD ?=
 signoff: layout-hzf_part layout-hzf_top layout-hzf_top_eco layout-hzf_part_1250 layout-hzf_top_1250 \
     layout-hzf_top_1250_eco layout-hzf_part_compact layout-hzf_top_compact bench-grade signoff-bench-status
 	$(MAKE) --no-print-directory eco-frozen-check
+	$(MAKE) --no-print-directory status-frozen-check
 	$(MAKE) --no-print-directory grade-pins-check
 	scripts/abstract_pins --lef build/hzf_part_compact/6_final.lef --macro hzf_part \
 	  --reference signoff/hzf_part_compact.abstract.txt

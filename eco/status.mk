@@ -1,4 +1,4 @@
-# release 2.2: STATUS idle and idle_present on the grade's top, a metal-only change of its routed top on its spares
+# release 2.2: STATUS idle and idle_present on the grade's top, an ECO on release 2.1's routed top
 
 # the change's sources: the grade's sources with the change's RTL patch and, where present, its bench patch
 STATUS_SOURCES := build/status_idle/src
@@ -19,7 +19,7 @@ $(STATUS_RTL): $(STATUS_SOURCES)/patched ;
 .PHONY: status-sources
 status-sources: $(STATUS_SOURCES)/patched
 
-# the patched top, synthesized as the grade's top is, for sign-off's equivalence of the changed netlist
+# the patched top, synthesized as the grade's top is, for the ECO's cones and sign-off's equivalence
 build/hzf_top_1250_eco/1_synth.hash: flow-hash-always $(STATUS_RTL) $(FLOW_CONSTRAINTS) $(FLOW_GRADE_INPUTS_hzf_top_1250) \
     $(FLOW_BLOCK_LIBS_hzf_top_1250) tools/synth.tcl tools/tools.mk flow/platform.tcl
 	$(call flow_hash,hzf_top $(FLOW_SYNTH_SDC_hzf_top_1250) $(FLOW_BLACKBOX_hzf_top_1250))
@@ -29,48 +29,41 @@ build/hzf_top_1250_eco/1_synth.v: build/hzf_top_1250_eco/1_synth.hash
 	rm -rf build/hzf_top_1250_eco/1_synth_stages
 	$(call flow_run,hzf_top_1250_eco,$(call run_synthesis,hzf_top_1250_eco,hzf_top,$(FLOW_SYNTH_SDC_hzf_top_1250),$(FLOW_BLACKBOX_hzf_top_1250),$(FLOW_BLOCK_LIBS_hzf_top_1250),$(STATUS_RTL)),1_synth)
 
-# the metal-only change on release 2.1's routed top: every net of the change timed on the global route, then the
-# change routed in a scratch session that holds every other net
-METAL_INPUTS := build/hzf_top_1250/6_final.odb build/hzf_top_1250/6_final.def flow/eco_metal_change.tcl \
-  flow/hzf_top_1250_eco.settings.tcl flow/hzf_top_1250_eco.route.tcl flow/hzf_top_1250.settings.tcl \
-  flow/hzf_top_1250.route.tcl flow/hzf_top.settings.tcl flow/hzf_top.route.tcl flow/platform.tcl flow/rc.tcl \
-  flow/rc_1250.tcl flow/route_session.tcl $(FLOW_CONSTRAINTS) $(ROUTE_BLOCK_LIBS_hzf_top_1250) \
-  $(ROUTE_BLOCK_LEFS_hzf_top_1250) $(FLOW_HOOKS_hzf_top_1250)
+# the patch: cones of the changed and new registers, from both synthesized netlists
+STATUS_ECO_LEFS := $(shell echo 'source flow/platform.tcl; puts $$macro_lef' | tclsh) build/hzf_part_1250/6_final.lef
+
+build/hzf_top_1250_eco/eco_patch.tcl: build/hzf_top_1250/1_synth.v build/hzf_top_1250_eco/1_synth.v flow/eco_cones.py \
+    $(STATUS_ECO_LEFS)
+	$(call flow_run,hzf_top_1250_eco,python3 flow/eco_cones.py --old build/hzf_top_1250/1_synth.v \
+	  --new build/hzf_top_1250_eco/1_synth.v --lef $(STATUS_ECO_LEFS) --lib $(ECO_LIBS) --out $@,eco_patch)
+
+# the ECO on release 2.1's routed database, then fill and the final views as for every level
+FLOW_SDC_hzf_top_1250_eco := $(FLOW_SDC_hzf_top_1250)
+FLOW_HOOKS_hzf_top_1250_eco := $(FLOW_HOOKS_hzf_top_1250)
 FLOW_ENV_hzf_top_1250_eco = FLOW_LEVEL=hzf_top_1250_eco FLOW_SDC=$(FLOW_SDC_hzf_top_1250) \
-  FLOW_HOOKS='$(FLOW_HOOKS_hzf_top_1250)' FLOW_BLOCK_LEFS='$(ROUTE_BLOCK_LEFS_hzf_top_1250)' \
+  FLOW_HOOKS='$(FLOW_HOOKS_hzf_top_1250)' FLOW_BLOCK_LEFS='$(FLOW_BLOCK_LEFS_hzf_top_1250)' \
   FLOW_BLOCK_LIBS='$(FLOW_BLOCK_LIBS_hzf_top_1250)'
+STATUS_ECO_INPUTS := $(FLOW_CONSTRAINTS) $(FLOW_GRADE_INPUTS_hzf_top_1250) $(ROUTE_BLOCK_LIBS_hzf_top_1250) \
+  flow/route_markers.tcl flow/route_session.tcl $(ROUTE_HOOKS) flow/platform.tcl flow/rc.tcl flow/hzf_top_1250.settings.tcl \
+  flow/hzf_top_1250.route.tcl flow/hzf_top_1250_eco.settings.tcl flow/hzf_top_1250_eco.route.tcl
 
-build/hzf_top_1250_eco/6_metal_plan.hash: flow-hash-always $(METAL_INPUTS) flow/eco_metal_plan.tcl
-	@mkdir -p build/hzf_top_1250_eco
-	$(call flow_hash)
+build/hzf_top_1250_eco/6_eco.hash: flow-hash-always build/hzf_top_1250/6_final.odb build/hzf_top_1250/scan_chains.txt \
+    build/hzf_top_1250_eco/eco_patch.tcl flow/eco_functional.tcl $(STATUS_ECO_INPUTS)
+	$(call flow_hash,$(FLOW_SDC_hzf_top_1250))
 
-build/hzf_top_1250_eco/6_metal_plan.rpt: build/hzf_top_1250_eco/6_metal_plan.hash
-	$(call flow_run,hzf_top_1250_eco,$(FLOW_ENV_hzf_top_1250_eco) $(call run_layout,flow/eco_metal_plan.tcl),6_metal_plan)
+build/hzf_top_1250_eco/6_eco.odb: build/hzf_top_1250_eco/6_eco.hash
+	$(call flow_run,hzf_top_1250_eco,$(FLOW_ENV_hzf_top_1250_eco) $(call run_layout,flow/eco_functional.tcl),6_eco)
 
-build/hzf_top_1250_eco/6_metal_route.hash: flow-hash-always $(METAL_INPUTS) flow/eco_metal_route.tcl
-	@mkdir -p build/hzf_top_1250_eco
-	$(call flow_hash)
+build/hzf_top_1250_eco/scan_chains.txt: build/hzf_top_1250_eco/6_eco.odb
 
-build/hzf_top_1250_eco/6_metal_routed.def: build/hzf_top_1250_eco/6_metal_route.hash
-	$(call flow_run,hzf_top_1250_eco,$(FLOW_ENV_hzf_top_1250_eco) $(call run_layout,flow/eco_metal_route.tcl),6_metal_route)
-
-build/hzf_top_1250_eco/6_metal_nets.txt build/hzf_top_1250_eco/6_metal_cuts.txt: build/hzf_top_1250_eco/6_metal_routed.def ;
-
-# the change's wiring spliced into release 2.1's DEF, then read back for the final views; no filler step and no
-# placement
-build/hzf_top_1250_eco/6_metal.def: build/hzf_top_1250_eco/6_metal_routed.def build/hzf_top_1250_eco/6_metal_nets.txt \
-    build/hzf_top_1250_eco/6_metal_cuts.txt build/hzf_top_1250/6_final.def flow/eco_metal_splice.py
-	python3 flow/eco_metal_splice.py --start build/hzf_top_1250/6_final.def --routed build/hzf_top_1250_eco/6_metal_routed.def \
-	  --nets build/hzf_top_1250_eco/6_metal_nets.txt --cuts build/hzf_top_1250_eco/6_metal_cuts.txt --out $@
-
-build/hzf_top_1250_eco/6_final.hash: flow-hash-always build/hzf_top_1250_eco/6_metal.def $(METAL_INPUTS) flow/eco_metal_finish.tcl
-	$(call flow_hash)
+build/hzf_top_1250_eco/6_final.hash: flow-hash-always build/hzf_top_1250_eco/6_eco.odb flow/finish.tcl $(STATUS_ECO_INPUTS)
+	$(call flow_hash,$(FLOW_SDC_hzf_top_1250))
 
 build/hzf_top_1250_eco/6_final.odb: build/hzf_top_1250_eco/6_final.hash
-	$(call flow_run,hzf_top_1250_eco,$(FLOW_ENV_hzf_top_1250_eco) $(call run_layout,flow/eco_metal_finish.tcl),6_final)
+	$(call flow_run,hzf_top_1250_eco,$(FLOW_ENV_hzf_top_1250_eco) $(call run_layout,flow/finish.tcl),6_final)
 
 build/hzf_top_1250_eco/6_final.def build/hzf_top_1250_eco/6_final.v build/hzf_top_1250_eco/6_final.spef: \
-    build/hzf_top_1250_eco/6_final.odb ;
+    build/hzf_top_1250_eco/6_final.odb
 
 build/hzf_top_1250_eco/6_final.gds: build/hzf_top_1250_eco/6_final.odb flow/gds.py $(ROUTE_BLOCK_LEFS_hzf_top_1250) \
     $(ROUTE_BLOCK_GDS_hzf_top_1250)
@@ -78,17 +71,25 @@ build/hzf_top_1250_eco/6_final.gds: build/hzf_top_1250_eco/6_final.odb flow/gds.
 	  --def build/hzf_top_1250_eco/6_final.def --top hzf_top --lef $(ROUTE_LEFS) $(ROUTE_BLOCK_LEFS_hzf_top_1250) \
 	  --gds $(ROUTE_CELL_GDS) $(ROUTE_BLOCK_GDS_hzf_top_1250) --allow-empty '$(ROUTE_EMPTY_CELLS)' --out $@,6_final_gds)
 
-# the change rewires no scan pin, so the chains are release 2.1's
-build/hzf_top_1250_eco/scan_chains.txt: build/hzf_top_1250/scan_chains.txt
-	@mkdir -p build/hzf_top_1250_eco
-	cp $< $@
-
-.PHONY: synth-hzf_top_1250_eco metal-plan metal-route layout-hzf_top_1250_eco
+.PHONY: synth-hzf_top_1250_eco eco-hzf_top_1250_eco layout-hzf_top_1250_eco
 synth-hzf_top_1250_eco: build/hzf_top_1250_eco/1_synth.v
-metal-plan: build/hzf_top_1250_eco/6_metal_plan.rpt
-metal-route: build/hzf_top_1250_eco/6_metal_routed.def
-layout-hzf_top_1250_eco: build/hzf_top_1250_eco/1_synth.v build/hzf_top_1250_eco/6_metal_plan.rpt \
-  build/hzf_top_1250_eco/6_final.gds build/hzf_top_1250_eco/scan_chains.txt
+eco-hzf_top_1250_eco: build/hzf_top_1250_eco/6_eco.odb
+layout-hzf_top_1250_eco: build/hzf_top_1250_eco/6_final.gds build/hzf_top_1250_eco/scan_chains.txt
+
+# The frozen check's exceptions name the cells that the ECO removed, so they are generated from its record and
+# committed. make signoff stops when the committed list differs from the one that the ECO's run gives.
+build/hzf_top_1250_eco/frozen.toml: build/hzf_top_1250_eco/6_eco.odb flow/eco_frozen.py
+	python3 flow/eco_frozen.py build/hzf_top_1250_eco/eco_cells.txt --renew status-frozen-list --out $@
+
+.PHONY: status-frozen-list status-frozen-check
+status-frozen-list: build/hzf_top_1250_eco/frozen.toml
+	cp $< signoff/hzf_top_1250_eco.frozen.toml
+
+status-frozen-check: build/hzf_top_1250_eco/frozen.toml
+	@cmp -s $< signoff/hzf_top_1250_eco.frozen.toml || { diff $< signoff/hzf_top_1250_eco.frozen.toml | head; \
+	  echo "status: signoff/hzf_top_1250_eco.frozen.toml differs from the ECO's record; make status-frozen-list renews it"; \
+	  exit 1; }
+	@echo "status: the frozen exceptions match the ECO's record"
 
 # the changed top's IR maps: the project's IR script on its layout, named for its hand-off slot
 STATUS_IR_DIR := build/own/ir_peak_1250_eco
@@ -110,9 +111,6 @@ $(STATUS_IR_FILES) &: $(STATUS_IR_DIR)/ir.hash | $(POWER_BENCH_BINARY)
 	done; done
 
 # the project's own checks on the changed top, as on the grade's
-FLOW_SDC_hzf_top_1250_eco := $(FLOW_SDC_hzf_top_1250)
-FLOW_HOOKS_hzf_top_1250_eco := $(FLOW_HOOKS_hzf_top_1250)
-
 # the changed top's IR is the hand-off's run above, in a folder of its own, so the grade's IR files stay as they are
 STATUS_OWN_CHECKS := own-reset_check own-stagger own-flat_timing own-clock_trees $(OWN_GRADE_CHECKS_1250)
 
@@ -121,8 +119,6 @@ own-1250-eco: status-sources $(STATUS_IR_FILES)
 	$(MAKE) --no-print-directory $(STATUS_OWN_CHECKS) OWN_GRADE=1250 OWN_TOP=build/hzf_top_1250_eco \
 	  OWN_RTL=build/status_idle/src/rtl
 	@grep '^PASS ir hzf_top_1250 ' $(STATUS_IR_DIR)/ir_peak.out
-	scripts/metal_change_timing > build/own/metal_change_timing.txt || { cat build/own/metal_change_timing.txt; exit 1; }
-	@cat build/own/metal_change_timing.txt
 
 # the change's bench at the grade's core periods, held to the grade's figures (tests/tests.mk), in Verilator and then
 # in the four-state simulator, as make bench-grade runs the grade's
@@ -139,8 +135,3 @@ bench-status-runs: $(STATUS_SOURCES)/patched
 	  BENCH_DIR=$(abspath $(STATUS_BENCH_DIR)) BENCH_PERIODS='$(GRADE_BENCH_PERIODS)' BENCH_THREADS=$(BENCH_THREADS) \
 	  BENCH_FIGURES='$(GRADE_BENCH_FIGURES)' BENCH_FIGURE_SCRIPT=$(abspath scripts/bench_figures) \
 	  || { for log in $(STATUS_BENCH_DIR)/*/*.log; do grep -m1 -H '^BENCH FAIL:' $$log; done; exit 1; }
-
-# the change's nets, shape by shape against release 2.1's DEF; a report beside sign-off's frozen check
-.PHONY: metal-change-nets
-metal-change-nets: build/hzf_top_1250_eco/6_final.odb
-	scripts/metal_change_nets

@@ -320,7 +320,8 @@ def main():
         if "QN" not in pins:
             fail(f"new register {name} has no QN")
         clock = pins["CLK"]
-        siblings = [load for load, pin in new.loads.get(clock, []) if pin == "CLK" and load in old.cells]
+        siblings = [load for load, pin in new.loads.get(clock, [])
+                    if pin == "CLK" and load in old.cells and "D" in new.cells[load][1]]
         if not siblings:
             fail(f"no register of 1.1 shares the clock of {name}")
         # the sibling whose next state reads most of what the new register's does, so that it sits beside it

@@ -1,4 +1,4 @@
-# release 2.2 of the grade: STATUS idle and idle_present, made in metal on release 2.1's routed top
+# release 2.2 of the grade: STATUS idle and idle_present, an ECO on release 2.1's routed top
 include = ["signoff/hzf_top_1250.limits.toml", "signoff/hzf_top_1250_eco.frozen.toml"]
 name = "hzf_top_1250_eco"
 design = "designs/hzf_top_1250_eco.json"
@@ -101,6 +101,37 @@ reason = "the register slave answers only OKAY (00) and SLVERR (10), so the low 
 what = "unread_input"
 names = ["s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
 reason = "no register holds write data in bytes 2 and 3, so those data bits and their strobes are ignored"
+
+# the ECO starts from release 2.1's routed and filled top, read from its DEF
+[frozen]
+start = "build/hzf_top_1250/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 2.2 changes the grade's top by an ECO on release 2.1's routed database. The excepted cells are the patch's four new scan flops, which hang on the clock leaves of the registers beside them, and the gates of release 2.1 that the rewired pin left without a load. No clock cell is added or changed."
+
+# The ECO's own bounds. The patch brings 48 cells (4 scan flops and 44 gates of the cones of the new registers and of
+# s_axi_rdata[10]'s rewired pin), so at most as many repair and hold cells again are allowed. That pin's cone holds
+# 112 cells in release 2.1's routed netlist, which bounds the gates removed. The patch's cells drive 48 nets and read
+# 34 leaf nets, and the clock, scan enable and scan hop nets of its flops gain a pin; with the repair's nets at most
+# 200 nets are routed again.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 96
+
+[[goal]]
+figure = "cells_removed"
+max = 112
+
+[[goal]]
+figure = "nets_rerouted"
+max = 200
 
 # faults for the proofs of the change against release 2.1's grade top
 [[fault]]
