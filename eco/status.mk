@@ -29,13 +29,17 @@ build/hzf_top_1250_eco/1_synth.v: build/hzf_top_1250_eco/1_synth.hash
 	rm -rf build/hzf_top_1250_eco/1_synth_stages
 	$(call flow_run,hzf_top_1250_eco,$(call run_synthesis,hzf_top_1250_eco,hzf_top,$(FLOW_SYNTH_SDC_hzf_top_1250),$(FLOW_BLACKBOX_hzf_top_1250),$(FLOW_BLOCK_LIBS_hzf_top_1250),$(STATUS_RTL)),1_synth)
 
-# the patch: cones of the changed and new registers, from both synthesized netlists
+# The patch: cones of the changed and new registers, from both synthesized netlists. Bit 11 of s_axi_rdata becomes
+# a constant 1 on the STATUS decode, which shows at one read address in 4096, so the random patterns that compare
+# the cones can miss it; it is named as changed.
 STATUS_ECO_LEFS := $(shell echo 'source flow/platform.tcl; puts $$macro_lef' | tclsh) build/hzf_part_1250/6_final.lef
+STATUS_ECO_CHANGED := 'u_axi.s_axi_rdata[11]$$_DFFE_PP_/D'
 
-build/hzf_top_1250_eco/eco_patch.tcl: build/hzf_top_1250/1_synth.v build/hzf_top_1250_eco/1_synth.v flow/eco_cones.py \
+build/hzf_top_1250_eco/eco_patch.tcl: build/hzf_top_1250/1_synth.v build/hzf_top_1250_eco/1_synth.v flow/eco_cones.py eco/status.mk \
     $(STATUS_ECO_LEFS)
 	$(call flow_run,hzf_top_1250_eco,python3 flow/eco_cones.py --old build/hzf_top_1250/1_synth.v \
-	  --new build/hzf_top_1250_eco/1_synth.v --lef $(STATUS_ECO_LEFS) --lib $(ECO_LIBS) --out $@,eco_patch)
+	  --new build/hzf_top_1250_eco/1_synth.v --lef $(STATUS_ECO_LEFS) --lib $(ECO_LIBS) --changed $(STATUS_ECO_CHANGED) \
+	  --out $@,eco_patch)
 
 # the ECO on release 2.1's routed database, then fill and the final views as for every level
 FLOW_SDC_hzf_top_1250_eco := $(FLOW_SDC_hzf_top_1250)

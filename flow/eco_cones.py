@@ -270,6 +270,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="LEFs of the macros and blocks")
     parser.add_argument("--lib", nargs="+", required=True, help="Liberty of the standard cells")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--changed", nargs="*", default=[],
+                        help="cell/pin end points that the patch changes where random patterns may not show it")
     arguments = parser.parse_args()
 
     blocks = block_outputs(arguments.lef)
@@ -295,6 +297,12 @@ def main():
             fail(f"the clock of {name} changes")
         if not clock:
             changed.append(point)
+    for named in arguments.changed:
+        name, _, pin = named.rpartition("/")
+        if (name, pin) not in new_points:
+            fail(f"--changed {named} is no end point of the patched netlist")
+        if (name, pin) not in changed:
+            changed.append((name, pin))
     new_registers = sorted(name for name in new.cells if name not in old.cells and new.kind(name) == "register")
     if any(new.kind(name) == "block" for name in new.cells if name not in old.cells):
         fail("the patch adds a macro or block")
@@ -303,14 +311,14 @@ def main():
     leaves = set()
     for point in changed:
         new.cone(new_points[point], gates, leaves)
-    # a net of the patch as the stage script names it: a new net, a port, or a pin of a cell of 1.1
+    # a net of the patch as the stage script names it: a new net, a port, or a pin of a cell of the start
     def reference(net):
         if net in leaves and new.driver[net][0] not in new_registers:
             name, pin = new.driver[net]
             if name == "port":
                 return f"{{port {{{pin}}}}}"
             if name not in old.cells:
-                fail(f"leaf {net} comes from {name}, which 1.1 lacks")
+                fail(f"leaf {net} comes from {name}, which the start lacks")
             return f"{{{new.kind(name)} {{{name}}} {{{pin}}}}}"
         return f"{{new {{{eco_net(net)}}}}}"
 
@@ -323,7 +331,7 @@ def main():
         siblings = [load for load, pin in new.loads.get(clock, [])
                     if pin == "CLK" and load in old.cells and "D" in new.cells[load][1]]
         if not siblings:
-            fail(f"no register of 1.1 shares the clock of {name}")
+            fail(f"no register of the start shares the clock of {name}")
         # the sibling whose next state reads most of what the new register's does, so that it sits beside it
         cone = new.support(pins["D"])
         siblings.sort(key=lambda sibling: (-len(cone & new.support(new.cells[sibling][1]["D"])), sibling))
@@ -344,7 +352,7 @@ def main():
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     old_leaves = [net for net in leaves if new.driver[net][0] not in new_registers]
-    print(f"eco cones: {len(new_registers)} new registers, {len(endpoints)} changed pins of 1.1's cells, "
+    print(f"eco cones: {len(new_registers)} new registers, {len(endpoints)} changed pins of the start's cells, "
           f"{len(gates)} gates in their cones, {len(old_leaves)} leaf nets")
     for name in new_registers:
         print(f"  new register {name}")

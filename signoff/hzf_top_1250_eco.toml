@@ -106,13 +106,13 @@ reason = "no register holds write data in bytes 2 and 3, so those data bits and 
 [frozen]
 start = "build/hzf_top_1250/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 2.2 changes the grade's top by an ECO on release 2.1's routed database. The excepted cells are the patch's four new scan flops, which hang on the clock leaves of the registers beside them, and the gates of release 2.1 that the rewired pin left without a load. No clock cell is added or changed."
+reason = "release 2.2 changes the grade's top by an ECO on release 2.1's routed database. The excepted cells are the patch's four new scan flops, which hang on the clock leaves of the registers beside them, and the gates of release 2.1 that the two rewired pins left without a load. No clock cell is added or changed."
 
-# The ECO's own bounds. The patch brings 48 cells (4 scan flops and 44 gates of the cones of the new registers and of
-# s_axi_rdata[10]'s rewired pin), so at most as many repair and hold cells again are allowed. That pin's cone holds
-# 112 cells in release 2.1's routed netlist, which bounds the gates removed. The patch's cells drive 48 nets and read
-# 34 leaf nets, and the clock, scan enable and scan hop nets of its flops gain a pin; with the repair's nets at most
-# 200 nets are routed again.
+# The ECO's own bounds, from the patch. The patch brings 57 cells (4 scan flops and 53 gates of the cones of the new
+# registers and of the rewired pins of s_axi_rdata[10] and [11]), so at most as many repair and hold cells again are
+# allowed. Those pins' cones hold 127 cells in release 2.1's routed netlist, which bounds the gates removed. The
+# patch's cells drive 57 nets and read 44 leaf nets, and the clock, scan enable and scan hop nets of its flops gain a
+# pin; with as many again for the repair, at most 230 nets are routed again.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -123,15 +123,15 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 96
+max = 114
 
 [[goal]]
 figure = "cells_removed"
-max = 112
+max = 127
 
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 230
 
 # faults for the proofs of the change against release 2.1's grade top
 [[fault]]
