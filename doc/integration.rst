@@ -170,10 +170,10 @@ the two gaps of the stagger as under Scan.
 Changes in release 2.2
 ----------------------
 
-Release 2.2 adds two STATUS bits to the 1.25 GHz grade, made in metal on release 2.1's routed top with its spare
-cells. No cell is added, removed, moved or resized, and the outline, ports, pins, pin order, bumps, power grid,
-partitions, clocks, budgets and minimum reset lengths stay release 2.1's. Every other cycle behaviour at every port is
-release 2.1's.
+Release 2.2 adds two STATUS bits to the 1.25 GHz grade, made as an ECO on release 2.1's routed top. Four registers
+and their gates are added among release 2.1's cells, which keep their places and sizes, and the outline, ports, pins,
+pin order, bumps, power grid, partitions, clocks, budgets and minimum reset lengths stay release 2.1's. Every other
+cycle behaviour at every port is release 2.1's.
 
 .. list-table::
    :header-rows: 1
@@ -206,16 +206,16 @@ A driver uses the bits as follows.
    idle at 0 then means chunks in the queue. If it stays 0, the filter is stalled on credits. A filter with no work
    reads 1.
 
-Only Metal1 to Metal4 and V1 to V3 change. Every base layer, fill included, Metal5 to Metal9 and V4 to V9 stay
-release 2.1's, so only those four metal and three via masks are made again. The spare cells used and left, and the nets
-routed again, are listed in the record "Metal-only change of the grade's top".
+The ECO adds cells, so every mask from the base layers up differs from release 2.1's. Release 2.1's 111 spare cells
+stay unused. The cells added and removed and the nets routed again are listed in the ECO's record
+(``build/hzf_top_1250_eco/eco_cells.txt``).
 
 ``make handoff`` writes release 2.2's views under the module name hzf_top in ``build/handoff/hzf_top_1250_eco``. Its
 partition is release 2.1's, whose views stay in ``build/handoff/hzf_part_1250``.
 
-The spare flops that now carry idle's terms were scan flops on their groups' chains already, so the chains keep their
-flops and order. In capture they take functional data, and test patterns must be generated from release 2.2's
-netlist. A chip simulation needs the grade's sources with ``eco/status_idle.patch`` applied to see bits 10 and 11.
+The four new registers are scan flops stitched beside release 2.1's flops on their groups' top chains, so top chain 0
+grows to 331 flops and chain 3 to 310, and the hand-off's scan chain file gives the order. Test patterns must be
+generated from release 2.2's netlist. A chip simulation needs the grade's sources with ``eco/status_idle.patch`` applied to see bits 10 and 11.
 
 Changes in release 3.1
 ----------------------
@@ -288,7 +288,7 @@ every view differ from every earlier release.
      - 6 x 4, first centre at x 25.5 um and y 19.5 um
      - 6 x 4, first centre at x 14.806 um and y 12.480 um
    * - STATUS idle and idle_present
-     - a metal-only change on release 2.1's spare cells
+     - an ECO on release 2.1's routed top
      - in RTL, from the same patch (``eco/status_idle.patch``)
    * - hand-off folders
      - ``build/handoff/hzf_part_1250``, ``build/handoff/hzf_top_1250_eco``

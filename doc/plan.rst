@@ -1773,7 +1773,7 @@ padding of ends that met the margin added them, not the threshold swaps. The hol
 Release 2.2: STATUS idle
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.2 adds two bits to STATUS on the grade's top, made in metal on release 2.1's routed top with its spare cells.
+Release 2.2 adds two bits to STATUS on the grade's top, made as an ECO on release 2.1's routed top.
 Bit 10 (idle) is 1 when no chunk is inside the filter, and bit 11 (idle_present) reads 1 on every STATUS read. Software
 reads idle to know that the filter has drained before it stops the front end's clocks or powers links down, and to tell
 a filter stalled on credits (idle 0 with chunks in the queue) from one with no work. Release 2.1 reads 0 in both bits
@@ -1793,27 +1793,22 @@ registers.
    * - Register
      - Clock
      - Next value
-     - Spare flop
    * - status_queue_busy
      - core_clk_b
      - ~queue_empty
-     - spare_east_dffhqnx1_0 (east strip)
    * - status_queue_empty
      - core_clk_a
      - ~status_queue_busy
-     - spare_west_dffhqnx1_2 (west intake)
    * - status_pipeline_idle
      - core_clk_a
      - ~pipeline_busy
-     - spare_west_dffhqnx1_0 (west intake)
    * - status_pipeline_idle_late
      - core_clk_a
      - status_pipeline_idle
-     - spare_west_dffhqnx1_1 (west intake)
 
 STATUS bit 10 is status_pipeline_idle_late & status_queue_empty, and bit 11 is the constant 1 on the STATUS decode.
-Each register holds the value that its spare flop stores, so the RTL (``eco/status_idle.patch``) and the changed
-netlist agree register by register. The registers have no reset. A core reset empties the pipeline and the queue, and
+The registers keep their RTL names in the changed netlist, so the RTL (``eco/status_idle.patch``) and that netlist
+agree register by register. The registers have no reset. A core reset empties the pipeline and the queue, and
 two core edges later both stages hold the empty state, so idle follows the core and ignores the AXI reset.
 
 The lag follows from the clocks. axi_clk is core_clk divided by two with rising edges aligned. A read address taken at
@@ -1827,92 +1822,19 @@ the last chunk in the gather register in cycle c, gather_valid falls and queue_n
 term registered once would still hold queue_empty 1 from cycle c, and the unregistered intake term would show the
 empty pipeline of cycle c + 1, so idle would read 1 with the chunk in the queue (Windowren-HZF design review, E2).
 
-The queue's term has to cross the die. The spare groups stand at fixed boxes (east strip 274-298 x 10-35 um, spine
-150-200 x 88.5-100.5 um, west intake 2-14 x 60-85 um), and their cells sit at the boxes' near corners. The term is
-formed and sampled in the east strip, crosses to the west group in one core cycle through the BUFx4 spares of the east
-strip and the spine, and is sampled again there; the intake's term is formed and sampled twice in the west group. The
-second queue register was first planned in the spine, but its path on through the west group's gates into
-s_axi_rdata[10] read -98 ps on the global route, so it moved to the west group, on the intake's clock group. Both
-terms meet in the west group's gates, which enter bits 10 and 11 into the read mux through the CHECKER terms of its
-OA222 gates (die_map[2] or die_map[3] with the CHECKER decode), so the counters' inputs of the mux keep their wiring.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Span
-     - Routed length (um)
-   * - queue_nonempty's complement, from the queue control to the east strip's NAND2
-     - about 110
-   * - east strip buffer to spine buffer
-     - 208
-   * - spine buffer to the west group's flop
-     - 181
-   * - west group's gates to the OA222 inputs of bits 10 and 11, then s_axi_rdata's registers
-     - about 60, then release 2.1's mux wiring
-
-The crossing's two long spans keep twice the usual spacing from their neighbours, because the east span driven by a
-BUFx4 over minimum spacing exceeded the slew limit at SS; wider wires made it worse, since the buffer's drive sets the
-slew. The taps are taken where the record "Metal-only change of the grade's top" found slack: die_map[2] behind its
-inverter, die_map[3] at its flop (its inverter binds the ready port), the pipeline's AND4 by its four inputs, whose
-own output is weak, and queue_nonempty on the one net it drives, where the tap costs the occupancy count's path from
-the east strip about 10 ps at sign-off. A net that gains a pin must not reach above Metal4, since the router routes
-such a net anew.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Spare cells
-     - Function
-   * - east strip
-     - spare_east_nand2x1_0
-     - ~queue_empty from the complements of queue_nonempty and read_pending
-   * - east strip
-     - spare_east_dffhqnx1_0
-     - status_queue_busy
-   * - east strip, spine
-     - spare_east_bufx4_0, spare_spine_bufx4_0
-     - repeaters of the crossing
-   * - west intake
-     - spare_west_dffhqnx1_2
-     - status_queue_empty
-   * - west intake
-     - spare_west_nand2x1_0, spare_west_nand2x1_1, spare_west_nor2x1_0, spare_west_ao22x1_0 to _2
-     - ~pipeline_busy, from the AND3, the AND4's four inputs and delay line A's first two stages
-   * - west intake
-     - spare_west_dffhqnx1_0, spare_west_invx2_0, spare_west_dffhqnx1_1
-     - status_pipeline_idle and status_pipeline_idle_late
-   * - west intake
-     - spare_west_nor2x1_1
-     - idle, from both second registers
-   * - west intake
-     - spare_west_nand2x1_2, spare_west_invx2_1, spare_west_aoi21x1_0
-     - bit 10: the CHECKER term of die_map[2], cleared on a STATUS read with idle
-   * - west intake
-     - spare_west_nor2x1_2, spare_west_nor2x1_3
-     - bit 11: the CHECKER term of die_map[3], cleared on every STATUS read
-
-The change uses 20 of the 93 spare gates and flops and leaves 73 (with the 18 ties, 91 of 111 cells stay spares). The
-AO22 cells serve as AND2 with their B inputs left on their ties.
-
-The change is metal only. No cell is added, removed, moved or resized, and only Metal1 to Metal4 and V1 to V3 change.
-Metal5 to Metal9, V4 to V9 and every base layer, fill included, stay as release 2.1 has them. Each changed net keeps
-its release 2.1 wiring, and only its new branch is routed, on Metal1 to Metal4. Nets that must hold their wiring are
-made special where the router would move neighbours. The project's ECO stage is not used for this change. It removes
-the fillers and runs detailed placement, and it destroys a rewired net's whole wire and routes it again on Metal2 to
-Metal7, while scan_en's pin is on Metal5. The spare flops are scan flops on their group's chains already, so the chains
-keep their lengths. Only their data inputs move from the tie to the new nets, so in capture they take functional
-data, and the test patterns must come from the changed netlist.
-
-One further change may come with it. scan_en keeps 17.9 ps of hold beyond its need in capture at FF (+22.9 ps of slack,
-run "Release 2.1 sign-off"), against the aim of at most 15 ps. A delay cell on that path may be bypassed in metal, with
-its load moved onto its input net and the cell left placed with its output open. The bypassed cell's delay at FF must
-therefore lie between 2.9 and 17.9 ps. The bypass is kept only if sign-off then reads at least +5 ps of hold at capture
-FF and at most 15 ps beyond the 5 ps margin, and the record names the cell with its sign-off delay at FF.
+The change is an ECO on release 2.1's routed and filled layout, made as release 1.2's die bypass is made on release
+1.1's. Synthesis of the patched sources gives the cones of the four new registers and of the loads of s_axi_rdata[10]
+and [11], 57 cells. The ECO stage places each new register beside a register of release 2.1 on its clock and the
+gates among the nets that they read, routes their nets and repairs their timing, while no cell of release 2.1 moves
+or changes. The new registers are scan flops stitched beside
+their neighbours on their group's top chains. Bit 11 is a constant 1 on the STATUS decode, which random patterns over
+the read address rarely show, so the ECO names its pin as changed rather than finding it by comparing the two
+netlists. The 111 spare cells stay unused.
 
 The change is signed off as the level ``hzf_top_1250_eco``, with the grade's locked limits and its own frozen table
-against release 2.1's routed top. Its frozen check expects no cell added, removed, moved or resized, and holds V4 to
-V9, Metal5 to Metal9 and every base layer, fill included, to release 2.1's.
+against release 2.1's routed top. The table holds the ports, pins, pin order, outline, placement and clock tree to
+release 2.1's, except the four new flops and the gates that the rewired pins left without a load, and its goals allow
+no cell moved or resized, at most 114 cells added and 127 removed, and at most 230 nets routed again.
 
 The function is checked in three ways.
 

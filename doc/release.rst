@@ -1297,16 +1297,18 @@ Tools (section Steps), OpenROAD, Verilator and Python 3. Every result goes to bu
      - the counters of release 1.2, of the grade and with a look-ahead carry through low-half wraps and clears; the grade's intake and output in lockstep with release 1.2's (2 s together)
    * - ``make counter-wrap-faults``
      - the counter wrap test on copies of the grade's sources with each counter fault of ``tests/faults``, every one of which must fail it (4 s)
+   * - ``make axi-reset``, ``make axi-reset-fault``
+     - the register slave's valids through an AXI reset at the top's ports, in func and in the test mode, on rtl/ and on the sources of releases 1.2, 2.1 and 2.2; the same test on rtl/ with the valids' mask removed, which must fail it (seconds)
    * - ``make layout-hzf_part_compact layout-hzf_top_compact``, ``make compact``
      - release 3.0's compact levels from synthesis to GDS and views, in their own outline with the released pins mapped onto it
    * - ``make own-compact``, ``make handoff-compact``, ``make doc-pictures-compact``
      - the project's scripts on the compact levels (``make own-compact-ir_peak`` for one check alone); their hand-off views; their routed pictures and the partition's congestion map
-   * - ``make layout-hzf_top_1250_eco``
-     - release 2.2: the patched RTL's synthesis, the change timed on the global route (``6_metal_plan.rpt``), routed in a scratch session, spliced into release 2.1's DEF and read back for GDS, in ``build/hzf_top_1250_eco/``
+   * - ``make layout-hzf_top_1250_eco``, ``make status-frozen-list``
+     - release 2.2's top: the patched RTL's synthesis, the functional ECO on release 2.1's routed top, fill and GDS in ``build/hzf_top_1250_eco/``; the frozen check's exceptions renewed from the ECO's record
    * - ``make status-sources``, ``make bench-status``, ``make formal-status``
      - release 2.2's patched sources in ``build/status_idle/src/``; its bench at 800 and 888.8 ps in Verilator and the four-state simulator (about 15 minutes); its two proofs (about 20 s)
-   * - ``make own-1250-eco``, ``make metal-change-nets``
-     - the project's scripts on release 2.2's top, with sign-off's slack at the change's paths; the change's nets shape by shape against release 2.1's DEF
+   * - ``make own-1250-eco``
+     - the project's scripts on release 2.2's top
    * - ``make handoff``, ``make handoff-1250``
      - the hand-off views of both grades and of release 2.2's top (or of the grade alone) in ``build/handoff/``, from the routed layouts (see the integration notes)
    * - ``make own``, ``make own-1250``

@@ -464,6 +464,18 @@ The cases below are all in test=resets with seed 1 unless the table names anothe
      - test=scan, 1
      - core and link resets straight from the ports, with the synchronizers bypassed
 
+The AXI reset's rule for the valids, low from the assertion of axi_rst_n, is checked at the top's ports by
+``tests/axi_reset_tb.sv`` in the four-state simulator (``make axi-reset``, in CI and in make signoff). After power-up it
+writes CHECKER and CTRL and waits for STATUS.apply_pending to clear. Then each case holds a response with its ready low
+for 20 axi cycles and drops axi_rst_n between two edges for 14 cycles: a CTRL write, reads of CHECKER and KEPT_0 and
+a write to ERROR, and a CTRL write and a CHECKER read taken at the edge before the reset. Both valids must be low 1 ps
+after the assertion, after every edge of the reset, 1 ps after the release and at the 12 edges after it. The last two
+checks are the assertion on which the constraints' false path from axi_rst_n to the valids rests. The test runs in func
+and in the test mode on rtl/ and on the sources of releases 1.2, 2.1 and 2.2, which the compact top shares.
+``make axi-reset-fault`` runs it on a copy of rtl/ whose valids come straight from their registers, as before the mask,
+and passes only when both valids are seen high in a reset. On the sources before the mask the test failed in func with
+the valids at 1 at the assertion and after the first two edges, and at 1 at the assertion in the test mode.
+
 ``make sim-random`` runs every run from the four-state simulator's random two-state start as well. The random-start
 runs of ``make bench`` use Verilator's option, because the sign-off bench runs in Verilator.
 
