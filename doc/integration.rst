@@ -53,8 +53,8 @@ placement, clock trees and netlists differ from release 1.2's. What changes for 
      - 356, 444, 450, 1000 ps
      - the same
    * - minimum reset lengths, core / AXI / link
-     - 18 core, 9 AXI, 16 link cycles
-     - 20 core, 10 AXI, 16 link cycles (16.0, 16.0 and 16 ns)
+     - 18 core, 9 AXI, 16 link cycles, with the rules in link and core cycles of section Resets
+     - 20 core, 10 AXI, 16 link cycles (16.0, 16.0 and 16 ns), with the same rules
    * - power at the workload (TT), partitions included
      - 171.8 mW, of which the four partitions 39.8 mW each
      - 188.6 mW, of which the four partitions 43.6 mW each
@@ -164,8 +164,8 @@ The figures below changed with the new layouts. Every other figure of the grade 
      - 1.086% / 1.154%
      - 1.075% / 1.129%
 
-The figures of release 2.1 are those of the run "Release 2.1 sign-off". The allowed duty cycle of scan_clk follows from
-the two gaps of the stagger as under Scan.
+The figures of release 2.1 are those of the run "Release 2.1 sign-off". Both gaps of the stagger and the allowed duty
+cycle of scan_clk of each released top are given under Scan.
 
 Changes in release 2.2
 ----------------------
@@ -263,7 +263,8 @@ Release 3.0 is the compact derivative, for a cost-reduced I/O die with less room
 2.2's function, die bypass and STATUS idle and idle_present included, at 1.125 GHz in a smaller outline. The ports,
 pin sides, layers and pin order are release 2.2's. The clocks, port budgets and minimum reset lengths are those of the
 1.125 GHz block given in these notes (sections Ports and budgets, Clocks and Resets), and so are the scan chains'
-ports, groups and shift edges. Both levels are laid out anew from synthesis, so placement, clock trees, netlists and
+ports, groups and shift edges. Its own stagger gives it its own duty cycle window of scan_clk (section Scan). Both
+levels are laid out anew from synthesis, so placement, clock trees, netlists and
 every view differ from every earlier release.
 
 .. list-table::
@@ -450,6 +451,9 @@ the clock ports:
   aligned with those of core_clk. Paths between the two clocks are timed as ordinary synchronous paths, each clock
   propagated from its port.
 * No clock has a shorter period than the table gives.
+* Each link clock's period is at least 9/8 of core_clk's, so that at most 8 messages arrive in 9 core cycles and a
+  sweep ends within 1,152 core cycles under any update load (specification, section Versioning). With a shorter link
+  period, updates to one macro in every cycle hold its sweep until they pause or a clear waits.
 * The link clocks may have any phase, and each needs no relation to core_clk or to the other links.
 * scan_clk is held low while test_mode is 0. core_clk, axi_clk and the link clocks are held low while test_mode is 1.
 * All clocks run while any reset is held, because the flops behind a reset have a synchronous reset or none.
@@ -506,7 +510,7 @@ Resets). The synchronizer delays the start and the end of a reset alike, so it d
      - Clears
      - Ports while the logic behind them is in reset
    * - core_rst_n
-     - 18 core_clk cycles (16.0 ns)
+     - 18 core_clk cycles (16.0 ns), and at least 10 cycles of the slowest link clock plus 6 core_clk cycles
      - chunk pipeline and output queue, credit counter, KEPT_d and DROPPED_d, every die's epoch, sweeps and store-valid
        flag, both sides of each link FIFO
      - chunk_in_ready, route_out_valid and route_out_up low, and each linkN_ready low once the reset has reached the
@@ -516,7 +520,7 @@ Resets). The synchronizer delays the start and the end of a reset alike, so it d
      - CTRL, CHECKER, STATUS.checker_written and ERROR, and a transaction in progress is abandoned without a response
      - all AXI ready and valid outputs low, and s_axi_bvalid and s_axi_rvalid low from the assertion of axi_rst_n on
    * - linkN_rst_n
-     - 16 linkN_clk cycles (16 ns)
+     - 16 linkN_clk cycles (16 ns), and at least 6 linkN_clk cycles plus 8 core_clk cycles
      - both sides of link N's FIFO, die N's store-valid flag
      - linkN_ready low
 
@@ -576,10 +580,12 @@ leave in the order in which they were taken.
      - bit d is set when the filter removed die d
 
 The filter's credit counter has 8 bits and is 0 after core reset. Each cycle in which route_out_credit is high returns
-one credit, and pulses may come in consecutive cycles. route_out_credit is registered at the port, so a credit can be
-used from the cycle after its pulse. A credit pulse and a chunk in the same cycle both apply. The router must never give
-more than 255 credits, because a pulse that would take the count past 255 is dropped and sets ERROR[4]. A chunk taken at
-edge n with the queue empty and a credit held is launched at edge n + 9 and sampled by the router at edge n + 10.
+one credit, and pulses may come in consecutive cycles. route_out_credit is registered at the port, and a pulse sampled
+at edge e can launch a chunk from edge e + 2 on through the bypass, and from e + 3 on out of the queue. A pulse sampled
+at edge e and a chunk launched at e + 1 through the bypass, or at e + 2 out of the queue, both apply. The router must
+never give more than 255 credits, because any other pulse that would take the count past 255 is dropped and sets
+ERROR[4]. A chunk taken at edge n with the queue empty, and a credit held or a pulse sampled by edge n + 7, is launched
+at edge n + 9 and sampled by the router at edge n + 10.
 Without credits the filter holds up to 128 routed chunks.
 
 route_out_up is low while the filter's output side is in reset and rises one cycle after the reset ends. When the router
@@ -595,8 +601,11 @@ A message is taken at a rising edge of linkN_clk at which linkN_valid and linkN_
 does not depend on linkN_valid. Each link enters through a register stage beside its ports. linkN_ready comes from a
 register, and a message that is taken is written into the die's 16-entry FIFO one link cycle later, so the link ports
 are timed from registers at the top. linkN_ready is low while fewer than three FIFO entries are free, and otherwise the
-link takes one message per link cycle. A clear that reaches the head of the FIFO while a sweep runs waits there until
-the sweep has ended and holds the messages behind it, so linkN_ready falls when the FIFO fills.
+link takes one message per link cycle. A clear that arrives while a sweep runs waits in the update stage's decode
+register until the sweep has ended, with the next message in the message register behind it, and holds every later
+message in the FIFO. The link therefore takes up to 18 messages from the waiting clear on before linkN_ready stays low
+(17 when the next message arrives after the clear has moved on). The source may raise and drop linkN_valid at any
+edge.
 
 Scan
 ----
@@ -671,10 +680,43 @@ test_mode also bypasses the reset synchronizers, so the tester drives the resets
 with all resets released and the functional clocks held low.
 
 The two groups' shift edges must stay at least 1.0 ns apart at the chain flops (specification, section Clocks and
-modes). With scan_clk at a 50% duty cycle, the run "Release 1.2 sign-off" found 1139.4 ps from a group A edge to the
-following group B edge and 1082.2 ps from group B to the next group A edge at SS, and 1175.3 and 1138.9 ps at FF. The
-first gap follows the high phase of scan_clk at the block's pin and the second its low phase, so the high phase must lie
-between 1110.6 and 1332.2 ps (a duty cycle of 44.4% to 53.3%), distortion between the tester and the pin included.
+modes). The gap from a group A edge to the following group B edge follows the high phase of scan_clk at the block's
+pin, and the gap from group B to the next group A edge its low phase. With scan_clk at a 50% duty cycle
+``scripts/stagger`` gives the gaps below on each top's routed layout (run "Release 3.2 sign-off"), and the high phase
+must lie in the window that keeps both at 1.0 ns or more at SS and at FF, distortion between the tester and the pin
+included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - A to B, SS / FF
+     - B to A, SS / FF
+     - High phase of scan_clk
+     - Duty cycle
+   * - release 1.2 (hzf_top_eco)
+     - 1138.3 / 1175.5 ps
+     - 1058.8 / 1136.3 ps
+     - 1111.7 to 1308.8 ps
+     - 44.5% to 52.3%
+   * - release 2.1 (hzf_top_1250)
+     - 1139.7 / 1172.2 ps
+     - 1096.1 / 1151.9 ps
+     - 1110.3 to 1346.1 ps
+     - 44.5% to 53.8%
+   * - release 2.2 (hzf_top_1250_eco)
+     - 1137.5 / 1171.9 ps
+     - 1097.4 / 1151.9 ps
+     - 1112.5 to 1347.4 ps
+     - 44.5% to 53.8%
+   * - release 3.2, compact (hzf_top_compact)
+     - 1140.3 / 1177.4 ps
+     - 1091.9 / 1149.7 ps
+     - 1109.7 to 1341.9 ps
+     - 44.4% to 53.6%
+
+Each bound comes from the smaller gap of the two corners, 1250 ps less the A to B gap's excess over 1.0 ns and 1250 ps
+plus the B to A gap's, and the duty cycles are rounded inward.
 
 The kit's scan flop has only an inverted output, so every scan hop inverts. Lockup latches sit where a top chain passes
 between the flops of two clock roots, and no chain ends on the first stage of a synchronizer. The hand-off's scan chain

@@ -548,12 +548,16 @@ bits 1:0 are not zero is unmapped.
 d is 0 to 3, so the counters lie at 0x020 to 0x03C. Unused bits read 0 and writes to them are ignored.
 
 * Every other address answers SLVERR on a read or a write, and a read with SLVERR returns 0.
+* Every register write loads its register at the rising edge of axi_clk at which s_axi_bvalid rises (edge W), one axi
+  edge after the later of the address and data handshakes. When the write sets apply_pending, chunk_in_ready is low
+  from the core edge after W.
 * A write to STATUS, KEPT_d or DROPPED_d answers SLVERR and changes nothing.
-* A write updates only the bytes whose strobes are set. A write with no strobe set answers OKAY and changes nothing.
+* A write updates only the bytes whose strobes are set. A write with no strobe set to CTRL, CHECKER, ERROR or
+  COUNTER_CLEAR answers OKAY and changes nothing.
 * A CHECKER write whose resulting die_map is not a permutation of 0 to 3 answers SLVERR and keeps the whole old value.
 * A write to ERROR clears each bit that is written with 1 in a strobed byte.
-* A write to COUNTER_CLEAR clears all eight counters when byte 0 is strobed and wdata[0] is 1. The clear lasts one
-  axi_clk cycle, that is two core cycles.
+* A write to COUNTER_CLEAR clears all eight counters when byte 0 is strobed and wdata[0] is 1. The counters clear at
+  the two core edges after edge W.
 * KEPT_d and DROPPED_d count in the core domain at edge 9. A dropped chunk counts in DROPPED_d for each removed die and
   in no KEPT_d.
 * STATUS shows the partitions' flags directly. apply_pending is set while CHECKER, checker_written or CTRL.reverse_z
@@ -576,11 +580,10 @@ d is 0 to 3, so the counters lie at 0x020 to 0x03C. Unused bits read 0 and write
   test and sets no link error bit, because the reset value of CHECKER need not match the dies' checkerboard.
 * filter_enable and die_bypass take effect at once for the chunks that are decoded after the write. reverse_z,
   block_shift, die_map and checker_written take effect through the apply sequence under Configuration changes.
-* A CTRL write loads the register at the rising edge of axi_clk at which s_axi_bvalid rises (edge W). A chunk is decoded
-  in the core cycle that follows the edge at which it was taken. A chunk taken at W or later is therefore filtered
-  under the new filter_enable and die_bypass, and a chunk taken at any earlier edge under the old ones. That includes
-  the chunks decoded in the write's own axi_clk cycle, which ends at W, and the chunk taken at the core edge in its
-  middle.
+* A chunk is decoded in the core cycle that follows the edge at which it was taken. A chunk taken at a CTRL write's
+  edge W or later is therefore filtered under the new filter_enable and die_bypass, and a chunk taken at any earlier
+  edge under the old ones. That includes the chunks decoded in the write's own axi_clk cycle, which ends at W, and the
+  chunk taken at the core edge in its middle.
 * For every chunk to which die_bypass[d] applies (taken at W or later, until a write that clears the bit), the top
   sends partition d no test request, so die d is not removed from it. Die d's tile store, link and clears are handled
   as before. KEPT_d and DROPPED_d follow the route mask and removed bits, so each such chunk that die d owns counts in
@@ -607,12 +610,13 @@ route_out_valid is a one-cycle pulse for each routed chunk and route_out_data is
 The filter sends a chunk only while it holds a credit, and each chunk sent uses one.
 
 The credit counter has 8 bits and is 0 after core reset. Every cycle in which route_out_credit is high adds one credit,
-and pulses may come in consecutive cycles. route_out_credit is registered at the port, so a credit can be used from
-the cycle after its pulse. A credit pulse and a chunk in the same cycle both apply, so the count is
-unchanged. A credit pulse that would take the count past 255 is dropped and sets ERROR[4].
+and pulses may come in consecutive cycles. route_out_credit is registered at the port. A pulse sampled at edge e can
+launch a chunk from edge e + 2 on through the bypass, and from e + 3 on out of the queue. A pulse sampled at edge e and
+a chunk launched at e + 1 through the bypass, or at e + 2 out of the queue, both apply, so the count is unchanged, at 255
+as well. Any other pulse that would take the count past 255 is dropped and sets ERROR[4].
 
-A chunk taken at edge n with the queue empty and a credit held is launched on route_out_data at edge n + 9 and sampled by
-the router at edge n + 10. This is the latency of 9 core cycles. Otherwise the chunk waits in the queue, which is read
+A chunk taken at edge n with the queue empty, and a credit held or a pulse sampled by edge n + 7, is launched on
+route_out_data at edge n + 9 and sampled by the router at edge n + 10. This is the latency of 9 core cycles. Otherwise the chunk waits in the queue, which is read
 in order as credits arrive.
 
 route_out_up is low while the output side is in reset and rises one cycle after it leaves reset. When the router sees it
@@ -624,14 +628,16 @@ Links
 ~~~~~
 
 A message is taken at a rising edge of linkN_clk at which linkN_valid and linkN_ready are both high. linkN_ready does not
-depend on linkN_valid. Both are registered at the top, beside the port: a register on linkN_clk drives linkN_ready, and a
+depend on linkN_valid, and the source may raise and drop linkN_valid at any edge. Both are registered at the top, beside the port: a register on linkN_clk drives linkN_ready, and a
 port register holds the message that was taken and writes it into the die's 16-entry FIFO at the next edge. The
 partition's link_ready, registered by the top at the next edge, lets the top take a message at the edge after that. It is
 low when the link side of the FIFO will be in reset in the next cycle, and when the FIFO would not have room for one more message after the ones
 already taken, the one in the port register and one that may be taken at the coming edge. linkN_ready is therefore low
 while the link side of the FIFO is in reset and while fewer than three FIFO entries are free, as the link side counts
-them. Otherwise the link takes one message per link cycle. A clear that waits for a running sweep holds every message
-behind it in the FIFO, and linkN_ready falls when the FIFO fills. In the test modes, where the resets bypass their synchronizers, the
+them. Otherwise the link takes one message per link cycle. A clear that waits for a running sweep waits in the update
+stage's decode register, the next message in the message register behind it, and every later one in the FIFO. The
+link therefore takes up to 18 messages from the waiting clear on (the clear, one in the message register and 16 in the
+FIFO) before linkN_ready stays low, and 17 when the next message arrives after the clear has moved on. In the test modes, where the resets bypass their synchronizers, the
 link side of the FIFO enters reset at the first link edge of a reset and linkN_ready is low from the second. Neither
 the ready register nor the port register has a reset, and the ready register is a scan flop behind the scan-enable
 registers, which have none either. From a random power-up state the first edge of each group can still shift, so
@@ -658,9 +664,10 @@ following happens:
    and cfg_invalidate clears every partition's store-valid flag.
 4. apply_pending clears and the intake opens again.
 
-Chunks taken before the change are routed and tested with the old configuration. Messages in the link FIFOs are checked
-for ownership with the configuration in force when they are popped, so a message that the die sent under the old map
-can be dropped with a link error. Each die's store is used again only after its first clear following the change.
+Chunks taken before the change are routed and tested with the old configuration. A link message is checked for
+ownership as it moves from the update stage's message register into its decode register, under the configuration
+applied then, so a message that the die sent under the old map can be dropped with a link error. A change written back
+before step 3 ends the sequence without an apply. Each die's store is used again only after its first clear following the change.
 
 Concurrent requests
 -------------------
@@ -709,16 +716,16 @@ Concurrent requests
    * - chunk of an old frame after the die has applied a later clear
      - The clear numbers differ and the die is kept.
    * - clear while a sweep runs
-     - The clear waits at the head of the FIFO until all eight sweeps have ended. The link keeps filling the FIFO until it
-       is full.
+     - The clear waits in the update stage's decode register until all eight sweeps have ended, and the next message
+       in the message register. The link keeps filling the FIFO until it is full, up to 18 messages from the clear on.
    * - configuration write during traffic
      - Intake is held, the pipeline drains, the configuration is applied and every store is invalidated, as under
        Configuration changes.
    * - register write in the cycle of an apply
      - The order is free. The copy loads the registers' value from before or after the write, and a remaining difference
        starts another apply.
-   * - credit pulse in the cycle a chunk leaves
-     - Both apply and the count is unchanged.
+   * - credit pulse sampled at edge e and a chunk launched at e + 1 through the bypass or at e + 2 out of the queue
+     - Both apply and the count is unchanged, at 255 as well.
    * - credit pulse beyond 255
      - The pulse is dropped and ERROR[4] is set.
    * - message taken by a link shortly before a core reset or a link reset reaches the link side
@@ -749,7 +756,8 @@ Sources must wait for ready rather than count cycles.
      - CTRL, CHECKER, ERROR, the store contents
      - chunk_in_ready, route_out_valid and route_out_up low, every linkN_ready low once the reset has reached the link side
    * - axi_rst_n
-     - CTRL, CHECKER, checker_written and ERROR to their reset values. A transaction in progress is abandoned without a response.
+     - CTRL, CHECKER, checker_written and ERROR to their reset values, and ERROR drops the events of the edges given
+       below. A transaction in progress is abandoned without a response.
      - all core state and the counters
      - every AXI ready and valid output low
    * - linkN_rst_n
@@ -772,14 +780,14 @@ Each reset must be held low for at least its minimum length, with every clock ru
      - Minimum length
      - Needed by the logic
    * - core_rst_n
-     - 18 core cycles (16.0 ns)
-     - 9 core cycles
+     - 18 core cycles (16.0 ns), and at least 10 cycles of the slowest link clock plus 6 core cycles
+     - 5 cycles of the slowest link clock and 3 core cycles, 9 core cycles at the rated clocks
    * - axi_rst_n
      - 9 axi cycles (16.0 ns)
      - 2 axi cycles
    * - linkN_rst_n
-     - 16 link cycles (16 ns)
-     - 7 link cycles
+     - 16 link cycles (16 ns), and at least 6 link cycles plus 8 core cycles
+     - 3 link cycles and 4 core cycles, 7 link cycles at the rated clocks
 
 The synchronizer at the input delays the start and the end of a reset alike, so it does not shorten it. A crossing into
 another clock takes up to three cycles of that clock (two flops and one for the sampling phase), and a synchronous reset
@@ -790,40 +798,53 @@ at the next edge. The ports therefore follow each reset at the edges below, exce
 axi_rst_n also holds low directly, in every mode, for as long as it is low. Edges are counted on the port's own clock
 among those at which the reset input is seen low, or high for the end of the reset, and a range includes both ends. The
 core reset reaches the link side through the top's synchronizer, so the link edges are counted after the second core
-edge at which core_rst_n is seen low or high.
+edge at which core_rst_n is seen low or high. In the test modes the synchronizers are bypassed and each port counts on
+its group's edge of scan_clk. A core reset then reaches the link side with no synchronizer, so linkN_ready counts the
+edges at which core_rst_n itself is seen low or high.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 40 44
+   :widths: 13 31 28 28
 
    * - Reset
      - Port
-     - Held off at
+     - Held off at, func
+     - Held off at, test modes
    * - core_rst_n
      - chunk_in_ready low
      - the third core edge low to the second high
+     - every edge at which the reset is seen low
    * - core_rst_n
      - route_out_valid and route_out_up low
      - the fourth core edge low to the third high, and route_out_up is high from the fourth
+     - the second edge low to the first high, and route_out_up is high from the second
    * - core_rst_n
      - every linkN_ready low
      - the fourth link edge low to the third high
+     - the second edge low to the first high
    * - axi_rst_n
      - s_axi_awready, s_axi_wready and s_axi_arready low
      - the third axi edge low to the second high
+     - every edge at which the reset is seen low
    * - axi_rst_n
      - s_axi_bvalid and s_axi_rvalid low
      - from the assertion of axi_rst_n, with no edge, to the third axi edge high, and no response follows for a
        transaction from before the reset
+     - from the assertion to the first edge high, and no response follows for a transaction from before the reset
+   * - axi_rst_n
+     - ERROR held at 0, so an event sampled at these edges is lost
+     - the third axi edge low to the second high
+     - every edge at which the reset is seen low
    * - linkN_rst_n
      - linkN_ready low
      - the fourth link edge low to the third high
+     - the second edge low to the first high
    * - linkN_rst_n
      - die N's store-valid flag clear, seen by the verdict of edge 7
      - from the edge after the third core edge low
+     - from the edge after the first core edge low
 
-A message taken at the third link edge of a reset is lost from the port register, as under Concurrent requests. In the
-test modes the synchronizers are bypassed and every count is two edges shorter.
+A message taken at the third link edge of a reset is lost from the port register, as under Concurrent requests.
 
 A core reset must also reset the link side of every FIFO and let the zeroed write pointer reach the core side before the
 core side leaves reset. That takes 4 link cycles (4.0 ns) to carry the reset into the link domain (two synchronizer
@@ -838,5 +859,5 @@ apply it and 3 link cycles (3.0 ns) to carry the zero pointer back, 6.6 ns or 7 
 An AXI reset needs one edge to reset the registers and one cycle for the sampling phase of the raw input, 2 axi cycles in
 all. Nothing has to cross into another clock, because the core reads the registers over ordinary synchronous paths.
 
-The minimum lengths hold the core and link resets for at least twice their need, and the AXI reset for as long in time
-as the core reset.
+The minimum lengths hold the core and link resets for at least twice their need at every ratio of the clocks, and the
+AXI reset for 16.0 ns, as long as the core reset at the rated clocks.

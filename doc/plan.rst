@@ -138,13 +138,15 @@ pointer. Tile updates keep priority at each macro's write port and the pointer a
 cycles, so a sweep never holds up the link. A sweep write that reaches a word already updated in the new epoch returns
 both tiles of that word to far, which is conservative.
 
-A sweep takes 128 core cycles when no updates arrive. The link delivers at most 1,000 messages per microsecond against
-1,125 core cycles, so even with every update going to one macro, that macro keeps at least 11% of its write cycles free
-apart from the 16 messages that the FIFO can hold. The worst-case sweep is therefore (128 + 16) / 0.111, about 1,300 core
-cycles.
+A sweep takes 128 core cycles when no updates arrive. While each link's period is at least 9/8 of core_clk's
+(integration notes, section Clocks), at most 8 messages arrive in any 9 core cycles, so every macro has a free write
+cycle at least once in 9, and a sweep ends within 1,152 core cycles (1.02 us at 888.8 ps) under any update load. With a
+faster link, updates to one macro in every cycle hold its sweep for as long as they last, and the sweep ends once
+updates to that macro pause or a clear waits.
 
-A clear that reaches the head of the FIFO while any sweep runs waits there until all eight sweeps have ended. Every word
-then holds the current epoch, so after the next clear no stored epoch can wrap back to the current value.
+A clear that the update stage takes while any sweep runs waits in the stage's decode register until all eight sweeps
+have ended, and the next message, once it has arrived, waits in the message register behind it. Every word then holds
+the current epoch, so after the next clear no stored epoch can wrap back to the current value.
 
 Each macro's registered read and write addresses are compared at the read address stage. On a match with the write
 enabled, the word's lanes read as far, because the macro does not define such a read.
@@ -349,7 +351,7 @@ The pipeline model has no clear numbers, and every chunk in it carries the appli
 
 The link port registers change neither the order nor the contents of the messages. A message that the top takes is written into the FIFO one link cycle later, and both models already let messages arrive at any time. The port register holds a message for one edge only, and the FIFO write is blocked while the link side is in reset, so a message taken just before a link or core reset is lost like one in the FIFO, which the message model's resets discard, and no message taken before a reset is written after it. The registered ready and the FIFO's look-ahead count keep the FIFO from overflowing. The models take that for granted, since the message model sends only while the FIFO has room, and it is checked instead by the bench run test=clears, in the case in which a waiting clear stops the core side while every link offers a message in each cycle.
 
-Sweep progress under full update load is not a model result. The link runs at 1000 ps and the core at 888.8 ps, so at most 8 messages arrive in any 9 core cycles, and every macro has a free write cycle at least once in 9. A sweep of 128 words therefore ends within 1,152 core cycles (1.02 us). While a clear waits at the head of the fifo no update is taken, so every cycle is free to the sweep.
+Sweep progress under full update load is not a model result. Its bound under Versioning follows from the ratio of the link and core periods alone. While a clear waits in the decode register no update is taken, so every cycle is free to the sweep.
 
 Counterexamples and their tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,7 +404,7 @@ Test. After core reset, a clear and then a tile update giving tile (0, 0) a zmax
 
 Test. With forward depth, the filter on and the identity map, clears up to number 254 are applied and swept, and die 0 gives all 16 tiles of region (0, 0) and the region entry a zmax of 100. Clear 255 is sent to dies 1 to 3 only, so die 0's clear is still held on its link. Chunks with clear number 255 and z_near 5000, on one tile, on the whole region and on a region footprint reaching into die 1's region (1, 0), must keep die 0. Clear 0 is then sent to dies 1 to 3 only as well, and chunks with clear number 0, two frames after die 0's applied clear as in the model's trace, must keep die 0 beside chunks with number 255. Later in the same case, after clear 0 has been applied and swept and die 0's bounds are near again, chunks with clear number 255 must keep die 0 as chunks of the frame before.
 
-**Clear number applied while its clear waits (messages_number_early).** The partition takes a clear and a near tile update, and the die sends the clear of its next frame, which waits at the head of the fifo for the running sweep. When the sweep ends, store-valid is set and the waiting clear has not yet been taken. A partition that took the number as the clear reached the head already holds the next frame's number, so a chunk of that frame is hidden by the bound of the frame before. The design replaces the applied number at the edge at which the clear starts its sweep and the epoch advances.
+**Clear number applied while its clear waits (messages_number_early).** The partition takes a clear and a near tile update, and the die sends the clear of its next frame, which waits in the decode register for the running sweep. When the sweep ends, store-valid is set and the waiting clear has not yet started its own. A partition that took the number as the clear reached the decode register already holds the next frame's number, so a chunk of that frame is hidden by the bound of the frame before. The design replaces the applied number at the edge at which the clear starts its sweep and the epoch advances.
 
 Test. In the same case, die 0 takes clear 255 and near bounds of frame 255 for region (0, 0), and clear 0 then waits in its fifo behind the sweep of clear 255. Chunks with clear number 0 and z_near 5000 must keep die 0 while chunks with clear number 255 are sent among them.
 
@@ -1438,7 +1440,8 @@ Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
 The rule of the interface specification (Windowren-HZF ports and registers, section Resets) stays. The core and link
-resets are held for at least twice their need in whole cycles, and the AXI reset as long in time as the core reset. At
+resets are held for at least twice their need in whole cycles at every ratio of the clocks, and the AXI reset as long
+in time as the core reset at the rated clocks. At
 800 ps the core reset needs 4 link cycles to reach the link side, 1 link cycle to apply it and 3 core cycles to bring
 the zero pointer back, 7.4 ns in all, and 18 core cycles (14.4 ns) fall short of twice that. A link reset needs 3 core
 cycles to reach the core side, 1 core cycle to apply it and 3 link cycles to bring the zero pointer back, 6.2 ns.
@@ -1452,16 +1455,16 @@ cycles to reach the core side, 1 core cycle to apply it and 3 link cycles to bri
      - Release 1.2
    * - core_rst_n
      - 7.4 ns, 10 core cycles
-     - 20 core cycles (16.0 ns)
-     - 18 core cycles (16.0 ns)
+     - 20 core cycles (16.0 ns), and at least 10 link plus 6 core cycles
+     - 18 core cycles (16.0 ns), and at least 10 link plus 6 core cycles
    * - axi_rst_n
      - 2 axi cycles (3.2 ns)
      - 10 axi cycles (16.0 ns)
      - 9 axi cycles (16.0 ns)
    * - linkN_rst_n
      - 6.2 ns, 7 link cycles
-     - 16 link cycles (16 ns)
-     - 16 link cycles (16 ns)
+     - 16 link cycles (16 ns), and at least 6 link plus 8 core cycles
+     - 16 link cycles (16 ns), and at least 6 link plus 8 core cycles
 
 The testbench keeps release 1.2's reset lengths in cycles at the grade's period: 18 core cycles and 9 AXI cycles (14.4 ns
 each) and 16 link cycles, which still hold every reset for more than its need. The lengths above are those that the
