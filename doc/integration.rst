@@ -705,10 +705,10 @@ included.
      - 1110.3 to 1346.1 ps
      - 44.5% to 53.8%
    * - release 2.2 (hzf_top_1250_eco)
-     - 1137.5 / 1171.9 ps
-     - 1097.4 / 1151.9 ps
-     - 1112.5 to 1347.4 ps
-     - 44.5% to 53.8%
+     - 1133.3 / 1172.1 ps
+     - 1097.5 / 1151.9 ps
+     - 1116.7 to 1347.5 ps
+     - 44.7% to 53.9%
    * - release 3.2, compact (hzf_top_compact)
      - 1140.3 / 1177.4 ps
      - 1091.9 / 1149.7 ps
