@@ -66,64 +66,64 @@ hzf_top,wire_length_um,97907.8
 hzf_top_1250,bench_chunk_rate_pct,100
 hzf_top_1250,bench_latency_cycles,9
 hzf_top_1250,bench_update_rate_pct,100
-hzf_top_1250,cell_area_um2,1450.72
+hzf_top_1250,cell_area_um2,1427.5
 hzf_top_1250,core_area_um2,54790.1
 hzf_top_1250,die_area_um2,56888.2
-hzf_top_1250,excepted_endpoints,738
-hzf_top_1250,exceptions,18
-hzf_top_1250,hold_slack_ns,0.006749
+hzf_top_1250,excepted_endpoints,744
+hzf_top_1250,exceptions,19
+hzf_top_1250,hold_slack_ns,0.005531
 hzf_top_1250,max_delays_ns,0.8
 hzf_top_1250,period_ns,0.8
-hzf_top_1250,power_mw,188.649
-hzf_top_1250,setup_slack_ns,0.022124
-hzf_top_1250,synth_cells,5651
+hzf_top_1250,power_mw,188.533
+hzf_top_1250,setup_slack_ns,0.017709
+hzf_top_1250,synth_cells,5683
 hzf_top_1250,timed_endpoints,15742
-hzf_top_1250,wire_length_um,139150
+hzf_top_1250,wire_length_um,134225
 hzf_top_1250_eco,bench_chunk_rate_pct,100
 hzf_top_1250_eco,bench_latency_cycles,9
 hzf_top_1250_eco,bench_update_rate_pct,100
-hzf_top_1250_eco,cell_area_um2,1450.72
+hzf_top_1250_eco,cell_area_um2,1435.05
 hzf_top_1250_eco,core_area_um2,54790.1
 hzf_top_1250_eco,die_area_um2,56888.2
-hzf_top_1250_eco,excepted_endpoints,738
-hzf_top_1250_eco,exceptions,18
-hzf_top_1250_eco,hold_slack_ns,0.006747
+hzf_top_1250_eco,excepted_endpoints,744
+hzf_top_1250_eco,exceptions,19
+hzf_top_1250_eco,hold_slack_ns,0.005536
 hzf_top_1250_eco,max_delays_ns,0.8
 hzf_top_1250_eco,period_ns,0.8
-hzf_top_1250_eco,power_mw,188.652
-hzf_top_1250_eco,setup_slack_ns,0.020605
-hzf_top_1250_eco,synth_cells,5684
-hzf_top_1250_eco,timed_endpoints,15754
-hzf_top_1250_eco,wire_length_um,140566
+hzf_top_1250_eco,power_mw,188.55
+hzf_top_1250_eco,setup_slack_ns,0.016183
+hzf_top_1250_eco,synth_cells,5686
+hzf_top_1250_eco,timed_endpoints,15770
+hzf_top_1250_eco,wire_length_um,137086
 hzf_top_compact,bench_chunk_rate_pct,100
 hzf_top_compact,bench_latency_cycles,9
 hzf_top_compact,bench_update_rate_pct,100
-hzf_top_compact,cell_area_um2,1428.39
+hzf_top_compact,cell_area_um2,1432.15
 hzf_top_compact,core_area_um2,46975.8
 hzf_top_compact,die_area_um2,48920.9
-hzf_top_compact,excepted_endpoints,738
-hzf_top_compact,exceptions,18
-hzf_top_compact,hold_slack_ns,0.006473
+hzf_top_compact,excepted_endpoints,744
+hzf_top_compact,exceptions,19
+hzf_top_compact,hold_slack_ns,0.005118
 hzf_top_compact,max_delays_ns,0.8888
 hzf_top_compact,period_ns,0.8888
-hzf_top_compact,power_mw,172.583
-hzf_top_compact,setup_slack_ns,0.024636
-hzf_top_compact,synth_cells,5670
+hzf_top_compact,power_mw,172.516
+hzf_top_compact,setup_slack_ns,0.031182
+hzf_top_compact,synth_cells,5705
 hzf_top_compact,timed_endpoints,15770
-hzf_top_compact,wire_length_um,128365
+hzf_top_compact,wire_length_um,130625
 hzf_top_eco,bench_chunk_rate_pct,100
 hzf_top_eco,bench_latency_cycles,9
 hzf_top_eco,bench_update_rate_pct,100
-hzf_top_eco,cell_area_um2,1402.03
+hzf_top_eco,cell_area_um2,1414.49
 hzf_top_eco,core_area_um2,54790.1
 hzf_top_eco,die_area_um2,56888.2
-hzf_top_eco,excepted_endpoints,726
-hzf_top_eco,exceptions,18
-hzf_top_eco,hold_slack_ns,0.013942
+hzf_top_eco,excepted_endpoints,732
+hzf_top_eco,exceptions,19
+hzf_top_eco,hold_slack_ns,0.01328
 hzf_top_eco,max_delays_ns,0.8888
 hzf_top_eco,period_ns,0.8888
-hzf_top_eco,power_mw,171.825
-hzf_top_eco,setup_slack_ns,0.044593
-hzf_top_eco,synth_cells,5513
+hzf_top_eco,power_mw,171.832
+hzf_top_eco,setup_slack_ns,0.012625
+hzf_top_eco,synth_cells,5511
 hzf_top_eco,timed_endpoints,15626
-hzf_top_eco,wire_length_um,101212
+hzf_top_eco,wire_length_um,101618
