@@ -1805,6 +1805,96 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - -
      - -
      - Release 3.1 sign-off
+   * - 2026-12-25 15:38
+     - all eight levels
+     - layouts with the reset mask and the false path: hzf_top_eco done, then stopped, because release 1.2's pins came out moved (grade-pins-check: 506 lines differ)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - AXI reset of the register slave
+   * - 2026-12-25 15:45
+     - hzf_top_compact
+     - layout with release 1.2's pins read from the pin script: stopped at the hold trim, 3.9315 ps after against 3.9321 ps before
+     - +33.7
+     - -
+     - +3.9
+     - -
+     - 0
+     - -
+     - AXI reset of the register slave
+   * - 2026-12-25 15:45
+     - hzf_top_1250_eco
+     - release 2.2's top laid out anew from its sources in release 2.1's die: routed and finished, not kept
+     - -127.7
+     - -
+     - +6.9
+     - 235 after the repair
+     - 0
+     - -
+     - AXI reset of the register slave
+   * - 2026-12-25 15:52
+     - hzf_top_1250_eco
+     - ECO on release 2.1's routed top: the cone comparison stopped on a clock gate as a new register's sibling
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - AXI reset of the register slave
+   * - 2026-12-25 15:53
+     - hzf_top_1250_eco
+     - ECO on release 2.1's routed top, 48 cells: routed, 0 router markers; the final stage first read the earlier attempt's recovery database, which the grade's settings name, and with the ECO's own setting sign-off's equivalence (--only) failed on u_axi.s_axi_rdata[11]
+     - +8.6 (ECO), +19.7 (final core_clk)
+     - -
+     - +5.3
+     - -
+     - 0
+     - -
+     - AXI reset of the register slave
+   * - 2026-12-25 16:00
+     - hzf_top_1250_eco
+     - ECO with s_axi_rdata[11] named as changed, 57 cells: 108 added, 20 removed, 179 nets routed again; equivalence and frozen (--only) passed
+     - +8.2 (ECO), +19.2 (final core_clk)
+     - -
+     - +5.8
+     - -
+     - 0
+     - -
+     - AXI reset of the register slave
+   * - 2026-12-25 15:56
+     - hzf_top_eco
+     - whole sign-off --record on the working build: SIGNOFF FAIL (levels, no run of hzf_part's own), and power 12.7 mW without the partitions; figures not kept
+     - +12.6 (sign-off)
+     - -
+     - +13.3
+     - -
+     - 0
+     - 1,414.5
+     - AXI reset of the register slave
+   * - 2026-12-25 16:24
+     - all seven levels
+     - run of record, make -j 2 signoff SIGNOFF_RECORD=--record on a clean clone of e0d0188: SIGNOFF PASS at four levels, then stopped at 18:56 at hzf_top_1250_eco's goals (237 nets routed again against the ECO's own 230); the rest of the recipe ran on the same build with signoff/pending of 0617e16
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 3.2 sign-off
+   * - 2026-12-25 17:13
+     - -
+     - CI on a clean clone of c462965 with an empty HOME, on 7 cores beside the run of record: passed in 2,077 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 3.2 sign-off
 
 Records
 -------
@@ -1858,3 +1948,5 @@ Records
 * Causes of the compact partition's hold cells and power
 * Compact partition of release 3.1
 * Release 3.1 sign-off
+* AXI reset of the register slave
+* Release 3.2 sign-off
