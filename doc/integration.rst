@@ -217,6 +217,56 @@ The four new registers are scan flops stitched beside release 2.1's flops on the
 grows to 331 flops and chain 3 to 310, and the hand-off's scan chain file gives the order. Test patterns must be
 generated from release 2.2's netlist. A chip simulation needs the grade's sources with ``eco/status_idle.patch`` applied to see bits 10 and 11.
 
+Changes in release 3.2
+----------------------
+
+Release 3.2 corrects the register slave's reset in every top: release 1.2's, the grade's releases 2.1 and 2.2 and the
+compact derivative's. s_axi_bvalid and s_axi_rvalid are low from the assertion of axi_rst_n, with no clock edge, for as
+long as it is low, in every mode. Earlier releases held a waiting response high at the assertion and at the first two
+axi edges of the reset (the first edge in the test modes), and could raise a valid inside the reset for a transaction
+taken at the edge before it. Each valid is now its response register masked by the axi_rst_n pin, and the hand-off
+constraints declare the path from the pin to both valids false (section Ports and budgets). Every other cycle behaviour
+at every port is unchanged, and so are the ports, pins, pin order, dies, bumps, power grid, clocks, budgets and minimum
+reset lengths.
+
+The partitions are unchanged, and their views are byte for byte those of release 3.1. Every top is built again from
+its sources: release 1.1's top with release 1.2's die bypass added by its ECO, release 2.1's top, release 2.2's top as
+an ECO on release 2.1's (section Changes in release 2.2) and the compact top. Their netlists, placement, clock trees,
+scan chain order, SPEF, Liberty views and GDS differ from earlier releases, so a chip flow takes all the views of a top
+together, and test patterns must be generated from release 3.2's netlists and scan chain files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 (hzf_top_eco)
+     - Release 2.1 (hzf_top_1250)
+     - Release 2.2 (hzf_top_1250_eco)
+     - Compact (hzf_top_compact)
+   * - setup at func SS / hold at func FF, top (sign-off)
+     - +12.6 / +13.3 ps
+     - +17.7 / +5.5 ps
+     - +16.2 / +5.5 ps
+     - +31.2 / +5.1 ps
+   * - power at the workload, top with four partitions (TT, estimate)
+     - 171.8 mW
+     - 188.5 mW
+     - 188.6 mW
+     - 172.5 mW
+   * - cells placed in the top
+     - 10,879
+     - 10,758
+     - 10,846
+     - 10,945
+   * - top chains 0 to 2 (A) and 3 to 5 (B)
+     - 325, 331, 324 and 303, 302, 302
+     - 328, 328, 328 and 309, 308, 308
+     - 331, 328, 328 and 310, 308, 308
+     - 329, 329, 329 and 309, 309, 308
+
+The figures are from the run "Release 3.2 sign-off". Both stagger gaps and the scan_clk window of each top are under
+Scan. Release 3.1's views are rebuilt from commit ad43a12 (release notes, section Release 3.2).
+
 Changes in release 3.1
 ----------------------
 
@@ -459,7 +509,9 @@ the clock ports:
 * All clocks run while any reset is held, because the flops behind a reset have a synchronous reset or none.
 
 The block's clock insertion, from each clock port to the mean of its registers, the partitions' flops included, is
-given below for release 1.2's ECO'd top (run "Release 2.0 sign-off", ``scripts/clock_trees``). The hand-off Liberty of each corner gives the same
+given below for release 1.2's ECO'd top as first laid out (run "Release 2.0 sign-off", ``scripts/clock_trees``).
+Release 3.2 lays the top out again, and its hand-off Liberty views give the insertion of the current layout; the table
+was not read again. The hand-off Liberty of each corner gives the same
 latency at each clock pin as its minimum and maximum clock tree paths, and the chip's tree must be balanced to it. In
 the test modes scan_clk reaches every clock mux over a trunk of clock buffers of its own (specification, section Clock
 distribution at the top). Release 1.1 changed only the test-mode figures. The ECO of release 1.2 changed no clock
@@ -902,11 +954,12 @@ script's method and run are given in the specification, section Power and IR dro
 Status
 ------
 
-Release 1.2. The partition and the ECO'd top give SIGNOFF PASS in the run "Release 1.2 sign-off", a clean ``make
-signoff`` of commit 10c3a5d in the func, shift and capture modes at SS, TT and FF, and ``signoff run --release`` passes
-at both with nothing open. Every script of the project passes on the same layouts, among them the scan shift simulation
-of all 38 chains (18,127 flops) through the routed netlists with scan_en lowered as the tester does. The hand-off views
-of these notes come from the same run.
+Release 1.2 as rebuilt in release 3.2. The partition and the ECO'd top give SIGNOFF PASS in the run "Release 3.2
+sign-off", a clean ``make signoff`` of commit e0d0188 in the func, shift and capture modes at SS, TT and FF; the
+release bars were not judged on that build. Every script of the project passes on the same layouts, among them the
+scan shift simulation of all 38 chains (18,127 flops) through the routed netlists with scan_en lowered as the tester
+does. The hand-off views of these notes come from the same run. The other tops' status is given under Changes in
+release 3.2.
 
 .. list-table::
    :header-rows: 1
@@ -921,19 +974,19 @@ of these notes come from the same run.
      - 10,100 and 57,600 um2
    * - sign-off setup slack, worst mode and corner
      - +65.9 ps (func, SS)
-     - +44.6 ps (func, SS)
+     - +12.6 ps (func, SS)
      - at least 0
    * - sign-off hold slack, worst mode and corner
      - +8.0 ps (shift and capture, FF)
-     - +13.9 ps (FF)
+     - +13.3 ps (FF)
      - at least 0
    * - flat timing between registers across the hierarchy, worst setup / hold
      -
-     - +38.1 ps (func, SS) / +11.2 ps (func, FF)
+     - +45.7 ps (func, SS) / +11.2 ps (func, FF)
      - at least 0
    * - stagger of the shift edges, SS / FF
      -
-     - 1082.2 / 1138.9 ps
+     - 1058.8 / 1136.3 ps
      - at least 1000 ps
 
 The paths through the register files are timed on their typical-only view with 10% OCV against the cells' 5%, so their

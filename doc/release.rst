@@ -5,19 +5,19 @@ Figures of the releases in production
 -------------------------------------
 
 Release 1.2 at 1.125 GHz (hzf_part and the ECO'd top, sign-off configuration hzf_top_eco), release 2.1 of the
-1.25 GHz grade (hzf_part_1250 and hzf_top_1250) and release 2.2's changed top of the grade (hzf_top_1250_eco) are in
-production, and this tree builds and signs off all five levels side by side. Every figure of this section comes from
-the run "Release 2.2 sign-off", one ``make -j 2 signoff`` from a clean checkout of commit 75a98f4 with an empty build
-folder (section Release 2.2). Releases 1.2 and 2.1 came out byte for byte as in the run "Release 2.1 sign-off", so
-their figures are unchanged. Sign-off figures are the ``signoff`` command's, each mode and corner in a session of its
-own. The others come from the project's own scripts on the same routed layouts and from the bench. The limits are
-those of both grades unless the row names one.
-
-``signoff run --release`` then gave SIGNOFF PASS at all five levels with nothing open on the same build (hzf_part 30
-checks passed, hzf_top_eco 32, hzf_part_1250 30, hzf_top_1250 32 and hzf_top_1250_eco 32), with every fault of the
-project caught and every recorded figure matched. signoff/pending lists six aims that are not met, each with its figure
-and cause: two of release 1.2's top, two of release 2.1's and two of release 2.2's. They are the project's own rows
-(keys ``aim:*``), which sign-off does not judge.
+1.25 GHz grade (hzf_part_1250 and hzf_top_1250), release 2.2's top of the grade (hzf_top_1250_eco) and the compact
+derivative (hzf_part_compact and hzf_top_compact) are in production, each as rebuilt in release 3.2 with the register
+slave's reset corrected. Every figure of this section comes from the run "Release 3.2 sign-off", one ``make -j 2
+signoff SIGNOFF_RECORD=--record`` from a clean checkout of commit e0d0188 with an empty build folder, whose last three
+sign-off runs and the project's scripts ran on the same build with signoff/pending as of commit 0617e16 (section
+Release 3.2). Sign-off figures are the ``signoff`` command's, each mode and corner in a session of its own. The others
+come from the project's own scripts on the same routed layouts and from the bench. The limits are those of both grades
+unless the row names one. The release bars (``signoff run --release``) were not judged on this build. signoff/pending
+lists eight aims that are not met, the ECO bound of release 2.2 and the compact top's failing port reference check,
+each with its figure and cause; the aims and the check are the project's own rows, which sign-off does not judge. The partitions' figures are release 3.1's, since
+their layouts are unchanged. The capture setup of the grade's scan-enable paths and the clock insertion of each tree
+were not read again for release 3.2; ``scripts/clock_trees`` in the run's output and the hand-off Liberty views give
+the insertion of each top.
 
 Release 1.2 and release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -47,86 +47,80 @@ Release 1.2 and release 2.1
      - at least 0
      - +65.9 / +190.6 ps
      - +16.6 / +142.1 ps
-     - +44.6 / +240.8 ps
-     - +22.1 / +187.2 ps
+     - +12.6 / +215.6 ps
+     - +17.7 / +193.1 ps
    * - setup slack, shift SS / FF (2.5 ns scan clock)
      - at least 0
      - +117.3 / +231.6 ps
      - +70.1 / +220.0 ps
-     - +410.3 / +749.3 ps
-     - +387.5 / +770.4 ps
+     - +422.8 / +773.5 ps
+     - +411.4 / +783.7 ps
    * - setup slack, capture SS / FF
      - at least 0
      - +117.3 / +231.6 ps
      - +70.1 / +220.0 ps
-     - +410.3 / +749.3 ps
-     - +387.5 / +770.4 ps
+     - +366.0 / +773.5 ps
+     - +411.4 / +783.7 ps
    * - hold slack, func SS / FF
      - at least 0
      - +33.5 / +10.4 ps
      - +31.1 / +10.0 ps
-     - +44.2 / +13.9 ps
-     - +22.4 / +6.7 ps
+     - +41.1 / +13.3 ps
+     - +10.9 / +5.5 ps
    * - hold slack, shift SS / FF
      - at least 0
      - +25.4 / +8.0 ps
      - +23.4 / +9.0 ps
-     - +44.2 / +13.9 ps
-     - +22.4 / +6.7 ps
+     - +41.1 / +13.3 ps
+     - +21.4 / +5.5 ps
    * - hold slack, capture SS / FF
      - at least 0
      - +25.4 / +8.0 ps
      - +23.4 / +9.0 ps
-     - +44.2 / +13.9 ps
-     - +22.4 / +6.7 ps
+     - +41.1 / +13.3 ps
+     - +21.4 / +5.5 ps
    * - the grade's aims: setup / hold margin at sign-off
      - +15 / +5 ps
      -
      - met: +16.6 / +9.0 ps
      -
-     - met: +22.1 / +6.7 ps
-   * - setup at capture SS on the scan-enable paths: port into the registers / hand-over A to B / trees' endpoints
-     - +600 ps (grade's aim)
-     -
-     -
-     - +746.6 ps (hand-over)
-     - +1201.8 / +996.3 / +787.0 ps
+     - met: +17.7 / +5.5 ps
    * - flow against sign-off, the top's 20 worst setup endpoints at func SS
      - within 10 ps (grade's aim)
      -
      -
-     -
-     - 11.0 ps apart at most, mean +4.9 ps (signoff/pending)
+     - 25.8 ps below at most, mean -16.5 ps (signoff/pending)
+     - 9.7 ps apart at most, mean +3.6 ps
    * - input hold beyond need above the 5 ps margin, worst input group at its binding mode and corner
      - at most 15 ps (grade's aim)
      -
      -
      -
-     - 17.9 ps on scan_en (signoff/pending); 13.3 ps at most on the other groups
+     - 28.8 ps on route_out_credit in func; scan_en 24.1, link0 21.6, the scan inputs 20.3 and s_axi 19.7 ps (signoff/pending)
    * - flat setup between registers across the hierarchy, func SS / FF
      - at least 0 (grade's aim +15 ps)
      -
      -
-     - +38.1 / +298.0 ps
-     - +20.8 / +259.0 ps
+     - +45.7 / +312.6 ps
+     - +20.8 / +250.8 ps
    * - flat setup between registers across the hierarchy, shift SS / FF
      - at least 0
      -
      -
-     - +413.1 / +751.9 ps
-     - +397.2 / +780.2 ps
+     - +425.7 / +770.1 ps
+     - +424.8 / +793.0 ps
    * - flat hold between registers across the hierarchy, func SS / FF
      - at least 0 (grade's aim +5 ps)
      -
      -
-     - +29.1 / +11.2 ps
-     - +14.9 / +6.8 ps
+     - +38.2 / +11.2 ps
+     - +10.3 / +6.7 ps
    * - flat hold between registers across the hierarchy, shift SS / FF
      - at least 0
      -
      -
      - +38.2 / +13.0 ps
-     - +22.8 / +6.8 ps
+     - +21.9 / +6.7 ps
    * - DRC, router markers, LVS
      - none
      - 0 (sampled, 36 of 117 windows), 0, pass
@@ -149,26 +143,20 @@ Release 1.2 and release 2.1
      - at least 1.0 ns
      -
      -
-     - 1082.2 / 1138.9 ps
-     - 1085.7 / 1139.4 ps
-   * - clock insertion, mean, and skew at SS, func core_clk / shift groups A, B
-     -
-     -
-     -
-     - 398.0 ps, 67.5 ps / 510.4 ps, 42.2 ps; 540.1 ps, 87.3 ps
-     - 411.5 ps, 94.7 ps / 565.2 ps, 41.9 ps; 585.2 ps, 87.9 ps
+     - 1058.8 / 1136.3 ps
+     - 1096.1 / 1151.9 ps
    * - static IR at 1.25 x peak, func, VDD / VSS (estimate)
      - 0.6% partition, 2.4% top
      - 0.245% / 0.305%
      - 0.277% / 0.213%
-     - 1.020% / 1.068%
-     - 1.075% / 1.129%
+     - 1.005% / 1.075%
+     - 1.073% / 1.129%
    * - static IR at 1.25 x peak, shift, VDD / VSS (estimate)
      - 0.6% partition, 2.4% top
      - 0.094% / 0.116%
      - 0.094% / 0.099%
-     - 0.464% / 0.421%
-     - 0.445% / 0.429%
+     - 0.464% / 0.423%
+     - 0.439% / 0.425%
    * - static IR at workload power, VDD / VSS (sign-off, estimate)
      - 0.48% partition, 1.92% top
      - 0.121% / 0.154%
@@ -180,18 +168,18 @@ Release 1.2 and release 2.1
      - 39.8 mW
      - 43.5 mW
      - 171.8 mW, partitions included
-     - 188.6 mW, partitions included
+     - 188.5 mW, partitions included
    * - power, shift, every flop toggling at 50% at 400 MHz (estimate)
      -
      - 17.7 mW
      - 17.6 mW
-     - 75.3 mW, partitions included
-     - 75.1 mW, partitions included
+     - 75.4 mW, partitions included
+     - 75.0 mW, partitions included
    * - ECO on release 1.1's routed top (sign-off frozen check)
      - no start cell moved
      -
      -
-     - 331 cells added, 62 removed, 0 resized, 0 moved
+     - 348 cells added, 59 removed, 0 resized, 0 moved; 645 nets routed again
      -
    * - drop-in on release 1.2 (sign-off frozen check against hzf_top_eco)
      - same ports, pins, pin order, outline
@@ -215,8 +203,8 @@ Release 1.2 and release 2.1
      - at most 35%
      - 1.5%
      - 0.4% (201 cells back to RVT)
-     - 8.9%
-     - 5.1% (2,265 cells back to RVT)
+     - 8.1%
+     - 3.9% (1,879 cells back to RVT)
    * - scan chains, lengths within 10%, shift simulation
      - 8 per partition, 6 at top
      - 8 x 507 to 508
@@ -227,14 +215,14 @@ Release 1.2 and release 2.1
      - about 101,000 placed, 34
      - 16,617 synthesized, 19,030 placed, 8
      - 16,578 synthesized, 18,932 placed (1,099 hold cells), 8
-     - 5,513 synthesized, 10,716 placed (1,127 hold cells), 2
-     - 5,651 synthesized, 10,987 placed (565 hold cells, 111 spare cells), 2
+     - 5,511 synthesized, 10,879 placed (1,215 hold cells), 2
+     - 5,683 synthesized, 10,758 placed (508 hold cells, 111 spare cells), 2
    * - cell area (placed, sign-off)
      - 3,049 um2 in the grade's partition
      - 2,977.9 um2
      - 2,976.2 um2
-     - 1,402.0 um2
-     - 1,450.7 um2
+     - 1,414.5 um2
+     - 1,427.5 um2
    * - mutants caught, all / control
      - sign-off's bars
      - 100% / 95%
@@ -245,8 +233,8 @@ Release 1.2 and release 2.1
 Release 2.2 against release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.2's changed top is compared with release 2.1's top from the same run. The change's own paths and attempts are
-in the record "Metal-only change of the grade's top".
+Release 2.2's ECO'd top is compared with release 2.1's top from the same run. The ECO and its attempts are in the
+record "AXI reset of the register slave".
 
 .. list-table::
    :header-rows: 1
@@ -258,43 +246,39 @@ in the record "Metal-only change of the grade's top".
    * - sign-off
      - SIGNOFF PASS, frozen passing
      - SIGNOFF PASS (31 passed)
-     - SIGNOFF PASS (31 passed), frozen 18 of 18 against release 2.1's routed top
+     - SIGNOFF OPEN (30 passed), frozen 7 of 7 passing; goals open (nets routed again)
    * - cells added / removed / moved / resized
-     - 0 / 0 / 0 / 0
+     - at most 114 / 127 / 0 / 0 (the ECO's bounds)
      -
-     - 0 / 0 / 0 / 0
-   * - layers changed
-     - Metal1 to Metal4, V1 to V3 only
-     -
-     - only those; base layers with fill, Metal5 to Metal9, V4 to V9 unchanged
+     - 108 / 20 / 0 / 0
    * - nets routed again
-     - at most 46 (from the change list)
+     - at most 230 (the ECO's bound)
      -
-     - 45
+     - 237, over the bound (signoff/pending)
    * - setup at func SS, top / flat between registers
      - at least +15 ps
-     - +22.1 / +20.8 ps
-     - +20.6 / +20.8 ps
+     - +17.7 / +20.8 ps
+     - +16.2 / +19.2 ps
    * - hold, every mode and corner, top / flat
      - at least +5 ps
-     - +6.7 / +6.8 ps
-     - +6.7 / +6.8 ps
-   * - the change's own paths at func SS
-     - at least +15 ps each
-     -
-     - +20.6 ps at the worst (queue_nonempty's tap into the occupancy count)
-   * - scan_en hold beyond the 5 ps margin at capture FF
+     - +5.5 / +6.7 ps
+     - +5.5 / +4.8 ps (flat under the aim, signoff/pending)
+   * - flow against sign-off, 20 worst setup endpoints at func SS
+     - within 10 ps
+     - 9.7 ps at most
+     - 9.8 ps at most, mean +3.5 ps
+   * - input hold beyond the 5 ps margin, worst group
      - at most 15 ps
-     - 17.9 ps
-     - 17.9 ps, no bypass possible (signoff/pending)
+     - 28.8 ps (route_out_credit)
+     - 30.1 ps (scan inputs), 29.4 ps (route_out_credit) (signoff/pending)
    * - power / sign-off IR at the workload
      - as release 2.1
+     - 188.5 mW / 1.008%
      - 188.6 mW / 1.008%
-     - 188.7 mW / 1.008%
-   * - stagger SS / FF, capture setup SS
-     - as release 2.1
-     - 1085.7 / 1139.4 ps, +387.5 ps
-     - 1085.6 / 1139.4 ps, +387.4 ps
+   * - stagger SS / FF
+     - at least 1.0 ns
+     - 1096.1 / 1151.9 ps
+     - 1097.5 / 1151.9 ps
    * - bench at 800 and 888.8 ps
      - 100% / 100% / 9 cycles
      - met
@@ -302,7 +286,7 @@ in the record "Metal-only change of the grade's top".
    * - proofs
      - pass, each failing on its fault
      -
-     - ``make formal-status``: both pass (17 s, 1 s), both faults caught
+     - ``make formal-status``: both pass, both faults caught
    * - mutants, all / control
      - sign-off's bars
      - 90% / 95%
@@ -331,11 +315,13 @@ and release 3.0 in section Release 3.0.
 Closed
 ~~~~~~
 
-* Release 2.2: STATUS idle and idle_present made in metal on release 2.1's routed top (``eco/status_idle.patch``,
-  ``make layout-hzf_top_1250_eco``). The change is timed on the global route, routed on Metal2 to Metal4 with every
-  other net held, spliced into release 2.1's DEF and signed off as hzf_top_1250_eco with its frozen table. It has its
+* Release 3.2: the register slave's valids are low from the assertion of axi_rst_n in every top, with its test and
+  fault (``make axi-reset``, ``make axi-reset-fault``), the false path and its reason, and every top laid out again.
+* Release 2.2: STATUS idle and idle_present, as a functional ECO on release 2.1's routed top (``eco/status_idle.patch``,
+  ``make layout-hzf_top_1250_eco``), signed off as hzf_top_1250_eco with its frozen table and bounds. It has its
   bench (``eco/bench_status.patch``, ``make bench-status``), its two proofs (``make formal-status``), its faults, its
-  hand-off views, and the project's scripts on it (``make own-1250-eco``, with ``scripts/metal_change_timing``).
+  hand-off views, and the project's scripts on it (``make own-1250-eco``). The metal-only change that made it first
+  is kept in ``eco/metal_change/`` and runs at commit 0a4bc08.
 * The review leftovers of release 2.1: the counter clear's session as sign-off's as a committed script with its fault
   (``make own-1250-counter_clear``, ``own-1250-counter_clear_fault``), the grade top's counter survivor as a committed
   fault run by ``make counter-wrap-faults``, and the restructure record's cell counts dropped for want of a committed
@@ -351,8 +337,8 @@ Closed
   flags), and the late clocks are taken back. The credit register's hold is its early clock and one fixed delay cell.
   Each stagger group's scan enable is a planned tree (setup at capture SS of at least +787.0 ps on every scan-enable
   path), and 111 spare cells stand in three regions with their flops on the chains. The flow's port reference comes
-  from sign-off's register set (``own-1250-port_reference``, within 3.6 ps). The grade has setup of +22.1 ps and hold
-  of +6.7 ps at the top, +16.6 ps and +9.0 ps at the partition, and 1,099 hold cells in the partition.
+  from sign-off's register set (``own-1250-port_reference``, within 3.9 ps). The grade has setup of +17.7 ps and hold
+  of +5.5 ps at the top, +16.6 ps and +9.0 ps at the partition, and 1,099 hold cells in the partition.
 * The counter clear's gap between flat timing and sign-off, traced to another path in sign-off's table and to the
   test clock muxes' inputs (+73.5 ps flat and +84.3 ps in a session as sign-off's on release 2.1's layout, from
   ``make own-1250-flat_timing`` and ``make own-1250-counter_clear``).
@@ -392,25 +378,21 @@ Closed
 Open or left as they are
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-* scan_en at the grade's top keeps 17.9 ps of hold above the 5 ps margin in capture at FF (aim: at most 15 ps), from
-  the step of the delay cells, in release 2.1 and in release 2.2. Its one delay cell, hold6318 (HB3xp67), gives
-  34.5 ps at FF, and a bypass in metal would leave about -11.6 ps. Release 1.2's inputs keep up to 39 ps of surplus,
-  since its flow's port reference register differs from sign-off's.
-* A substitute in metal for scan_en's delay cell was not tried. The HB3's load would move onto a spare buffer, or a
-  pair of spare inverters, of about 17 to 31 ps at FF, with the HB3 left placed and its output open. Release 2.2 was a
-  metal-only change aimed at STATUS idle, with the spares planned for it. The substitute would have needed spare
-  buffers near the scan_en port in the west strip, beside those that the change used, and a new hold and setup check of
-  the scan-enable tree's root at capture. It was not worked out before the release and is left as the next metal-only
-  option.
-* The flow reads the grade top's 20 worst setup endpoints at func SS up to 11.0 ps above sign-off (aim: within
-  10 ps), because sign-off reads the clock buffers about 6% slower. Release 2.2's changed top reads up to 11.0 ps from
-  sign-off for the same reason, and release 1.2's top reads 17.6 ps below it.
-* Release 2.2's tap on queue_nonempty costs the occupancy count's path 8.3 ps at sign-off (+20.6 ps left). The spare
-  flops that carry idle's terms take functional data in capture, so test patterns must come from release 2.2's netlist.
+* Release 2.2's ECO routes 237 nets again at sign-off against its own bound of 230, which left out the nets that the
+  incremental route moves beside the change, so hzf_top_1250_eco is not signed off. No layout that routes fewer nets
+  was tried.
+* The grade's tops keep input hold beyond the 5 ps margin above the aim of 15 ps: release 2.1 up to 28.8 ps
+  (route_out_credit, then scan_en, link0, the scan inputs and s_axi), release 2.2 up to 30.1 ps on the same ports,
+  since its ECO moves no cell of release 2.1. The repair pads a port with whole delay cells of 10 to 40 ps at FF, and
+  the grade's flow has no stage that takes the surplus back, as the compact top's hold trim does. Release 1.2's inputs
+  keep up to 60.8 ps of surplus (scan_en in capture), since its flow's port reference differs from sign-off's.
+* Release 2.2's flat hold reads +4.8 ps in func at FF on its ECO's path from status_queue_busy into status_queue_empty
+  (aim +5 ps, sign-off at the top +5.5 ps), because the ECO repairs hold to release 1.2's ECO margin of 0 ps.
+* Release 1.2's top reads its 20 worst setup endpoints at func SS up to 25.8 ps below sign-off (mean -16.5 ps), and its
+  worst setup is the credit port into u_output.credit_pulse at +12.6 ps, six buffers and a hold cell from its pin.
+  Release 1.2 has no setup aim beyond the limit of 0.
 * Release 1.2's partition hold margin is +8.0 ps (shift and capture, FF). The grade's partition pads no end that meets
   its hold margin, so 270 of its ends in func (41 in shift, 133 in capture) keep under 15 ps of hold at FF.
-* The grade's occupancy count binds next at the top (+28.9 ps at func SS on the release count from the east strip),
-  beside the scan inputs into the east partitions (+22.1 ps).
 * The bench's probe at the partitions' test requests runs only in the project's own build of the patched sources
   (``make bench-eco``, outside CI), because sign-off's bench may not reach inside the design.
 * Paths between the two core trees (groups A and B) have only the core_clk port buffer in common and carry both trees'
@@ -431,6 +413,91 @@ Open or left as they are
   revision 0.139 against 0.129).
 * The message model's variant messages_wrap has no bench test, because the interface rules out chunks 256 clears from
   the applied one, and the bench does not sweep the core to AXI paths cycle by cycle.
+
+Release 3.2
+-----------
+
+Release 3.2 corrects the register slave's reset in every top. s_axi_bvalid and s_axi_rvalid were reset only through
+axi_rst_n's synchronizer, so a waiting response stayed valid at the assertion of the reset and at the first two axi
+edges of it (the first edge in the test modes), and a transaction taken at the edge before the reset could raise its
+valid inside the reset, against AXI's rule that a slave drives both low during reset. Each valid is now its response
+register masked by the axi_rst_n pin, in rtl/ and so in the sources of every release, and the functional constraints
+declare the path from the pin to the two valids false, with the reason that the testbench asserts. The test
+``tests/axi_reset_tb.sv`` drives the reported case at the ports, in func and in the test mode, on rtl/ and on the
+sources of releases 1.2, 2.1 and 2.2 (``make axi-reset``), and fails on the slave without the mask (``make
+axi-reset-fault``).
+
+The partitions are unchanged and came out byte for byte as in release 3.1. Every top was laid out again:
+
+* Release 1.1's top, in its released die, now takes release 1.2's pins from the committed pin script, since the pin
+  placer had moved them with the new netlist. Release 1.2's die bypass is again the ECO on it.
+* Release 2.1's top is laid out anew in its die and pins.
+* Release 2.2's top is now a functional ECO on release 2.1's routed top, with release 1.2's ECO stage: the metal-only
+  change names nets of release 2.1's former netlist, and release 2.2's top laid out anew from its sources missed setup
+  by 127.7 ps on the release count into the occupancy counter. The metal-only change's rules and scripts are kept in
+  ``eco/metal_change/``, outside the build and CI; they run at commit 0a4bc08.
+* The compact top is laid out anew in its outline, pins and bumps. Its hold trim check now allows 0.05 ps, as its setup
+  check does, because the routed extraction moved a path that the trim had not touched by 0.0007 ps.
+
+The attempts and the problems that the new layouts showed are in the record "AXI reset of the register slave". One
+``make -j 2 signoff SIGNOFF_RECORD=--record`` from a clean checkout of commit e0d0188 with an empty build folder (run
+"Release 3.2 sign-off") built the seven levels to GDS, ran the benches, proofs and tests, wrote the hand-off views,
+ran sign-off on every level and ran the project's scripts.
+
+Sign-off gave SIGNOFF PASS at hzf_part (29 checks passed), hzf_top_eco (31), hzf_part_1250 (29), hzf_top_1250 (31),
+hzf_part_compact (29) and hzf_top_compact (31). At hzf_top_1250_eco it failed its goals check: the ECO routed 237
+nets again against its own bound of 230, which had counted only the patch's own nets and not those that the
+incremental route moves beside them. The make stopped there. The miss was listed in signoff/pending with its cause
+(commit 0617e16), the bound was kept, and the compact levels' sign-off, hzf_top_1250_eco's again (SIGNOFF OPEN, 30 checks passed, goals open) and the
+project's scripts ran on the same build. Every script of the project passed except the port reference check on the
+compact top, where link0's hold in shift and capture at FF reads 5.4 ps apart from sign-off against the check's 5 ps
+(signoff/pending). The release bars were not judged.
+
+.. list-table:: Release 3.2 against release 3.1, each top (sign-off's whole runs and the project's scripts)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2's top
+     - Release 2.1's top
+     - Release 2.2's top
+     - Compact top
+   * - setup at func SS, 3.1 / 3.2
+     - +44.6 / +12.6 ps
+     - +22.1 / +17.7 ps
+     - +20.6 / +16.2 ps
+     - +24.6 / +31.2 ps
+   * - hold, worst mode and corner, 3.1 / 3.2
+     - +13.9 / +13.3 ps
+     - +6.7 / +5.5 ps
+     - +6.7 / +5.5 ps
+     - +6.5 / +5.1 ps
+   * - power at the workload with the partitions, 3.1 / 3.2
+     - 171.8 / 171.8 mW
+     - 188.6 / 188.5 mW
+     - 188.7 / 188.6 mW
+     - 172.6 / 172.5 mW
+   * - hold cells in the top, 3.1 / 3.2
+     - 1,127 / 1,215
+     - 565 / 508
+     - 565 / 509
+     - 552 / 470
+   * - input hold beyond the 5 ps margin, worst group, 3.1 / 3.2
+     - 39.1 / 60.8 ps (surplus)
+     - 17.9 / 28.8 ps
+     - 17.9 / 30.1 ps
+     - 13.9 / 35.8 ps
+   * - flow against sign-off, 20 worst endpoints, 3.1 / 3.2
+     - 17.6 / 25.8 ps below
+     - 11.0 / 9.7 ps
+     - 11.0 / 9.8 ps
+     - 12.6 / 9.1 ps
+
+Release 1.2's top and the grade's tops lost setup and input hold margin with their new layouts, within the limits but
+not within every aim; signoff/pending holds the misses with their causes.
+
+Release 3.1's layouts stay buildable from a clean checkout of commit ad43a12 with ``make -j 2 signoff
+SIGNOFF_RECORD=--release`` into an empty build folder (run "Release 3.1 sign-off"), which also rebuilds the earlier
+releases' tops as they were released.
 
 Release 3.1
 -----------
