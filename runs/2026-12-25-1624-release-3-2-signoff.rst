@@ -92,7 +92,8 @@ The partitions' recorded figures did not change. The tops' rows of runs/signoff.
      - 1077.3 / 1091.9 ps
 
 CI (``.ci/run``) on a clean clone of c462965 with an empty HOME, started at 17:13 on 7 cores beside the sign-off runs,
-passed in 2,077 s; it ran the AXI reset test and its fault among the function checks.
+passed in 2,077 s; it ran the AXI reset test and its fault among the function checks. CI on a clean clone of d67c246,
+which adds the documents and records, passed in 1,058 s on all cores.
 
 Not checked: the release bars, the capture setup of the grade's scan-enable paths and the clock insertion tables of
 the integration notes, which were not read again for the new tops.

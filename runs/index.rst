@@ -1895,6 +1895,16 @@ ideal clocks, so hold is not judged before the clock tree. A dash means the stag
      - -
      - -
      - Release 3.2 sign-off
+   * - 2026-12-25 19:55
+     - -
+     - CI on a clean clone of d67c246 with an empty HOME, on all cores: passed in 1,058 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 3.2 sign-off
 
 Records
 -------
