@@ -215,7 +215,8 @@ partition is release 2.1's, whose views stay in ``build/handoff/hzf_part_1250``.
 
 The four new registers are scan flops stitched beside release 2.1's flops on their groups' top chains, so top chain 0
 grows to 331 flops and chain 3 to 310, and the hand-off's scan chain file gives the order. Test patterns must be
-generated from release 2.2's netlist. A chip simulation needs the grade's sources with ``eco/status_idle.patch`` applied to see bits 10 and 11.
+generated from release 2.2's netlist. A chip simulation needs the grade's sources with ``eco/status_idle.patch``
+applied to see bits 10 and 11.
 
 Changes in release 3.2
 ----------------------
@@ -314,8 +315,8 @@ Release 3.0 is the compact derivative, for a cost-reduced I/O die with less room
 pin sides, layers and pin order are release 2.2's. The clocks, port budgets and minimum reset lengths are those of the
 1.125 GHz block given in these notes (sections Ports and budgets, Clocks and Resets), and so are the scan chains'
 ports, groups and shift edges. Its own stagger gives it its own duty cycle window of scan_clk (section Scan). Both
-levels are laid out anew from synthesis, so placement, clock trees, netlists and
-every view differ from every earlier release.
+levels are laid out anew from synthesis, so placement, clock trees, netlists and every view differ from every earlier
+release.
 
 .. list-table::
    :header-rows: 1
@@ -510,9 +511,9 @@ the clock ports:
 
 The block's clock insertion, from each clock port to the mean of its registers, the partitions' flops included, is
 given below for release 1.2's ECO'd top as first laid out (run "Release 2.0 sign-off", ``scripts/clock_trees``).
-Release 3.2 lays the top out again, and its hand-off Liberty views give the insertion of the current layout; the table
-was not read again. The hand-off Liberty of each corner gives the same
-latency at each clock pin as its minimum and maximum clock tree paths, and the chip's tree must be balanced to it. In
+Release 3.2 lays the top out again, and the table was not read again. The hand-off Liberty of each corner gives the
+current layout's latency at each clock pin as its minimum and maximum clock tree paths, and the chip's tree must be
+balanced to it. In
 the test modes scan_clk reaches every clock mux over a trunk of clock buffers of its own (specification, section Clock
 distribution at the top). Release 1.1 changed only the test-mode figures. The ECO of release 1.2 changed no clock
 cell, but its seven new registers and the chain that they join moved the means by up to 1.9 ps and the AXI skew by

@@ -7,17 +7,14 @@ Figures of the releases in production
 Release 1.2 at 1.125 GHz (hzf_part and the ECO'd top, sign-off configuration hzf_top_eco), release 2.1 of the
 1.25 GHz grade (hzf_part_1250 and hzf_top_1250), release 2.2's top of the grade (hzf_top_1250_eco) and the compact
 derivative (hzf_part_compact and hzf_top_compact) are in production, each as rebuilt in release 3.2 with the register
-slave's reset corrected. Every figure of this section comes from the run "Release 3.2 sign-off", one ``make -j 2
-signoff SIGNOFF_RECORD=--record`` from a clean checkout of commit e0d0188 with an empty build folder, whose last three
-sign-off runs and the project's scripts ran on the same build with signoff/pending as of commit 0617e16 (section
-Release 3.2). Sign-off figures are the ``signoff`` command's, each mode and corner in a session of its own. The others
-come from the project's own scripts on the same routed layouts and from the bench. The limits are those of both grades
-unless the row names one. The release bars (``signoff run --release``) were not judged on this build. signoff/pending
-lists eight aims that are not met, the ECO bound of release 2.2 and the compact top's failing port reference check,
-each with its figure and cause; the aims and the check are the project's own rows, which sign-off does not judge. The partitions' figures are release 3.1's, since
-their layouts are unchanged. The capture setup of the grade's scan-enable paths and the clock insertion of each tree
-were not read again for release 3.2; ``scripts/clock_trees`` in the run's output and the hand-off Liberty views give
-the insertion of each top.
+slave's reset corrected. Every figure of this section comes from the run "Release 3.2 sign-off" (section Release 3.2
+gives how it ran and its verdicts). Sign-off figures are the ``signoff`` command's, each mode and corner in a session of
+its own. The others come from the project's own scripts on the same routed layouts and from the bench. The limits are
+those of both grades unless the row names one. The partitions' figures are release 3.1's, since their layouts are
+unchanged. signoff/pending lists eight aims that are not met, the ECO bound of release 2.2 and the compact top's
+failing port reference check, each with its figure and cause; the aims and the check are the project's own rows, which
+sign-off does not judge. The capture setup of the grade's scan-enable paths and the clock insertion of each tree were
+not read again for release 3.2; the hand-off Liberty views give the insertion of each top.
 
 Release 1.2 and release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -448,10 +445,10 @@ Sign-off gave SIGNOFF PASS at hzf_part (29 checks passed), hzf_top_eco (31), hzf
 hzf_part_compact (29) and hzf_top_compact (31). At hzf_top_1250_eco it failed its goals check: the ECO routed 237
 nets again against its own bound of 230, which had counted only the patch's own nets and not those that the
 incremental route moves beside them. The make stopped there. The miss was listed in signoff/pending with its cause
-(commit 0617e16), the bound was kept, and the compact levels' sign-off, hzf_top_1250_eco's again (SIGNOFF OPEN, 30 checks passed, goals open) and the
-project's scripts ran on the same build. Every script of the project passed except the port reference check on the
-compact top, where link0's hold in shift and capture at FF reads 5.4 ps apart from sign-off against the check's 5 ps
-(signoff/pending). The release bars were not judged.
+(commit 0617e16), the bound was kept, and the compact levels' sign-off, hzf_top_1250_eco's again (SIGNOFF OPEN, 30
+checks passed, goals open) and the project's scripts ran on the same build. Every script of the project passed except
+the port reference check on the compact top, where link0's hold in shift and capture at FF reads 5.4 ps apart from
+sign-off against the check's 5 ps (signoff/pending). The release bars were not judged.
 
 .. list-table:: Release 3.2 against release 3.1, each top (sign-off's whole runs and the project's scripts)
    :header-rows: 1
