@@ -79,16 +79,21 @@ eco-patch: build/hzf_top_eco/eco_patch.tcl
 eco-hzf_top: build/hzf_top_eco/6_eco.odb
 layout-hzf_top_eco: build/hzf_top_eco/6_final.gds
 
-# The frozen check's exceptions name the cells that the ECO removed, so they are generated from its record and
+# The frozen check's exceptions name the cells that an ECO removed, so they are generated from its record and
 # committed. make signoff stops when the committed list differs from the one that the ECO's run gives.
-build/hzf_top_eco/frozen.toml: build/hzf_top_eco/6_eco.odb flow/eco_frozen.py
-	python3 flow/eco_frozen.py build/hzf_top_eco/eco_cells.txt --renew eco-frozen-list --out $@
+# frozen_list: the ECO's level, the prefix of its make targets
+define frozen_list
+build/$(1)/frozen.toml: build/$(1)/6_eco.odb flow/eco_frozen.py
+	python3 flow/eco_frozen.py build/$(1)/eco_cells.txt --renew $(2)-frozen-list --out $$@
 
-.PHONY: eco-frozen-list eco-frozen-check
-eco-frozen-list: build/hzf_top_eco/frozen.toml
-	cp $< signoff/hzf_top_eco.frozen.toml
+.PHONY: $(2)-frozen-list $(2)-frozen-check
+$(2)-frozen-list: build/$(1)/frozen.toml
+	cp $$< signoff/$(1).frozen.toml
 
-eco-frozen-check: build/hzf_top_eco/frozen.toml
-	@cmp -s $< signoff/hzf_top_eco.frozen.toml || { diff $< signoff/hzf_top_eco.frozen.toml | head; \
-	  echo "eco: signoff/hzf_top_eco.frozen.toml differs from the ECO's record; make eco-frozen-list renews it"; exit 1; }
-	@echo "eco: the frozen exceptions match the ECO's record"
+$(2)-frozen-check: build/$(1)/frozen.toml
+	@cmp -s $$< signoff/$(1).frozen.toml || { diff $$< signoff/$(1).frozen.toml | head; \
+	  echo "$(2): signoff/$(1).frozen.toml differs from the ECO's record; make $(2)-frozen-list renews it"; exit 1; }
+	@echo "$(2): the frozen exceptions match the ECO's record"
+endef
+
+$(eval $(call frozen_list,hzf_top_eco,eco))

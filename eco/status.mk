@@ -80,20 +80,7 @@ synth-hzf_top_1250_eco: build/hzf_top_1250_eco/1_synth.v
 eco-hzf_top_1250_eco: build/hzf_top_1250_eco/6_eco.odb
 layout-hzf_top_1250_eco: build/hzf_top_1250_eco/6_final.gds build/hzf_top_1250_eco/scan_chains.txt
 
-# The frozen check's exceptions name the cells that the ECO removed, so they are generated from its record and
-# committed. make signoff stops when the committed list differs from the one that the ECO's run gives.
-build/hzf_top_1250_eco/frozen.toml: build/hzf_top_1250_eco/6_eco.odb flow/eco_frozen.py
-	python3 flow/eco_frozen.py build/hzf_top_1250_eco/eco_cells.txt --renew status-frozen-list --out $@
-
-.PHONY: status-frozen-list status-frozen-check
-status-frozen-list: build/hzf_top_1250_eco/frozen.toml
-	cp $< signoff/hzf_top_1250_eco.frozen.toml
-
-status-frozen-check: build/hzf_top_1250_eco/frozen.toml
-	@cmp -s $< signoff/hzf_top_1250_eco.frozen.toml || { diff $< signoff/hzf_top_1250_eco.frozen.toml | head; \
-	  echo "status: signoff/hzf_top_1250_eco.frozen.toml differs from the ECO's record; make status-frozen-list renews it"; \
-	  exit 1; }
-	@echo "status: the frozen exceptions match the ECO's record"
+$(eval $(call frozen_list,hzf_top_1250_eco,status))
 
 # the changed top's IR maps: the project's IR script on its layout, named for its hand-off slot
 STATUS_IR_DIR := build/own/ir_peak_1250_eco
