@@ -50,7 +50,12 @@ correlation). The release bars (``signoff run --release``) were not run on this 
     FAIL port reference: shift hold FF link0: flow 13.6 ps, sign-off 19.1 ps    (hzf_top_compact)
     FAIL port reference: capture hold FF link0: flow 13.6 ps, sign-off 19.1 ps    (hzf_top_compact)
 
-The partitions' recorded figures did not change. The tops' rows of runs/signoff.csv were renewed by the run.
+The partitions' recorded figures did not change. The tops' rows of runs/signoff.csv were renewed by the run. The
+integration notes' scan_clk windows come from the run's stagger figures; release 2.2's had first been read on the
+working build's 48-cell ECO (A to B 1137.5 ps at SS) and were replaced by the run's (1133.3 ps, window 44.7% to
+53.9%). The compact top's port reference failure stopped own-compact, whose setup correlation and scan-enable tree
+report then ran on their own; the port reference on release 1.2's top, which make signoff does not run, was read on
+the working build for signoff/pending.
 
 .. list-table:: Release 3.2 against release 3.1 (run "Release 3.1 sign-off"), sign-off and the project's scripts
    :header-rows: 1
