@@ -65,7 +65,7 @@ passed, hzf_top_eco 31, hzf_part_1250 29, hzf_top_1250 31, hzf_part_compact 29, 
 at hzf_top_1250_eco (30 checks passed, goals open), whose ECO routes 237 nets again against its own bound of 230. Every
 script of the project passed except the port reference check on the compact top. The release bars (`signoff run
 --release`) were not judged in this release, for want of time after the run. Later commits change documents and run
-records only. The unmet aims, the ECO bound and the failing check stand in signoff/pending (ten rows), and the full
+records, and `4a8fb86` folds the two ECOs' frozen list rules into one make macro that gives the same commands. The unmet aims, the ECO bound and the failing check stand in signoff/pending (ten rows), and the full
 lists are in the release notes (section Figures of the releases in production).
 
 Closed:
