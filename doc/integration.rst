@@ -565,7 +565,8 @@ Resets). The synchronizer delays the start and the end of a reset alike, so it d
    * - core_rst_n
      - 18 core_clk cycles (16.0 ns), and at least 10 cycles of the slowest link clock plus 6 core_clk cycles
      - chunk pipeline and output queue, credit counter, KEPT_d and DROPPED_d, every die's epoch, sweeps and store-valid
-       flag, both sides of each link FIFO
+       flag, every link's messages in its FIFO and in the update stage's message and decode registers, a waiting clear
+       included (all are lost)
      - chunk_in_ready, route_out_valid and route_out_up low, and each linkN_ready low once the reset has reached the
        link side
    * - axi_rst_n
@@ -574,7 +575,8 @@ Resets). The synchronizer delays the start and the end of a reset alike, so it d
      - all AXI ready and valid outputs low, and s_axi_bvalid and s_axi_rvalid low from the assertion of axi_rst_n on
    * - linkN_rst_n
      - 16 linkN_clk cycles (16 ns), and at least 6 linkN_clk cycles plus 8 core_clk cycles
-     - both sides of link N's FIFO, die N's store-valid flag
+     - link N's messages in its FIFO and in the update stage's message and decode registers, a waiting clear included
+       (all are lost), die N's store-valid flag
      - linkN_ready low
 
 No port takes a transfer while the logic behind it is in reset, and each may take one from the first cycle after that
@@ -587,12 +589,12 @@ until STATUS.apply_pending is clear, and has each die send a clear on its link. 
 sweep has ended (STATUS.store_valid).
 
 A core reset alone discards every chunk held in the filter (up to 128 in the queue and the chunks in the pipeline) and
-every message in the link FIFOs. It keeps CTRL, CHECKER and ERROR. The front end must be reset with the core or must
-tolerate the loss, and each die's store is used again after its next clear. An AXI reset alone leaves the core and the
-counters as they are, but filter_enable returns to 0 at once and, after the apply that follows, every chunk goes to all
-four dies until CHECKER is written again. The AXI master must be reset with the slave, as AXI requires. A link reset
-alone discards that link's messages and leaves the other links as they are, and the die's store is used again after
-its next clear.
+every message that the links have taken. It keeps CTRL, CHECKER and ERROR. The front end must be reset with the core or
+must tolerate the loss, and each die's store is used again after its next clear. An AXI reset alone leaves the core and
+the counters as they are, but filter_enable returns to 0 at once and, after the apply that follows, every chunk goes to
+all four dies until CHECKER is written again. The AXI master must be reset with the slave, as AXI requires. A link reset
+alone discards that link's messages and leaves the other links as they are, and the die's store is used again after its
+next clear.
 
 Chunk intake and clear numbers
 ------------------------------

@@ -751,8 +751,8 @@ Sources must wait for ready rather than count cycles.
      - Ports held off
    * - core_rst_n
      - chunk pipeline, output queue (chunks in it are lost), credit counter, KEPT_d and DROPPED_d, every partition's epoch,
-       sweeps and store-valid flag, both sides of every link FIFO (messages in them are lost). The applied copy loads
-       from the registers.
+       sweeps and store-valid flag, every link's messages in its FIFO and in the update stage's message and decode
+       registers, a waiting clear included (all are lost). The applied copy loads from the registers.
      - CTRL, CHECKER, ERROR, the store contents
      - chunk_in_ready, route_out_valid and route_out_up low, every linkN_ready low once the reset has reached the link side
    * - axi_rst_n
@@ -761,7 +761,8 @@ Sources must wait for ready rather than count cycles.
      - all core state and the counters
      - every AXI ready and valid output low
    * - linkN_rst_n
-     - both sides of link N's FIFO (messages in it are lost), die N's store-valid flag
+     - link N's messages in its FIFO and in the update stage's message and decode registers, a waiting clear included
+       (all are lost), die N's store-valid flag
      - everything else, the other links included
      - linkN_ready low
 
