@@ -61,12 +61,13 @@ limits are those of releases 1.2 and 2.1 unless the row names the compact deriva
 
 Release 3.2. The figures above come from commit `e0d0188` (run "Release 3.2 sign-off"), with signoff/pending as of
 `0617e16` for the last three sign-off runs and the project's scripts: SIGNOFF PASS at six levels (hzf_part 29 checks
-passed, hzf_top_eco 31, hzf_part_1250 29, hzf_top_1250 31, hzf_part_compact 29, hzf_top_compact 31) and SIGNOFF OPEN
-at hzf_top_1250_eco (30 checks passed, goals open), whose ECO routes 237 nets again against its own bound of 230. Every
+passed, hzf_top_eco 31, hzf_part_1250 29, hzf_top_1250 31, hzf_part_compact 29, hzf_top_compact 31) and SIGNOFF OPEN at
+hzf_top_1250_eco (30 checks passed, goals open), whose ECO routes 237 nets again against its own bound of 230. Every
 script of the project passed except the port reference check on the compact top. The release bars (`signoff run
 --release`) were not judged in this release, for want of time after the run. Later commits change documents and run
-records, and `4a8fb86` folds the two ECOs' frozen list rules into one make macro that gives the same commands. The unmet aims, the ECO bound and the failing check stand in signoff/pending (ten rows), and the full
-lists are in the release notes (section Figures of the releases in production).
+records, and `4a8fb86` folds the two ECOs' frozen list rules into one make macro that gives the same commands. The unmet
+aims, the ECO bound and the failing check stand in signoff/pending (ten rows), and the full lists are in the release
+notes (section Figures of the releases in production).
 
 Closed:
 - Release 3.2: s_axi_bvalid and s_axi_rvalid are low from the assertion of axi_rst_n, in every mode and every top, with
